@@ -1,0 +1,5 @@
+# ============================================================================
+# __init__.py  Reference model package of ddc_channel
+# ============================================================================
+
+from .ddc_model import Channel, LATENCY, unpack_word

@@ -1,0 +1,588 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py  Unit checks of the ddc_channel reference model
+# ============================================================================
+
+import os
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ddc_model import (                                          # noqa: E402
+    CLEAR_CYCLES, HIST_WRITE_LATENCY, LATENCY, RESET_SYNC_EDGES,
+    STATUS_BUSY, STATUS_FRAMING_ERROR, STATUS_READY, STATUS_RECORD_LOST,
+    STATUS_SWATH_ACTIVE, Channel, EventQueue, FitResult, QueueEntry,
+    Registration, check_pixel, correct_reference, fit_window, interpolate,
+    noise_index, pack_event, pack_record, unpack_word,
+)
+
+ADDRESS_STATUS         = 0x040
+ADDRESS_EVENT_COUNT    = 0x044
+ADDRESS_DROP_COUNT     = 0x048
+ADDRESS_IGNORED_STARTS = 0x04C
+ADDRESS_FRAMING_ERRORS = 0x050
+ADDRESS_SWATH_COUNT    = 0x054
+
+NO_THRESHOLDS = (0, 0, 0, 0, 0, 0, 0)
+
+
+# ----------------------------------------------------------------------------
+# Pixel driver
+# ----------------------------------------------------------------------------
+class Bench:
+
+    def __init__(self, depth=16, limit=0x3232):
+        self.channel = Channel(depth)
+        self.tready = 1
+        self.outputs = []
+        for _ in range(3):
+            self.step(rst_n=0)
+        self.idle(RESET_SYNC_EDGES + CLEAR_CYCLES)
+        assert self.channel.write_settings('CTRL', 0)
+        for index in range(256):
+            assert self.channel.write_table(index, limit)
+        assert self.channel.write_settings('CTRL', 1)
+
+    @property
+    def now(self):
+        return self.channel.edge_number
+
+    def step(self, valid=0, test=0, ref=0, line_start=0, swath_start=0, swath_end=0, rst_n=1):
+        number = self.now
+        result = self.channel.edge(valid, test, ref, line_start, swath_start, swath_end,
+                                   self.tready, rst_n)
+        self.outputs.append(result)
+        return number
+
+    def idle(self, count):
+        for _ in range(count):
+            self.step()
+
+    def line(self, pixel, line, swath_start=False, swath_end=False, stop=256):
+        edges = []
+        for x in range(stop):
+            test, ref = pixel(line, x)
+            edges.append(self.step(1, test, ref, int(x == 0), int(swath_start and x == 0),
+                                   int(swath_end and x == 255)))
+        return edges
+
+    def swath(self, pixel, lines, gap=0):
+        edges = {}
+        for line in range(lines):
+            if line:
+                self.idle(gap)
+            for x, number in enumerate(self.line(pixel, line, line == 0, line == lines - 1)):
+                edges[(line, x)] = number
+        return edges
+
+    def drain(self, count=LATENCY + 40):
+        self.idle(count)
+
+    def words(self):
+        return [(t.edge, unpack_word(t.data), t.last, t.pixel_edge) for t in self.channel.transfers]
+
+    def read(self, address):
+        return self.channel.read_register(address)
+
+
+def flat(test, ref, defects=None):
+    defects = defects or {}
+
+    def pixel(line, x):
+        return defects.get((line, x), test), ref
+    return pixel
+
+
+# ----------------------------------------------------------------------------
+# Fit
+# ----------------------------------------------------------------------------
+def test_fit_hand_worked_window():
+    bins = {(2, 1): 20, (4, 3): 10, (5, 5): 6, (0, 9): 4}
+    thresholds = (100, 300, 584, 585, 1000, 2000, 65535)
+    assert fit_window(bins, 4, 0, thresholds) == FitResult(816, 88, 584, 3)
+
+    samples = []
+    for (test_bin, ref_bin), count in bins.items():
+        if count > 4:
+            samples += [(8 * (2 * test_bin + 1), 8 * (2 * ref_bin + 1))] * count
+    n = len(samples)
+    mean_t = Fraction(sum(t for t, _ in samples), n)
+    mean_r = Fraction(sum(r for _, r in samples), n)
+    var_r = sum((r - mean_r) ** 2 for _, r in samples) / n
+    cov = sum((r - mean_r) * (t - mean_t) for t, r in samples) / n
+    gain = int(cov / var_r * 1024)
+    offset = int((mean_t - Fraction(gain, 1024) * mean_r) * 4)
+    assert (gain, offset, int(var_r)) == (816, 88, 584)
+
+    assert fit_window(bins, 3, 0, thresholds) != FitResult(816, 88, 584, 3)
+
+
+def test_fit_negative_offset_truncates_toward_zero():
+    bins = {(2, 10): 10, (5, 12): 14, (3, 11): 5}
+    thresholds = (50, 60, 70, 80, 206, 207, 208)
+    assert fit_window(bins, 0, 0, thresholds) == FitResult(1551, -864, 206, 5)
+
+
+def test_fit_degenerate_rules():
+    hand_worked = {(2, 1): 20, (4, 3): 10, (5, 5): 6}
+    assert fit_window(hand_worked, 0, 36, NO_THRESHOLDS).gain == 816
+    assert fit_window(hand_worked, 0, 37, NO_THRESHOLDS) == FitResult(1024, 53, 0, 0)
+
+    no_spread = {(5, 3): 10, (7, 3): 10}
+    assert fit_window(no_spread, 0, 0, NO_THRESHOLDS) == FitResult(1024, 192, 0, 0)
+
+    assert fit_window({}, 0, 0, NO_THRESHOLDS) == FitResult(1024, 0, 0, 0)
+    assert fit_window({(4, 4): 9, (9, 2): 7}, 9, 0, NO_THRESHOLDS) == FitResult(1024, 0, 0, 0)
+
+    falling = {(4, 1): 10, (1, 4): 10}
+    assert fit_window(falling, 0, 0, NO_THRESHOLDS) == FitResult(0, 192, 576, 7)
+
+    flat_test = {(15, 0): 10, (15, 1): 10}
+    assert fit_window(flat_test, 0, 0, NO_THRESHOLDS) == FitResult(0, 992, 64, 7)
+
+    steep = {(0, 14): 10, (5, 15): 10}
+    assert fit_window(steep, 0, 0, NO_THRESHOLDS) == FitResult(4095, -2048, 64, 7)
+
+
+# ----------------------------------------------------------------------------
+# Registration
+# ----------------------------------------------------------------------------
+def test_interpolation_weights():
+    assert interpolate(3, 5, 200, 100, 50, 10) == 138
+    assert interpolate(0, 0, 77, 1, 2, 3) == 77
+    assert interpolate(15, 15, 255, 255, 255, 255) == 255
+
+
+def test_registration_edges_of_the_swath():
+    registration = Registration()
+    registration.start_swath(8, 8)
+    first = [51, 7, 9, 11, 10, 21] + [0] * 250
+    results = [registration.register(x, ref) for x, ref in enumerate(first)]
+    assert results[0] == 51
+    assert results[5] == 16
+    registration.end_line()
+
+    assert registration.register(0, 100) == 76
+    for x in range(1, 256):
+        registration.register(x, 200)
+    registration.end_line()
+
+    registration.start_swath(8, 8)
+    assert registration.register(0, 10) == 10
+    assert registration.register(1, 30) == 20
+
+    registration.start_swath(3, 5)
+    line = [0] * 256
+    line[6], line[7] = 10, 50
+    for x, ref in enumerate(line):
+        registration.register(x, ref)
+    registration.end_line()
+    for x in range(7):
+        registration.register(x, 100 if x == 6 else 0)
+    assert registration.register(7, 200) == 138
+
+
+# ----------------------------------------------------------------------------
+# Correction
+# ----------------------------------------------------------------------------
+def test_corrected_reference():
+    assert correct_reference(1024, 0, 100) == 100
+    assert correct_reference(1536, -10, 77) == 113
+    assert correct_reference(2048, -40, 200) == 255
+    assert correct_reference(0, -8, 123) == 0
+    assert noise_index(100, 5) == 101
+    assert noise_index(7, 3) == 3
+
+
+def test_defect_at_limits():
+    table = [0] * 256
+    table[98] = 0xABCD0000 | (20 << 8) | 10
+    fit = FitResult(1024, 0, 0, 2)
+    assert check_pixel(110, 100, fit, table) == (100, 10, False)
+    assert check_pixel(111, 100, fit, table) == (100, 11, True)
+    assert check_pixel(80, 100, fit, table) == (100, -20, False)
+    assert check_pixel(79, 100, fit, table) == (100, -21, True)
+
+
+# ----------------------------------------------------------------------------
+# Word layout
+# ----------------------------------------------------------------------------
+def test_event_and_record_layout():
+    assert pack_event(0xA5, 0x123, 0xFE, -3, 0x81, 5) == 0x69448FFBFB034000
+    assert pack_event(0, 0, 0, 255, 0, 0) == 0x4000000000000000 | (0x0FF << 25)
+    assert pack_event(0, 0, 0, -255, 0, 0) == 0x4000000000000000 | (0x101 << 25)
+    assert pack_record(0x3C, 24, 0x1234, 0x1FFFF, True) == 0x8F006048D3FFFE00
+    assert pack_record(0, 0, 0, 0, False) == 0x8000000000000000
+
+    event = unpack_word(0x69448FFBFB034000)
+    assert (event['swath'], event['line'], event['x'], event['residual'],
+            event['corrected'], event['contrast_class']) == (0xA5, 0x123, 0xFE, -3, 0x81, 5)
+    record = unpack_word(0x8F006048D3FFFE00)
+    assert (record['swath'], record['lines'], record['admitted'], record['dropped'],
+            record['abandoned']) == (0x3C, 24, 0x1234, 0xFFFF, 1)
+
+
+# ----------------------------------------------------------------------------
+# Event queue
+# ----------------------------------------------------------------------------
+def entry(kind, tag):
+    return QueueEntry(kind, tag, int(kind == 'record'), tag, tag)
+
+
+def filled(depth, count):
+    queue = EventQueue(depth)
+    for index in range(count):
+        queue.entries.append(entry('event', index))
+    return queue
+
+
+def test_queue_admission_at_three_and_two_free():
+    queue = filled(16, 13)
+    assert queue.step(False, None, entry('event', 100))[:2] == (False, True)
+    assert len(queue.entries) == 14
+    assert queue.step(False, None, entry('event', 101))[:2] == (False, False)
+    assert len(queue.entries) == 14
+
+    queue = filled(16, 14)
+    assert queue.step(True, None, entry('event', 102))[:2] == (False, False)
+    assert len(queue.entries) == 13
+
+    queue = filled(16, 15)
+    assert queue.step(False, entry('record', 103), None)[:2] == (True, False)
+    assert queue.step(False, entry('record', 104), None)[:2] == (False, False)
+
+    queue = filled(8, 5)
+    assert queue.step(False, None, entry('event', 105))[:2] == (False, True)
+    assert queue.step(False, None, entry('event', 106))[:2] == (False, False)
+
+
+def test_queue_two_offers_in_one_edge():
+    queue = filled(16, 13)
+    assert queue.step(False, entry('record', 200), entry('event', 201))[:2] == (True, False)
+    assert queue.entries[-1].data == 200
+
+    queue = filled(16, 12)
+    assert queue.step(False, entry('record', 202), entry('event', 203))[:2] == (True, True)
+    assert [e.data for e in queue.entries][-2:] == [202, 203]
+
+    queue = filled(16, 16)
+    assert queue.step(True, entry('record', 204), entry('event', 205))[:2] == (False, False)
+    assert len(queue.entries) == 15
+
+
+# ----------------------------------------------------------------------------
+# Channel: latency, records and admission
+# ----------------------------------------------------------------------------
+def test_event_latency_and_record():
+    bench = Bench()
+    edges = bench.swath(flat(100, 100, {(3, 40): 200}), 8)
+    bench.drain()
+
+    words = bench.words()
+    assert len(words) == 2
+    handshake, event, last, pixel_edge = words[0]
+    assert pixel_edge == edges[(3, 40)]
+    assert handshake == edges[(3, 40)] + LATENCY
+    assert last == 0
+    assert (event['swath'], event['line'], event['x'], event['residual'],
+            event['corrected'], event['contrast_class']) == (0, 3, 40, 100, 100, 0)
+
+    handshake, record, last, _ = words[1]
+    assert handshake == edges[(7, 255)] + LATENCY + 1
+    assert last == 1
+    assert (record['lines'], record['admitted'], record['dropped'], record['abandoned']) == (8, 1, 0, 0)
+
+    offer = edges[(3, 40)] + LATENCY - 1
+    assert bench.outputs[offer] == ((0, 0, 0), False)
+    assert bench.outputs[offer + 1] == ((1, pack_event(0, 3, 40, 100, 100, 0), 0), True)
+    assert bench.outputs[offer + 2] == ((0, 0, 0), False)
+    assert bench.read(ADDRESS_EVENT_COUNT) == 1
+    assert bench.read(ADDRESS_SWATH_COUNT) == 1
+    assert bench.read(ADDRESS_STATUS) == STATUS_READY
+
+
+def test_status_busy_until_record_offered():
+    bench = Bench()
+    edges = bench.swath(flat(100, 100), 8)
+    assert bench.read(ADDRESS_STATUS) & STATUS_BUSY
+    assert not bench.read(ADDRESS_STATUS) & STATUS_SWATH_ACTIVE
+    bench.idle(edges[(7, 255)] + LATENCY - bench.now)
+    assert bench.read(ADDRESS_STATUS) & STATUS_BUSY
+    bench.idle(1)
+    assert not bench.read(ADDRESS_STATUS) & STATUS_BUSY
+
+
+def test_line_zero_ignores_previous_swath():
+    bench = Bench(limit=(40 << 8) | 40)
+    bench.swath(flat(200, 200), 8)
+    bench.idle(20)
+    assert bench.channel.write_settings('SHIFT', 0x88)
+    edges = bench.swath(flat(10, 10, {(0, 0): 60}), 8)
+    bench.drain()
+    events = [(w, p) for _, w, _, p in bench.words() if w['kind'] == 'event']
+    assert len(events) == 1
+    event, pixel_edge = events[0]
+    assert pixel_edge == edges[(0, 0)]
+    assert (event['swath'], event['line'], event['x'], event['residual'], event['corrected']) == (1, 0, 0, 50, 10)
+
+
+def test_back_to_back_record_and_event_in_one_edge():
+    bench = Bench()
+    first = bench.swath(flat(100, 100), 8)
+    second = bench.swath(flat(100, 100, {(0, 0): 200}), 8)
+    assert second[(0, 0)] == first[(7, 255)] + 1
+    bench.drain()
+
+    words = bench.words()
+    kinds = [(w['kind'], w['swath']) for _, w, _, _ in words]
+    assert kinds == [('record', 0), ('event', 1), ('record', 1)]
+    offers = [o for o in bench.channel.offers if o.edge == first[(7, 255)] + LATENCY]
+    assert [o.kind for o in offers] == ['record', 'event']
+    assert words[0][0] == first[(7, 255)] + LATENCY + 1
+    assert words[1][0] == second[(0, 0)] + LATENCY + 1
+    assert words[1][2] == 0 and words[0][2] == 1
+
+
+def test_backpressure_drops_and_record():
+    bench = Bench(depth=8)
+    bench.tready = 0
+    defects = {(1, 10 * k): 200 for k in range(10)}
+    bench.swath(flat(100, 100, defects), 8)
+    bench.drain()
+    assert bench.read(ADDRESS_EVENT_COUNT) == 6
+    assert bench.read(ADDRESS_DROP_COUNT) == 4
+    assert len(bench.channel.queue.entries) == 7
+    assert not bench.read(ADDRESS_STATUS) & STATUS_RECORD_LOST
+
+    bench.tready = 1
+    bench.idle(10)
+    words = bench.words()
+    assert [w['kind'] for _, w, _, _ in words] == ['event'] * 6 + ['record']
+    assert [w['x'] for _, w, _, _ in words[:6]] == [0, 10, 20, 30, 40, 50]
+    record = words[-1][1]
+    assert (record['admitted'], record['dropped']) == (6, 4)
+
+
+def test_record_lost_when_full():
+    bench = Bench(depth=8)
+    bench.tready = 0
+    bench.swath(flat(100, 100, {(1, k): 200 for k in range(6)}), 8)
+    bench.idle(1)
+    bench.swath(flat(100, 100), 8)
+    bench.idle(1)
+    bench.swath(flat(100, 100), 8)
+    bench.drain()
+    assert len(bench.channel.queue.entries) == 8
+    lost = [unpack_word(o.data)['swath'] for o in bench.channel.offers if o.kind == 'record' and not o.admitted]
+    assert lost == [2]
+    assert bench.read(ADDRESS_STATUS) & STATUS_RECORD_LOST
+    bench.channel.write_register(ADDRESS_STATUS, STATUS_RECORD_LOST)
+    assert not bench.read(ADDRESS_STATUS) & STATUS_RECORD_LOST
+
+
+# ----------------------------------------------------------------------------
+# Channel: acceptance, reset and framing errors
+# ----------------------------------------------------------------------------
+def start_pixel(bench):
+    return bench.step(1, 100, 100, 1, 1, 0)
+
+
+def test_reset_clear_timing():
+    channel = Channel()
+    for _ in range(2):
+        channel.edge(0, 0, 0, 0, 0, 0, 1, 0)
+    for _ in range(RESET_SYNC_EDGES):
+        channel.edge(0, 0, 0, 0, 0, 0, 1, 1)
+    assert channel.write_settings('CTRL', 1)
+    for _ in range(CLEAR_CYCLES - 1):
+        channel.edge(0, 0, 0, 0, 0, 0, 1, 1)
+    assert not channel.read_register(ADDRESS_STATUS) & STATUS_READY
+    channel.edge(1, 0, 0, 1, 1, 0, 1, 1)
+    assert channel.read_register(ADDRESS_IGNORED_STARTS) == 1
+    assert channel.read_register(ADDRESS_SWATH_COUNT) == 0
+    assert channel.read_register(ADDRESS_STATUS) & STATUS_READY
+    channel.edge(1, 0, 0, 1, 1, 0, 1, 1)
+    assert channel.read_register(ADDRESS_SWATH_COUNT) == 1
+    assert channel.read_register(ADDRESS_STATUS) & STATUS_SWATH_ACTIVE
+
+
+def test_reset_in_mid_traffic():
+    bench = Bench()
+    bench.tready = 0
+    bench.swath(flat(100, 100, {(0, 5): 200}), 8)
+    bench.drain()
+    assert bench.outputs[-1][0][0] == 1
+    assert bench.read(ADDRESS_EVENT_COUNT) == 1
+    bench.step(rst_n=0)
+    assert bench.outputs[-1] == ((0, 0, 0), False)
+    assert bench.channel.access_error(ADDRESS_STATUS, False)
+    assert not bench.channel.write_settings('CTRL', 1)
+    bench.tready = 1
+    bench.idle(RESET_SYNC_EDGES)
+    assert bench.outputs[-1] == ((0, 0, 0), False)
+    assert bench.read(ADDRESS_EVENT_COUNT) == 0
+    assert bench.read(ADDRESS_STATUS) == 0
+    assert bench.channel.read_register(0x000) == 0
+    assert bench.channel.write_settings('CTRL', 1)
+    bench.idle(CLEAR_CYCLES)
+    start_pixel(bench)
+    assert bench.read(ADDRESS_SWATH_COUNT) == 1
+    assert bench.channel.transfers == []
+
+
+def test_start_carrying_swath_end_is_ignored():
+    bench = Bench()
+    bench.step(1, 100, 100, 1, 1, 1)
+    assert bench.read(ADDRESS_IGNORED_STARTS) == 1
+    assert bench.read(ADDRESS_SWATH_COUNT) == 0
+    assert bench.read(ADDRESS_FRAMING_ERRORS) == 0
+
+
+def test_start_ignored_while_disabled():
+    bench = Bench()
+    bench.channel.write_settings('CTRL', 0)
+    start_pixel(bench)
+    bench.channel.write_settings('CTRL', 1)
+    start_pixel(bench)
+    assert bench.read(ADDRESS_IGNORED_STARTS) == 1
+    assert bench.read(ADDRESS_SWATH_COUNT) == 1
+
+
+def abandon_case(error_line, error, clear_expected=True, ignored=0):
+    bench = Bench()
+    pixel = flat(100, 100, {(1, 7): 200, (error_line, 3): 200})
+    edges = {}
+    for line in range(error_line + 1):
+        if line < error_line:
+            for x, number in enumerate(bench.line(pixel, line, line == 0)):
+                edges[(line, x)] = number
+    error_edge = error(bench, pixel, error_line)
+    assert bench.read(ADDRESS_IGNORED_STARTS) == ignored
+    assert bench.read(ADDRESS_FRAMING_ERRORS) == 1
+    assert bench.read(ADDRESS_STATUS) & STATUS_FRAMING_ERROR
+    assert not bench.read(ADDRESS_STATUS) & STATUS_SWATH_ACTIVE
+
+    clear_end = error_edge + HIST_WRITE_LATENCY + 1 + CLEAR_CYCLES
+    if clear_expected:
+        bench.idle(clear_end - 1 - bench.now)
+        start_pixel(bench)
+        assert bench.read(ADDRESS_IGNORED_STARTS) == ignored + 1
+        assert bench.read(ADDRESS_STATUS) & STATUS_READY
+        assert start_pixel(bench) == clear_end
+    else:
+        assert start_pixel(bench) == error_edge + 1
+    assert bench.read(ADDRESS_SWATH_COUNT) == 2
+    bench.drain()
+
+    words = bench.words()
+    events = [w for _, w, _, _ in words if w['kind'] == 'event' and w['swath'] == 0]
+    records = [(t, w, p) for t, w, _, p in words if w['kind'] == 'record' and w['swath'] == 0]
+    assert len(records) == 1
+    handshake, record, pixel_edge = records[0]
+    assert pixel_edge == error_edge
+    assert handshake == error_edge + LATENCY
+    assert (record['swath'], record['abandoned']) == (0, 1)
+    return bench, events, record
+
+
+def error_short_line(bench, pixel, line):
+    bench.line(pixel, line, stop=100)
+    return bench.step()
+
+
+def error_early_line_start(bench, pixel, line):
+    bench.line(pixel, line, stop=37)
+    return bench.step(1, 100, 100, 1)
+
+
+def error_stray_pixel(bench, pixel, line):
+    bench.idle(4)
+    return bench.step(1, 100, 100)
+
+
+def error_long_gap(bench, pixel, line):
+    bench.idle(16)
+    return bench.step()
+
+
+def error_swath_end_mid_line(bench, pixel, line):
+    bench.line(pixel, line, stop=100)
+    return bench.step(1, 100, 100, 0, 0, 1)
+
+
+def error_swath_end_mid_band(bench, pixel, line):
+    bench.line(pixel, line, stop=255)
+    return bench.step(1, 100, 100, 0, 0, 1)
+
+
+def error_start_in_swath(bench, pixel, line):
+    bench.idle(2)
+    return start_pixel(bench)
+
+
+def test_framing_error_a_short_line():
+    _, events, record = abandon_case(10, error_short_line)
+    assert [(e['line'], e['x']) for e in events] == [(1, 7)]
+    assert record['lines'] == 10 and record['admitted'] == 1
+
+
+def test_framing_error_b_early_line_start():
+    _, events, record = abandon_case(3, error_early_line_start)
+    assert events == [] and record['lines'] == 3
+
+
+def test_framing_error_c_stray_pixel():
+    _, events, record = abandon_case(5, error_stray_pixel)
+    assert events == [] and record['lines'] == 5
+
+
+def test_framing_error_d_long_gap():
+    bench = Bench()
+    pixel = flat(100, 100)
+    bench.line(pixel, 0, swath_start=True)
+    bench.idle(16)
+    bench.line(pixel, 1)
+    assert bench.read(ADDRESS_FRAMING_ERRORS) == 0
+    _, events, record = abandon_case(2, error_long_gap)
+    assert events == [] and record['lines'] == 2
+
+    _, events, record = abandon_case(8, error_long_gap, clear_expected=False)
+    assert [(e['line'], e['x']) for e in events] == [(1, 7)]
+    assert record['lines'] == 8
+
+
+def test_framing_error_e_misplaced_swath_end():
+    _, events, record = abandon_case(2, error_swath_end_mid_line)
+    assert events == [] and record['lines'] == 2
+    _, events, record = abandon_case(11, error_swath_end_mid_band)
+    assert [(e['line'], e['x']) for e in events] == [(1, 7)]
+    assert record['lines'] == 11
+
+
+def test_swath_start_inside_swath():
+    _, events, record = abandon_case(4, error_start_in_swath, ignored=1)
+    assert events == [] and record['lines'] == 4
+
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+def main():
+    tests = [(name, value) for name, value in globals().items()
+             if name.startswith('test_') and callable(value)]
+    failures = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:
+            failures += 1
+            print('FAIL %s: %s: %s' % (name, type(error).__name__, error))
+        else:
+            print('pass %s' % name)
+    print('%d checks, %d failed' % (len(tests), failures))
+    return 1 if failures else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
