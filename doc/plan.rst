@@ -1,0 +1,863 @@
+==================================
+ddc_channel design specification
+==================================
+
+1 Design
+========
+
+The ddc_channel block is the die-to-die defect comparator of one sensor tap
+in a wafer darkfield inspector. It takes one test pixel and one reference
+pixel per cycle of the 120 MHz pixel clock and reports the pixels where the
+test die differs from the reference by more than its noise model allows.
+The reference arrives aligned to the whole pixel. The block first applies
+the swath's sub-pixel shift by bilinear interpolation. It then learns, for
+every window of 32 x 8 pixels, a linear gray-level map (gain and offset)
+and a contrast class from a joint test-versus-reference histogram. Each
+reference pixel is corrected with the map of its window, and the residual
+is compared with limits that a scatter-plot noise model gives for the
+corrected gray level and the class. Defect events and one record per swath
+leave on a 64-bit AXI4-Stream. An APB port loads the settings and the noise
+model and reads the status.
+
+Four copies of the block sit in the image processor, one per tap, each on
+its tap's pixel clock. The block also carries the sensor interface's
+128-bit die-memory write bus from its south edge to its north edge, without
+processing it.
+
+The design is one flat level in IHP SG13G2 with 8 SRAM macros and about
+30,000 standard cells. Two revisions share the outline, the pins and the
+macro placement. The base revision is signed off first. The final revision
+interpolates gain and offset linearly across each window from the fits of
+its left and right neighbours in the same band, which adds two
+multiply-adds to the correction and about 8% more cells. Everything in this
+document applies to both revisions unless a section says otherwise. What is
+seen at the ports and registers is specified in *ddc_channel interface*.
+
+The data flow of one band (8 lines of 256 pixels) is as follows.
+
+1. The input stage checks the framing, counts positions and loads the
+   working copy of the settings at each swath start.
+2. The registration interpolates the reference against the previous line,
+   which is held in u_line_ram.
+3. Each pair increments one bin of its window's 16 x 16 histogram, held in
+   one of two macro pairs. The pairs alternate from band to band.
+4. After the band, its histogram pair is read back at four bins a cycle
+   into least-squares sums, and a solver turns the sums of each window into
+   gain, offset and class.
+5. Meanwhile the pairs travel through a delay ring of 12 lines in two
+   macros. When a pair leaves the ring, the fit of its band is ready, and
+   the correction checks the pair against the noise model in u_noise_ram.
+6. Events and swath-end records enter a queue in front of the AXI4-Stream
+   port.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. The
+following table gives their periods in each mode.
+
+========  ============  ==============  =======================================
+Clock     Function      Shift           Domain contents
+========  ============  ==============  =======================================
+clk       8.333 ns      40 ns           pixels, histograms, fit, delay ring,
+                                        correction, events, write bus, shadow
+                                        settings, counters and status
+pclk      20 ns         40 ns           APB slave and the settings registers
+========  ============  ==============  =======================================
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps on both clocks in
+both modes. The only paths between the domains pass through two-flop
+synchronizers (ddc_sync) or are request and reply bundles that stay stable
+while the synchronized request or acknowledge is high.
+
+2.2 Resets
+----------
+
+Each clock has its own active-low reset, rst_n for clk and presetn for
+pclk. Each is asserted asynchronously and released through a two-flop
+synchronizer (ddc_reset_sync) in its own domain. In shift mode scan_mode
+takes the reset straight from the port, so the synchronizers are bypassed.
+What a reset of one domain alone does at the ports is specified in the
+interface document. Internally, rst_n clears the whole clk domain except
+the macro contents, and presetn clears the pclk domain and holds the
+clk-domain shadow settings at their reset values until the pclk domain is
+running again.
+
+2.3 Modes
+---------
+
+Sign-off uses two modes, which the following table defines.
+
+======  =========  ========  =====================================================
+Mode    scan_mode  scan_en   Timing
+======  =========  ========  =====================================================
+func    0          0         clk at 8.333 ns, pclk at 20 ns, port budgets of
+                             section 12.2
+shift   1          1         both clocks at 40 ns, resets held inactive, clock
+                             gates open, scan_in and scan_out at 10 ns input
+                             and output delay
+======  =========  ========  =====================================================
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+Each unit is one module in its own file. The following table lists the
+units with their cell estimates before the first synthesis. The histogram
+holds the only loop that must close in a single cycle (section 6.2).
+
+=============================  ===================================================  ======
+Module                         Contents                                             Cells
+=============================  ===================================================  ======
+ddc_pixel_input                input registers, positions, framing check, swath     1,200
+                               acceptance, working settings
+ddc_registration               line buffer, bilinear interpolation at 1/16 pixel    1,800
+ddc_histogram                  address generation, read-modify-write lanes,         2,500
+                               pair alternation, read-back and clear
+ddc_fit_accumulate             count floor, four bins a cycle into the sums         5,000
+ddc_fit_solver                 shared multiplier, serial divider, class,            4,500
+                               degenerate-window rule
+ddc_fit_bank                   8 windows x (gain, offset, class, tag) in 2 banks    1,500
+ddc_delay_line                 word packing, ring addressing, line-start queue      2,000
+ddc_correction                 gain and offset, residual, noise-model look-up,      4,000
+                               limit compare, event and record format
+ddc_event_queue                EVENT_QUEUE_DEPTH x 64 bits, AXI4-Stream master      3,000
+ddc_write_bus_pipe             two register stages of 129 bits                        600
+ddc_apb_regs, ddc_handshake    APB slave, settings, status, counters, table         2,500
+                               access, clock-domain handshake
+wrappers                       SRAM macros, clock gates, synchronizers
+**Total**                      with 16 queue entries                                28,600
+=============================  ===================================================  ======
+
+3.2 Queue depth as the sizing parameter
+---------------------------------------
+
+EVENT_QUEUE_DEPTH, a parameter of ddc_channel, may lie between 8 and 24
+entries. It is the one size that moves the cell count by whole percents,
+and it sets how many events ride out a stall of the downstream port. The
+depth is set once, after the first synthesis, to bring the scan-inserted
+cell count nearest 30,000 cells. The rule is
+
+   depth = 16 + round((30,000 - C16) / Centry), limited to 8 to 24,
+
+where C16 is the cell count at depth 16 and Centry the cells per entry,
+taken as one eighth of the difference between syntheses at depths 24
+and 16. An entry holds 64 data bits and a last bit with their share of the
+output multiplexer, so Centry is expected near 150 cells.
+
+The measured figures are entered in the following table.
+
+========================  =====================================
+Figure                    Value
+========================  =====================================
+C16                       derived at the first synthesis
+Centry                    derived at the first synthesis
+EVENT_QUEUE_DEPTH         derived at the first synthesis
+========================  =====================================
+
+3.3 Pipeline
+------------
+
+The pipeline runs at one pair per cycle and never stalls. The following
+table gives the clk edge at which each step takes place for the pixel
+sampled at edge n.
+
+======================  ========================================================
+Edge                    Step
+======================  ========================================================
+n                       pixel pair and markers sampled into the input registers
+n + 1                   framing decision, position, swath acceptance
+n + 2 to n + 7          line-buffer read and the two interpolation passes
+n + 8                   pair at the ring input, histogram read on port A (the
+                        front delay DA = 8)
+n + 9                   read data captured at the histogram macro pins
+n + 10                  incremented word written on port B
+n + 3,086               pair at the ring output, fit-bank look-up
+n + 3,087 to n + 3,094  eight correction stages
+n + 3,095               event offered to the queue
+n + 3,096               event transferred, if the queue was empty and
+                        evt_tready high
+======================  ========================================================
+
+The latency L = 3,096 cycles is 12 line times (3,072 cycles) plus
+24 cycles, made up of the front delay of 8, the ring's 6 cycles of packing
+and read access beyond its 3,072 slots, and 10 cycles of correction and
+queue. The ring is written every cycle whether a pair is valid or not, so
+the latency counts cycles and does not depend on idle cycles. The final
+revision's extra correction stages, at most 16, are taken out of the ring,
+so L is the same in both revisions.
+
+4 Band timeline
+===============
+
+The fit of a band must be in the fit bank before the first pair of that
+band leaves the ring. The following timeline counts edges from the first
+pair of a band at the input, for a band without idle cycles.
+
+==================================================  ==========================
+Step                                                Edge
+==================================================  ==========================
+first pair sampled                                  0
+last pair sampled                                   2,047
+last histogram write                                2,057
+read-back of the band's pair, 512 reads             2,058 to 2,569
+read-back of window w ends                          2,121 + 64 w
+fit of window w written (64 cycles later)           2,185 + 64 w
+fit of window 7 written                             2,633
+first pair of the band at the ring output           3,086
+first pair's event transferred (L)                  3,096
+==================================================  ==========================
+
+The last fit is written 453 cycles before it is needed. The 16 idle cycles
+allowed between lines delay the end of a band by up to 7 x 16 = 112 cycles
+but do not move its first pair's arrival at the ring output, so 341 cycles
+remain in the worst case.
+
+The fit bank has two banks, selected by bit 0 of the band sequence number.
+A bank is rewritten only by the band after next. When bands follow at the
+full rate, band b + 2 begins at least 4,096 cycles after band b, so its
+first fit is written at edge 6,281 or later. The last pair of band b leaves
+the ring at edge 5,245 at the latest (5,133 plus 112 idle cycles), so the
+bank is free more than 1,000 cycles before it is rewritten.
+
+The histogram pair of band b is used again by band b + 2, after its
+read-back and clear have ended at edge 2,569.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The eight macros are the kit's, each behind a wrapper that ties A_DLY and
+B_DLY to 1, the BIST inputs to 0 and the bit masks to all ones, and holds
+the capture register at the data outputs. A read issued at edge k has its
+data in that register after edge k + 1. The following table lists the
+instances.
+
+==================  ================================  =================  ===============================
+Instance            Macro                             Size (um)          Use
+==================  ================================  =================  ===============================
+u_line_ram          RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36     previous reference line
+u_hist_ram0..3      RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77    joint histograms, port A reads,
+                                                                         port B writes
+u_delay_ram0..1     RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34    delay ring of pixel pairs
+u_noise_ram         RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78    noise model limits
+==================  ================================  =================  ===============================
+
+The macros cover 1,002,783 um2. Their signal pins sit along one long edge
+on Metal2, and their supply pins are Metal4 stripes. Inside the macros
+Metal1 to Metal4 are blocked.
+
+5.2 Packing
+-----------
+
+Each memory is packed so that no macro port is asked for more than one
+access per cycle. The following table summarizes the packing and the
+access rate.
+
+===============  ===========================================  ===================================
+Memory           Word and address                             Accesses
+===============  ===========================================  ===================================
+line buffer      8 pixels a word, pixel k at bits 8k+7:8k,    one write of the current line and
+                 word address {line[0], x[7:3]}               one read of the previous line every
+                                                              8 cycles
+histogram        two 16-bit bins a word, 512 words a bank,    one read and one write a cycle in
+                 two banks a pair (section 6.2)               the active pair, one read and one
+                                                              clear a cycle in the pair being
+                                                              read back
+delay ring       four pairs a word, pair k at bits            one write and one read every
+                 16k+15:16k with the test pixel in the        4 cycles, alternating between the
+                 upper byte, even words in u_delay_ram0 and   two macros
+                 odd words in u_delay_ram1
+noise model      one entry a word, address {C[7:3], class}    one read a cycle while correcting,
+                                                              APB access only while idle
+===============  ===========================================  ===================================
+
+The line buffer's content after power-up or a reset never reaches the
+interpolation, because line 0 of every swath uses itself as the previous
+line (section 6.1).
+
+6 Datapath arithmetic
+=====================
+
+All arithmetic is in integers, and every result is defined to the bit.
+
+6.1 Registration
+----------------
+
+The shift settings DX and DY are in sixteenths of a pixel (0 to 15). For the
+pixel at x on a line, c[x] is the current line's reference pixel and p[x]
+the previous line's. On line 0 of a swath p[x] is c[x]. At x = 0, c[-1] is
+c[0] and p[-1] is p[0]. The registered reference is
+
+   R = ((16-DX)(16-DY) c[x] + DX (16-DY) c[x-1] + (16-DX) DY p[x] + DX DY p[x-1] + 128) >> 8.
+
+The weights sum to 256, so R is 8 bits and never exceeds 255. The
+hardware forms the horizontal sums (16-DX) c[x] + DX c[x-1] and the same
+for p (12 bits each), then the vertical sum (16-DY) h_c + DY h_p (16 bits),
+adds 128 and drops 8 bits. No intermediate rounding occurs, so this equals
+the formula. The test pixel T is used unchanged.
+
+6.2 Histogram addressing and forwarding
+---------------------------------------
+
+For each pair (T, R) of an accepted swath the window is w = x[7:5], the test
+bin tb = T[7:4] and the reference bin rb = R[7:4]. The band's pair of macros
+is bit 0 of the band sequence number (pair A is u_hist_ram0 and 1, pair B
+is u_hist_ram2 and 3). Within the pair, the bank is rb[0], the half-word is
+rb[1] (bits 15:0 or 31:16) and the word address is {w, tb, rb[3:2]}. One
+address read from both banks therefore returns four bins of one window,
+which is what the read-back needs. A bin counts at most the 256 pixels of
+its window in one band, so 16 bits never wrap.
+
+The read-modify-write reads port A at edge k, captures the word at the
+macro pins at edge k + 1 and writes the incremented word on port B at edge
+k + 2. A pair that follows one or two cycles behind a pair with the same
+pair, bank and word address takes the in-flight word instead of the
+macro's, with the one-cycle-behind word taking priority. The match flags
+are computed from the registered addresses a cycle ahead, so the loop in
+one cycle is the captured word, a three-way select, a 16-bit increment of
+the selected half and the port B setup.
+
+The read-back runs over the band's pair once the last write is done. It
+reads both banks at the same address in the order window 0 to 7, then tb
+0 to 15, then rb[3:2] 0 to 3, which is 64 reads a window and 512 a band, and
+writes zero behind each read on port B. The read-back address is simply a
+counter whose bits are the address fields, the same scheme as the address
+generators of *Macro-programmable DSP architecture for parallel/pipelined
+data path units, targeted for FFT based algorithms*, section 3. The clear
+after a reset and after an abandoned band uses the same counter without
+reading.
+
+6.3 Fit arithmetic
+------------------
+
+The read-back delivers four bins a cycle. A bin is used only if its count n
+is above COUNT_FLOOR. With the bin centres r = 2 rb + 1 and t = 2 tb + 1 (in
+units of 8 gray levels), the accumulator forms the following sums over the
+used bins of a window.
+
+=======  ================  ==============  =======
+Sum      Definition        Largest value   Bits
+=======  ================  ==============  =======
+N        sum of n          256             9
+Sr       sum of n r        7,936           13
+St       sum of n t        7,936           13
+Srr      sum of n r r      246,016         18
+Srt      sum of n r t      246,016         18
+=======  ================  ==============  =======
+
+The solver then forms D = N Srr - Sr Sr (never negative, at most
+14,745,600, 24 bits) and Nm = N Srt - Sr St (signed, magnitude at most
+14,745,600, 25 bits). The window is degenerate if N < MIN_COUNT or D = 0,
+which includes N = 0. Its results are defined as follows.
+
+=========  ========================  ====================================================
+Result     Format                    Value
+=========  ========================  ====================================================
+gain       unsigned 2.10, 12 bits    1,024 if degenerate, else 0 if Nm <= 0, else
+                                     min(4,095, floor(1,024 Nm / D))
+offset     signed quarter gray       0 if N = 0, else On = 1,024 St - gain Sr and
+           levels, 12 bits           offset = sign(On) floor(\|On\| / (32 N)), clamped to
+                                     -2,048 to 2,047
+variance   gray levels squared,      0 if degenerate, else
+           16 bits                   min(65,535, floor(64 D / (N N)))
+class      3 bits                    0 if degenerate, else the number of thresholds
+                                     CLASS_THRESHOLD0 to 6 with variance >= threshold
+=========  ========================  ====================================================
+
+The offset is truncated toward zero. A degenerate window thus gets gain 1.0
+and the mean difference between test and reference as its offset. The
+variance never exceeds 14,400 with these bin centres, so its clamp does not
+act, and it is kept only to define the field. On lies between -32,497,920
+and 8,126,464 (26 bits signed).
+
+The solver uses one 18 x 13 bit multiplier for its six products (N Srr,
+Sr Sr, N Srt, Sr St, N N and gain Sr) and one divider that produces two
+quotient bits a cycle for the gain, the variance and the offset. It takes
+32 cycles a window, half the read-back's 64, and the sums are double
+buffered between the accumulator and the solver. The result of window w is
+written into the fit bank, bank band_seq[0] and entry w, with the band
+sequence number as its tag, 64 cycles after the window's read-back ends.
+
+6.4 Delay ring and line-start queue
+-----------------------------------
+
+The ring holds 768 words of four pairs, 3,072 slots. Every frame of four
+cycles reads the oldest word of the ring and then writes the newest word
+to the same address, in the macro whose turn it is. A slot written at the
+ring input reaches the ring output 3,078 cycles later. The ring uses 384
+of the 512 words of each macro, and the final revision takes its extra
+stages from these words.
+
+Valid, position and band are not stored in the ring. The input stage
+places a mark in the slot of each line start of an accepted swath, of
+every swath end and of every framing error, with the line, swath and band
+sequence numbers. The marks wait in a 16-entry queue beside the ring and
+are taken off at the ring output when their slot arrives. The correction
+side regenerates valid, x, line and band from them. The queue cannot
+overflow. Line starts that enter it are at least 256 cycles apart, so at
+most 13 fit in the 3,078 cycles of the ring, and swath ends are at least
+2,048 cycles apart, which adds at most 2, for 15 entries. A framing error
+adds one mark and stops the line starts of its swath, and a swath that
+follows an error with a clear starts at least 523 cycles later.
+
+6.5 Correction and noise-model index
+------------------------------------
+
+A pixel of a queued line is corrected only if the fit-bank entry of its
+window, in bank band_seq[0], holds the tag of its band. Otherwise it gives
+no event. With gain g, offset o and class k from that entry,
+
+   C = clamp((4 g R + 1,024 o + 2,048) >> 12, 0, 255),
+
+with an arithmetic shift (floor). The sum lies between -2,097,152 and
+6,273,028 and needs 24 bits signed. The residual T - C is 9 bits signed.
+The noise model is read at index {C[7:3], k}, so C[7:3] forms index bits
+7:3 and the class bits 2:0. Bits 7:0 of the entry are the upper limit and
+bits 15:8 the lower limit. The pixel is a defect if the residual is above
+the upper limit or below minus the lower limit.
+
+7 Settings and copies
+=====================
+
+7.1 Copies
+----------
+
+Software writes the settings on APB into the pclk-domain registers. Each
+write is carried at once through the four-phase handshake into a shadow
+copy in the clk domain, and the APB access completes only when the shadow
+has taken it. The input stage loads the shadow into its working copy in the
+cycle of an accepted swath start, so a swath runs with the settings that
+stood at its start.
+
+The last band of a swath is read back and fitted while the next swath may
+already run with new settings. The fit settings therefore have two working
+copies, indexed by bit 0 of the swath number, and the copy index travels
+with the band into the read-back. The following table lists what each copy
+holds and who reads it.
+
+=================================================  ============  ===================================
+Setting                                            Copies        Used by
+=================================================  ============  ===================================
+ENABLE                                             shadow only   swath acceptance
+DX, DY                                             one working   registration of the active swath
+COUNT_FLOOR, MIN_COUNT, CLASS_THRESHOLD0 to 6      two working   accumulator and solver of the
+                                                                 band being fitted
+noise model                                        u_noise_ram   correction, fixed while busy
+=================================================  ============  ===================================
+
+For swaths that end normally two copies suffice. Such a swath covers at
+least one band of 2,048 cycles, and the fit of a band ends 586 cycles after
+its last pair, so no band of swath k is still being fitted when swath k + 2
+starts. The correction reads no
+setting except the noise model, which cannot change while the channel is
+busy.
+
+7.2 Busy and ready
+------------------
+
+The clk domain is busy from an accepted swath start until the swath-end or
+abandon record of the last swath has been offered to the queue with no
+swath active. Noise-model writes are refused while it is busy, while
+ENABLE is set and while the clk domain is in reset, so a table write never
+meets a look-up.
+
+Ready means that no clear and no read-back is pending or running on either
+histogram pair. A read-back is pending from the edge after a band's last
+pair, and a clear from the edge after a framing error or after the reset
+synchronizer releases, until its window begins.
+
+7.3 Swath acceptance
+--------------------
+
+A swath start is accepted only if ENABLE is set in the shadow, the pclk
+domain is out of reset, no swath is active, no clear is pending or running
+on either pair, and no read-back is pending or running on the pair that
+the swath's first band will use. The last rule lets a swath follow the
+previous one without an idle cycle while the previous band's pair is read
+back, because the next band uses the other pair.
+
+8 Event queue and records
+=========================
+
+The queue holds EVENT_QUEUE_DEPTH entries of 64 data bits and a last bit.
+The head entry is a register on the output pins and the others form a
+ring behind it, so evt_tready steers only the head and the read pointer.
+At most one event and one record are offered in a cycle, and the record
+goes in first. Events are admitted only while at least three entries would
+stay free after the record, so the last two entries are kept for records
+and the records of two swaths always find room in a queue full of events.
+The admission rules, the word layouts and the longest stall that keeps
+every record are specified in the interface document.
+
+The record of a swath carries the number of lines completed and the
+numbers of events admitted and dropped for that swath. The correction keeps
+these per-swath counts, from the admitted and dropped pulses of the queue,
+and formats the record when the swath-end or abandon mark leaves the ring.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle with sides 3:2, wider east-west. Its core is
+inset by a margin m = 10 um on every side. Utilization is the
+standard-cell area of the synthesized, scan-inserted netlist over the core
+area less the macro area,
+
+   U = Acell / (Wcore Hcore - Amacro), with Amacro = 1,002,783 um2.
+
+This is the figure that moves from 51% to about 55% (0.51 x 1.08) when the
+final revision adds 8% of cells in the same outline, and it ignores the
+macros, whose area does not change. For the base netlist U = 51%, so
+
+   (W - 2m)(H - 2m) = Acell / 0.51 + Amacro, with W = 1.5 H.
+
+Row 3 (section 9.2) holds two delay macros of 784.48 um and the central
+column of 100 um with a 10 um halo on each side, so the core must be at
+least 2 x 784.48 + 120 = 1,688.96 um wide. At 51% that core width
+corresponds to a cell area of about 452,700 um2. If the first synthesis
+measures less, the rows are planned again before the outline is fixed.
+
+The outline is derived once, from the first scan-inserted netlist, and is
+then frozen with the RTL. It never grows. The following table holds the
+estimate from the unit cell counts and, in its last column, the values of
+record.
+
+=============================  ======================  ==================================
+Figure                         Estimate                Value of record
+=============================  ======================  ==================================
+Acell (scan-inserted)          540,000 um2             derived at the first synthesis
+die W x H                      1,783.5 x 1,189.0 um    derived at the first synthesis
+core Wcore x Hcore             1,763.5 x 1,169.0 um    derived at the first synthesis
+histogram channel height h1    150 um                  derived at the first synthesis
+main channel height h2         219 um                  derived at the first synthesis
+U, base revision               51%                     derived at the first synthesis
+U, final revision              55%                     measured at its synthesis
+=============================  ======================  ==================================
+
+9.2 Rows
+--------
+
+The macros stand in four rows whose pins face two logic channels, so that
+every memory's logic sits at its pins. The following table lists the rows
+from north to south.
+
+==================  ===========================================  ===========  ==================
+Row                 Contents, west to east                       Orientation  Pins face
+==================  ===========================================  ===========  ==================
+1, north edge       u_hist_ram0, column, u_hist_ram1             R0           south
+histogram channel   read-modify-write lanes along the macro
+                    pins, fit accumulator, solver and bank in
+                    the middle
+2                   u_hist_ram2, column, u_hist_ram3             MX           north
+3                   u_delay_ram0, column, u_delay_ram1, back     R0           south
+                    to back with row 2
+main channel        pixel input and registration (west),
+                    delay interface and registers (middle),
+                    correction and event queue (east)
+4, south edge       u_line_ram (west), south pins,               MX           north
+                    u_noise_ram (east)
+==================  ===========================================  ===========  ==================
+
+Every macro has a 10 um halo. Rows 2 and 3 are 10 um apart. The inner edges
+of the macros in rows 1 to 3 and of u_line_ram stand 60 um either side of
+the core's centre line, so the gaps of all rows form one column 100 um wide.
+u_noise_ram stands against the east side of the core. Measured from the
+core's south edge, row 4 starts at 0, the main channel at 128.78 um, row 3
+at 138.78 + h2, row 2 at 340.12 + h2, the histogram channel at 569.89 + h2,
+and row 1 at Hcore - 219.77. The two channel heights therefore add up to
+Hcore - 799.66 um, about 369 um for the estimate, and they are split in
+proportion to the cell area of the units they hold. The areas beside the
+macros at the outer ends of rows 1 and 2 (about 126 um wide) belong to the
+histogram channel.
+
+9.3 Column and pins
+-------------------
+
+The column is sized from its wires. The die-memory write bus (129 wires)
+runs straight up it on Metal2 and Metal4, and so do about 70 wires that
+carry the pairs to the histogram lanes and the fits back to the correction.
+Metal2 and Metal4 each give about 208 tracks in 100 um, so the 200 wires
+use half of the tracks and leave room for the clock and for repeaters,
+which stand in the column between the rows. Metal5 is horizontal in this
+kit and holds the grid over the macros, so the column is the only way
+across the macro rows.
+
+The following table places the pins. Pins on the north and south edges use
+Metal2 and Metal4, and pins on the west and east edges Metal3.
+
+==============  ========================================  ====  ===================================
+Edge            Ports                                     Pins  Position
+==============  ========================================  ====  ===================================
+west            pixels                                    20    height of the main channel
+east            events                                    67    height of the main channel
+south           dmw_in, APB, scan, clocks and resets      232   between u_line_ram and u_noise_ram
+                                                                (about 505 um), clocks and resets
+                                                                next to the column
+north           dmw_out                                   129   in the column, about 0.9 um apart
+                                                                over the two layers
+==============  ========================================  ====  ===================================
+
+10 Power grid
+=============
+
+The grid serves VDD and VSS. The macros' VDDARRAY pins join VDD. The grid
+has three layers.
+
+* Metal1 rails, 0.44 um wide, follow every cell row.
+* TopMetal1 straps run north-south over the whole core, VDD and VSS
+  alternating, 4.0 um wide with one pair every 75.6 um (20 rows). They are
+  the block's supply pins. The rails reach them through stacked vias.
+* Metal5 straps run east-west over every macro row, 5.0 um wide with one
+  VDD and one VSS strap every 40 um, and connect the macros' Metal4 supply
+  stripes to the TopMetal1 straps above.
+
+TopMetal2 is left to the chip. Its straps cross the block's TopMetal1 pins
+and feed the block only at those crossings, at the pitch given in
+*ddc_channel integration notes*, section 3. The static drop must stay
+within 3% on each rail, which is the block's share of the chip's budget.
+
+The drop in the logic channels is small. A TopMetal1 segment between two
+feeds 100 um apart serves about 0.12 mA and drops microvolts, and a Metal1
+rail between straps 75.6 um apart drops well under 0.1 mV. The macros draw
+the largest local currents (an active histogram macro near 8 mA at the
+typical corner), so the Metal5 straps over the rows and their via arrays
+carry most of the drop. The TopMetal1 pitch keeps every Metal4 stripe of a
+macro within 38 um of a strap. These are hand estimates, and the analysis
+at the workload's activity decides.
+
+11 Scan and clock gating
+========================
+
+Full scan has eight chains, seven on clk and one on pclk, with their ports
+scan_in[7:0] and scan_out[7:0] on the south edge. Chain 7 is the pclk
+chain. All flip-flops except the first stages of the synchronizers is on a
+chain, the macros are not. Scan cells replace the flip-flops before
+placement, and the chains are stitched by location after global placement,
+so that each chain runs through one region of the core and the lengths of
+the clk chains differ by at most one cell. In shift mode scan_mode bypasses
+the reset synchronizers and scan_en opens the clock gates. The macro
+contents are undefined after scan test, so the noise model must be loaded
+again.
+
+Clock gates are kit cells (sg13g2_slgcp_1) behind ddc_clock_gate, with the
+enable on GATE and scan_en on SCE. They gate the following groups:
+
+* the fit accumulator, solver and bank while no band is being fitted,
+* the event queue entries, each loaded only when an entry is written,
+* the settings registers on both clocks and the working copies,
+* the data registers of the write bus, which load only with a valid
+  word.
+
+A gate's clock arrives ahead of the registers it feeds by the delay of the
+tree behind it, about 0.4 ns, so the enable logic is kept to one register
+and a few gates.
+
+12 Timing
+=========
+
+12.1 Budgets
+------------
+
+At the slow corner (1.08 V, 125 C) a clk cycle of 8.333 ns less 250 ps of
+uncertainty leaves 8.083 ns, and every path delay is derated by 5%. The
+following table recomputes the paths that set the floorplan, with the
+derate applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12
+
+   * - Path
+     - Estimate
+     - Available
+     - Slack
+   * - two-port macro read to its capture register (6.62 x 1.05 + 0.25)
+     - 7.20 ns
+     - 8.48 ns
+     - 1.28 ns
+   * - 512x64 macro read to its capture register (6.48 x 1.05 + 0.25)
+     - 7.05 ns
+     - 8.48 ns
+     - 1.43 ns
+   * - 64x64 and 256x32 macro read (5.20 x 1.05 + 0.25)
+     - 5.71 ns
+     - 8.48 ns
+     - 2.77 ns
+   * - histogram loop into port B (captured word, select, increment)
+     - 3.36 ns
+     - 8.51 ns
+     - 5.15 ns
+   * - write bus, south to north register (1,200 um, four buf_4 repeaters)
+     - 1.75 ns
+     - 8.08 ns
+     - 6.33 ns
+   * - pixel pin to first register
+     - 0.65 ns
+     - 4.78 ns
+     - 4.13 ns
+   * - evt_tready pin to queue registers
+     - 1.60 ns
+     - 3.88 ns
+     - 2.28 ns
+   * - event register to pin
+     - 0.85 ns
+     - 3.88 ns
+     - 3.03 ns
+   * - write bus pin to register, register to pin
+     - 0.85 ns
+     - 3.48 ns
+     - 2.63 ns
+   * - APB pin to register, register to pin
+     - 1.20 ns
+     - 10.75 ns
+     - 9.55 ns
+
+The estimates for port paths count a pin buffer, up to 300 um of wire and
+the register's clock to output or setup, and for evt_tready the pop logic
+of the queue. The read paths gain the macros' clock offset of 0.4 ns (section 12.3). The
+histogram loop loses that offset at port B but gains the negative data
+setup of the macro (-0.83 ns), so it has 8.083 - 0.4 + 0.83 = 8.51 ns.
+The port budgets are the clock period less the input or output delay and
+the uncertainty. They count from the mean clock arrival at the port
+registers, so the insertion delay neither adds to nor takes from them, and
+the skew of the port registers about that mean comes out of the slack. The
+APB budget is 20 - 9 - 0.25 = 10.75 ns. Outputs are driven from registers,
+and each switching port has a buffer placed at its pin.
+
+Fanout is limited to 8 on every net, clocks included, and slew and
+capacitance to the Liberty limits.
+
+12.2 Port constraints
+---------------------
+
+The following table gives the delays, drivers and loads that the
+constraints place on the ports in function mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 12
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - ``pix_*``
+     - clk
+     - 3.3 ns
+     -
+     -
+   * - evt_tready
+     - clk
+     - 4.2 ns
+     -
+     -
+   * - evt_tvalid, evt_tdata, evt_tlast
+     - clk
+     -
+     - 4.2 ns
+     - 10 fF
+   * - dmw_in_valid, dmw_in_data
+     - clk
+     - 4.6 ns
+     -
+     -
+   * - dmw_out_valid, dmw_out_data
+     - clk
+     -
+     - 4.6 ns
+     - 10 fF
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata
+     - pclk
+     - 9 ns
+     -
+     -
+   * - apb_prdata, apb_pready, apb_pslverr
+     - pclk
+     -
+     - 9 ns
+     - 10 fF
+   * - scan_in (shift mode)
+     - clk, pclk
+     - 10 ns
+     -
+     -
+   * - scan_out (shift mode)
+     - clk, pclk
+     -
+     - 10 ns
+     - 10 fF
+
+The minimum input and output delays are 0. Every input, clocks and resets
+included, is driven by sg13g2_buf_4. The neighbouring logic of the chip
+ends in a register and a buffer placed at the block edge by the chip's
+placement, and buf_4 sits in the middle of the kit's buffer range. At the
+slow corner its output slope of about 1.26 ns/pF gives a transition near
+0.17 ns into 94 fF, which covers the pin, its input buffer and several
+hundred microns of wire. A stronger driver would flatter the input paths,
+and sign-off accepts none above drive 8. The outputs carry 10 fF, which
+is one register or buffer input in the receiving logic (1.5 to 3.5 fF) and
+about 40 um of wire at the kit flow's 0.17 fF/um. rst_n and presetn are
+asynchronous and are bounded only at their synchronizers.
+
+12.3 Macro clock offset
+-----------------------
+
+The macros' clock pins are built to arrive 0.4 ns (at the slow corner)
+before the mean of the register tree. The following table lists the macro
+figures that set this offset, at a clock transition near 0.2 ns and a data
+transition near 0.1 ns.
+
+=============================================  ==================  ==================
+Figure                                         Slow                Fast
+=============================================  ==================  ==================
+input hold, address and data pins              0.78 to 1.01 ns     0.30 to 0.38 ns
+input hold, MEN, WEN and REN                   0.45 to 0.49 ns     0.20 to 0.22 ns
+input setup, address and data pins             -0.90 to -0.68 ns   -0.28 to -0.20 ns
+input setup, MEN, WEN and REN                  -0.15 to 0.36 ns    -0.04 to 0.17 ns
+clock to output, 512x32 two-port               6.62 ns             2.42 ns
+clock to output, 512x64                        6.48 ns             2.38 ns
+clock to output, 64x64 and 256x32              5.20 ns             1.91 ns
+register clock to output (sg13g2_dfrbp_1)      0.31 to 0.34 ns     0.15 to 0.16 ns
+=============================================  ==================  ==================
+
+A register launching into a macro input reaches the pin one clock to
+output later, at least 0.30 ns at the slow corner and 0.14 ns at the fast
+one after the 5% early derate. The hold windows with their 50 ps of
+uncertainty end 1.06 ns and 0.43 ns after the macro clock, which leaves
+deficits of 0.76 ns and 0.29 ns at a macro whose clock is balanced with the
+registers.
+An early macro clock removes its offset from these deficits at every macro
+input, and it adds the same amount to the read paths, whose clock to output
+is the longest delay in the design.
+
+The offset is built from clock buffers, so it shrinks with the corner to
+about 0.22 ns at the fast corner. At 0.4 ns it covers most of the fast
+deficit and over half of the slow one. The remainder is repaired with
+delay cells on the address and data pins, whose setup times are negative,
+so the repair costs no setup. A larger offset would be taken from the
+setup of the enable pins, whose setup is positive, and from the control
+paths behind them. The capture registers behind the macro outputs set an upper
+bound far above this. At the fast corner the shortest clock to output
+(1.91 ns, 1.81 ns after derate) must exceed the offset by the register's
+hold and 50 ps, which allows an offset of about 1.7 ns.
+
+12.4 Clock-domain crossings
+---------------------------
+
+Every path between clk and pclk goes through ddc_sync or is a bundle held
+stable under a synchronized request or acknowledge. These paths are bounded
+with set_max_delay of 8.333 ns, one period of the faster clock, ignoring
+clock latency, and their hold checks are removed. The reset inputs are
+bounded in the same way at the first stages of their synchronizers. There
+are no other exceptions.
