@@ -90,9 +90,32 @@ module ddc_channel #(
   // Front status
   logic         swath_active;
   logic         hist_ready;
+  logic         hist_clearing;
+  logic [1:0]   hist_reading;
   logic         start_accepted;
   logic         start_ignored;
   logic         framing_error;
+
+  // Input stage to registration
+  logic         px_valid;
+  logic [7:0]   px_test;
+  logic [7:0]   px_ref;
+  logic [7:0]   px_x;
+  logic         px_line_odd;
+  logic         px_first_line;
+  logic [3:0]   px_dx;
+  logic [3:0]   px_dy;
+
+  // Input stage to histogram
+  logic [2:0]   hist_window;
+  logic         hist_pair;
+  logic         hist_band_end;
+  logic         hist_abandon;
+  logic         band_closed;
+  logic         band_abandoned;
+  logic         band_pair;
+  logic [7:0]   band_tag;
+  logic         band_copy;
 
   // Read-back stream
   logic         rb_valid;
@@ -197,12 +220,12 @@ module ddc_channel #(
   logic [5:0]   line_ram_addr;
   logic [63:0]  line_ram_wdata;
   logic [63:0]  line_ram_rdata;
-  logic [3:0]   hist_ram_read_enable;
-  logic [8:0]   hist_ram_read_addr  [4];
-  logic [31:0]  hist_ram_rdata      [4];
-  logic [3:0]   hist_ram_write_enable;
-  logic [8:0]   hist_ram_write_addr [4];
-  logic [31:0]  hist_ram_wdata      [4];
+  logic [3:0]   hist_read_enable;
+  logic [35:0]  hist_read_addr;
+  logic [127:0] hist_rdata;
+  logic [3:0]   hist_write_enable;
+  logic [35:0]  hist_write_addr;
+  logic [127:0] hist_wdata;
   logic         delay_ram0_enable;
   logic         delay_ram1_enable;
   logic         delay_ram_write;
@@ -215,6 +238,115 @@ module ddc_channel #(
   logic [7:0]   noise_addr;
   logic [31:0]  noise_wdata;
   logic [31:0]  noise_rdata;
+
+  // ==========================================================================
+  // Pixel input, registration and histogram
+  // ==========================================================================
+  ddc_pixel_input u_pixel_input (
+    .clk                 (clk),
+    .rst_n               (clk_rst_n),
+    .pix_valid           (pix_valid),
+    .pix_test            (pix_test),
+    .pix_ref             (pix_ref),
+    .pix_line_start      (pix_line_start),
+    .pix_swath_start     (pix_swath_start),
+    .pix_swath_end       (pix_swath_end),
+    .set_enable          (set_enable),
+    .set_dx              (set_dx),
+    .set_dy              (set_dy),
+    .set_count_floor     (set_count_floor),
+    .set_min_count       (set_min_count),
+    .set_class_threshold (set_class_threshold),
+    .pclk_in_reset       (pclk_in_reset),
+    .hist_clearing       (hist_clearing),
+    .hist_reading        (hist_reading),
+    .px_valid            (px_valid),
+    .px_test             (px_test),
+    .px_ref              (px_ref),
+    .px_x                (px_x),
+    .px_line_odd         (px_line_odd),
+    .px_first_line       (px_first_line),
+    .px_dx               (px_dx),
+    .px_dy               (px_dy),
+    .mark_valid          (mark_valid),
+    .mark_start          (mark_start),
+    .mark_end            (mark_end),
+    .mark_abandon        (mark_abandon),
+    .mark_first_line     (mark_first_line),
+    .mark_line           (mark_line),
+    .mark_swath          (mark_swath),
+    .mark_band_seq       (mark_band_seq),
+    .hist_window         (hist_window),
+    .hist_pair           (hist_pair),
+    .hist_band_end       (hist_band_end),
+    .hist_abandon        (hist_abandon),
+    .band_closed         (band_closed),
+    .band_abandoned      (band_abandoned),
+    .band_pair           (band_pair),
+    .band_tag            (band_tag),
+    .band_copy           (band_copy),
+    .fit_count_floor     (fit_count_floor),
+    .fit_min_count       (fit_min_count),
+    .fit_class_threshold (fit_class_threshold),
+    .swath_active        (swath_active),
+    .start_accepted      (start_accepted),
+    .start_ignored       (start_ignored),
+    .framing_error       (framing_error)
+  );
+
+  ddc_registration u_registration (
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .px_valid        (px_valid),
+    .px_test         (px_test),
+    .px_ref          (px_ref),
+    .px_x            (px_x),
+    .px_line_odd     (px_line_odd),
+    .px_first_line   (px_first_line),
+    .px_dx           (px_dx),
+    .px_dy           (px_dy),
+    .ring_valid      (ring_valid),
+    .ring_test       (ring_test),
+    .ring_ref        (ring_ref),
+    .line_ram_enable (line_ram_enable),
+    .line_ram_write  (line_ram_write),
+    .line_ram_addr   (line_ram_addr),
+    .line_ram_wdata  (line_ram_wdata),
+    .line_ram_rdata  (line_ram_rdata)
+  );
+
+  ddc_histogram u_histogram (
+    .clk               (clk),
+    .rst_n             (clk_rst_n),
+    .ring_valid        (ring_valid),
+    .ring_test         (ring_test),
+    .ring_ref          (ring_ref),
+    .hist_window       (hist_window),
+    .hist_pair         (hist_pair),
+    .hist_band_end     (hist_band_end),
+    .hist_abandon      (hist_abandon),
+    .band_closed       (band_closed),
+    .band_abandoned    (band_abandoned),
+    .band_pair         (band_pair),
+    .band_tag          (band_tag),
+    .band_copy         (band_copy),
+    .hist_ready        (hist_ready),
+    .hist_clearing     (hist_clearing),
+    .hist_reading      (hist_reading),
+    .rb_valid          (rb_valid),
+    .rb_window         (rb_window),
+    .rb_tbin           (rb_tbin),
+    .rb_rbin_hi        (rb_rbin_hi),
+    .rb_count          (rb_count),
+    .rb_band_seq       (rb_band_seq),
+    .rb_copy           (rb_copy),
+    .hist_read_enable  (hist_read_enable),
+    .hist_read_addr    (hist_read_addr),
+    .hist_rdata        (hist_rdata),
+    .hist_write_enable (hist_write_enable),
+    .hist_write_addr   (hist_write_addr),
+    .hist_wdata        (hist_wdata)
+  );
 
   // ==========================================================================
   // Fit
@@ -407,6 +539,7 @@ module ddc_channel #(
     .acknowledge     (acknowledge),
     .reply_rdata     (reply_rdata),
     .reply_error     (reply_error),
+    .clk_reset_n     (rst_n),
     .pclk_alive      (pclk_alive),
     .clk_alive       (clk_alive),
     .clk_reset_seen  (clk_reset_seen),
@@ -480,42 +613,42 @@ module ddc_channel #(
 
   ddc_sram_2p_512x32 u_hist_ram0 (
     .clk          (clk),
-    .read_enable  (hist_ram_read_enable[0]),
-    .read_addr    (hist_ram_read_addr[0]),
-    .rdata        (hist_ram_rdata[0]),
-    .write_enable (hist_ram_write_enable[0]),
-    .write_addr   (hist_ram_write_addr[0]),
-    .wdata        (hist_ram_wdata[0])
+    .read_enable  (hist_read_enable[0]),
+    .read_addr    (hist_read_addr[8:0]),
+    .rdata        (hist_rdata[31:0]),
+    .write_enable (hist_write_enable[0]),
+    .write_addr   (hist_write_addr[8:0]),
+    .wdata        (hist_wdata[31:0])
   );
 
   ddc_sram_2p_512x32 u_hist_ram1 (
     .clk          (clk),
-    .read_enable  (hist_ram_read_enable[1]),
-    .read_addr    (hist_ram_read_addr[1]),
-    .rdata        (hist_ram_rdata[1]),
-    .write_enable (hist_ram_write_enable[1]),
-    .write_addr   (hist_ram_write_addr[1]),
-    .wdata        (hist_ram_wdata[1])
+    .read_enable  (hist_read_enable[1]),
+    .read_addr    (hist_read_addr[17:9]),
+    .rdata        (hist_rdata[63:32]),
+    .write_enable (hist_write_enable[1]),
+    .write_addr   (hist_write_addr[17:9]),
+    .wdata        (hist_wdata[63:32])
   );
 
   ddc_sram_2p_512x32 u_hist_ram2 (
     .clk          (clk),
-    .read_enable  (hist_ram_read_enable[2]),
-    .read_addr    (hist_ram_read_addr[2]),
-    .rdata        (hist_ram_rdata[2]),
-    .write_enable (hist_ram_write_enable[2]),
-    .write_addr   (hist_ram_write_addr[2]),
-    .wdata        (hist_ram_wdata[2])
+    .read_enable  (hist_read_enable[2]),
+    .read_addr    (hist_read_addr[26:18]),
+    .rdata        (hist_rdata[95:64]),
+    .write_enable (hist_write_enable[2]),
+    .write_addr   (hist_write_addr[26:18]),
+    .wdata        (hist_wdata[95:64])
   );
 
   ddc_sram_2p_512x32 u_hist_ram3 (
     .clk          (clk),
-    .read_enable  (hist_ram_read_enable[3]),
-    .read_addr    (hist_ram_read_addr[3]),
-    .rdata        (hist_ram_rdata[3]),
-    .write_enable (hist_ram_write_enable[3]),
-    .write_addr   (hist_ram_write_addr[3]),
-    .wdata        (hist_ram_wdata[3])
+    .read_enable  (hist_read_enable[3]),
+    .read_addr    (hist_read_addr[35:27]),
+    .rdata        (hist_rdata[127:96]),
+    .write_enable (hist_write_enable[3]),
+    .write_addr   (hist_write_addr[35:27]),
+    .wdata        (hist_wdata[127:96])
   );
 
   ddc_sram_1p_512x64 u_delay_ram0 (
