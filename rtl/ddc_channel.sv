@@ -35,15 +35,21 @@ module ddc_channel #(
   output logic         apb_pready,
   output logic         apb_pslverr,
 
-  // Scan
+  // Scan, chains stitched after synthesis
   input  logic         scan_mode,
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out,
 
   // Clocks and resets
   input  logic         clk,
+  // rst_n also reaches a pclk synchronizer as data, so that APB refusals
+  // follow the pin.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         pclk,
   input  logic         presetn
 );
@@ -68,7 +74,6 @@ module ddc_channel #(
     .rst_n_out (pclk_rst_n)
   );
 
-  // Chains are stitched after synthesis.
   assign scan_out = '0;
 
   // ==========================================================================
