@@ -293,8 +293,9 @@ All arithmetic is in integers, and every result is defined to the bit.
 
 The shift settings DX and DY are in sixteenths of a pixel (0 to 15). For the
 pixel at x on a line, c[x] is the current line's reference pixel and p[x]
-the previous line's. On line 0 of a swath p[x] is c[x]. At x = 0, c[-1] is
-c[0] and p[-1] is p[0]. The registered reference is
+the previous line's. On the first line of a swath p[x] is c[x]. A line
+whose 12-bit number has wrapped to 0 is not a first line and uses the line
+before it. At x = 0, c[-1] is c[0] and p[-1] is p[0]. The registered reference is
 
    R = ((16-DX)(16-DY) c[x] + DX (16-DY) c[x-1] + (16-DX) DY p[x] + DX DY p[x-1] + 128) >> 8.
 
