@@ -1,0 +1,132 @@
+=========================
+ddc_channel design review
+=========================
+
+1 Result
+========
+
+The plan was reviewed against the requirements before design work began.
+Each finding was shown with a failing case worked through the plan, and the
+plan was fixed before the units were written. The histogram read-modify-write
+with its forwarding, the delay-ring bandwidth, the macro sizes and port use,
+the pin counts, the port budgets and the metal directions were worked
+through and held. The run names below are the testbench runs
+(``+test=NAME``) and the flow runs that cover each finding.
+
+2 Findings
+==========
+
+The following table lists the findings and the one design decision that the
+queue rules added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Line 0 of a swath interpolated against the line buffer, which holds
+       the previous swath's last line or unknown data after power-up. With
+       a shift of 8/16, a reference of 10 on line 0 and 200 in the buffer
+       gave a registered reference of 105 and a false event, up to 256 in
+       a swath, and the bad pairs entered every window's fit.
+     - On the first line of a swath the current line stands in for the
+       previous one, and at x = 0 each pixel stands in for its left
+       neighbour.
+     - +test=registration (a bright swath followed at once by a dark swath
+       with a vertical shift), and the four-state reset simulation
+   * - DR-2
+     - serious
+     - Settings copied through the handshake at the swath start arrived 4
+       to 11 cycles late, so the first pixels of a swath used the previous
+       shift. The single copy also changed under the previous swath's last
+       band, which was then fitted and classed with the next swath's
+       settings.
+     - APB writes go at once into a clk-domain shadow. The input stage
+       loads it in the cycle of the swath start, and a copy index travels
+       with the data to the fit.
+     - +test=settings (back-to-back swaths with different shift, count
+       floor and class thresholds)
+   * - DR-3
+     - serious
+     - Software cleared ENABLE after a swath and reloaded the noise table.
+       The writes were accepted while the correction still read the table
+       for the last 12 lines, so those lines were checked against a mix of
+       old and new limits.
+     - A busy flag, set from an accepted swath start until the ring has
+       emptied behind the last swath end and shown in STATUS. Table
+       accesses are refused with PSLVERR while busy, enabled or in reset.
+     - +test=table_drain (a write during the drain is refused and changes
+       nothing, a write after busy falls is read back)
+   * - DR-4
+     - serious
+     - A framing error abandoned a band after about 300 pairs. Its
+       histogram pair kept those counts, since only a read-back cleared
+       it, and the next band on that pair started from them. The next
+       swath could also start while the other pair was still being
+       cleared.
+     - The abandoned band's pair is cleared without a fit. READY stays low
+       until no clear or read-back is pending or running, and a swath
+       start before that is ignored and counted.
+     - +test=framing (a short line mid-band, then a clean swath as early as
+       allowed, and a swath start during the clear)
+   * - DR-5
+     - serious
+     - The read-back delivers a window's sums every 64 cycles, but the
+       solver was budgeted at 96 cycles with one set of sums. Windows 1 to
+       7 would have been overwritten, and the last fit would have landed at
+       edge 2,891 (3,003 with line gaps) against a need at 3,086.
+     - The solver takes 32 cycles a window with a divider of two quotient
+       bits a cycle, and the sums are double buffered. The last fit lands
+       at edge 2,633 (2,745 with line gaps).
+     - +test=late_fit (16 idle cycles between every line, LATE_FIT stays
+       clear and the results match the model)
+   * - DR-6
+     - serious
+     - The swath-end record waited in a register of its own. With 3 events
+       of swath k still queued and a burst from swath k + 1, TLAST left in
+       the wrong place. With one-band swaths and evt_tready low for over
+       2,048 cycles, a second record arrived while the first waited, and
+       one was lost.
+     - Records go through the queue in order with the events. Events are
+       admitted only while three entries stay free, a record that finds no
+       room sets RECORD_LOST, and the interface document states the
+       longest stall that keeps every record.
+     - +test=backpressure (evt_tready low across two swath ends, checking
+       order, TLAST, the counts in the records and DROP_COUNT)
+   * - DR-7
+     - serious
+     - Row 3 holds two 784.48 um delay macros and the bus column. With a
+       190 um column in a 1,760 um core nothing was left for halos, and a
+       netlist 7% smaller than estimated gave a core too narrow for the
+       row.
+     - The column is sized from its wires at 100 um with 10 um halos, so
+       row 3 bounds the core width at 1,688.96 um. If the 51% core is
+       narrower, the rows are planned again before the outline is fixed.
+     - the floorplan run at the first synthesis, and
+       scripts/check_floorplan.tcl on the placed design
+   * - DR-8
+     - moderate
+     - Short lines from framing errors, or swath starts every 20 cycles,
+       pushed far more than 16 line starts into the timestamp queue within
+       one ring delay.
+     - Line starts less than 256 cycles apart are framing errors and are
+       not queued. An abandoned swath queues nothing more.
+     - +test=framing (a burst of line and swath starts a few cycles apart,
+       then a clean swath that matches the model)
+   * - DR-9
+     - moderate
+     - Swath k + 1 follows swath k without an idle cycle and its first
+       pixel is an event. The record of swath k and that event are offered
+       at the same edge, n_end + L, and a queue taking one entry a cycle
+       would have to drop or delay one of them.
+     - The queue takes both in one edge, record first, and the event only
+       if three entries stay free after the record. The event then leaves
+       one edge later than L, which the interface document states.
+     - +test=settings (back-to-back swaths with an event on the first pixel
+       of the second swath) and +test=backpressure
