@@ -624,7 +624,7 @@ has three layers.
 
 TopMetal2 is left to the chip. Its straps cross the block's TopMetal1 pins
 and feed the block only at those crossings, at the pitch given in
-*ddc_channel integration notes*, section 3. The static drop must stay
+*ddc_channel integration notes*, section 4. The static drop must stay
 within 3% on each rail, which is the block's share of the chip's budget.
 
 The drop in the logic channels is small. A TopMetal1 segment between two
