@@ -201,8 +201,8 @@ none. The markers are read only on cycles with pix_valid = 1, and
 pix_swath_start is read only together with pix_line_start. Without
 pix_line_start it is ignored and neither counted nor an error.
 
-Outside an accepted swath every pixel and marker is ignored except a swath
-start. The input is never stalled.
+Outside an accepted swath, pixels and markers are ignored except a swath
+start. The input is not stalled.
 
 The block numbers positions as follows.
 
@@ -253,7 +253,7 @@ because its first band uses the other pair.
 3.3 Framing errors
 ------------------
 
-Inside an active swath the block checks the framing at every edge. The
+Inside an active swath the block checks the framing at each edge. The
 following table lists the framing errors and where each is detected.
 
 .. list-table::
@@ -399,9 +399,9 @@ entry leaving in between. The records of swaths that end normally are at
 least 2,048 cycles apart, one band, because a swath covers at least 8 lines
 of 256 pixels. A framing error shortens this. An abandoned swath's record
 can follow the previous record in the next cycle, and a third record then
-comes at least 525 cycles after the first, because of the clear. The following table
-gives the longest run of consecutive cycles with evt_tready = 0 that keeps
-every record.
+comes at least 525 cycles after the first, because of the clear. The
+following table gives the longest run of consecutive cycles with
+evt_tready = 0 that keeps every record.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +436,9 @@ The bus passes through two registers on clk and is not otherwise
 processed. A word sampled on dmw_in_data with dmw_in_valid = 1 at edge e is
 on dmw_out_data with dmw_out_valid = 1 from just after edge e + 1, so the
 receiving logic samples it at edge e + 2. dmw_out_valid follows
-dmw_in_valid with the same delay. The data registers load only
-with a valid word, so dmw_out_data holds the last valid word and is
-undefined after reset until the first one. Words sampled while the clk
+dmw_in_valid with the same delay. The data registers load only with a
+valid word, so dmw_out_data holds the last valid word and is undefined
+after reset until the first one. Words sampled while the clk
 domain is in reset are lost.
 
 6 Registers
@@ -664,7 +664,7 @@ following holds:
 
 * pixel inputs are ignored,
 * evt_tvalid and dmw_out_valid are 0 and the queue is empty,
-* every event, record, fit and histogram count in flight is lost,
+* events, records, fits and histogram counts in flight are lost,
 * the counters, the sticky status bits and the swath and band numbers
   return to 0,
 * the clk-domain shadow settings return to 0, and the settings registers on
@@ -746,8 +746,11 @@ address or resource, or states that the order is free.
    * - write of 1 to a sticky bit and the event that sets it at one clk edge
      - the bit stays set
    * - two pairs on the same histogram word within two cycles
-     - the later pair takes the word in flight, so every pair is counted,
-       and the order of pairs is kept
+     - the later pair takes the word in flight, so each pair is counted
+       once
+   * - STATUS or counter read and an update of that register
+     - the read returns the value at the clk edge where the access is
+       carried out, before or after the update, so the order is free
    * - fit written for a band and the correction of that band
      - cannot meet with framed input, because the last fit is written at
        least 341 cycles before it is needed. If it did, the pixels corrected

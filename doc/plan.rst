@@ -280,13 +280,13 @@ noise model      one entry a word, address {C[7:3], class}    one read a cycle w
 ===============  ===========================================  ===================================
 
 The line buffer's content after power-up or a reset never reaches the
-interpolation, because line 0 of every swath uses itself as the previous
+interpolation, because the first line of a swath uses itself as the previous
 line (section 6.1).
 
 6 Datapath arithmetic
 =====================
 
-All arithmetic is in integers, and every result is defined to the bit.
+All arithmetic is in integers, and the results are defined to the bit.
 
 6.1 Registration
 ----------------
@@ -299,7 +299,7 @@ before it. At x = 0, c[-1] is c[0] and p[-1] is p[0]. The registered reference i
 
    R = ((16-DX)(16-DY) c[x] + DX (16-DY) c[x-1] + (16-DX) DY p[x] + DX DY p[x-1] + 128) >> 8.
 
-The weights sum to 256, so R is 8 bits and never exceeds 255. The
+The weights sum to 256, so R fits in 8 bits. The
 hardware forms the horizontal sums (16-DX) c[x] + DX c[x-1] and the same
 for p (12 bits each), then the vertical sum (16-DY) h_c + DY h_p (16 bits),
 adds 128 and drops 8 bits. No intermediate rounding occurs, so this equals
@@ -315,7 +315,7 @@ is u_hist_ram2 and 3). Within the pair, the bank is rb[0], the half-word is
 rb[1] (bits 15:0 or 31:16) and the word address is {w, tb, rb[3:2]}. One
 address read from both banks therefore returns four bins of one window,
 which is what the read-back needs. A bin counts at most the 256 pixels of
-its window in one band, so 16 bits never wrap.
+its window in one band, so 16 bits do not wrap.
 
 The read-modify-write reads port A at edge k, captures the word at the
 macro pins at edge k + 1 and writes the incremented word on port B at edge
@@ -354,7 +354,7 @@ Srr      sum of n r r      246,016         18
 Srt      sum of n r t      246,016         18
 =======  ================  ==============  =======
 
-The solver then forms D = N Srr - Sr Sr (never negative, at most
+The solver then forms D = N Srr - Sr Sr (not negative, at most
 14,745,600, 24 bits) and Nm = N Srt - Sr St (signed, magnitude at most
 14,745,600, 25 bits). The window is degenerate if N < MIN_COUNT or D = 0,
 which includes N = 0. Its results are defined as follows.
@@ -375,7 +375,7 @@ class      3 bits                    0 if degenerate, else the number of thresho
 
 The offset is truncated toward zero. A degenerate window thus gets gain 1.0
 and the mean difference between test and reference as its offset. The
-variance never exceeds 14,400 with these bin centres, so its clamp does not
+variance stays at or below 14,400 with these bin centres, so its clamp does not
 act, and it is kept only to define the field. On lies between -32,497,920
 and 8,126,464 (26 bits signed).
 
@@ -399,7 +399,7 @@ stages from these words.
 
 Valid, position and band are not stored in the ring. The input stage
 places a mark in the slot of each line start of an accepted swath, of
-every swath end and of every framing error, with the line, swath and band
+each swath end and of each framing error, with the line, swath and band
 sequence numbers. The marks wait in a 16-entry queue beside the ring and
 are taken off at the ring output when their slot arrives. The correction
 side regenerates valid, x, line and band from them. The queue cannot
@@ -510,7 +510,7 @@ and formats the record when the swath-end or abandon mark leaves the ring.
 -----------
 
 The outline is a rectangle with sides 3:2, wider east-west. Its core is
-inset by a margin m = 10 um on every side. Utilization is the
+inset by a margin m = 10 um on all sides. Utilization is the
 standard-cell area of the synthesized, scan-inserted netlist over the core
 area less the macro area,
 
@@ -549,7 +549,7 @@ U, final revision              55%                     measured at its synthesis
 --------
 
 The macros stand in four rows whose pins face two logic channels, so that
-every memory's logic sits at its pins. The following table lists the rows
+the logic of each memory sits at its pins. The following table lists the rows
 from north to south.
 
 ==================  ===========================================  ===========  ==================
@@ -569,7 +569,7 @@ main channel        pixel input and registration (west),
                     u_noise_ram (east)
 ==================  ===========================================  ===========  ==================
 
-Every macro has a 10 um halo. Rows 2 and 3 are 10 um apart. The inner edges
+The macros have 10 um halos. Rows 2 and 3 are 10 um apart. The inner edges
 of the macros in rows 1 to 3 and of u_line_ram stand 60 um either side of
 the core's centre line, so the gaps of all rows form one column 100 um wide.
 u_noise_ram stands against the east side of the core. Measured from the
@@ -632,7 +632,7 @@ feeds 100 um apart serves about 0.12 mA and drops microvolts, and a Metal1
 rail between straps 75.6 um apart drops well under 0.1 mV. The macros draw
 the largest local currents (an active histogram macro near 8 mA at the
 typical corner), so the Metal5 straps over the rows and their via arrays
-carry most of the drop. The TopMetal1 pitch keeps every Metal4 stripe of a
+carry most of the drop. The TopMetal1 pitch keeps each Metal4 stripe of a
 macro within 38 um of a strap. These are hand estimates, and the analysis
 at the workload's activity decides.
 
@@ -670,7 +670,7 @@ and a few gates.
 ------------
 
 At the slow corner (1.08 V, 125 C) a clk cycle of 8.333 ns less 250 ps of
-uncertainty leaves 8.083 ns, and every path delay is derated by 5%. The
+uncertainty leaves 8.083 ns, and path delays are derated by 5%. The
 following table recomputes the paths that set the floorplan, with the
 derate applied.
 
@@ -799,8 +799,8 @@ constraints place on the ports in function mode.
      - 10 ns
      - 10 fF
 
-The minimum input and output delays are 0. Every input, clocks and resets
-included, is driven by sg13g2_buf_4. The neighbouring logic of the chip
+The minimum input and output delays are 0. All inputs, clocks and resets
+included, are driven by sg13g2_buf_4. The neighbouring logic of the chip
 ends in a register and a buffer placed at the block edge by the chip's
 placement, and buf_4 sits in the middle of the kit's buffer range. At the
 slow corner its output slope of about 1.26 ns/pF gives a transition near
@@ -838,8 +838,8 @@ one after the 5% early derate. The hold windows with their 50 ps of
 uncertainty end 1.06 ns and 0.43 ns after the macro clock, which leaves
 deficits of 0.76 ns and 0.29 ns at a macro whose clock is balanced with the
 registers.
-An early macro clock removes its offset from these deficits at every macro
-input, and it adds the same amount to the read paths, whose clock to output
+An early macro clock removes its offset from these deficits at all macro
+inputs, and it adds the same amount to the read paths, whose clock to output
 is the longest delay in the design.
 
 The offset is built from clock buffers, so it shrinks with the corner to
@@ -856,7 +856,7 @@ hold and 50 ps, which allows an offset of about 1.7 ns.
 12.4 Clock-domain crossings
 ---------------------------
 
-Every path between clk and pclk goes through ddc_sync or is a bundle held
+Each path between clk and pclk goes through ddc_sync or is a bundle held
 stable under a synchronized request or acknowledge. These paths are bounded
 with set_max_delay of 8.333 ns, one period of the faster clock, ignoring
 clock latency, and their hold checks are removed. The reset inputs are
