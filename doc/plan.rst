@@ -225,8 +225,8 @@ first fit is written at edge 6,281 or later. The last pair of band b leaves
 the ring at edge 5,245 at the latest (5,133 plus 112 idle cycles), so the
 bank is free more than 1,000 cycles before it is rewritten.
 
-The histogram pair of band b is used again by band b + 2, after its
-read-back and clear have ended at edge 2,569.
+The histogram pair of band b is used again by band b + 2, long after its
+read-back and clear have ended.
 
 5 Memories
 ==========
@@ -418,12 +418,12 @@ no event. With gain g, offset o and class k from that entry,
 
    C = clamp((4 g R + 1,024 o + 2,048) >> 12, 0, 255),
 
-with an arithmetic shift (floor). The sum lies between -2,097,152 and
-6,273,028 and needs 24 bits signed. The residual T - C is 9 bits signed.
+with an arithmetic shift (floor). The sum lies between -2,095,104 and
+6,275,076 and needs 24 bits signed. The residual T - C is 9 bits signed.
 The noise model is read at index {C[7:3], k}, so C[7:3] forms index bits
-7:3 and the class bits 2:0. Bits 7:0 of the entry are the upper limit and
-bits 15:8 the lower limit. The pixel is a defect if the residual is above
-the upper limit or below minus the lower limit.
+7:3 and the class bits 2:0. The pixel is a defect if the residual is above
+the entry's UPPER field or below minus its LOWER field (interface document,
+section 6.2).
 
 7 Settings and copies
 =====================
@@ -457,9 +457,8 @@ noise model                                        u_noise_ram   correction, fix
 For swaths that end normally two copies suffice. Such a swath covers at
 least one band of 2,048 cycles, and the fit of a band ends 586 cycles after
 its last pair, so no band of swath k is still being fitted when swath k + 2
-starts. The correction reads no
-setting except the noise model, which cannot change while the channel is
-busy.
+starts. The correction reads no setting except the noise model, which
+cannot change while the channel is busy.
 
 7.2 Busy and ready
 ------------------
