@@ -119,7 +119,7 @@ module ddc_apb_regs (
   assign select_table   = aligned && (word_addr[9:8] == 2'b01);
 
   assign local_read      = select_setting && !apb_pwrite;
-  assign refused_address = !(select_setting || select_status || select_table || (select_counter && !apb_pwrite));
+  assign refused_address = !(select_setting || select_status || select_table || select_counter);
 
   // ==========================================================================
   // Settings copies
