@@ -15,7 +15,7 @@ module ddc_correction (
   input  logic [7:0]  pair_test,
   input  logic [7:0]  pair_ref,
   input  logic        pair_first_line,
-  input  logic        pair_record,
+  input  logic        pair_end,
   input  logic        pair_abandon,
   input  logic        delay_busy,
 
@@ -69,7 +69,7 @@ module ddc_correction (
   logic [STAGES-1:1] live_pipe;
   logic [STAGES:1]   line_done_pipe;
   logic [STAGES:1]   first_line_pipe;
-  logic [STAGES:1]   record_pipe;
+  logic [STAGES:1]   end_pipe;
   logic [STAGES:1]   abandon_pipe;
   logic [27:0]       position_pipe [1:STAGES];
   logic              fit_match;
@@ -83,7 +83,7 @@ module ddc_correction (
       live_pipe       <= '0;
       line_done_pipe  <= '0;
       first_line_pipe <= '0;
-      record_pipe     <= '0;
+      end_pipe        <= '0;
       abandon_pipe    <= '0;
       for (int stage = 1; stage <= STAGES; stage++) begin
         position_pipe[stage] <= '0;
@@ -92,7 +92,7 @@ module ddc_correction (
       live_pipe        <= {live_pipe[STAGES-2:1], pair_valid && fit_match};
       line_done_pipe   <= {line_done_pipe[STAGES-1:1], pair_valid && (pair_x == 8'd255)};
       first_line_pipe  <= {first_line_pipe[STAGES-1:1], pair_first_line};
-      record_pipe      <= {record_pipe[STAGES-1:1], pair_record};
+      end_pipe         <= {end_pipe[STAGES-1:1], pair_end};
       abandon_pipe     <= {abandon_pipe[STAGES-1:1], pair_abandon};
       position_pipe[1] <= {pair_swath, pair_line, pair_x};
       for (int stage = 2; stage <= STAGES; stage++) begin
@@ -360,7 +360,7 @@ module ddc_correction (
       event_gray     <= '0;
       event_class    <= '0;
     end else begin
-      event_offer    <= live_pipe[7] && (compare_above || compare_below);
+      event_offer    <= live_pipe[STAGES-1] && (compare_above || compare_below);
       event_residual <= compare_residual;
       event_gray     <= compare_gray;
       event_class    <= compare_class;
@@ -382,12 +382,16 @@ module ddc_correction (
   // Swath counts and record
   // --------------------------------------------------------------------------
   // The counts take the admission of the event offered in the same cycle, so
-  // a record offered one cycle after the last event already includes it.
+  // a record offered one cycle after the last event already includes it. They
+  // restart behind every record, so a swath abandoned before any of its lines
+  // reached the correction reports zero counts.
   logic [7:0]  swath_number;
   logic [11:0] swath_lines;
   logic [15:0] swath_events;
   logic [15:0] swath_drops;
-  logic        empty_record;
+  logic        slot_record;
+
+  assign slot_record = end_pipe[STAGES] || abandon_pipe[STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -395,31 +399,51 @@ module ddc_correction (
       swath_lines  <= '0;
       swath_events <= '0;
       swath_drops  <= '0;
-    end else if (first_line_pipe[8]) begin
-      swath_number <= offer_swath;
-      swath_lines  <= '0;
-      swath_events <= 16'(event_admitted);
-      swath_drops  <= 16'(event_dropped);
     end else begin
-      swath_lines <= swath_lines + 12'(line_done_pipe[8]);
-      if (event_admitted && (swath_events != 16'hFFFF)) begin
-        swath_events <= swath_events + 16'd1;
+      if (first_line_pipe[STAGES]) begin
+        swath_number <= offer_swath;
       end
-      if (event_dropped && (swath_drops != 16'hFFFF)) begin
-        swath_drops <= swath_drops + 16'd1;
+      if (first_line_pipe[STAGES] || slot_record) begin
+        swath_lines  <= '0;
+        swath_events <= 16'(event_admitted);
+        swath_drops  <= 16'(event_dropped);
+      end else begin
+        swath_lines <= swath_lines + 12'(line_done_pipe[STAGES]);
+        if (event_admitted && (swath_events != 16'hFFFF)) begin
+          swath_events <= swath_events + 16'd1;
+        end
+        if (event_dropped && (swath_drops != 16'hFFFF)) begin
+          swath_drops <= swath_drops + 16'd1;
+        end
       end
     end
   end
 
-  // An abandon in the slot that starts a swath closes that new, empty swath.
-  assign empty_record = abandon_pipe[8] && first_line_pipe[8];
-  assign record_offer = record_pipe[8];
+  // A swath that fails on its first pixel right behind the end of another
+  // swath puts two records into one slot, and the queue takes one record an
+  // edge. Its record, which is always empty, is then offered one edge later.
+  logic       deferred;
+  logic [7:0] deferred_swath;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deferred       <= 1'b0;
+      deferred_swath <= '0;
+    end else begin
+      deferred       <= (deferred && slot_record) || (end_pipe[STAGES] && abandon_pipe[STAGES]);
+      deferred_swath <= offer_swath;
+    end
+  end
+
+  assign record_offer = deferred || slot_record;
 
   always_comb begin
-    if (empty_record) begin
-      record_data = {2'b10, offer_swath, 12'd0, 16'd0, 16'd0, 1'b1, 9'd0};
+    if (deferred) begin
+      record_data = {2'b10, deferred_swath, 12'd0, 16'd0, 16'd0, 1'b1, 9'd0};
+    end else if (end_pipe[STAGES]) begin
+      record_data = {2'b10, swath_number, swath_lines, swath_events, swath_drops, 1'b0, 9'd0};
     end else begin
-      record_data = {2'b10, swath_number, swath_lines, swath_events, swath_drops, abandon_pipe[8], 9'd0};
+      record_data = {2'b10, offer_swath, swath_lines, swath_events, swath_drops, 1'b1, 9'd0};
     end
   end
 
@@ -439,7 +463,7 @@ module ddc_correction (
       if (pair_valid) begin
         band_read     <= 1'b1;
         band_read_seq <= pair_band_seq;
-      end else if (pair_record) begin
+      end else if (pair_end || pair_abandon) begin
         band_read <= 1'b0;
       end
       late_fit <= fb_write && band_read && (fb_write_tag == band_read_seq);
@@ -453,7 +477,7 @@ module ddc_correction (
     if (!rst_n) begin
       ring_busy <= 1'b0;
     end else begin
-      ring_busy <= delay_busy || (record_pipe != '0);
+      ring_busy <= delay_busy || (end_pipe != '0) || (abandon_pipe != '0) || deferred;
     end
   end
 

@@ -39,7 +39,7 @@ module ddc_delay_line #(
   output logic [7:0]  pair_test,
   output logic [7:0]  pair_ref,
   output logic        pair_first_line,
-  output logic        pair_record,
+  output logic        pair_end,
   output logic        pair_abandon,
   output logic        delay_busy
 );
@@ -225,8 +225,9 @@ module ddc_delay_line #(
   // --------------------------------------------------------------------------
   // Slot regeneration
   // --------------------------------------------------------------------------
-  // An abandon in the same slot as a line start kills that line, but the
-  // position fields are still loaded so that the record can name the swath.
+  // An abandon kills the line in progress or starting in its slot. Its marks
+  // still load the position fields, so that the record can name the swath
+  // even when none of its lines was queued.
   logic line_begins;
   logic line_killed;
 
@@ -241,14 +242,14 @@ module ddc_delay_line #(
       pair_swath      <= '0;
       pair_band_seq   <= '0;
       pair_first_line <= 1'b0;
-      pair_record     <= 1'b0;
+      pair_end        <= 1'b0;
       pair_abandon    <= 1'b0;
     end else begin
       pair_first_line <= mark_due && mark_head.line_start && mark_head.first_line;
-      pair_record     <= mark_due && (mark_head.swath_end || mark_head.abandon);
+      pair_end        <= mark_due && mark_head.swath_end;
       pair_abandon    <= line_killed;
 
-      if (mark_due && mark_head.line_start) begin
+      if (mark_due && (mark_head.line_start || mark_head.abandon)) begin
         pair_line     <= mark_head.line;
         pair_swath    <= mark_head.swath;
         pair_band_seq <= mark_head.band_seq;
@@ -270,6 +271,6 @@ module ddc_delay_line #(
   // --------------------------------------------------------------------------
   // Activity
   // --------------------------------------------------------------------------
-  assign delay_busy = mark_valid || (mark_count != 5'd0) || pair_valid || pair_record;
+  assign delay_busy = mark_valid || (mark_count != 5'd0) || pair_valid || pair_end || pair_abandon;
 
 endmodule
