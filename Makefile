@@ -1,0 +1,97 @@
+# ============================================================================
+# Makefile  Implementation flow of ddc_channel
+# ============================================================================
+
+DESIGN    := ddc_channel
+BUILD_DIR ?= $(CURDIR)/build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+THREADS   := 8
+
+YOSYS     ?= yosys
+OPENROAD  ?= openroad -no_splash -threads $(THREADS) -exit
+KLAYOUT   ?= klayout
+
+SUMS      := $(BUILD_DIR)/sums
+LOGS      := $(BUILD_DIR)/logs
+REPORTS   := $(BUILD_DIR)/reports
+
+export BUILD_DIR
+
+# A stage depends on the checksums of its inputs, and a checksum file is only
+# rewritten when the content changes, so a touched but unchanged file, or a
+# stage that writes the same result again, restarts nothing downstream.
+sum = $(foreach file,$(1),$(SUMS)$(abspath $(file)).md5)
+
+$(SUMS)/%.md5: /% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each stage sees only its own section of the settings, and the common one.
+$(BUILD_DIR)/settings/%.tcl: flow/settings.tcl FORCE
+	@mkdir -p $(@D)
+	@awk -v want='$*' ' \
+	    /^# =+$$/ { rule = !rule; next } \
+	    rule { title = tolower($$2); next } \
+	    title == "common" || title == want' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+settings = $(call sum,$(BUILD_DIR)/settings/$(1).tcl $(BUILD_DIR)/settings/common.tcl)
+
+# A stage's log and run time, and its exit code kept through the pipe.
+define run
+	@mkdir -p $(LOGS) $(REPORTS)
+	@start=$$(date +%s); \
+	set -o pipefail; $(2) 2>&1 | tee $(LOGS)/$(1).log && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(REPORTS)/$(1).time
+endef
+SHELL := /bin/bash
+
+# ============================================================================
+# Stages
+# ============================================================================
+SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+$(BUILD_DIR)/1_synth.v: $(call sum,$(RTL_FILES) flow/synth.tcl) $(call settings,synthesis)
+	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl -- $@.tmp $(RTL_FILES))
+	@mv $@.tmp $@
+
+$(BUILD_DIR)/2_floorplan.odb: $(call sum,$(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/views.tcl flow/units.tcl) \
+                              $(call settings,floorplan)
+	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD_DIR)/3_pdn.odb: $(call sum,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/views.tcl) \
+                        $(call settings,power)
+	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/views.tcl $(SDC)) \
+                          $(call settings,placement)
+	$(call run,4_place,$(OPENROAD) flow/place.tcl)
+
+# ============================================================================
+# Checks and pictures
+# ============================================================================
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl $<
+
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/layout_image.py
+	$(OPENROAD) -no_init flow/write_def.tcl
+	$(KLAYOUT) -zz -r flow/layout_image.py \
+	    -rd def=$(BUILD_DIR)/4_place.def -rd png=$@
+
+# ============================================================================
+# Shortcuts
+# ============================================================================
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn:       $(BUILD_DIR)/3_pdn.odb
+place:     $(BUILD_DIR)/4_place.odb
+image:     $(BUILD_DIR)/4_place.png
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+.SECONDARY:
+.PHONY: FORCE synth floorplan pdn place image check-floorplan clean
+.DELETE_ON_ERROR:
