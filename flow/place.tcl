@@ -1,0 +1,194 @@
+# ============================================================================
+# place.tcl  Global placement, scan chains, repair, detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/views.tcl
+
+read_db $build_dir/3_pdn.odb
+apply_cell_settings
+read_sdc $sdc_func
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# Global placement
+# ============================================================================
+global_placement -density $place_density -timing_driven -routability_driven \
+    -pad_left 1 -pad_right 1
+write_db $build_dir/4_1_global.odb
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# Seven chains on clk and one on pclk, stitched by location. The clk flops are
+# cut into seven upright stripes of equal count. Each chain climbs the west
+# half of its stripe and comes down the east half in bands, so that it starts
+# and ends near the scan pins on the south edge.
+proc chain_order {flops band} {
+    set xs [lsort -real [lmap flop $flops {lindex $flop 1}]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set west {}
+    set east {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set entry [list $inst $x [expr {int($y / $band)}]]
+        if {$x < $middle} {
+            lappend west $entry
+        } else {
+            lappend east $entry
+        }
+    }
+
+    set order {}
+    foreach {half climbing} [list $west 1 $east 0] {
+        set bands [dict create]
+        foreach entry $half {
+            dict lappend bands [lindex $entry 2] $entry
+        }
+        set keys [lsort -integer [dict keys $bands]]
+        if {!$climbing} {
+            set keys [lreverse $keys]
+        }
+        set turn 0
+        foreach key $keys {
+            set run [lsort -real -index 1 [dict get $bands $key]]
+            lappend order {*}[expr {$turn ? [lreverse $run] : $run}]
+            set turn [expr {!$turn}]
+        }
+    }
+    return $order
+}
+
+proc connect_chain {index flops} {
+    set block [ord::get_db_block]
+    set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set previous $scan_in
+    foreach flop $flops {
+        set inst [lindex $flop 0]
+        [$inst findITerm SCD] connect $previous
+        set q [$inst findITerm Q]
+        if {[$q getNet] eq "NULL"} {
+            $q connect [odb::dbNet_create $block "[$inst getName]_scan"]
+        }
+        set previous [$q getNet]
+    }
+
+    # The scan output had a tie cell from synthesis. A buffer now drives it
+    # from the last flop of the chain.
+    set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    foreach pin [$out_net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+            $pin disconnect
+            if {[[$driver getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                odb::dbInst_destroy $driver
+            }
+        }
+    }
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out_net
+    set last [lindex $flops end 0]
+    set box [$last getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return [llength $flops]
+}
+
+set clk_flops {}
+set pclk_flops {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdfrbp*"] {
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set clock [get_full_name [get_property $clock_pin clocks]]
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    lappend ${clock}_flops [list $inst [expr {$x / 1e3}] [expr {$y / 1e3}]]
+}
+
+set clk_chains 7
+set by_x [lsort -real -index 1 $clk_flops]
+set chain_lengths {}
+set first 0
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set size [expr {[llength $by_x] / $clk_chains + ($chain < [llength $by_x] % $clk_chains)}]
+    set stripe [lrange $by_x $first [expr {$first + $size - 1}]]
+    incr first $size
+    lappend chain_lengths [connect_chain $chain [chain_order $stripe 20.0]]
+}
+lappend chain_lengths [connect_chain 7 [chain_order $pclk_flops 20.0]]
+
+# ============================================================================
+# Repair
+# ============================================================================
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 5 [join $tie_high /]
+repair_tie_fanout -separation 5 [join $tie_low /]
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+# ============================================================================
+# Reports
+# ============================================================================
+file mkdir $report_dir
+estimate_parasitics -placement
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+
+set fp [open $report_dir/4_place.txt w]
+puts $fp [format "%-26s %10d" cells $cells]
+puts $fp [format "%-26s %10.0f um2" "cell area" $cell_area]
+puts $fp [format "%-26s %10.1f %%" utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+puts $fp [format "%-26s %s" "scan chain lengths" $chain_lengths]
+close $fp
+
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance input_pin fanout} -digits 3 > $report_dir/4_place_setup_$corner.txt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+        -fields {slew capacitance input_pin fanout} -digits 3 > $report_dir/4_place_hold_$corner.txt
+}
+
+set fp [open $report_dir/4_place.txt a]
+foreach corner $corners {
+    puts $fp [format "%-26s %10.3f ns" "setup slack $corner" [sta::worst_slack -scene $corner -max]]
+    puts $fp [format "%-26s %10.3f ns" "setup TNS $corner" [sta::total_negative_slack -scene $corner -max]]
+    puts $fp [format "%-26s %10.3f ns" "hold slack $corner" [sta::worst_slack -scene $corner -min]]
+}
+close $fp
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place_limits.txt
+check_setup -verbose > $report_dir/4_place_check_setup.txt
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_db  $build_dir/4_place.odb
+write_def $build_dir/4_place.def
