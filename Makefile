@@ -72,12 +72,11 @@ $(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/
 # Checks and pictures
 # ============================================================================
 check-floorplan: $(BUILD_DIR)/4_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl $<
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/layout_image.py
-	$(OPENROAD) -no_init flow/write_def.tcl
 	$(KLAYOUT) -zz -r flow/layout_image.py \
-	    -rd def=$(BUILD_DIR)/4_place.def -rd png=$@
+	    -rd def_file=$(BUILD_DIR)/4_place.def -rd png_file=$@
 
 # ============================================================================
 # Shortcuts

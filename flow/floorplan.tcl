@@ -271,6 +271,17 @@ set_io_pin_constraint -pin_names $scan_pins  -region bottom:[format %.2f-%.2f $a
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
     -min_distance 1 -min_distance_in_tracks
 
+# The north half of the write bus takes the same tracks as the south half
+foreach in_term [$block getBTerms] {
+    if {![string match dmw_in_* [$in_term getName]]} continue
+    set box [lindex [[lindex [$in_term getBPins] 0] getBoxes] 0]
+    place_pin -pin_name [string map {dmw_in_ dmw_out_} [$in_term getName]] \
+        -layer [[$box getTechLayer] getName] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2e3}] $die_h] \
+        -pin_size [list [expr {[$box getDX] / 1e3}] [expr {[$box getDY] / 1e3}]] \
+        -force_to_die_boundary
+}
+
 # ============================================================================
 # Report and write
 # ============================================================================

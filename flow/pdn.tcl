@@ -41,17 +41,51 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width \
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ============================================================================
-# Macro grid
+# Macro grids
 # ============================================================================
-# The macros' supply pins stand upright on Metal4, so Metal5 straps cross
-# every macro row and carry the supply up to TopMetal1.
-define_pdn_grid -name sram -macro -cells $sram_masters -grid_over_boundary \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width \
-    -pitch $macro_strap_pitch -spacing $macro_strap_spacing \
-    -offset [expr {$macro_strap_pitch / 4.0}]
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+# The macros' supply pins stand upright on Metal4, VDD! in one band of the
+# macro's height and VDDARRAY! in the other, so Metal5 straps cross every
+# macro row and carry the supply up to TopMetal1. Each macro gets its own
+# grid, whose first VDD strap is placed so that both bands get a whole one.
+proc band_of {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    return [list [expr {[$box yMin] / 1e3}] [expr {[$box yMax] / 1e3}]]
+}
+
+proc power_strap_offset {inst} {
+    set bands [list [band_of $inst VDD!] [band_of $inst VDDARRAY!]]
+    set bottom [expr {[[$inst getBBox] yMin] / 1e3}]
+    set half [expr {$::macro_strap_width / 2.0}]
+    for {set center [expr {$bottom + $half}]} {$center < $bottom + $::macro_strap_pitch + $half} \
+            {set center [expr {$center + 0.1}]} {
+        set covered 0
+        foreach band $bands {
+            lassign $band low high
+            for {set strap $center} {$strap + $half <= $high} {set strap [expr {$strap + $::macro_strap_pitch}]} {
+                if {$strap - $half >= $low} {
+                    incr covered
+                    break
+                }
+            }
+        }
+        if {$covered == [llength $bands]} {
+            return [expr {$center - $bottom}]
+        }
+    }
+    error "no Metal5 strap pattern reaches both supply bands of [$inst getName]"
+}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    define_pdn_grid -name $name -macro -instances "^[string map {. \\.} $name]\$" \
+        -grid_over_boundary -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_stripe -grid $name -layer Metal5 -width $macro_strap_width \
+        -pitch $macro_strap_pitch -spacing $macro_strap_spacing \
+        -offset [power_strap_offset $inst] -starts_with POWER
+    add_pdn_connect -grid $name -layers {Metal4 Metal5}
+    add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+}
 
 pdngen
 

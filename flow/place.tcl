@@ -139,6 +139,9 @@ detailed_placement
 optimize_mirroring
 check_placement
 global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 # ============================================================================
 # Reports
@@ -185,10 +188,6 @@ foreach corner $corners {
 close $fp
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place_limits.txt
 check_setup -verbose > $report_dir/4_place_check_setup.txt
-
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
 
 write_db  $build_dir/4_place.odb
 write_def $build_dir/4_place.def
