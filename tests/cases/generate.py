@@ -467,8 +467,299 @@ def run_workload():
     print('  %d defects planted, %d events' % (planted, len(edges)))
 
 
+# ----------------------------------------------------------------------------
+# Histogram forwarding
+# ----------------------------------------------------------------------------
+FORWARD_FLOOR = 15
+FORWARD_TABLE = [(index << 24) | (30 << 8) | 30 for index in range(256)]
+FORWARD_CLASSES = (64, 128, 256, 512, 1024, 2048, 4096)
+
+# Pattern of each line of a window: two bins A and B, sixteen pairs each.
+# 'half' puts B in the other half of A's word, 'bank' in the other bank at
+# the same address, 'word' in another word of the same bank.
+FORWARD_LINES = (
+    ('runs',        'word'),
+    ('alternate',   'half'),
+    ('pairs',       'half'),
+    ('alternate',   'bank'),
+    ('alternate',   'word'),
+    ('mirror',      'half'),
+    ('alternate',   'both'),
+    ('runs',        'half'),
+)
+
+
+def forward_order(pattern):
+    if pattern == 'runs':
+        return 'A' * 16 + 'B' * 16
+    if pattern == 'alternate':
+        return 'AB' * 16
+    if pattern == 'pairs':
+        return 'AABB' * 8
+    return 'ABBA' * 8
+
+
+def forward_partner(rng, first, relation, used):
+    test_bin, reference_bin = first
+    if relation == 'half':
+        return test_bin, reference_bin ^ 2
+    if relation == 'bank':
+        return test_bin, reference_bin ^ 1
+    if relation == 'both':
+        return test_bin, reference_bin ^ 3
+    others = [(test_bin + step, reference_bin) for step in (-1, 1) if 0 <= test_bin + step <= 15]
+    others = [other for other in others if other not in used]
+    return rng.choice(others) if others else first
+
+
+def forward_window(rng, carry):
+    """Bins of one window, two a line, each to get exactly FORWARD_FLOOR + 1 pairs."""
+    while True:
+        used = set()
+        lines = []
+        for line, (pattern, relation) in enumerate(FORWARD_LINES):
+            for _ in range(100):
+                if line == 0 and carry is not None:
+                    first = carry
+                else:
+                    reference_bin = rng.randint(2, 13)
+                    first = (min(15, max(0, reference_bin + rng.choice((-1, 0, 1)))), reference_bin)
+                second = forward_partner(rng, first, relation, used)
+                if first not in used and second not in used and first != second:
+                    break
+            else:
+                break
+            used.update((first, second))
+            lines.append((pattern, first, second))
+        if len(lines) == BAND:
+            return lines
+
+
+def forward_pixels(rng, lines, fit, table):
+    """Pixel values of one window: references inside their bins, tests on a noise limit."""
+    pixels = []
+    for pattern, first, second in lines:
+        identical = pattern == 'runs'
+        values = {}
+        row = []
+        for which in forward_order(pattern):
+            test_bin, reference_bin = first if which == 'A' else second
+            if not (identical and which in values):
+                reference = 16 * reference_bin + rng.randint(0, 15)
+                values[which] = (forward_test(rng, test_bin, reference, fit, table), reference)
+            row.append(values[which])
+        pixels.append(row)
+    return pixels
+
+
+def forward_test(rng, test_bin, reference, fit, table):
+    corrected = model.correct_reference(fit.gain, fit.offset, reference)
+    entry = table[model.noise_index(corrected, fit.contrast_class)]
+    upper = entry & 0xFF
+    lower = (entry >> 8) & 0xFF
+    low = 16 * test_bin
+    choices = [value for value in (corrected + upper, corrected + upper + 1, corrected - lower,
+                                   corrected - lower - 1) if low <= value <= low + 15]
+    if choices:
+        return rng.choice(choices)
+    inside = [value for value in range(low, low + 16) if -lower <= value - corrected <= upper]
+    if inside:
+        return rng.choice(inside)
+    return low + rng.randint(0, 15)
+
+
+def forward_dull_bins(bins, pixels, floor, min_count, thresholds, table):
+    """Bins whose loss of one count would change no event of the window."""
+    flat = [pair for row in pixels for pair in row]
+    fit = model.fit_window(bins, floor, min_count, thresholds)
+    flags = [model.check_pixel(test, reference, fit, table)[2] for test, reference in flat]
+    dull = []
+    for key in bins:
+        bins[key] -= 1
+        other = model.fit_window(bins, floor, min_count, thresholds)
+        bins[key] += 1
+        if [model.check_pixel(test, reference, other, table)[2] for test, reference in flat] == flags:
+            dull.append(key)
+    return dull
+
+
+def forward_band(rng, carry, floor, min_count, thresholds, table):
+    tests = [[0] * LINE for _ in range(BAND)]
+    references = [[0] * LINE for _ in range(BAND)]
+    for window in range(model.WINDOW_COUNT):
+        for attempt in range(500):
+            lines = forward_window(rng, carry)
+            bins = {}
+            for pattern, first, second in lines:
+                bins[first] = FORWARD_FLOOR + 1
+                bins[second] = FORWARD_FLOOR + 1
+            fit = model.fit_window(bins, floor, min_count, thresholds)
+            pixels = forward_pixels(rng, lines, fit, table)
+            if not forward_dull_bins(bins, pixels, floor, min_count, thresholds, table):
+                break
+        else:
+            raise AssertionError('forwarding: no window found in which every count matters')
+        for line, row in enumerate(pixels):
+            for offset, (test, reference) in enumerate(row):
+                tests[line][32 * window + offset] = test
+                references[line][32 * window + offset] = reference
+        carry = lines[0][2]
+    return tests, references, carry
+
+
+def run_forwarding():
+    case = Case('forwarding', seed=23)
+    min_count = 64
+    standard_start(case, table=FORWARD_TABLE, floor=FORWARD_FLOOR, min_count=min_count,
+                   thresholds=FORWARD_CLASSES)
+
+    # two swaths back to back: bands on pair A, B, then A again
+    carry = None
+    for bands in (2, 1):
+        tests = []
+        references = []
+        for _ in range(bands):
+            band_tests, band_references, carry = forward_band(case.random, carry, FORWARD_FLOOR, min_count,
+                                                              FORWARD_CLASSES, FORWARD_TABLE)
+            tests += band_tests
+            references += band_references
+        case.swath(tests, references)
+    case.finish()
+
+
+# ----------------------------------------------------------------------------
+# Registration of line 0 and x = 0 (DR-1)
+# ----------------------------------------------------------------------------
+REGISTRATION_TABLE = [(index << 24) | (7 << 8) | 7 for index in range(256)]
+
+
+def registered_scene(rng, lines, low, high, dx, dy, defects):
+    """Reference with a steep ramp and texture; test is the registered reference, slightly noisy."""
+    references = []
+    for y in range(lines):
+        row = []
+        for x in range(LINE):
+            value = high - (high - low) * x / (LINE - 1) + 0.35 * (high - low) * math.sin(x / 9.0 + y / 3.0)
+            row.append(clamp(round(value)))
+        references.append(row)
+    tests = []
+    for y in range(lines):
+        current = references[y]
+        previous = references[y - 1] if y else current
+        row = []
+        for x in range(LINE):
+            left = max(0, x - 1)
+            registered = model.interpolate(dx, dy, current[x], current[left], previous[x], previous[left])
+            row.append(clamp(registered + rng.choice((-1, 0, 0, 1))))
+        tests.append(row)
+    for _ in range(defects):
+        y = rng.randint(1, lines - 1)
+        x = rng.randint(1, LINE - 1)
+        tests[y][x] = clamp(tests[y][x] + rng.choice((-1, 1)) * 60)
+    return tests, references
+
+
+class StaleLineRegistration(model.Registration):
+
+    def start_swath(self, dx, dy):
+        super().start_swath(dx, dy)
+        self.first_line = False
+
+
+class WrappedLeftRegistration(model.Registration):
+
+    def register(self, x, reference):
+        if x:
+            return super().register(x, reference)
+        self.current_line[0] = reference
+        previous = reference if self.first_line else self.previous_line[0]
+        return model.interpolate(self.dx, self.dy, reference, 0, previous, 0)
+
+
+def channel_with_registration(kind):
+    class Variant(model.Channel):
+        def _reset(self):
+            super()._reset()
+            self.registration = kind()
+    return Variant()
+
+
+def run_registration():
+    case = Case('registration', seed=31)
+    dx, dy = 6, 8
+    standard_start(case, table=REGISTRATION_TABLE, dx=dx, dy=dy, floor=2, min_count=32,
+                   thresholds=WORKLOAD_CLASSES)
+
+    # bright swath, then at once a dark one
+    for low, high in ((150, 250), (4, 70)):
+        tests, references = registered_scene(case.random, BAND, low, high, dx, dy, defects=6)
+        case.swath(tests, references)
+    case.finish()
+
+    case.expect_difference(channel_with_registration(StaleLineRegistration),
+                           'the previous swath line standing in for line 0')
+    case.expect_difference(channel_with_registration(WrappedLeftRegistration),
+                           'a zero left neighbour at x = 0')
+
+
+# ----------------------------------------------------------------------------
+# Settings per swath (DR-2)
+# ----------------------------------------------------------------------------
+SETTINGS_TABLE = [(index << 24) | ((5 + 5 * (index & 7)) << 8) | (5 + 5 * (index & 7)) for index in range(256)]
+SETTINGS_SWATHS = (
+    dict(dx=2, dy=12, floor=0, min_count=16, thresholds=(8, 16, 32, 64, 128, 256, 512)),
+    dict(dx=13, dy=3, floor=6, min_count=40, thresholds=(256, 512, 1024, 2048, 4096, 8192, 16384)),
+    dict(dx=0, dy=0, floor=2, min_count=200, thresholds=(48, 96, 160, 240, 400, 640, 1000)),
+)
+
+
+class ShadowFitChannel(model.Channel):
+    """Fits a band with the settings shadow at its read-back instead of its swath's copy."""
+
+    def _finish_band(self, number):
+        self.swath.settings = self.settings.snapshot()
+        super()._finish_band(number)
+
+
+class LateCopyChannel(model.Channel):
+    """Starts each swath with the settings of the swath before."""
+
+    def _start_swath(self):
+        previous = getattr(self, 'previous_snapshot', None)
+        current = self.settings.snapshot()
+        super()._start_swath()
+        if previous is not None:
+            self.swath.settings = previous
+            self.registration.start_swath(previous.dx, previous.dy)
+        self.previous_snapshot = current
+
+
+def run_settings():
+    case = Case('settings', seed=41)
+    standard_start(case, table=SETTINGS_TABLE, **SETTINGS_SWATHS[0])
+
+    # each swath's settings are written while the one before runs
+    for number, settings in enumerate(SETTINGS_SWATHS):
+        tests, references, _ = scene(case.random, BAND, 40 + 40 * number, 120, 30, 1.0 + 0.05 * number,
+                                     -4.0 * number, noise=1.5, density=0.004, dx=settings['dx'],
+                                     dy=settings['dy'], ripple=30.0, keep_clear={(0, 0)})
+        begin = case.now
+        if number + 1 < len(SETTINGS_SWATHS):
+            case.configure(start=begin + 300, enable=None, **SETTINGS_SWATHS[number + 1])
+            if case.apb_free >= begin + BAND * LINE:
+                raise AssertionError('settings: writes do not fit in a swath')
+        case.swath(tests, references)
+    case.finish()
+
+    case.expect_difference(ShadowFitChannel(), 'fitting with the next swath\'s settings')
+    case.expect_difference(LateCopyChannel(), 'taking the settings one swath late')
+
+
 RUNS = {
-    'workload': run_workload,
+    'workload':     run_workload,
+    'forwarding':   run_forwarding,
+    'registration': run_registration,
+    'settings':     run_settings,
 }
 
 
