@@ -128,6 +128,9 @@ class Case:
         self.tready = 1
         self.rst_n = 0
         self.last = (0, 0, 0, 0, 0, 0)
+        self.run_kind = STIM_IDLE << 4
+        self.run_length = 0
+        self.tready_changes = {}
         self.channel.set_pclk_reset(True)
 
     # ------------------------------------------------------------------
@@ -192,29 +195,49 @@ class Case:
     # ------------------------------------------------------------------
     # Stimulus records
     # ------------------------------------------------------------------
+    def _flush(self):
+        # runs of idle edges (kind and random-data flag) or of repeated pixels
+        if self.run_length:
+            if self.run_kind == STIM_REPEAT:
+                self.records.append((STIM_REPEAT << 28) | self.run_length)
+            else:
+                self.records.append((STIM_IDLE << 28) | ((self.run_kind & 1) << 16) | self.run_length)
+            self.run_length = 0
+
+    def _record(self, record):
+        self._flush()
+        self.records.append(record)
+
+    def _scheduled(self):
+        level = self.tready_changes.pop(self.now, None)
+        if level is not None:
+            self.set_tready(level)
+
+    def _run_edge(self, kind):
+        self._scheduled()
+        if self.run_length and (self.run_kind != kind or self.run_length == 0xFFFF):
+            self._flush()
+        self.run_kind = kind
+        self.run_length += 1
+
     def pixel(self, test, reference, valid=1, line_start=0, swath_start=0, swath_end=0):
+        self._scheduled()
         if valid and not (line_start or swath_start or swath_end):
-            self.records.append((test << 8) | reference)
+            self._record((test << 8) | reference)
         else:
-            self.records.append((STIM_FULL << 28) | (valid << 19) | (line_start << 18) | (swath_start << 17)
-                                | (swath_end << 16) | (test << 8) | reference)
+            self._record((STIM_FULL << 28) | (valid << 19) | (line_start << 18) | (swath_start << 17)
+                         | (swath_end << 16) | (test << 8) | reference)
         self._step(valid, line_start, swath_start, swath_end, test, reference)
 
     def repeat(self, count):
-        while count > 0:
-            chunk = min(count, 0xFFFF)
-            self.records.append((STIM_REPEAT << 28) | chunk)
-            for _ in range(chunk):
-                self._step(*self.last)
-            count -= chunk
+        for _ in range(count):
+            self._run_edge(STIM_REPEAT)
+            self._step(*self.last)
 
     def idle(self, count, junk=False):
-        while count > 0:
-            chunk = min(count, 0xFFFF)
-            self.records.append((STIM_IDLE << 28) | ((1 if junk else 0) << 16) | chunk)
-            for _ in range(chunk):
-                self._step(0, 0, 0, 0, 0, 0)
-            count -= chunk
+        for _ in range(count):
+            self._run_edge((STIM_IDLE << 4) | (1 if junk else 0))
+            self._step(0, 0, 0, 0, 0, 0)
 
     def idle_until(self, edge, junk=False):
         if edge < self.now:
@@ -223,11 +246,16 @@ class Case:
 
     def set_tready(self, level):
         self.tready = level
-        self.records.append((STIM_TREADY << 28) | level)
+        self._record((STIM_TREADY << 28) | level)
+
+    def schedule_tready(self, edge, level):
+        if edge < self.now:
+            raise AssertionError('%s: evt_tready change at edge %d already passed' % (self.name, edge))
+        self.tready_changes[edge] = level
 
     def set_reset(self, level):
         self.rst_n = level
-        self.records.append((STIM_RESET << 28) | level)
+        self._record((STIM_RESET << 28) | level)
 
     def line(self, tests, references, swath_start=0, swath_end=0):
         for x in range(LINE):
@@ -311,11 +339,24 @@ class Case:
 
     def until_ready(self):
         # first edge at which a swath start is accepted
-        limit = self.now + 4 * model.CLEAR_CYCLES
+        limit = self.now + LATENCY + 4 * model.CLEAR_CYCLES
         while not self.channel._accepts_start(self.now):
             if self.now > limit:
                 raise AssertionError('%s: no swath start accepted by edge %d' % (self.name, limit))
             self.idle(1)
+
+    def drain(self):
+        # until nothing is left in flight or in the queue
+        channel = self.channel
+        while channel.queue.entries or channel.pending_records or channel.pending_pixels or channel.active:
+            self.idle(64)
+        self.idle(32)
+
+    def constant_line(self, test, reference, swath_start=0, swath_end=0):
+        self.pixel(test, reference, 1, 1, swath_start, 0)
+        self.pixel(test, reference)
+        self.repeat(LINE - 3)
+        self.pixel(test, reference, 1, 0, 0, swath_end)
 
     # ------------------------------------------------------------------
     # Output
@@ -324,10 +365,8 @@ class Case:
         if not self.tready:
             raise AssertionError('%s: evt_tready left low at the end' % self.name)
         self.wait_apb()
+        self.drain()
         channel = self.channel
-        while channel.queue.entries or channel.pending_records or channel.pending_pixels or channel.active:
-            self.idle(64)
-        self.idle(32)
         if self.waiting or self.open:
             raise AssertionError('%s: APB operations outlive the stimulus' % self.name)
 
@@ -338,7 +377,9 @@ class Case:
             if operation.kind != APB_PRESET and len(states) > 1:
                 raise AssertionError('%s: %s overlaps a clk reset edge' % (self.name, operation.describe()))
 
-        self.records.append(STIM_END)
+        if self.tready_changes:
+            raise AssertionError('%s: evt_tready changes after the end' % self.name)
+        self._record(STIM_END)
         with open(CASES / (self.name + '.stim'), 'w') as handle:
             handle.write(HEADER)
             handle.write(''.join('%x\n' % record for record in self.records))
@@ -755,11 +796,420 @@ def run_settings():
     case.expect_difference(LateCopyChannel(), 'taking the settings one swath late')
 
 
+# ----------------------------------------------------------------------------
+# Noise-table writes during the ring drain (DR-3)
+# ----------------------------------------------------------------------------
+def busiest_entry(channel):
+    """Noise-table entry looked up most often by the pixels still in the ring."""
+    uses = {}
+    for pixel in channel.pending_pixels:
+        fit = channel.fit_bank.lookup(pixel.band_seq & 1, pixel.x >> model.WINDOW_SHIFT, pixel.band_seq)
+        if fit is None:
+            continue
+        corrected = model.correct_reference(fit.gain, fit.offset, pixel.reference)
+        index = model.noise_index(corrected, fit.contrast_class)
+        uses[index] = uses.get(index, 0) + 1
+    return max(uses, key=uses.get)
+
+
+def run_table_drain():
+    case = Case('table_drain', seed=53)
+    standard_start(case, dx=3, dy=1, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
+    rng = case.random
+
+    # software disables the channel while the swath runs
+    tests, references, _ = scene(rng, BAND, 70, 110, 25, 1.03, -2.0, noise=1.6, density=0.006, dx=3, dy=1)
+    begin = case.now
+    case.write('CTRL', 0, start=begin + 200)
+    case.swath(tests, references)
+    last_pixel = case.now - 1
+
+    # ring drain: table refused while busy
+    case.idle_until(last_pixel + 700)
+    entry = busiest_entry(case.channel)
+    old = WORKLOAD_TABLE[entry]
+    tight = (entry << 24) | 0x0101
+    loose = (entry << 24) | 0xFFFF
+    case.read('STATUS', start=last_pixel + 720)
+    refused = case.write(table_address(entry), tight)
+    case.read(table_address(entry))
+    case.read('CTRL')
+
+    # after BUSY falls: accepted, then refused again while enabled
+    case.read('STATUS', start=last_pixel + LATENCY + 40)
+    case.read(table_address(entry))
+    accepted = case.write(table_address(entry), tight)
+    case.read(table_address(entry))
+    case.write('CTRL', 1)
+    enabled = case.write(table_address(entry), loose)
+    case.read(table_address(entry))
+    case.read('STATUS')
+    case.wait_apb()
+    case.until_ready()
+
+    # the same picture again sees the entry written while idle
+    case.swath(tests, references)
+    case.finish()
+    if not (refused.error and enabled.error and not accepted.error):
+        raise AssertionError('table_drain: PSLVERR pattern %s %s %s' % (refused.error, accepted.error,
+                                                                        enabled.error))
+
+    def poke(value):
+        return lambda channel: channel.table.__setitem__(entry, value)
+    case.expect_difference(model.Channel(), 'a table write taken during the drain',
+                           {refused.start + 8: poke(tight)})
+    case.expect_difference(model.Channel(), 'a table write taken while enabled',
+                           {enabled.start + 8: poke(loose)})
+    case.expect_difference(model.Channel(), 'an accepted table write lost',
+                           {accepted.start + ACCESS_EDGES: poke(old)})
+
+
+# ----------------------------------------------------------------------------
+# Framing errors (DR-4, DR-8)
+# ----------------------------------------------------------------------------
+def run_framing():
+    case = Case('framing', seed=61)
+    standard_start(case, dx=4, dy=2, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
+    rng = case.random
+
+    def picture(lines):
+        return scene(rng, lines, 50, 150, 20, 1.02, -3.0, noise=1.6, density=0.004, dx=4, dy=2)[:2]
+
+    # (a) short line in the second band: the first band keeps its fits
+    tests, references = picture(2 * BAND)
+    for line in range(11):
+        case.line(tests[line], references[line], swath_start=int(line == 0))
+    for x in range(100):
+        case.pixel(tests[11][x], references[11][x], line_start=int(x == 0))
+    error_edge = case.now
+    case.read('STATUS', start=error_edge + 30)
+    case.idle(100, junk=True)
+
+    # swath starts while the abandoned band's pair is cleared, and after the
+    # clear while the abandoned swath is still in the ring
+    tests, references = picture(1)
+    case.line(tests[0], references[0], swath_start=1)
+    case.idle_until(error_edge + 700, junk=True)
+    case.line(tests[0], references[0], swath_start=1)
+    case.idle(20, junk=True)
+
+    # clean swath at the first edge acceptance allows
+    case.until_ready()
+    case.swath(*picture(BAND))
+
+    # (b) line start 40 pixels into a line, then a burst of line and swath starts
+    case.until_ready()
+    tests, references = picture(2)
+    case.line(tests[0], references[0], swath_start=1)
+    for x in range(40):
+        case.pixel(tests[1][x], references[1][x], line_start=int(x == 0))
+    case.pixel(tests[1][40], references[1][40], line_start=1)
+    for step in range(64):
+        case.pixel(rng.randint(0, 255), rng.randint(0, 255), line_start=1, swath_start=step & 1)
+        for _ in range(rng.randint(1, 5)):
+            if rng.random() < 0.5:
+                case.pixel(rng.randint(0, 255), rng.randint(0, 255))
+            else:
+                case.idle(1, junk=True)
+
+    # (c) valid pixel without a line start between lines
+    case.until_ready()
+    tests, references = picture(2)
+    case.line(tests[0], references[0], swath_start=1)
+    case.idle(5)
+    case.pixel(tests[1][0], references[1][0])
+    case.idle(40, junk=True)
+
+    # (d) 17th idle edge after a complete band
+    case.until_ready()
+    tests, references = picture(BAND)
+    for line in range(BAND):
+        case.line(tests[line], references[line], swath_start=int(line == 0))
+    case.idle(17)
+    case.idle(30, junk=True)
+    case.line(tests[0], references[0], swath_start=1)
+
+    # (e) swath end on line 2
+    case.until_ready()
+    tests, references = picture(3)
+    case.line(tests[0], references[0], swath_start=1)
+    case.line(tests[1], references[1])
+    case.line(tests[2], references[2], swath_end=1)
+    case.idle(40, junk=True)
+
+    # swath start between lines of an active swath
+    case.until_ready()
+    tests, references = picture(2)
+    case.line(tests[0], references[0], swath_start=1)
+    case.idle(3)
+    case.line(tests[1], references[1], swath_start=1)
+    case.idle(40, junk=True)
+
+    # the next clean swath matches the model
+    case.until_ready()
+    case.swath(*picture(2 * BAND))
+    case.drain()
+
+    # status, counters, sticky bit written back
+    for name in ('STATUS', 'FRAMING_ERRORS', 'IGNORED_STARTS', 'SWATH_COUNT', 'EVENT_COUNT', 'DROP_COUNT'):
+        case.read(name)
+    case.write('STATUS', 0)
+    case.read('STATUS')
+    case.write('STATUS', model.STATUS_FRAMING_ERROR)
+    case.read('STATUS')
+    case.finish()
+    if case.channel.framing_errors != 6:
+        raise AssertionError('framing: %d framing errors' % case.channel.framing_errors)
+
+
+# ----------------------------------------------------------------------------
+# Fits with the longest line gaps (DR-5)
+# ----------------------------------------------------------------------------
+def run_late_fit():
+    case = Case('late_fit', seed=71)
+    standard_start(case, dx=7, dy=5, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
+    for number in range(2):
+        tests, references, _ = scene(case.random, 2 * BAND, 40 + 30 * number, 160, -20, 0.97 + 0.06 * number,
+                                     4.0 - 8.0 * number, noise=1.8, density=0.004, dx=7, dy=5)
+        if number:
+            case.idle(model.MAX_LINE_GAP)
+        case.swath(tests, references, gap=model.MAX_LINE_GAP)
+    case.drain()
+    for name in ('STATUS', 'EVENT_COUNT', 'SWATH_COUNT', 'FRAMING_ERRORS'):
+        case.read(name)
+    case.finish()
+
+
+# ----------------------------------------------------------------------------
+# Event backpressure (DR-6)
+# ----------------------------------------------------------------------------
+def run_backpressure():
+    case = Case('backpressure', seed=83)
+    standard_start(case, dx=2, dy=2, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
+    rng = case.random
+
+    def picture(first_defect=False):
+        tests, references, _ = scene(rng, BAND, 60, 120, 20, 1.0, 0.0, noise=1.5, density=0.02, dx=2, dy=2,
+                                     keep_clear={(0, 0)})
+        if first_defect:
+            tests[0][0] = clamp(tests[0][0] + 90) if tests[0][0] < 128 else clamp(tests[0][0] - 90)
+        return tests, references
+
+    # six one-band swaths back to back
+    starts = [case.now + number * BAND * LINE for number in range(6)]
+    ends = [start + BAND * LINE - 1 for start in starts]
+
+    # evt_tready low across two swath ends; swath 1's first event meets record 0
+    case.schedule_tready(ends[0] + LATENCY - 600, 0)
+    case.schedule_tready(ends[1] + LATENCY + 300, 1)
+
+    # irregular evt_tready under swath 2's events
+    edge = ends[1] + LATENCY + 400
+    level = 0
+    while edge < ends[2] + LATENCY - 200:
+        case.schedule_tready(edge, level)
+        level = 1 - level
+        edge += rng.randint(1, 6)
+    case.schedule_tready(edge, 1)
+
+    # swath 3's first event meets record 2 with the queue empty, then a stall
+    # across three swath ends, long enough that the third record is lost
+    case.schedule_tready(ends[3] + LATENCY - 1500, 0)
+    case.schedule_tready(ends[5] + LATENCY + 200, 1)
+
+    for number in range(6):
+        case.swath(*picture(first_defect=number in (1, 3)))
+    case.idle_until(ends[5] + LATENCY + 300)
+    case.drain()
+
+    for name in ('STATUS', 'EVENT_COUNT', 'DROP_COUNT'):
+        case.read(name)
+    case.write('STATUS', model.STATUS_RECORD_LOST)
+    case.read('STATUS')
+    case.finish()
+
+    offers = case.channel.offers
+    lost = [offer for offer in offers if offer.kind == 'record' and not offer.admitted]
+    shared = {offer.edge for offer in offers if offer.kind == 'record'} & {
+        offer.edge for offer in offers if offer.kind == 'event'}
+    dropped = sum(1 for offer in offers if offer.kind == 'event' and not offer.admitted)
+    if len(lost) != 1 or len(shared) != 2 or not dropped:
+        raise AssertionError('backpressure: %d records lost, %d shared offers, %d drops' % (
+            len(lost), len(shared), dropped))
+
+
+# ----------------------------------------------------------------------------
+# Each reset alone in mid-traffic
+# ----------------------------------------------------------------------------
+def run_resets():
+    case = Case('resets', seed=97)
+    first = dict(dx=5, dy=9, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
+    second = dict(dx=11, dy=2, floor=3, min_count=48, thresholds=(32, 64, 128, 256, 512, 1024, 2048))
+    standard_start(case, **first)
+    rng = case.random
+
+    def picture(lines):
+        return scene(rng, lines, 40, 160, 30, 1.05, -5.0, noise=1.6, density=0.004, dx=5, dy=9)[:2]
+
+    # clk reset in the second of two swaths, while the first one's events leave
+    case.swath(*picture(2 * BAND))
+    tests, references = picture(2 * BAND)
+    for line in range(10):
+        case.line(tests[line], references[line], swath_start=int(line == 0))
+    for x in range(77):
+        case.pixel(tests[10][x], references[10][x], line_start=int(x == 0))
+    case.set_reset(0)
+    reset_edge = case.now
+    case.read('STATUS', start=reset_edge + RESET_GUARD + 4)
+    case.read('CTRL', nowait=False)
+    case.write('CTRL', 1)
+    case.read('EVENT_COUNT')
+    case.write(table_address(5), 0x12345678)
+    for x in range(77, LINE):
+        case.pixel(tests[10][x], references[10][x])
+    for line in range(11, 2 * BAND):
+        case.line(tests[line], references[line], swath_end=int(line == 2 * BAND - 1))
+
+    # a swath start in the first edge after rst_n rises
+    case.set_reset(1)
+    release_edge = case.now
+    case.swath(*picture(BAND))
+    case.read('STATUS', start=release_edge + RESET_GUARD + 4)
+    for name in ('EVENT_COUNT', 'IGNORED_STARTS', 'SWATH_COUNT', 'CTRL', 'SHIFT'):
+        case.read(name)
+    case.read(table_address(5))
+    case.configure(**first)
+    case.wait_apb()
+    case.until_ready()
+
+    # pclk reset in mid-swath: this swath ends with its own settings, the next start is ignored
+    case.swath(*picture(BAND))
+    tests, references = picture(2 * BAND)
+    begin = case.now
+    case.preset(0, start=begin + 1000)
+    case.swath(tests, references)
+    attempt = case.now
+    case.swath(*picture(BAND))
+    case.preset(1, start=attempt + 700, then=('read', 'STATUS', 0))
+    case.read('CTRL')
+    case.read('SHIFT')
+    case.configure(**second)
+    case.wait_apb()
+    case.until_ready()
+    case.swath(*scene(rng, BAND, 40, 160, 30, 1.05, -5.0, noise=1.6, density=0.004, dx=11, dy=2)[:2])
+    case.drain()
+
+    for name in ('STATUS', 'EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT'):
+        case.read(name)
+    case.finish()
+    case.expect_difference(ShadowFitChannel(), 'fitting with the settings reset by presetn')
+
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+UNMAPPED = (0x028, 0x02C, 0x03C, 0x058, 0x05C, 0x0FC, 0x100, 0x3FC, 0x800, 0x840, 0xC00, 0xFFC, 0x001,
+            0x002, 0x043, 0x401, 0x7FE)
+
+
+def run_apb():
+    case = Case('apb', seed=101)
+    case.power_up()
+
+    # reset values, STATUS first while the histograms are cleared
+    case.read('STATUS', start=RESET_GUARD + 8)
+    for name in SETTINGS:
+        case.read(name)
+    for name in ('EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT', 'STATUS'):
+        case.read(name)
+
+    # settings read back their own bits
+    for value in (0xFFFFFFFF, 0x5A5A5A5A, 0xA5A5A5A5, 0):
+        for name in SETTINGS:
+            case.write(name, value)
+        for name in SETTINGS:
+            case.read(name)
+
+    # noise table, all 32 bits stored
+    entries = {0: 0x0000FFFF, 1: 0xDEADBEEF, 0x7F: 0x01020304, 0x80: 0xFFFFFFFF, 0xFE: 0x80000001, 0xFF: 0x7F7F0A0B}
+    for index, value in entries.items():
+        case.write(table_address(index), value)
+    for index, value in entries.items():
+        case.read(table_address(index))
+
+    # unmapped addresses and read-only counters change nothing
+    case.write('SHIFT', 0x35)
+    for address in UNMAPPED:
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    for name in ('EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT'):
+        case.write(name, 0xFFFF)
+        case.read(name)
+    for name in ('CTRL', 'SHIFT', 'STATUS'):
+        case.read(name)
+    for index in (0, 0x10, 0xFF):
+        case.read(table_address(index))
+
+    # table refused while enabled
+    case.write('CTRL', 1)
+    case.write(table_address(1), 0x11111111)
+    case.read(table_address(1))
+    case.write('CTRL', 0)
+    case.read(table_address(1))
+
+    # a framing error sets the sticky bit; only a one written to it clears it
+    case.write(table_address(96), 0)
+    case.configure(floor=255, min_count=0, thresholds=(0,) * 7)
+    case.wait_apb()
+    case.until_ready()
+    case.constant_line(101, 100, swath_start=1)
+    for x in range(50):
+        case.pixel(101, 100, line_start=int(x == 0))
+    error_edge = case.now
+    case.idle(10)
+    case.read('STATUS', start=error_edge + 600)
+    case.write('STATUS', 0)
+    case.read('STATUS')
+    case.write('STATUS', model.STATUS_READY | model.STATUS_BUSY | model.STATUS_SWATH_ACTIVE)
+    case.read('STATUS')
+    case.write('STATUS', model.STATUS_FRAMING_ERROR)
+    case.read('STATUS')
+    case.wait_apb()
+    case.until_ready()
+
+    # 33 bands of events under a stalled stream: drops and the record's drop count saturate
+    case.set_tready(0)
+    lines = 33 * BAND
+    for line in range(lines):
+        case.constant_line(101, 100, swath_start=int(line == 0), swath_end=int(line == lines - 1))
+    case.idle(LATENCY + 8)
+    case.set_tready(1)
+    case.drain()
+
+    # ignored starts saturate while disabled
+    case.write('CTRL', 0)
+    case.wait_apb()
+    case.pixel(0x33, 0x44, line_start=1, swath_start=1)
+    case.repeat(0x10004)
+    case.idle(16)
+    for name in ('EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT', 'STATUS'):
+        case.read(name)
+    case.finish()
+    if case.channel.drop_count != 0xFFFF or case.channel.ignored_starts != 0xFFFF:
+        raise AssertionError('apb: counters did not saturate')
+
+
 RUNS = {
     'workload':     run_workload,
     'forwarding':   run_forwarding,
     'registration': run_registration,
     'settings':     run_settings,
+    'table_drain':  run_table_drain,
+    'framing':      run_framing,
+    'late_fit':     run_late_fit,
+    'backpressure': run_backpressure,
+    'resets':       run_resets,
+    'apb':          run_apb,
 }
 
 
