@@ -190,16 +190,18 @@ class Histogram:
         key = (test >> 4, reference >> 4)
         bins[key] = bins.get(key, 0) + 1
 
+    # Read-backs and clears hold off swath starts from the edge after their
+    # cause, although the macro work begins HIST_WRITE_LATENCY edges later.
     def finish_band(self, pair, last_edge):
         start = last_edge + HIST_WRITE_LATENCY + 1
-        self.windows[pair].append(('readback', start, start + READBACK_CYCLES))
+        self.windows[pair].append(('readback', last_edge + 1, start + READBACK_CYCLES))
         counts = self.counts
         self.counts = None
         return counts, start
 
     def abandon_band(self, pair, error_edge):
         start = error_edge + HIST_WRITE_LATENCY + 1
-        self.windows[pair].append(('clear', start, start + CLEAR_CYCLES))
+        self.windows[pair].append(('clear', error_edge + 1, start + CLEAR_CYCLES))
         self.counts = None
 
     def busy(self, pair, edge, kinds=('clear', 'readback')):
@@ -444,6 +446,7 @@ class Channel:
         self.band_seq = 0
         self.band_active = False
         self.current_band = 0
+        self.error_hold = False
 
         # in flight
         self.pending_pixels = deque()
@@ -578,6 +581,8 @@ class Channel:
         # pixel input
         self._pixel(number, bool(pix_valid), pix_test & 0xFF, pix_ref & 0xFF,
                     bool(pix_line_start), bool(pix_swath_start), bool(pix_swath_end))
+        if self.error_hold and not self.busy:
+            self.error_hold = False
 
         # queue
         record_entry = record[0] if record else None
@@ -642,8 +647,13 @@ class Channel:
     # ------------------------------------------------------------------
     # Pixel input and framing
     # ------------------------------------------------------------------
+    # After a framing error no start is taken until BUSY falls. A swath k + 2
+    # started earlier could overwrite the fit bank entries and the fit
+    # settings copy that swath k still uses.
     def _accepts_start(self, number):
         if not self.settings.enable or self.pclk_in_reset:
+            return False
+        if self.error_hold:
             return False
         if self.histogram.clearing(number):
             return False
@@ -754,6 +764,7 @@ class Channel:
     def _abandon(self, number):
         self.framing_errors = saturate(self.framing_errors + 1)
         self.sticky |= STATUS_FRAMING_ERROR
+        self.error_hold = True
         if self.band_active:
             self.histogram.abandon_band(self.current_band & 1, number)
             self.band_active = False

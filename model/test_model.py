@@ -10,8 +10,8 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ddc_model import (                                          # noqa: E402
-    CLEAR_CYCLES, HIST_WRITE_LATENCY, LATENCY, RESET_SYNC_EDGES,
-    STATUS_BUSY, STATUS_FRAMING_ERROR, STATUS_READY, STATUS_RECORD_LOST,
+    CLEAR_CYCLES, HIST_WRITE_LATENCY, LATENCY, READBACK_CYCLES, RESET_SYNC_EDGES,
+    STATUS_BUSY, STATUS_FRAMING_ERROR, STATUS_LATE_FIT, STATUS_READY, STATUS_RECORD_LOST,
     STATUS_SWATH_ACTIVE, Channel, EventQueue, FitResult, QueueEntry,
     Registration, check_pixel, correct_reference, fit_window, interpolate,
     noise_index, pack_event, pack_record, unpack_word,
@@ -23,6 +23,9 @@ ADDRESS_DROP_COUNT     = 0x048
 ADDRESS_IGNORED_STARTS = 0x04C
 ADDRESS_FRAMING_ERRORS = 0x050
 ADDRESS_SWATH_COUNT    = 0x054
+
+COUNTERS = (ADDRESS_EVENT_COUNT, ADDRESS_DROP_COUNT, ADDRESS_IGNORED_STARTS,
+            ADDRESS_FRAMING_ERRORS, ADDRESS_SWATH_COUNT)
 
 NO_THRESHOLDS = (0, 0, 0, 0, 0, 0, 0)
 
@@ -59,9 +62,9 @@ class Bench:
         for _ in range(count):
             self.step()
 
-    def line(self, pixel, line, swath_start=False, swath_end=False, stop=256):
+    def line(self, pixel, line, swath_start=False, swath_end=False, stop=256, first=0):
         edges = []
-        for x in range(stop):
+        for x in range(first, stop):
             test, ref = pixel(line, x)
             edges.append(self.step(1, test, ref, int(x == 0), int(swath_start and x == 0),
                                    int(swath_end and x == 255)))
@@ -463,15 +466,23 @@ def abandon_case(error_line, error, clear_expected=True, ignored=0):
     assert bench.read(ADDRESS_STATUS) & STATUS_FRAMING_ERROR
     assert not bench.read(ADDRESS_STATUS) & STATUS_SWATH_ACTIVE
 
+    # READY through the clear
     clear_end = error_edge + HIST_WRITE_LATENCY + 1 + CLEAR_CYCLES
+    assert not bench.read(ADDRESS_STATUS) & STATUS_READY
     if clear_expected:
         bench.idle(clear_end - 1 - bench.now)
-        start_pixel(bench)
-        assert bench.read(ADDRESS_IGNORED_STARTS) == ignored + 1
+        assert not bench.read(ADDRESS_STATUS) & STATUS_READY
+        bench.idle(1)
         assert bench.read(ADDRESS_STATUS) & STATUS_READY
-        assert start_pixel(bench) == clear_end
-    else:
-        assert start_pixel(bench) == error_edge + 1
+
+    # no start until BUSY falls behind the abandon record
+    bench.idle(error_edge + LATENCY - 1 - bench.now)
+    assert bench.read(ADDRESS_STATUS) & STATUS_BUSY
+    start_pixel(bench)
+    assert bench.read(ADDRESS_IGNORED_STARTS) == ignored + 1
+    assert bench.read(ADDRESS_SWATH_COUNT) == 1
+    assert not bench.read(ADDRESS_STATUS) & STATUS_BUSY
+    assert start_pixel(bench) == error_edge + LATENCY
     assert bench.read(ADDRESS_SWATH_COUNT) == 2
     bench.drain()
 
@@ -563,6 +574,87 @@ def test_framing_error_e_misplaced_swath_end():
 def test_swath_start_inside_swath():
     _, events, record = abandon_case(4, error_start_in_swath, ignored=1)
     assert events == [] and record['lines'] == 4
+
+
+def test_start_waits_for_busy_after_abandoned_swath():
+    bench = Bench(limit=(4 << 8) | 4)
+    first = bench.swath(flat(100, 109), 8)
+
+    # swath 1 back to back, short line at its second pixel
+    assert start_pixel(bench) == first[(7, 255)] + 1
+    error_edge = bench.step()
+    assert bench.read(ADDRESS_FRAMING_ERRORS) == 1
+
+    # swath 2 tried at every edge until one is accepted
+    while True:
+        number = start_pixel(bench)
+        if bench.read(ADDRESS_SWATH_COUNT) == 3:
+            break
+    assert number == error_edge + LATENCY
+    assert bench.read(ADDRESS_IGNORED_STARTS) == LATENCY - 1
+    later = flat(100, 120)
+    bench.line(later, 0, first=1)
+    for line in range(1, 8):
+        bench.line(later, line, swath_end=line == 7)
+    bench.drain()
+
+    # One bin per window gives C = 109, so every pixel of swath 0 is an event.
+    events = [w for _, w, _, _ in bench.words() if w['kind'] == 'event' and w['swath'] == 0]
+    assert len(events) == 8 * 256
+    assert not bench.read(ADDRESS_STATUS) & STATUS_LATE_FIT
+
+
+def readback_then_abandon(bench):
+    pixel = flat(100, 100)
+    for line in range(7):
+        bench.line(pixel, line, swath_start=line == 0)
+    bench.line(pixel, 7, stop=255)
+    assert bench.read(ADDRESS_STATUS) & STATUS_READY
+    swath_end = bench.step(1, 100, 100, 0, 0, 1)
+    assert not bench.read(ADDRESS_STATUS) & STATUS_READY
+    assert start_pixel(bench) == swath_end + 1
+    bench.step()
+    return swath_end
+
+
+def test_start_refused_while_readback_pending():
+    bench = Bench()
+    swath_end = readback_then_abandon(bench)
+    assert start_pixel(bench) == swath_end + 3
+    assert bench.read(ADDRESS_IGNORED_STARTS) == 1
+    assert bench.read(ADDRESS_SWATH_COUNT) == 2
+
+    # The same start with the framing error hold taken away, so that only
+    # the clear and the read-back pending at this edge can refuse it.
+    bench = Bench()
+    swath_end = readback_then_abandon(bench)
+    bench.channel.error_hold = False
+    assert start_pixel(bench) == swath_end + 3
+    assert bench.read(ADDRESS_IGNORED_STARTS) == 1
+    assert bench.read(ADDRESS_SWATH_COUNT) == 2
+
+
+def test_ready_low_while_readback_pending():
+    bench = Bench()
+    swath_end = bench.swath(flat(100, 100), 8)[(7, 255)]
+    assert not bench.read(ADDRESS_STATUS) & STATUS_READY
+    bench.idle(swath_end + HIST_WRITE_LATENCY + READBACK_CYCLES - bench.now)
+    assert not bench.read(ADDRESS_STATUS) & STATUS_READY
+    bench.idle(1)
+    assert bench.read(ADDRESS_STATUS) & STATUS_READY
+
+
+def test_counter_writes_change_nothing():
+    bench = Bench()
+    start_pixel(bench)
+    bench.idle(2)
+    before = {address: bench.read(address) for address in COUNTERS}
+    assert before[ADDRESS_SWATH_COUNT] == 1 and before[ADDRESS_FRAMING_ERRORS] == 1
+    for address in COUNTERS:
+        assert not bench.channel.access_error(address, True)
+        assert bench.channel.write_register(address, 0xFFFFFFFF)
+        assert bench.channel.write_register(address, 0)
+    assert {address: bench.read(address) for address in COUNTERS} == before
 
 
 # ----------------------------------------------------------------------------
