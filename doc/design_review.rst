@@ -10,8 +10,10 @@ Each finding was shown with a failing case worked through the plan, and the
 plan was fixed before the units were written. The histogram read-modify-write
 with its forwarding, the delay-ring bandwidth, the macro sizes and port use,
 the pin counts, the port budgets and the metal directions were worked
-through and held. The run names below are the testbench runs
-(``+test=NAME``) and the flow runs that cover each finding.
+through and held. DR-10 was raised after the reference model had been
+written, and its fix changed the swath acceptance in the plan and the
+interface. The run names below are the testbench runs (``+test=NAME``) and
+the flow runs that cover each finding.
 
 2 Findings
 ==========
@@ -130,3 +132,22 @@ queue rules added.
        one edge later than L, which the interface document states.
      - +test=settings (back-to-back swaths with an event on the first pixel
        of the second swath) and +test=backpressure
+   * - DR-10
+     - serious
+     - Swath 0 is one band b, and swath 1 follows without an idle cycle
+       and is abandoned at its second pixel. With starts held off only by
+       clears and read-backs, swath 2 was accepted at n_end + 525. Band
+       b + 2 wrote its fits into bank b[0] from n_end + 2,710 while band b
+       was corrected up to n_end + 3,095, so the later pixels of band b
+       found another band's tag and gave no event. With a defect on every
+       pixel of band b, the reference model without the fix gave 1,887 of
+       the 2,048 events, and LATE_FIT stayed clear. Swath 2 also loaded
+       fit-settings copy 0 while window 7 of band b was still solved with
+       it, up to n_end + 586.
+     - After a framing error no swath start is accepted until BUSY has
+       fallen, which is after the abandon record is offered at
+       n_err + 3,095. Earlier starts are ignored and counted in
+       IGNORED_STARTS.
+     - +test=framing (that sequence with a swath start at every edge until
+       one is accepted at n_err + 3,096, and every event of swath 0 checked
+       against the model)

@@ -222,6 +222,7 @@ A swath start at edge e is accepted when all of the following hold:
 
 * ENABLE is 1 in the clk domain and the pclk domain is out of reset,
 * no swath is active,
+* BUSY has fallen since the last framing error,
 * no histogram clear is pending or running on either histogram pair,
 * no read-back is pending or running on the pair that the swath's first
   band will use,
@@ -249,6 +250,14 @@ n_err inside a band                    progress
 
 A swath that follows the previous one without an idle cycle is accepted,
 because its first band uses the other pair.
+
+After a framing error at edge n_err, BUSY stays at 1 until the abandon
+record has been offered at edge n_err + 3,095, so the first start that can
+be accepted is at n_err + 3,096. This holds for every kind of framing error,
+including an error between bands that clears nothing, and READY does not
+show it. An earlier swath could overwrite the fits and fit settings still
+in use for the last complete band before the error. The pixels of that
+band would then give no events, and no status bit would show the loss.
 
 3.3 Framing errors
 ------------------
@@ -296,7 +305,8 @@ happens:
 * the band in progress, if one has begun, gets no fit, its pixels give no
   events, and its histogram pair is cleared without a fit,
 * the swath's record, with ABANDONED = 1, is offered at edge n_err + 3,095,
-* the block waits for the next accepted swath start.
+* swath starts up to and including that edge are ignored and counted
+  (section 3.2).
 
 A band begins with its first used pixel, which is x = 0 of a line whose
 number modulo 8 is 0. An error between two bands, or on the first pixel of
@@ -527,8 +537,9 @@ reset, as described in section 7. Unused bits read 0 and ignore writes.
      - none
      - handshake
 
-Writes to the read-only counters complete normally and change nothing. The
-fields of each register are given in the following table.
+Writes to the read-only counters complete with the usual wait states and
+without PSLVERR, and change nothing. The fields of each register are given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -723,7 +734,11 @@ address or resource, or states that the order is free.
        value, a start sampled before the write's setup phase uses the old
        one, and a start in between may use either, so the order is free
        for software, which waits for PREADY
-   * - swath start while a clear or read-back is pending or running
+   * - swath start while a clear is pending or running on either pair, or
+       a read-back on the pair that its first band will use
+     - ignored and counted in IGNORED_STARTS
+   * - swath start after a framing error, up to and including the edge
+       where the abandon record is offered
      - ignored and counted in IGNORED_STARTS
    * - swath start with pix_swath_end on the same pixel
      - ignored and counted in IGNORED_STARTS

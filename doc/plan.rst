@@ -223,7 +223,10 @@ A bank is rewritten only by the band after next. When bands follow at the
 full rate, band b + 2 begins at least 4,096 cycles after band b, so its
 first fit is written at edge 6,281 or later. The last pair of band b leaves
 the ring at edge 5,245 at the latest (5,133 plus 112 idle cycles), so the
-bank is free more than 1,000 cycles before it is rewritten.
+bank is free more than 1,000 cycles before it is rewritten. An abandoned
+band b + 1 can be only a few cycles long, so after a framing error no
+swath start is accepted until the abandon record has been offered
+(section 7.3). Band b + 2 then begins after band b has left the ring.
 
 The histogram pair of band b is used again by band b + 2, long after its
 read-back and clear have ended.
@@ -406,8 +409,8 @@ side regenerates valid, x, line and band from them. The queue cannot
 overflow. Line starts that enter it are at least 256 cycles apart, so at
 most 13 fit in the 3,078 cycles of the ring, and swath ends are at least
 2,048 cycles apart, which adds at most 2, for 15 entries. A framing error
-adds one mark and stops the line starts of its swath, and a swath that
-follows an error with a clear starts at least 523 cycles later.
+adds one mark and stops the line starts of its swath, and the next swath
+starts only after that mark has left the queue.
 
 6.5 Correction and noise-model index
 ------------------------------------
@@ -457,8 +460,10 @@ noise model                                        u_noise_ram   correction, fix
 For swaths that end normally two copies suffice. Such a swath covers at
 least one band of 2,048 cycles, and the fit of a band ends 586 cycles after
 its last pair, so no band of swath k is still being fitted when swath k + 2
-starts. The correction reads no setting except the noise model, which
-cannot change while the channel is busy.
+starts. An abandoned swath k + 1 can be two cycles long, and swath k + 2
+is then held off by the wait after a framing error (section 7.3). The
+correction reads no setting except the noise model, which cannot change
+while the channel is busy.
 
 7.2 Busy and ready
 ------------------
@@ -478,11 +483,20 @@ synchronizer releases, until its window begins.
 --------------------
 
 A swath start is accepted only if ENABLE is set in the shadow, the pclk
-domain is out of reset, no swath is active, no clear is pending or running
-on either pair, and no read-back is pending or running on the pair that
-the swath's first band will use. The last rule lets a swath follow the
-previous one without an idle cycle while the previous band's pair is read
-back, because the next band uses the other pair.
+domain is out of reset, no swath is active, BUSY has fallen since the last
+framing error, no clear is pending or running on either pair, and no
+read-back is pending or running on the pair that the swath's first band
+will use. The last rule lets a swath follow the previous one without an
+idle cycle while the previous band's pair is read back, because the next
+band uses the other pair.
+
+The wait after a framing error is needed because an abandoned swath can
+be two cycles long. When swath k of one band is followed at once by such a
+swath, the clears and read-backs alone would let swath k + 2 start 525
+cycles after swath k ends. Its band would then overwrite the fits of swath
+k's band while that band is still corrected (*ddc_channel design review*,
+DR-10). With the wait the first start is accepted at n_err + 3,096, the
+edge after the abandon record is offered.
 
 8 Event queue and records
 =========================
