@@ -183,7 +183,7 @@ module ddc_channel #(
   logic [7:0]   pair_test;
   logic [7:0]   pair_ref;
   logic         pair_first_line;
-  logic         pair_record;
+  logic         pair_end;
   logic         pair_abandon;
   logic         delay_busy;
 
@@ -454,7 +454,7 @@ module ddc_channel #(
     .pair_test         (pair_test),
     .pair_ref          (pair_ref),
     .pair_first_line   (pair_first_line),
-    .pair_record       (pair_record),
+    .pair_end       (pair_end),
     .pair_abandon      (pair_abandon),
     .delay_busy        (delay_busy)
   );
@@ -470,7 +470,7 @@ module ddc_channel #(
     .pair_test       (pair_test),
     .pair_ref        (pair_ref),
     .pair_first_line (pair_first_line),
-    .pair_record     (pair_record),
+    .pair_end     (pair_end),
     .pair_abandon    (pair_abandon),
     .delay_busy      (delay_busy),
     .fb_read_bank    (fb_read_bank),
