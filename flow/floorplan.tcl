@@ -189,7 +189,7 @@ proc on_rows {y} {
 
 set row_y(4) $core_y0
 set row_y(3) [on_rows [expr {$core_y0 + $south_band + $main_channel_h + $macro_halo}]]
-set row_y(2) [on_rows [expr {$row_y(3) + $delay_h + $row_gap + $row_pitch - 1e-3}]]
+set row_y(2) [expr {$row_y(3) + $delay_h + $row_gap}]
 set row_y(1) [on_rows [expr {$core_y1 - $hist_h}]]
 
 foreach {row wrappers orient} $macro_rows {

@@ -26,12 +26,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # TopMetal1 straps run north-south over the whole block, macros included, and
 # are its supply pins. TopMetal2 is left to the chip.
-# A VDD and VSS pair stands astride the middle of the column, and the
-# pattern repeats from there.
+# A VDD and VSS pair stands in the middle of the column, and the pattern
+# repeats from there to both sides.
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / 1e3}]
 set middle  [expr {([$core xMin] + [$core xMax]) / 2e3}]
-set first   [expr {$middle - $strap_spacing / 2.0 - $strap_width - $core_x0}]
+set first   [expr {$middle - $strap_width - $strap_spacing / 2.0 - $core_x0}]
 set offset  [expr {$first - floor($first / $strap_pitch) * $strap_pitch}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1

@@ -10,6 +10,10 @@ apply_cell_settings
 read_sdc $sdc_func
 set block [ord::get_db_block]
 
+# The repair below skips nets under case analysis, so scan_en is left free
+# here to get its buffer tree. It is held low again for the reports.
+unset_case_analysis [get_ports $scan_enable_port]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -147,6 +151,7 @@ foreach net {VDD VSS} {
 # Reports
 # ============================================================================
 file mkdir $report_dir
+set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 set core [$block getCoreArea]

@@ -130,10 +130,12 @@ set scan_exclude      {*first_stage*}
 # ============================================================================
 # Power grid
 # ============================================================================
+# VDD and VSS straps stand as a close pair, so that the narrow strips of
+# rows beside the delay macros reach both nets.
 set rail_width      0.44
 set strap_width     4.0
 set strap_pitch     75.6
-set strap_spacing   33.8
+set strap_spacing   6.0
 set macro_strap_width   5.0
 set macro_strap_pitch   40.0
 set macro_strap_spacing 15.0
