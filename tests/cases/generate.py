@@ -361,7 +361,7 @@ class Case:
     # ------------------------------------------------------------------
     # Output
     # ------------------------------------------------------------------
-    def finish(self):
+    def finish(self, write=True):
         if not self.tready:
             raise AssertionError('%s: evt_tready left low at the end' % self.name)
         self.wait_apb()
@@ -380,6 +380,8 @@ class Case:
         if self.tready_changes:
             raise AssertionError('%s: evt_tready changes after the end' % self.name)
         self._record(STIM_END)
+        if not write:
+            return
         with open(CASES / (self.name + '.stim'), 'w') as handle:
             handle.write(HEADER)
             handle.write(''.join('%x\n' % record for record in self.records))
@@ -875,7 +877,16 @@ def run_framing():
     def picture(lines):
         return scene(rng, lines, 50, 150, 20, 1.02, -3.0, noise=1.6, density=0.004, dx=4, dy=2)[:2]
 
+    # (c) valid pixel without a line start between lines, in the first band
+    # after reset: its line finds only reset fit entries
+    tests, references = picture(2)
+    case.line(tests[0], references[0], swath_start=1)
+    case.idle(5)
+    case.pixel(tests[1][0], references[1][0])
+    case.idle(40, junk=True)
+
     # (a) short line in the second band: the first band keeps its fits
+    case.until_ready()
     tests, references = picture(2 * BAND)
     for line in range(11):
         case.line(tests[line], references[line], swath_start=int(line == 0))
@@ -911,14 +922,6 @@ def run_framing():
                 case.pixel(rng.randint(0, 255), rng.randint(0, 255))
             else:
                 case.idle(1, junk=True)
-
-    # (c) valid pixel without a line start between lines
-    case.until_ready()
-    tests, references = picture(2)
-    case.line(tests[0], references[0], swath_start=1)
-    case.idle(5)
-    case.pixel(tests[1][0], references[1][0])
-    case.idle(40, junk=True)
 
     # (d) 17th idle edge after a complete band
     case.until_ready()
@@ -983,7 +986,7 @@ def run_late_fit():
 # ----------------------------------------------------------------------------
 # Event backpressure (DR-6)
 # ----------------------------------------------------------------------------
-def run_backpressure():
+def backpressure_case(stall, write):
     case = Case('backpressure', seed=83)
     standard_start(case, dx=2, dy=2, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
     rng = case.random
@@ -1000,7 +1003,7 @@ def run_backpressure():
     ends = [start + BAND * LINE - 1 for start in starts]
 
     # evt_tready low across two swath ends; swath 1's first event meets record 0
-    case.schedule_tready(ends[0] + LATENCY - 600, 0)
+    case.schedule_tready(stall or ends[0] + LATENCY - 600, 0)
     case.schedule_tready(ends[1] + LATENCY + 300, 1)
 
     # irregular evt_tready under swath 2's events
@@ -1026,13 +1029,32 @@ def run_backpressure():
         case.read(name)
     case.write('STATUS', model.STATUS_RECORD_LOST)
     case.read('STATUS')
-    case.finish()
+    case.finish(write)
+    return case
+
+
+def run_backpressure():
+    # The first stall starts when twelve events are still to come before
+    # record 0, so the record and swath 1's first event meet a queue holding
+    # twelve entries: both are admitted, the event into the last place open
+    # to events.
+    case = backpressure_case(None, write=False)
+    offers = case.channel.offers
+    record = min(offer.edge for offer in offers if offer.kind == 'record')
+    events = sorted(offer.edge for offer in offers if offer.kind == 'event' and offer.edge < record)
+    stall = events[-12] if events[-13] + 2 <= events[-12] else None
+    if stall is None:
+        raise AssertionError('backpressure: events too close to start the stall between them')
+    case = backpressure_case(stall, write=True)
 
     offers = case.channel.offers
     lost = [offer for offer in offers if offer.kind == 'record' and not offer.admitted]
     shared = {offer.edge for offer in offers if offer.kind == 'record'} & {
         offer.edge for offer in offers if offer.kind == 'event'}
     dropped = sum(1 for offer in offers if offer.kind == 'event' and not offer.admitted)
+    both = [offer for offer in offers if offer.edge == record]
+    if len(both) != 2 or not all(offer.admitted for offer in both):
+        raise AssertionError('backpressure: record 0 and its event are not both admitted')
     if len(lost) != 1 or len(shared) != 2 or not dropped:
         raise AssertionError('backpressure: %d records lost, %d shared offers, %d drops' % (
             len(lost), len(shared), dropped))
