@@ -1153,7 +1153,8 @@ def run_apb():
             case.read(name)
 
     # noise table, all 32 bits stored
-    entries = {0: 0x0000FFFF, 1: 0xDEADBEEF, 0x7F: 0x01020304, 0x80: 0xFFFFFFFF, 0xFE: 0x80000001, 0xFF: 0x7F7F0A0B}
+    entries = {0: 0x0000FFFF, 1: 0xDEADBEEF, 0x10: 0x00C0FFEE, 0x7F: 0x01020304, 0x80: 0xFFFFFFFF,
+               0xFE: 0x80000001, 0xFF: 0x7F7F0A0B}
     for index, value in entries.items():
         case.write(table_address(index), value)
     for index, value in entries.items():
