@@ -78,6 +78,10 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/layout_image.py
 	$(KLAYOUT) -zz -r flow/layout_image.py \
 	    -rd def_file=$(BUILD_DIR)/4_place.def -rd png_file=$@
 
+$(REPORTS)/summary.txt: $(BUILD_DIR)/4_place.odb
+	@cat $(REPORTS)/*.time $(REPORTS)/2_floorplan.txt $(REPORTS)/4_place.txt > $@
+	@cat $@
+
 # ============================================================================
 # Shortcuts
 # ============================================================================
@@ -86,11 +90,12 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
 place:     $(BUILD_DIR)/4_place.odb
 image:     $(BUILD_DIR)/4_place.png
+summary:   $(REPORTS)/summary.txt
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
 .SECONDARY:
-.PHONY: FORCE synth floorplan pdn place image check-floorplan clean
+.PHONY: FORCE synth floorplan pdn place image summary check-floorplan clean
 .DELETE_ON_ERROR:
