@@ -101,7 +101,7 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # clk and pclk: scan ports
 # ============================================================================
 # The chains are only shifted in shift mode, but their end paths still exist
-# here. They get the widest functional budget of their clock.
+# here. They get the write bus budget, the widest of clk.
 set clk_scan_inputs   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set pclk_scan_inputs  [get_ports scan_in[7]]
@@ -110,7 +110,7 @@ set_input_delay  {*}$clk_edge  -max 4.6 $clk_scan_inputs
 set_input_delay  {*}$clk_edge  -min 0.0 $clk_scan_inputs
 set_output_delay {*}$clk_edge  -max 4.6 $clk_scan_outputs
 set_output_delay {*}$clk_edge  -min 0.0 $clk_scan_outputs
-set_input_delay  {*}$pclk_edge -max 9.0 $pclk_scan_inputs
+set_input_delay  {*}$pclk_edge -max 4.6 $pclk_scan_inputs
 set_input_delay  {*}$pclk_edge -min 0.0 $pclk_scan_inputs
-set_output_delay {*}$pclk_edge -max 9.0 $pclk_scan_outputs
+set_output_delay {*}$pclk_edge -max 4.6 $pclk_scan_outputs
 set_output_delay {*}$pclk_edge -min 0.0 $pclk_scan_outputs

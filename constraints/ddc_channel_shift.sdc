@@ -46,43 +46,28 @@ set clk_edge  [at_mean_arrival clk]
 set pclk_edge [at_mean_arrival pclk]
 
 # ============================================================================
-# clk: scan chains 0 to 6
+# clk: scan chains 0 to 6 and its functional ports
 # ============================================================================
-# A quarter of the shift period on each side is left to the tester.
-set clk_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$clk_edge -max 10.0 $clk_scan_inputs
-set_input_delay  {*}$clk_edge -min 0.0  $clk_scan_inputs
-set_output_delay {*}$clk_edge -max 10.0 $clk_scan_outputs
-set_output_delay {*}$clk_edge -min 0.0  $clk_scan_outputs
+# The tester drives and samples every port in shift, and a quarter of the
+# shift period on each side is left to it.
+set clk_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                            pix_* evt_tready dmw_in_*}]
+set clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                            evt_tvalid evt_tdata[*] evt_tlast dmw_out_*}]
+set_input_delay  {*}$clk_edge -max 10.0 $clk_inputs
+set_input_delay  {*}$clk_edge -min 0.0  $clk_inputs
+set_output_delay {*}$clk_edge -max 10.0 $clk_outputs
+set_output_delay {*}$clk_edge -min 0.0  $clk_outputs
 
 # ============================================================================
-# pclk: scan chain 7
+# pclk: scan chain 7 and APB
 # ============================================================================
-set pclk_scan_inputs  [get_ports scan_in[7]]
-set pclk_scan_outputs [get_ports scan_out[7]]
-set_input_delay  {*}$pclk_edge -max 10.0 $pclk_scan_inputs
-set_input_delay  {*}$pclk_edge -min 0.0  $pclk_scan_inputs
-set_output_delay {*}$pclk_edge -max 10.0 $pclk_scan_outputs
-set_output_delay {*}$pclk_edge -min 0.0  $pclk_scan_outputs
-
-# ============================================================================
-# clk and pclk: functional ports
-# ============================================================================
-# The flops still capture D paths in shift, so every functional port gets
-# the widest functional budget of its own clock.
-set clk_inputs   [get_ports {pix_* evt_tready dmw_in_*}]
-set clk_outputs  [get_ports {evt_tvalid evt_tdata[*] evt_tlast dmw_out_*}]
-set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay  {*}$clk_edge  -max 4.6 $clk_inputs
-set_input_delay  {*}$clk_edge  -min 0.0 $clk_inputs
-set_output_delay {*}$clk_edge  -max 4.6 $clk_outputs
-set_output_delay {*}$clk_edge  -min 0.0 $clk_outputs
-set_input_delay  {*}$pclk_edge -max 9.0 $pclk_inputs
-set_input_delay  {*}$pclk_edge -min 0.0 $pclk_inputs
-set_output_delay {*}$pclk_edge -max 9.0 $pclk_outputs
-set_output_delay {*}$pclk_edge -min 0.0 $pclk_outputs
+set pclk_inputs  [get_ports {scan_in[7] apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set pclk_outputs [get_ports {scan_out[7] apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay  {*}$pclk_edge -max 10.0 $pclk_inputs
+set_input_delay  {*}$pclk_edge -min 0.0  $pclk_inputs
+set_output_delay {*}$pclk_edge -max 10.0 $pclk_outputs
+set_output_delay {*}$pclk_edge -min 0.0  $pclk_outputs
 
 # ============================================================================
 # Crossings between clk and pclk
