@@ -128,6 +128,7 @@ module ddc_channel_tb;
   bit           apb_done;
   int           failures;
   int           cycle;
+  bit           measure_latency;
 
   task automatic fail(input string message);
     failures++;
@@ -179,6 +180,7 @@ module ddc_channel_tb;
       $finish;
     end
     stem = {"tests/cases/", test_name};
+    measure_latency = (test_name == "workload");
 
     for (int i = 0; i < STIM_DEPTH; i++)
       stimulus[i] = '0;
@@ -245,6 +247,33 @@ module ddc_channel_tb;
   int first_pair_edge;
   int last_pair_edge;
 
+  // Edge of every driven pixel by {swath, line, x}, counting every swath
+  // start as accepted, which holds for the workload's clean framing
+  int pixel_edge [int];
+  int drive_swath;
+  int drive_line;
+  int drive_x;
+
+  function automatic int pixel_key(input int swath, input int line, input int x);
+    return ((swath & 8'hFF) << 20) | ((line & 12'hFFF) << 8) | (x & 8'hFF);
+  endfunction
+
+  task automatic note_pixel(input int edge_number);
+    if (!measure_latency)
+      return;
+    if (pix_line_start && pix_swath_start) begin
+      drive_swath++;
+      drive_line = 0;
+      drive_x = 0;
+    end else if (pix_line_start) begin
+      drive_line++;
+      drive_x = 0;
+    end else begin
+      drive_x++;
+    end
+    pixel_edge[pixel_key(drive_swath, drive_line, drive_x)] = edge_number;
+  endtask
+
   task automatic next_edge();
     @(posedge clk);
     #(period_ns / 4.0);
@@ -273,6 +302,9 @@ module ddc_channel_tb;
     stimulus_done = 1'b0;
     first_pair_edge = -1;
     last_pair_edge = -1;
+    drive_swath = -1;
+    drive_line = 0;
+    drive_x = 0;
     drive_pixel(1'b0, 1'b0, 1'b0, 1'b0, 8'h00, 8'h00);
     wait (loaded);
 
@@ -292,6 +324,7 @@ module ddc_channel_tb;
             if (first_pair_edge < 0)
               first_pair_edge = drive_edge;
             last_pair_edge = drive_edge;
+            note_pixel(drive_edge);
           end
           next_edge();
           drive_edge++;
@@ -308,8 +341,10 @@ module ddc_channel_tb;
         end
         STIM_REPEAT: begin
           for (int i = 0; i < int'(word[15:0]); i++) begin
-            if (pix_valid)
+            if (pix_valid) begin
               last_pair_edge = drive_edge;
+              note_pixel(drive_edge);
+            end
             next_edge();
             drive_edge++;
           end
@@ -388,6 +423,7 @@ module ddc_channel_tb;
   always @(posedge clk) begin : monitor
     logic [127:0] word;
     int           latency;
+    int           key;
     logic         dmw_expected;
 
     held = (rst_n == 1'b0) || (high_edges < 2);
@@ -408,6 +444,20 @@ module ddc_channel_tb;
     stall_data = evt_tdata;
     stall_tlast = evt_tlast;
 
+    // Latency of every event taken, from the pixel that the event word names
+    if (evt_tvalid && evt_tready && rst_n && !evt_tlast && evt_tdata[63:62] == 2'b01 && measure_latency) begin
+      key = pixel_key(int'(evt_tdata[61:54]), int'(evt_tdata[53:42]), int'(evt_tdata[41:34]));
+      if (!pixel_edge.exists(key)) begin
+        fail($sformatf("event %h names a pixel that was never driven", evt_tdata));
+      end else begin
+        latency = cycle - pixel_edge[key];
+        if (latency_max < 0 || latency > latency_max)
+          latency_max = latency;
+        if (latency_min < 0 || latency < latency_min)
+          latency_min = latency;
+      end
+    end
+
     // Output words in order, at the expected edge
     if (evt_tvalid && evt_tready && rst_n) begin
       if (expect_pointer >= expect_count) begin
@@ -420,13 +470,6 @@ module ddc_channel_tb;
         else if (cycle != int'(word[95:64]))
           fail($sformatf("word %0d %h: expected at edge %0d, seen %0d apart",
                          expect_pointer, evt_tdata, word[95:64], cycle - int'(word[95:64])));
-        if (!evt_tlast && evt_tdata[63:62] == 2'b01) begin
-          latency = cycle - int'(word[126:96]);
-          if (latency_max < 0 || latency > latency_max)
-            latency_max = latency;
-          if (latency_min < 0 || latency < latency_min)
-            latency_min = latency;
-        end
         if (evt_tlast && !evt_tdata[9])
           pairs_reported += 256 * longint'(evt_tdata[53:42]);
         expect_pointer++;
