@@ -77,6 +77,11 @@ def clamp(value):
     return max(0, min(255, int(value)))
 
 
+def flipped(value, step=80):
+    """A test pixel moved far from its reference, towards the middle of the range."""
+    return clamp(value + step) if value < 128 else clamp(value - step)
+
+
 # ============================================================================
 # APB operation
 # ============================================================================
@@ -865,8 +870,29 @@ def run_table_drain():
 
 
 # ----------------------------------------------------------------------------
-# Framing errors (DR-4, DR-8)
+# Framing errors (DR-4, DR-8, DR-10)
 # ----------------------------------------------------------------------------
+class HoldChannel(model.Channel):
+    """Ends the hold after a framing error the given number of edges before BUSY falls, or never holds (0)."""
+
+    def __init__(self, early):
+        self.early = early
+        self.release_edge = None
+        super().__init__()
+
+    def _abandon(self, number):
+        super()._abandon(number)
+        if self.early == 0:
+            self.error_hold = False
+        else:
+            self.release_edge = number + LATENCY - self.early
+
+    def _accepts_start(self, number):
+        if self.error_hold and self.release_edge is not None and number >= self.release_edge:
+            self.error_hold = False
+        return super()._accepts_start(number)
+
+
 def run_framing():
     case = Case('framing', seed=61)
     standard_start(case, dx=4, dy=2, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
@@ -946,6 +972,41 @@ def run_framing():
     case.line(tests[1], references[1], swath_start=1)
     case.idle(40, junk=True)
 
+    # DR-10: a one-band swath, a swath abandoned at its second pixel right
+    # behind it, then a swath start at every edge until one is taken.  The
+    # last two lines of the one-band swath carry extra defects, because an
+    # early start would overwrite their fits before they are corrected, and
+    # new fit settings wait in the shadow for such a start to load.
+    case.until_ready()
+    case.read('IGNORED_STARTS')
+    tests, references = picture(BAND)
+    for line in (6, 7):
+        for x in rng.sample(range(LINE), 12) + [LINE - 1]:
+            tests[line][x] = flipped(tests[line][x])
+    held_start = case.now
+    case.configure(start=held_start + 300, enable=None, dx=4, dy=2, floor=3, min_count=48,
+                   thresholds=(32, 64, 128, 256, 512, 1024, 2048))
+    case.swath(tests, references)
+    one_band_swath = case.channel.swath_number - 1
+    tests, references = picture(BAND)
+    case.pixel(tests[0][0], references[0][0], line_start=1, swath_start=1)
+    hold_error_edge = case.now
+    case.idle(1)
+    ignored_before = case.channel.ignored_starts
+    while not case.channel._accepts_start(case.now):
+        case.pixel(tests[0][0], references[0][0], line_start=1, swath_start=1)
+    hold_accept_edge = case.now
+    if hold_accept_edge != hold_error_edge + LATENCY:
+        raise AssertionError('framing: start after the abandoned swath taken at n_err+%d'
+                             % (hold_accept_edge - hold_error_edge))
+    if case.channel.ignored_starts - ignored_before != LATENCY - 1:
+        raise AssertionError('framing: %d starts ignored before the hold ends'
+                             % (case.channel.ignored_starts - ignored_before))
+    case.swath(tests, references)
+    case.read('IGNORED_STARTS', start=hold_accept_edge + 100)
+    case.read('FRAMING_ERRORS')
+    case.read('SWATH_COUNT')
+
     # the next clean swath matches the model
     case.until_ready()
     case.swath(*picture(2 * BAND))
@@ -959,8 +1020,16 @@ def run_framing():
     case.write('STATUS', model.STATUS_FRAMING_ERROR)
     case.read('STATUS')
     case.finish()
-    if case.channel.framing_errors != 6:
+    if case.channel.framing_errors != 7:
         raise AssertionError('framing: %d framing errors' % case.channel.framing_errors)
+
+    # the hold must last exactly until the abandon record is offered
+    one_band = [transfer for transfer in case.channel.transfers if transfer.kind == 'event'
+                and model.unpack_word(transfer.data)['swath'] == one_band_swath]
+    if len([t for t in one_band if model.unpack_word(t.data)['line'] >= 6]) < 20:
+        raise AssertionError('framing: too few events in the last lines of the one-band swath')
+    case.expect_difference(HoldChannel(0), 'taking starts after a framing error at once')
+    case.expect_difference(HoldChannel(1), 'ending the hold one edge early')
 
 
 # ----------------------------------------------------------------------------
