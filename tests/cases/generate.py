@@ -780,15 +780,35 @@ class LateCopyChannel(model.Channel):
         self.previous_snapshot = current
 
 
+class OtherCopyClassChannel(model.Channel):
+    """Classes each band with the thresholds of the other fit-settings copy."""
+
+    def _start_swath(self):
+        super()._start_swath()
+        copies = getattr(self, 'copies', [self.swath.settings, self.swath.settings])
+        copies[self.swath.number & 1] = self.swath.settings
+        self.copies = copies
+
+    def _finish_band(self, number):
+        own = self.swath.settings
+        other = self.copies[(self.swath.number & 1) ^ 1]
+        self.swath.settings = own._replace(thresholds=other.thresholds)
+        super()._finish_band(number)
+        self.swath.settings = own
+
+
 def run_settings():
     case = Case('settings', seed=41)
     standard_start(case, table=SETTINGS_TABLE, **SETTINGS_SWATHS[0])
 
-    # each swath's settings are written while the one before runs
+    # Each swath's settings are written while the one before runs.  The first
+    # pixel of a later swath is a defect, so its event meets the record before.
     for number, settings in enumerate(SETTINGS_SWATHS):
         tests, references, _ = scene(case.random, BAND, 40 + 40 * number, 120, 30, 1.0 + 0.05 * number,
                                      -4.0 * number, noise=1.5, density=0.004, dx=settings['dx'],
-                                     dy=settings['dy'], ripple=30.0, keep_clear={(0, 0)})
+                                     dy=settings['dy'], ripple=30.0)
+        if number:
+            tests[0][0] = flipped(tests[0][0], 90)
         begin = case.now
         if number + 1 < len(SETTINGS_SWATHS):
             case.configure(start=begin + 300, enable=None, **SETTINGS_SWATHS[number + 1])
@@ -799,6 +819,13 @@ def run_settings():
 
     case.expect_difference(ShadowFitChannel(), 'fitting with the next swath\'s settings')
     case.expect_difference(LateCopyChannel(), 'taking the settings one swath late')
+    case.expect_difference(OtherCopyClassChannel(), 'classing with the other copy\'s thresholds')
+
+    offers = case.channel.offers
+    records = {offer.edge for offer in offers if offer.kind == 'record'}
+    shared = [offer for offer in offers if offer.kind == 'event' and offer.edge in records]
+    if len(shared) != len(SETTINGS_SWATHS) - 1:
+        raise AssertionError('settings: %d first-pixel events meet a record' % len(shared))
 
 
 # ----------------------------------------------------------------------------
@@ -1053,6 +1080,9 @@ def run_late_fit():
 # ----------------------------------------------------------------------------
 # Event backpressure (DR-6)
 # ----------------------------------------------------------------------------
+SWEEP_SWATHS = 16
+
+
 def backpressure_case(stall, write):
     case = Case('backpressure', seed=83)
     standard_start(case, dx=2, dy=2, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
@@ -1062,7 +1092,7 @@ def backpressure_case(stall, write):
         tests, references, _ = scene(rng, BAND, 60, 120, 20, 1.0, 0.0, noise=1.5, density=0.02, dx=2, dy=2,
                                      keep_clear={(0, 0)})
         if first_defect:
-            tests[0][0] = clamp(tests[0][0] + 90) if tests[0][0] < 128 else clamp(tests[0][0] - 90)
+            tests[0][0] = flipped(tests[0][0], 90)
         return tests, references
 
     # six one-band swaths back to back
@@ -1090,6 +1120,18 @@ def backpressure_case(stall, write):
     for number in range(6):
         case.swath(*picture(first_defect=number in (1, 3)))
     case.idle_until(ends[5] + LATENCY + 300)
+    case.drain()
+
+    # Sixteen one-band swaths back to back with a defect on the first and the
+    # last pixel only.  Each swath end offers a record and an event at one edge
+    # while the last pixel's event is on the port, so both are stored behind
+    # it, and the fifteen pairs land at shifting places in the queue.
+    case.until_ready()
+    for number in range(SWEEP_SWATHS):
+        tests, references, _ = scene(rng, BAND, 60, 120, 20, 1.0, 0.0, noise=1.0, density=0.0, dx=2, dy=2)
+        for line, x in ((0, 0), (BAND - 1, LINE - 1)):
+            tests[line][x] = flipped(tests[line][x], 90)
+        case.swath(tests, references)
     case.drain()
 
     for name in ('STATUS', 'EVENT_COUNT', 'DROP_COUNT'):
@@ -1122,9 +1164,19 @@ def run_backpressure():
     both = [offer for offer in offers if offer.edge == record]
     if len(both) != 2 or not all(offer.admitted for offer in both):
         raise AssertionError('backpressure: record 0 and its event are not both admitted')
-    if len(lost) != 1 or len(shared) != 2 or not dropped:
+    if len(lost) != 1 or len(shared) != 2 + SWEEP_SWATHS - 1 or not dropped:
         raise AssertionError('backpressure: %d records lost, %d shared offers, %d drops' % (
             len(lost), len(shared), dropped))
+
+    # the sweep's swaths give their two planted events and nothing else
+    swaths = {}
+    for transfer in case.channel.transfers:
+        if transfer.kind == 'event':
+            fields = model.unpack_word(transfer.data)
+            swaths.setdefault(fields['swath'], []).append((fields['line'], fields['x']))
+    for number in range(6, 6 + SWEEP_SWATHS):
+        if swaths.get(number) != [(0, 0), (BAND - 1, LINE - 1)]:
+            raise AssertionError('backpressure: swath %d of the sweep gives events %s' % (number, swaths.get(number)))
 
 
 # ----------------------------------------------------------------------------
