@@ -1062,12 +1062,26 @@ def run_framing():
 # ----------------------------------------------------------------------------
 # Fits with the longest line gaps (DR-5)
 # ----------------------------------------------------------------------------
+LONG_BANDS = 65
+
+
 def run_late_fit():
     case = Case('late_fit', seed=71)
     standard_start(case, dx=7, dy=5, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
-    for number in range(2):
-        tests, references, _ = scene(case.random, 2 * BAND, 40 + 30 * number, 160, -20, 0.97 + 0.06 * number,
+    rng = case.random
+
+    # Two bands, then 520 lines, then one band, each swath right behind the
+    # one before.  Lines 500 to 519 carry defects: each is corrected about
+    # eleven lines later, when the line number at the input has crossed 512
+    # or has started again from 0, and these twenty lines in a row pass
+    # through every entry of the line-start queue.
+    for number, bands in enumerate((2, LONG_BANDS, 1)):
+        tests, references, _ = scene(rng, bands * BAND, 40 + 30 * number, 160, -20, 0.97 + 0.06 * number,
                                      4.0 - 8.0 * number, noise=1.8, density=0.004, dx=7, dy=5)
+        if bands == LONG_BANDS:
+            for line in range(500, bands * BAND):
+                for x in rng.sample(range(LINE), 3):
+                    tests[line][x] = flipped(tests[line][x])
         if number:
             case.idle(model.MAX_LINE_GAP)
         case.swath(tests, references, gap=model.MAX_LINE_GAP)
@@ -1075,6 +1089,14 @@ def run_late_fit():
     for name in ('STATUS', 'EVENT_COUNT', 'SWATH_COUNT', 'FRAMING_ERRORS'):
         case.read(name)
     case.finish()
+
+    lines = {model.unpack_word(transfer.data)['line'] for transfer in case.channel.transfers
+             if transfer.kind == 'event' and model.unpack_word(transfer.data)['swath'] == 1}
+    missing = set(range(500, LONG_BANDS * BAND)) - lines
+    if missing:
+        raise AssertionError('late_fit: no events on lines %s' % sorted(missing))
+    if case.channel.sticky & model.STATUS_LATE_FIT:
+        raise AssertionError('late_fit: a fit lands late in the model')
 
 
 # ----------------------------------------------------------------------------
