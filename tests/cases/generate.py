@@ -88,8 +88,9 @@ def flipped(value, step=80):
 class Operation:
 
     def __init__(self, kind, address, data, start, deadline, mask=0xFFFFFFFF, nowait=False,
-                 at_once=False):
+                 at_once=False, cut=False):
         self.kind = kind
+        self.cut = cut
         self.address = address
         self.data = data
         self.mask = mask
@@ -173,6 +174,10 @@ class Case:
             channel.set_pclk_reset(operation.data == 0)
             return
         write = operation.kind == APB_WRITE
+        if operation.cut:
+            # waiting on the clk domain when rst_n falls
+            operation.error = True
+            return
         operation.error = channel.access_error(operation.address, write)
         if write:
             channel.write_register(operation.address, operation.data)
@@ -183,6 +188,10 @@ class Case:
     def _hold(self, operation, number, attempt):
         channel = self.channel
         where = '%s: %s, edge %d' % (self.name, operation.describe(), number)
+        if operation.cut:
+            if operation.start + 5 < number and not channel.in_reset:
+                raise AssertionError(where + ': rst_n has not fallen under the access')
+            return
         if operation.kind == APB_PRESET:
             if operation.data == 0 and attempt:
                 raise AssertionError(where + ': swath start while the shadow is being reset')
@@ -288,10 +297,10 @@ class Case:
     def _slot(self, start):
         return max(self.now, self.apb_free, start or 0)
 
-    def write(self, name_or_address, value, start=None):
+    def write(self, name_or_address, value, start=None, cut=False):
         address = ADDRESS.get(name_or_address, name_or_address)
         begin = self._slot(start)
-        return self._schedule(Operation(APB_WRITE, address, value, begin, begin + ACCESS_EDGES))
+        return self._schedule(Operation(APB_WRITE, address, value, begin, begin + ACCESS_EDGES, cut=cut))
 
     def read(self, name_or_address, start=None, mask=0xFFFFFFFF, nowait=None):
         address = ADDRESS.get(name_or_address, name_or_address)
@@ -379,7 +388,7 @@ class Case:
         for operation in self.operations:
             first = max(0, operation.start - RESET_GUARD)
             states = set(self.reset_history[first:operation.deadline])
-            if operation.kind != APB_PRESET and len(states) > 1:
+            if operation.kind != APB_PRESET and not operation.cut and len(states) > 1:
                 raise AssertionError('%s: %s overlaps a clk reset edge' % (self.name, operation.describe()))
 
         if self.tready_changes:
@@ -1219,6 +1228,9 @@ def run_resets():
     tests, references = picture(2 * BAND)
     for line in range(10):
         case.line(tests[line], references[line], swath_start=int(line == 0))
+    # A settings write is under way when rst_n falls: it ends with PSLVERR and
+    # must not be taken once the clk domain runs again.
+    case.write('SHIFT', 0x5B, start=case.now + 77 - 5, cut=True)
     for x in range(77):
         case.pixel(tests[10][x], references[10][x], line_start=int(x == 0))
     case.set_reset(0)
