@@ -662,6 +662,41 @@ def forward_band(rng, carry, floor, min_count, thresholds, table):
     return tests, references, carry
 
 
+WINDOW_WIDTH = 1 << model.WINDOW_SHIFT
+
+
+def limit_band(rng):
+    """Window 0 steep enough to clamp gain and offset, window 1 with no bin above the floor, the rest flat."""
+    tests = [[0] * LINE for _ in range(BAND)]
+    references = [[0] * LINE for _ in range(BAND)]
+    for line in range(BAND):
+        for x in range(LINE):
+            pixel = line * WINDOW_WIDTH + x % WINDOW_WIDTH
+            if x < WINDOW_WIDTH:
+                if pixel % 2:
+                    reference, test = 240 + rng.randint(0, 15), 240 + rng.randint(0, 15)
+                else:
+                    reference, test = 224 + rng.randint(0, 15), rng.randint(0, 15)
+            elif x < 2 * WINDOW_WIDTH:
+                reference = 16 * (pixel % 16) + rng.randint(0, 7)
+                test = clamp(reference + (40 if (pixel >> 4) % 4 == 0 else rng.randint(-3, 3)))
+            else:
+                reference = 100 + x % 8
+                test = reference
+            tests[line][x] = test
+            references[line][x] = reference
+    return tests, references
+
+
+def window_bins(tests, references, window):
+    bins = {}
+    for line in range(BAND):
+        for x in range(window * WINDOW_WIDTH, (window + 1) * WINDOW_WIDTH):
+            key = (tests[line][x] >> 4, references[line][x] >> 4)
+            bins[key] = bins.get(key, 0) + 1
+    return bins
+
+
 def run_forwarding():
     case = Case('forwarding', seed=23)
     min_count = 64
@@ -679,7 +714,18 @@ def run_forwarding():
             tests += band_tests
             references += band_references
         case.swath(tests, references)
+
+    # fit limits: clamped gain and offset, and a window whose bins all stay at the floor
+    tests, references = limit_band(case.random)
+    case.swath(tests, references)
     case.finish()
+
+    steep = model.fit_window(window_bins(tests, references, 0), FORWARD_FLOOR, min_count, FORWARD_CLASSES)
+    if (steep.gain, steep.offset) != (4095, -2048):
+        raise AssertionError('forwarding: steep window fits gain %d offset %d' % (steep.gain, steep.offset))
+    bins = window_bins(tests, references, 1)
+    if max(bins.values()) > FORWARD_FLOOR or model.fit_window(bins, 0, min_count, FORWARD_CLASSES).offset == 0:
+        raise AssertionError('forwarding: the window under the floor does not need its zero offset')
 
 
 # ----------------------------------------------------------------------------
