@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ddc_channel #(
-  parameter int EVENT_QUEUE_DEPTH = 16
+  parameter int EVENT_QUEUE_DEPTH = 21
 ) (
   // Pixels
   input  logic         pix_valid,

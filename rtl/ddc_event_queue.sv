@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ddc_event_queue #(
-  parameter int EVENT_QUEUE_DEPTH = 16
+  parameter int EVENT_QUEUE_DEPTH = 21
 ) (
   input  logic        clk,
   input  logic        rst_n,

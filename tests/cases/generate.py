@@ -52,6 +52,7 @@ RESET_GUARD  = 16
 LINE         = model.LINE_PIXELS
 BAND         = model.BAND_LINES
 LATENCY      = model.LATENCY
+QUEUE_DEPTH  = 21
 
 ADDRESS = {
     'CTRL':           model.ADDRESS_CTRL,
@@ -123,7 +124,7 @@ class Case:
     def __init__(self, name, seed=1):
         self.name = name
         self.random = random.Random(seed)
-        self.channel = model.Channel()
+        self.channel = model.Channel(queue_depth=QUEUE_DEPTH)
         self.records = []
         self.inputs = []
         self.operations = []
@@ -872,9 +873,9 @@ def run_settings():
         case.swath(tests, references)
     case.finish()
 
-    case.expect_difference(ShadowFitChannel(), 'fitting with the next swath\'s settings')
-    case.expect_difference(LateCopyChannel(), 'taking the settings one swath late')
-    case.expect_difference(OtherCopyClassChannel(), 'classing with the other copy\'s thresholds')
+    case.expect_difference(ShadowFitChannel(queue_depth=QUEUE_DEPTH), 'fitting with the next swath\'s settings')
+    case.expect_difference(LateCopyChannel(queue_depth=QUEUE_DEPTH), 'taking the settings one swath late')
+    case.expect_difference(OtherCopyClassChannel(queue_depth=QUEUE_DEPTH), 'classing with the other copy\'s thresholds')
 
     offers = case.channel.offers
     records = {offer.edge for offer in offers if offer.kind == 'record'}
@@ -943,11 +944,11 @@ def run_table_drain():
 
     def poke(value):
         return lambda channel: channel.table.__setitem__(entry, value)
-    case.expect_difference(model.Channel(), 'a table write taken during the drain',
+    case.expect_difference(model.Channel(queue_depth=QUEUE_DEPTH), 'a table write taken during the drain',
                            {refused.start + 8: poke(tight)})
-    case.expect_difference(model.Channel(), 'a table write taken while enabled',
+    case.expect_difference(model.Channel(queue_depth=QUEUE_DEPTH), 'a table write taken while enabled',
                            {enabled.start + 8: poke(loose)})
-    case.expect_difference(model.Channel(), 'an accepted table write lost',
+    case.expect_difference(model.Channel(queue_depth=QUEUE_DEPTH), 'an accepted table write lost',
                            {accepted.start + ACCESS_EDGES: poke(old)})
 
 
@@ -960,7 +961,7 @@ class HoldChannel(model.Channel):
     def __init__(self, early):
         self.early = early
         self.release_edge = None
-        super().__init__()
+        super().__init__(queue_depth=QUEUE_DEPTH)
 
     def _abandon(self, number):
         super()._abandon(number)
@@ -1220,15 +1221,16 @@ def backpressure_case(stall, write):
 
 
 def run_backpressure():
-    # The first stall starts when twelve events are still to come before
-    # record 0, so the record and swath 1's first event meet a queue holding
-    # twelve entries: both are admitted, the event into the last place open
-    # to events.
+    # The first stall starts when QUEUE_DEPTH - 4 events are still to come
+    # before record 0, so the record and swath 1's first event meet a queue
+    # that many entries deep: both are admitted, the event into the last
+    # place open to events.
     case = backpressure_case(None, write=False)
     offers = case.channel.offers
     record = min(offer.edge for offer in offers if offer.kind == 'record')
     events = sorted(offer.edge for offer in offers if offer.kind == 'event' and offer.edge < record)
-    stall = events[-12] if events[-13] + 2 <= events[-12] else None
+    held = QUEUE_DEPTH - 4
+    stall = events[-held] if events[-held - 1] + 2 <= events[-held] else None
     if stall is None:
         raise AssertionError('backpressure: events too close to start the stall between them')
     case = backpressure_case(stall, write=True)
@@ -1323,7 +1325,7 @@ def run_resets():
     for name in ('STATUS', 'EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT'):
         case.read(name)
     case.finish()
-    case.expect_difference(ShadowFitChannel(), 'fitting with the settings reset by presetn')
+    case.expect_difference(ShadowFitChannel(queue_depth=QUEUE_DEPTH), 'fitting with the settings reset by presetn')
 
 
 # ----------------------------------------------------------------------------
