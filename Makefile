@@ -5,10 +5,9 @@
 DESIGN    := ddc_channel
 BUILD_DIR ?= $(CURDIR)/build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
-THREADS   := 8
 
 YOSYS     ?= yosys
-OPENROAD  ?= openroad -no_splash -threads $(THREADS) -exit
+OPENROAD  ?= openroad -no_splash -exit
 KLAYOUT   ?= klayout
 
 SUMS      := $(BUILD_DIR)/sums

@@ -22,8 +22,25 @@ foreach {layer adjustment} $layer_adjust {
 # ============================================================================
 # Global placement
 # ============================================================================
-global_placement -density $place_density -timing_driven -routability_driven \
-    -pad_left 1 -pad_right 1
+# The target density is the padded cells' share of the rows left after the
+# halos, plus a margin for the buffers that repair adds.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / 1e6}]
+}
+set padded_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set width [expr {[$master getWidth] / 1e3 + 2 * $place_padding * $track_pitch_x}]
+    set padded_area [expr {$padded_area + $width * [$master getHeight] / 1e3}]
+}
+set density [expr {min(1.0, $padded_area / $row_area + $density_margin)}]
+puts [format "placement density %.3f" $density]
+
+global_placement -density $density -timing_driven -routability_driven \
+    -pad_left $place_padding -pad_right $place_padding
 write_db $build_dir/4_1_global.odb
 
 # ============================================================================
@@ -170,13 +187,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-set fp [open $report_dir/4_place.txt w]
-puts $fp [format "%-26s %10d" cells $cells]
-puts $fp [format "%-26s %10.0f um2" "cell area" $cell_area]
-puts $fp [format "%-26s %10.1f %%" utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]]
-puts $fp [format "%-26s %s" "scan chain lengths" $chain_lengths]
-close $fp
-
 foreach corner $corners {
     report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
         -fields {slew capacitance input_pin fanout} -digits 3 > $report_dir/4_place_setup_$corner.txt
@@ -184,7 +194,11 @@ foreach corner $corners {
         -fields {slew capacitance input_pin fanout} -digits 3 > $report_dir/4_place_hold_$corner.txt
 }
 
-set fp [open $report_dir/4_place.txt a]
+set fp [open $report_dir/4_place.txt w]
+puts $fp [format "%-26s %10d" cells $cells]
+puts $fp [format "%-26s %10.0f um2" "cell area" $cell_area]
+puts $fp [format "%-26s %10.1f %%" "placed utilization" [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+puts $fp [format "%-26s %s" "scan chain lengths" $chain_lengths]
 foreach corner $corners {
     puts $fp [format "%-26s %10.3f ns" "setup slack $corner" [sta::worst_slack -scene $corner -max]]
     puts $fp [format "%-26s %10.3f ns" "setup TNS $corner" [sta::total_negative_slack -scene $corner -max]]

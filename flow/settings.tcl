@@ -146,5 +146,6 @@ set macro_strap_spacing 15.0
 # Metal1 holds the rails and the cell pins, so routes start on Metal2
 set signal_layers   Metal2-Metal5
 set clock_layers    Metal2-Metal5
-set place_density   0.60
+set place_padding   1
+set density_margin  0.05
 set layer_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

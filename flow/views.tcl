@@ -2,6 +2,7 @@
 # views.tcl  Liberty by corner, cell limits and wire RC
 # ============================================================================
 
+set_thread_count $threads
 define_corners {*}$corners
 foreach corner $corners {
     read_liberty -corner $corner $cell_lib($corner)
