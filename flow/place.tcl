@@ -10,10 +10,6 @@ apply_cell_settings
 read_sdc $sdc_func
 set block [ord::get_db_block]
 
-# The repair below skips nets under case analysis, so scan_en is left free
-# here to get its buffer tree. It is held low again for the reports.
-unset_case_analysis [get_ports $scan_enable_port]
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -145,6 +141,65 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 lappend chain_lengths [connect_chain 7 [chain_order $pclk_flops 20.0]]
 
 # ============================================================================
+# Scan enable tree
+# ============================================================================
+# The repair below skips nets under case analysis and strings scan_en's
+# 7,000 loads into one long chain. A tree is built here instead: the loads
+# are split in halves across their wider spread until at most eight remain,
+# each group gets a buffer at its centre, and so on up to the port.
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc build_fanout_tree {net master limit} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lassign [$pin getAvgXY] found x y
+            lappend loads [list $pin $x $y]
+        }
+    }
+    set count 0
+    while {[llength $loads] > $limit} {
+        set next {}
+        foreach group [split_groups $loads $limit] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
+            set name "[$net getName]_tree_[incr count]"
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block $name]
+            foreach item $group {
+                set pin [lindex $item 0]
+                $pin disconnect
+                $pin connect $branch
+            }
+            [$buffer findITerm X] connect $branch
+            [$buffer findITerm A] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] $x $y]
+        }
+        set loads $next
+    }
+    return $count
+}
+
+set tree_buffers [build_fanout_tree [$block findNet $scan_enable_port] \
+    [[ord::get_db] findMaster sg13g2_buf_4] $max_fanout]
+puts "scan enable tree: $tree_buffers buffers"
+
+# ============================================================================
 # Repair
 # ============================================================================
 estimate_parasitics -placement
@@ -168,7 +223,6 @@ foreach net {VDD VSS} {
 # Reports
 # ============================================================================
 file mkdir $report_dir
-set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
 set core [$block getCoreArea]

@@ -147,5 +147,6 @@ set macro_strap_spacing 15.0
 set signal_layers   Metal2-Metal5
 set clock_layers    Metal2-Metal5
 set place_padding   1
+set max_fanout      8
 set density_margin  0.05
 set layer_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
