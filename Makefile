@@ -63,7 +63,7 @@ $(BUILD_DIR)/3_pdn.odb: $(call sum,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flo
                         $(call settings,power)
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/views.tcl $(SDC)) \
+$(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/views.tcl $(SDC)) \
                           $(call settings,placement)
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
@@ -72,6 +72,23 @@ $(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/
 # ============================================================================
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The same check on a copy with one macro turned must fail.
+check-floorplan-fault: $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(BUILD_DIR)/fault
+	FAULT_IN=$< FAULT_OUT=$(BUILD_DIR)/fault/4_place.odb $(OPENROAD) tests/faults/turn_noise_ram.tcl
+	@if CHECK_DB=$(BUILD_DIR)/fault/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(BUILD_DIR)/fault/check_floorplan.log 2>&1; then \
+	    echo "check_floorplan passed a turned u_noise_ram"; exit 1; \
+	else \
+	    grep -i "noise_ram" $(BUILD_DIR)/fault/check_floorplan.log; \
+	fi
+
+check-scan: $(BUILD_DIR)/4_place.odb
+	scripts/scan_shift_check $< $(REPORTS)/scan_chains.txt
+
+check-reset: $(BUILD_DIR)/1_synth.v
+	scripts/reset_xcheck $<
 
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/layout_image.py
 	$(KLAYOUT) -zz -r flow/layout_image.py \
@@ -91,10 +108,23 @@ place:     $(BUILD_DIR)/4_place.odb
 image:     $(BUILD_DIR)/4_place.png
 summary:   $(REPORTS)/summary.txt
 
+# ============================================================================
+# Continuous integration
+# ============================================================================
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+test:
+	python3 model/test_model.py
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) place
+	$(SIGNOFF) --early $(BUILD_DIR)/4_place.odb
+	$(MAKE) check-floorplan check-floorplan-fault check-reset check-scan
+
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
 .SECONDARY:
-.PHONY: FORCE synth floorplan pdn place image summary check-floorplan clean
+.PHONY: FORCE synth floorplan pdn place image summary check-floorplan check-floorplan-fault \
+        check-scan check-reset test clean
 .DELETE_ON_ERROR:
