@@ -177,20 +177,29 @@ n + 8                   pair at the ring input, histogram read on port A (the
                         front delay DA = 8)
 n + 9                   read data captured at the histogram macro pins
 n + 10                  incremented word written on port B
-n + 3,086               pair at the ring output, fit-bank look-up
-n + 3,087 to n + 3,094  eight correction stages
+n + 3,085               pair at the ring output, fit-bank read address
+n + 3,086               fit entry registered at the fit bank, pair registered
+                        beside it in the first correction stage
+n + 3,087 to n + 3,094  the other eight correction stages
 n + 3,095               event offered to the queue
 n + 3,096               event transferred, if the queue was empty and
                         evt_tready high
 ======================  ========================================================
 
 The latency L = 3,096 cycles is 12 line times (3,072 cycles) plus
-24 cycles, made up of the front delay of 8, the ring's 6 cycles of packing
-and read access beyond its 3,072 slots, and 10 cycles of correction and
+24 cycles, made up of the front delay of 8, the ring's 5 cycles of packing
+and read access beyond its 3,072 slots, and 11 cycles of correction and
 queue. The ring is written every cycle whether a pair is valid or not, so
 the latency counts cycles and does not depend on idle cycles. The final
 revision's extra correction stages, at most 16, are taken out of the ring,
 so L is the same in both revisions.
+
+The fit bank stands beside the solver in the histogram channel and the
+correction in the main channel, so the read address and the entry each
+cross the central column. The entry is therefore registered at the bank,
+and each crossing has a cycle of its own. The cycle this adds to the
+correction is taken out of the ring. A fit entry written at an edge is
+seen by a read address presented at that edge or later.
 
 4 Band timeline
 ===============
@@ -209,20 +218,20 @@ read-back of the band's pair, 512 reads             2,058 to 2,569
 read-back of window w ends                          2,121 + 64 w
 fit of window w written (64 cycles later)           2,185 + 64 w
 fit of window 7 written                             2,633
-first pair of the band at the ring output           3,086
+first pair of the band at the ring output           3,085
 first pair's event transferred (L)                  3,096
 ==================================================  ==========================
 
-The last fit is written 453 cycles before it is needed. The 16 idle cycles
-allowed between lines delay the end of a band by up to 7 x 16 = 112 cycles
-but do not move its first pair's arrival at the ring output, so 341 cycles
-remain in the worst case.
+The last fit is written 452 cycles before the first pair's read address
+needs it. The 16 idle cycles allowed between lines delay the end of a band
+by up to 7 x 16 = 112 cycles but do not move its first pair's arrival at
+the ring output, so 340 cycles remain in the worst case.
 
 The fit bank has two banks, selected by bit 0 of the band sequence number.
 A bank is rewritten only by the band after next. When bands follow at the
 full rate, band b + 2 begins at least 4,096 cycles after band b, so its
 first fit is written at edge 6,281 or later. The last pair of band b leaves
-the ring at edge 5,245 at the latest (5,133 plus 112 idle cycles), so the
+the ring at edge 5,244 at the latest (5,132 plus 112 idle cycles), so the
 bank is free more than 1,000 cycles before it is rewritten. An abandoned
 band b + 1 can be only a few cycles long, so after a framing error no
 swath start is accepted until the abandon record has been offered
@@ -396,7 +405,7 @@ sequence number as its tag, 64 cycles after the window's read-back ends.
 The ring holds 768 words of four pairs, 3,072 slots. Every frame of four
 cycles reads the oldest word of the ring and then writes the newest word
 to the same address, in the macro whose turn it is. A slot written at the
-ring input reaches the ring output 3,078 cycles later. The ring uses 384
+ring input reaches the ring output 3,077 cycles later. The ring uses 384
 of the 512 words of each macro, and the final revision takes its extra
 stages from these words.
 
@@ -407,7 +416,7 @@ sequence numbers. The marks wait in a 16-entry queue beside the ring and
 are taken off at the ring output when their slot arrives. The correction
 side regenerates valid, x, line and band from them. The queue cannot
 overflow. Line starts that enter it are at least 256 cycles apart, so at
-most 13 fit in the 3,078 cycles of the ring, and swath ends are at least
+most 13 fit in the 3,077 cycles of the ring, and swath ends are at least
 2,048 cycles apart, which adds at most 2, for 15 entries. A framing error
 adds one mark and stops the line starts of its swath, and the next swath
 starts only after that mark has left the queue.

@@ -58,25 +58,23 @@ module ddc_correction (
   output logic        ring_busy
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 9;
 
   // --------------------------------------------------------------------------
   // Slot context
   // --------------------------------------------------------------------------
   // Markers and position travel beside the datapath, one entry per stage.
   // live marks a valid pixel whose window fit carries the band's tag, and
-  // becomes the event offer itself in stage 8.
-  logic [STAGES-1:1] live_pipe;
+  // becomes the event offer itself in stage 9.
+  logic [STAGES-1:2] live_pipe;
   logic [STAGES:1]   line_done_pipe;
   logic [STAGES:1]   first_line_pipe;
   logic [STAGES:1]   end_pipe;
   logic [STAGES:1]   abandon_pipe;
   logic [27:0]       position_pipe [1:STAGES];
+  logic              read_valid;
+  logic [7:0]        read_band_seq;
   logic              fit_match;
-
-  assign fb_read_bank   = pair_band_seq[0];
-  assign fb_read_window = pair_x[7:5];
-  assign fit_match      = fb_valid && (fb_tag == pair_band_seq);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +87,7 @@ module ddc_correction (
         position_pipe[stage] <= '0;
       end
     end else begin
-      live_pipe        <= {live_pipe[STAGES-2:1], pair_valid && fit_match};
+      live_pipe        <= {live_pipe[STAGES-2:2], read_valid && fit_match};
       line_done_pipe   <= {line_done_pipe[STAGES-1:1], pair_valid && (pair_x == 8'd255)};
       first_line_pipe  <= {first_line_pipe[STAGES-1:1], pair_first_line};
       end_pipe         <= {end_pipe[STAGES-1:1], pair_end};
@@ -101,7 +99,7 @@ module ddc_correction (
     end
   end
 
-  // Stage 8 fields of the offers
+  // Stage 9 fields of the offers
   logic [7:0]  offer_swath;
   logic [11:0] offer_line;
   logic [7:0]  offer_x;
@@ -109,13 +107,40 @@ module ddc_correction (
   assign {offer_swath, offer_line, offer_x} = position_pipe[STAGES];
 
   // --------------------------------------------------------------------------
-  // Stage 1: fit look-up
+  // Stage 1: fit-bank read
+  // --------------------------------------------------------------------------
+  // The bank registers the entry at its own output in this stage, and the
+  // pair waits here beside it.
+  logic [7:0] read_test;
+  logic [7:0] read_ref;
+
+  assign fb_read_bank   = pair_band_seq[0];
+  assign fb_read_window = pair_x[7:5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid    <= 1'b0;
+      read_band_seq <= '0;
+      read_test     <= '0;
+      read_ref      <= '0;
+    end else begin
+      read_valid    <= pair_valid;
+      read_band_seq <= pair_band_seq;
+      read_test     <= pair_test;
+      read_ref      <= pair_ref;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: fit look-up
   // --------------------------------------------------------------------------
   logic [7:0]  fit_test;
   logic [7:0]  fit_ref;
   logic [11:0] fit_gain;
   logic [11:0] fit_offset;
   logic [2:0]  fit_class;
+
+  assign fit_match = fb_valid && (fb_tag == read_band_seq);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,8 +150,8 @@ module ddc_correction (
       fit_offset <= '0;
       fit_class  <= '0;
     end else begin
-      fit_test   <= pair_test;
-      fit_ref    <= pair_ref;
+      fit_test   <= read_test;
+      fit_ref    <= read_ref;
       fit_gain   <= fb_gain;
       fit_offset <= fb_offset;
       fit_class  <= fb_class;
@@ -134,7 +159,7 @@ module ddc_correction (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: partial products
+  // Stage 3: partial products
   // --------------------------------------------------------------------------
   // gain x R is split on the nibbles of R, each a 12 x 4 product.
   logic [15:0] product_low;
@@ -160,7 +185,7 @@ module ddc_correction (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: corrected reference sum
+  // Stage 4: corrected reference sum
   // --------------------------------------------------------------------------
   // (gain*R*4 + offset*1024 + 2048) >> 12 equals (gain*R + offset*256 + 512)
   // >> 10, which keeps the sum to 22 bits. Only its upper 12 bits are kept.
@@ -188,7 +213,7 @@ module ddc_correction (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: clamp and noise-model address
+  // Stage 5: clamp and noise-model address
   // --------------------------------------------------------------------------
   logic [7:0] clamp_next;
   logic [7:0] clamp_value;
@@ -206,7 +231,7 @@ module ddc_correction (
     end
   end
 
-  assign lookup = live_pipe[3];
+  assign lookup = live_pipe[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -277,7 +302,7 @@ module ddc_correction (
   assign table_rdata = noise_rdata;
 
   // --------------------------------------------------------------------------
-  // Stage 5: residual
+  // Stage 6: residual
   // --------------------------------------------------------------------------
   logic signed [8:0] residual_value;
   logic [7:0]        residual_gray;
@@ -296,7 +321,7 @@ module ddc_correction (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: noise-model read
+  // Stage 7: noise-model read
   // --------------------------------------------------------------------------
   logic signed [8:0] limit_residual;
   logic [7:0]        limit_gray;
@@ -315,7 +340,7 @@ module ddc_correction (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: limit compare
+  // Stage 8: limit compare
   // --------------------------------------------------------------------------
   logic signed [9:0] limit_extended;
   logic signed [9:0] upper_limit;
@@ -347,7 +372,7 @@ module ddc_correction (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: event offer
+  // Stage 9: event offer
   // --------------------------------------------------------------------------
   logic signed [8:0] event_residual;
   logic [7:0]        event_gray;

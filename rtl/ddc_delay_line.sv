@@ -4,7 +4,7 @@
 
 module ddc_delay_line #(
   parameter int RING_WORDS = 768,
-  parameter int READ_PHASE = 2
+  parameter int READ_PHASE = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,10 +47,11 @@ module ddc_delay_line #(
   // A slot reaches the ring output 4 * RING_WORDS + READ_PHASE + 4 edges after
   // it reaches the ring input. Its word is read back RING_WORDS frames after
   // it was written, and the read request, macro read, capture and unpack add
-  // READ_PHASE + 4 edges. The defaults give 3072 + 6 = 3078 edges, which with
-  // the 8 edges ahead of the ring, the 8 correction stages, the queue write
-  // and the handshake make the 3096 edges of pixel-to-event latency.
-  // READ_PHASE must be 0, 1 or 2 so that the read never meets the write.
+  // READ_PHASE + 4 edges. The defaults give 3072 + 5 = 3077 edges, which with
+  // the 8 edges ahead of the ring, the fit-bank read, the 8 correction
+  // stages, the queue write and the handshake make the 3096 edges of
+  // pixel-to-event latency. READ_PHASE must be 0, 1 or 2 so that the read
+  // never meets the write.
   localparam int          RING_DELAY   = 4 * RING_WORDS + READ_PHASE + 4;
   localparam logic [11:0] DUE_OFFSET   = 12'(RING_DELAY - 1);
   localparam logic [1:0]  WRITE_AT     = 2'd3;

@@ -71,14 +71,24 @@ module ddc_fit_bank (
   // --------------------------------------------------------------------------
   // Read port
   // --------------------------------------------------------------------------
+  // The entry is registered beside the bank, so the wires back to the
+  // correction have a cycle of their own. An entry written at an edge is
+  // seen by a read address launched at that edge or later.
   entry_t read_entry;
 
-  assign read_entry = entry[{fb_read_bank, fb_read_window}];
-  assign fb_gain    = read_entry.gain;
-  assign fb_offset  = read_entry.offset;
-  assign fb_class   = read_entry.class_number;
-  assign fb_tag     = read_entry.tag;
-  assign fb_valid   = read_entry.valid;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_entry <= '0;
+    end else begin
+      read_entry <= entry[{fb_read_bank, fb_read_window}];
+    end
+  end
+
+  assign fb_gain   = read_entry.gain;
+  assign fb_offset = read_entry.offset;
+  assign fb_class  = read_entry.class_number;
+  assign fb_tag    = read_entry.tag;
+  assign fb_valid  = read_entry.valid;
 
   // --------------------------------------------------------------------------
   // Write notice

@@ -80,14 +80,35 @@ module ddc_fit_solver (
   // --------------------------------------------------------------------------
   // Settings of the band's copy
   // --------------------------------------------------------------------------
+  // Taken when the sums arrive, so that the degenerate test and the class
+  // compare start from flops rather than from the select of the copy.
+  logic        settings_clk;
   logic [8:0]  min_count;
   logic [15:0] threshold [7];
 
-  assign min_count = sums_copy ? fit_min_count[17:9] : fit_min_count[8:0];
+  ddc_clock_gate u_settings_clock_gate (
+    .clk       (clk),
+    .enable    (sums_valid),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
 
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      threshold[i] = fit_class_threshold[112*sums_copy + 16*i +: 16];
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      min_count <= '0;
+      for (int i = 0; i < 7; i++) begin
+        threshold[i] <= '0;
+      end
+    end else if (sums_copy) begin
+      min_count <= fit_min_count[17:9];
+      for (int i = 0; i < 7; i++) begin
+        threshold[i] <= fit_class_threshold[112 + 16*i +: 16];
+      end
+    end else begin
+      min_count <= fit_min_count[8:0];
+      for (int i = 0; i < 7; i++) begin
+        threshold[i] <= fit_class_threshold[16*i +: 16];
+      end
     end
   end
 
