@@ -50,4 +50,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(png_file, 1600, 1100)
+# The picture is 1,600 pixels wide unless the caller passes another width.
+image_width = int(globals().get("width", 1600))
+view.save_image(png_file, image_width, image_width * 11 // 16)

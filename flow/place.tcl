@@ -84,7 +84,9 @@ proc build_fanout_tree {net master limit} {
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
             set name "[$net getName]_tree_[incr count]"
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            # The branch net takes its own name, because a netlist in which
+            # an instance and a net share one name stops Verilator.
+            set branch [odb::dbNet_create $block "${name}_net"]
             foreach item $group {
                 set pin [lindex $item 0]
                 $pin disconnect
