@@ -84,6 +84,11 @@ check-floorplan-fault: $(BUILD_DIR)/4_place.odb
 	    grep -i "noise_ram" $(BUILD_DIR)/fault/check_floorplan.log; \
 	fi
 
+# Feed points of the IR analysis, where the chip's assumed TopMetal2 straps
+# cross the block's TopMetal1 pins; the file is committed.
+power-sources: $(BUILD_DIR)/4_place.odb
+	SOURCES_DB=$< SOURCES_OUT=signoff/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+
 check-scan: $(BUILD_DIR)/4_place.odb
 	scripts/scan_shift_check $< $(REPORTS)/scan_chains.txt
 
@@ -126,5 +131,5 @@ clean:
 FORCE:
 .SECONDARY:
 .PHONY: FORCE synth floorplan pdn place image summary check-floorplan check-floorplan-fault \
-        check-scan check-reset test clean
+        check-scan check-reset power-sources test clean
 .DELETE_ON_ERROR:

@@ -1,7 +1,7 @@
 # ============================================================================
 # ddc_channel.toml  Sign-off configuration of the ddc_channel block
 # ============================================================================
-include = "signoff/ddc_channel.limits.toml"
+include = ["signoff/ddc_channel.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]
