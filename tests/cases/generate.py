@@ -812,7 +812,13 @@ SETTINGS_SWATHS = (
     dict(dx=2, dy=12, floor=0, min_count=16, thresholds=(8, 16, 32, 64, 128, 256, 512)),
     dict(dx=13, dy=3, floor=6, min_count=40, thresholds=(256, 512, 1024, 2048, 4096, 8192, 16384)),
     dict(dx=0, dy=0, floor=2, min_count=200, thresholds=(48, 96, 160, 240, 400, 640, 1000)),
+    dict(dx=9, dy=5, floor=20, min_count=120, thresholds=(4, 8, 16, 32, 64, 128, 256)),
+    dict(dx=6, dy=10, floor=16, min_count=232, thresholds=(12, 24, 48, 96, 192, 384, 768)),
 )
+
+# Swaths given a window that is fitted under their own MIN_COUNT and
+# degenerate under a neighbour's, or the reverse
+MIN_COUNT_PAIR = (3, 4)
 
 
 class ShadowFitChannel(model.Channel):
@@ -853,18 +859,94 @@ class OtherCopyClassChannel(model.Channel):
         self.swath.settings = own
 
 
+class OtherCopyMinCountChannel(model.Channel):
+    """Fits the bands of the given copies with the MIN_COUNT of the other copy."""
+
+    def __init__(self, borrowers=(0, 1)):
+        self.borrowers = borrowers
+        super().__init__(queue_depth=QUEUE_DEPTH)
+
+    def _start_swath(self):
+        super()._start_swath()
+        copies = getattr(self, 'copies', [self.swath.settings, self.swath.settings])
+        copies[self.swath.number & 1] = self.swath.settings
+        self.copies = copies
+
+    def _finish_band(self, number):
+        own = self.swath.settings
+        index = self.swath.number & 1
+        if index in self.borrowers:
+            self.swath.settings = own._replace(min_count=self.copies[index ^ 1].min_count)
+        super()._finish_band(number)
+        self.swath.settings = own
+
+
+def registered_references(references, dx, dy):
+    registration = model.Registration()
+    registration.start_swath(dx, dy)
+    rows = []
+    for row in references:
+        rows.append([registration.register(x, reference) for x, reference in enumerate(row)])
+        registration.end_line()
+    return rows
+
+
+def settings_outcome(test, reference, fit):
+    corrected, residual, defect = model.check_pixel(test, reference, fit, SETTINGS_TABLE)
+    return (corrected, residual, fit.contrast_class) if defect else None
+
+
+def plant_min_count_defect(rng, tests, references, settings, others):
+    """Defect in a window whose fit and event change when any of the other MIN_COUNT values is used."""
+    registered = registered_references(references, settings['dx'], settings['dy'])
+
+    def fit(window, min_count):
+        return model.fit_window(window_bins(tests, registered, window), settings['floor'], min_count,
+                                settings['thresholds'])
+
+    for window in range(1, model.WINDOW_COUNT):
+        for _ in range(16):
+            line = rng.randrange(BAND)
+            x = window * WINDOW_WIDTH + rng.randrange(WINDOW_WIDTH)
+            kept = tests[line][x]
+            tests[line][x] = flipped(kept, 90)
+            test, reference = tests[line][x], registered[line][x]
+            own = settings_outcome(test, reference, fit(window, settings['min_count']))
+            if all(settings_outcome(test, reference, fit(window, value)) != own for value in others):
+                return line, x, own
+            tests[line][x] = kept
+    return None
+
+
 def run_settings():
     case = Case('settings', seed=41)
     standard_start(case, table=SETTINGS_TABLE, **SETTINGS_SWATHS[0])
 
     # Each swath's settings are written while the one before runs.  The first
     # pixel of a later swath is a defect, so its event meets the record before.
+    # A band of the pair is fitted while the other copy still holds the
+    # MIN_COUNT of the swath before.  Each picture of the pair is drawn again
+    # until a defect planted in one window changes its event under the
+    # MIN_COUNT of either neighbour.
+    planted = []
     for number, settings in enumerate(SETTINGS_SWATHS):
-        tests, references, _ = scene(case.random, BAND, 40 + 40 * number, 120, 30, 1.0 + 0.05 * number,
-                                     -4.0 * number, noise=1.5, density=0.004, dx=settings['dx'],
-                                     dy=settings['dy'], ripple=30.0)
-        if number:
-            tests[0][0] = flipped(tests[0][0], 90)
+        for _ in range(50):
+            look = number % 3
+            tests, references, _ = scene(case.random, BAND, 40 + 40 * look, 120, 30, 1.0 + 0.05 * look,
+                                         -4.0 * look, noise=1.5, density=0.004, dx=settings['dx'],
+                                         dy=settings['dy'], ripple=30.0)
+            if number:
+                tests[0][0] = flipped(tests[0][0], 90)
+            if number not in MIN_COUNT_PAIR:
+                break
+            others = {SETTINGS_SWATHS[other]['min_count'] for other in (number - 1, number + 1)
+                      if other < len(SETTINGS_SWATHS)}
+            pixel = plant_min_count_defect(case.random, tests, references, settings, others)
+            if pixel is not None:
+                planted.append((number,) + pixel)
+                break
+        else:
+            raise AssertionError('settings: no window of swath %d changes with MIN_COUNT' % number)
         begin = case.now
         if number + 1 < len(SETTINGS_SWATHS):
             case.configure(start=begin + 300, enable=None, **SETTINGS_SWATHS[number + 1])
@@ -876,12 +958,28 @@ def run_settings():
     case.expect_difference(ShadowFitChannel(queue_depth=QUEUE_DEPTH), 'fitting with the next swath\'s settings')
     case.expect_difference(LateCopyChannel(queue_depth=QUEUE_DEPTH), 'taking the settings one swath late')
     case.expect_difference(OtherCopyClassChannel(queue_depth=QUEUE_DEPTH), 'classing with the other copy\'s thresholds')
+    for copy in (0, 1):
+        case.expect_difference(OtherCopyMinCountChannel((copy,)),
+                               'fitting copy %d with the other copy\'s MIN_COUNT' % copy)
 
     offers = case.channel.offers
     records = {offer.edge for offer in offers if offer.kind == 'record'}
     shared = [offer for offer in offers if offer.kind == 'event' and offer.edge in records]
     if len(shared) != len(SETTINGS_SWATHS) - 1:
         raise AssertionError('settings: %d first-pixel events meet a record' % len(shared))
+
+    # the planted pixels give the events worked out from their own MIN_COUNT
+    events = {}
+    for transfer in case.channel.transfers:
+        if transfer.kind == 'event':
+            fields = model.unpack_word(transfer.data)
+            events[fields['swath'], fields['line'], fields['x']] = (
+                fields['corrected'], fields['residual'], fields['contrast_class'])
+    for number, line, x, own in planted:
+        if events.get((number, line, x)) != own:
+            raise AssertionError('settings: swath %d line %d x %d gives %s, not %s'
+                                 % (number, line, x, events.get((number, line, x)), own))
+    print('  MIN_COUNT defects at %s' % ', '.join('swath %d line %d x %d' % pixel[:3] for pixel in planted))
 
 
 # ----------------------------------------------------------------------------
