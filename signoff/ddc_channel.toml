@@ -4,9 +4,14 @@
 include = ["signoff/ddc_channel.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# The stage whose database is judged; an early look at a placed database is
+# run with -D stage=4_place.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/ddc_channel/1_synth.v"
-odb   = "build/ddc_channel/6_final.odb"
+odb   = "build/ddc_channel/$stage.odb"
 gds   = "build/ddc_channel/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -67,3 +72,42 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops are swapped in at the floorplan and the eight chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["evt_tdata[0]", "evt_tdata[1]", "evt_tdata[2]", "evt_tdata[3]", "evt_tdata[4]",
+          "evt_tdata[5]", "evt_tdata[6]", "evt_tdata[7]", "evt_tdata[8]"]
+reason = "bits 8 to 0 are reserved and zero in both the event word and the swath-end record"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acknowledge", "clk_alive", "clk_reset_seen", "pclk_alive", "pclk_reset_seen", "request"]
+reason = "the register bridge's four-phase request and acknowledge, and each domain's reset state, each through a two-flop ddc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_addr", "request_wdata", "request_write"]
+reason = "the request bundle is held in pclk from before request rises until acknowledge is seen, and the clk side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reply_error", "reply_rdata"]
+reason = "the reply is held in clk while acknowledge is high, and the pclk side uses it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through ddc_reset_sync in clk; the pclk side samples it through a synchronizer of its own to refuse accesses while the clk domain is in reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through ddc_reset_sync in pclk"
