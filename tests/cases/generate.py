@@ -667,7 +667,8 @@ WINDOW_WIDTH = 1 << model.WINDOW_SHIFT
 
 
 def limit_band(rng):
-    """Window 0 steep enough to clamp gain and offset, window 1 with no bin above the floor, the rest flat."""
+    """Window 0 steep enough to clamp gain and offset, window 1 with no bin above the floor, window 2
+    saturating through a wrapped divider remainder, the rest flat."""
     tests = [[0] * LINE for _ in range(BAND)]
     references = [[0] * LINE for _ in range(BAND)]
     for line in range(BAND):
@@ -686,7 +687,8 @@ def limit_band(rng):
                 test = reference
             tests[line][x] = test
             references[line][x] = reference
-    return tests, references
+    planted = wrap_window(rng, tests, references, WRAP_WINDOW)
+    return tests, references, planted
 
 
 def window_bins(tests, references, window):
@@ -696,6 +698,101 @@ def window_bins(tests, references, window):
             key = (tests[line][x] >> 4, references[line][x] >> 4)
             bins[key] = bins.get(key, 0) + 1
     return bins
+
+
+# Gain saturation in the solver's radix-4 divider
+#
+# The divider flags a gain quotient that needs more than 12 bits from its
+# first partial remainder (Nm/4 >= D). After that every digit is 3 and the
+# 24-bit remainder grows until it wraps. With WRAP_BINS it wraps below D at
+# the fifth step, so a flag taken from the fifth remainder or a later one
+# misses the overflow and gives gain 4080 where 4095 is due.
+WRAP_WINDOW     = 2
+WRAP_BINS       = {(0, 10): 34, (15, 13): 211}
+WRAP_REFERENCES = (176, 191)
+WRAP_TESTS      = (48, 111)
+REMAINDER_BITS  = 24
+GAIN_STEPS      = 6
+LATE_FLAG_STEP  = 5
+
+
+def window_sums(bins, count_floor):
+    n = sr = st = srr = srt = 0
+    for (test_bin, reference_bin), count in bins.items():
+        if count > count_floor:
+            r = 2 * reference_bin + 1
+            t = 2 * test_bin + 1
+            n += count
+            sr += count * r
+            st += count * t
+            srr += count * r * r
+            srt += count * r * t
+    return n, sr, st, srr, srt
+
+
+def divider_gain(covariance, spread, flag_step):
+    """Gain from the radix-4 divider, with the overflow flag taken before step flag_step."""
+    remainder = covariance >> 2
+    low = (covariance & 3) << 14
+    quotient = 0
+    overflow = remainder >= spread
+    for step in range(GAIN_STEPS):
+        if step == flag_step:
+            overflow = remainder >= spread
+        trial = (remainder << 2) | (low >> 14)
+        digit = min(3, trial // spread)
+        remainder = (trial - digit * spread) & ((1 << REMAINDER_BITS) - 1)
+        low = (low << 2) & 0xFFFF
+        quotient = (quotient << 2) | digit
+    return 4095 if overflow else quotient & 0xFFF
+
+
+def late_flag_fit(bins, count_floor, min_count, thresholds):
+    """Fit with the gain overflow flag taken from the divider's fifth remainder."""
+    fit = model.fit_window(bins, count_floor, min_count, thresholds)
+    if fit.gain != 4095:
+        return fit
+    n, sr, st, srr, srt = window_sums(bins, count_floor)
+    gain = divider_gain(n * srt - sr * st, n * srr - sr * sr, LATE_FLAG_STEP)
+    numerator = st * 1024 - gain * sr
+    magnitude = abs(numerator) // (32 * n)
+    offset = max(-2048, min(2047, -magnitude if numerator < 0 else magnitude))
+    return fit._replace(gain=gain, offset=offset)
+
+
+class LateFlagChannel(model.Channel):
+    """Fits every window with late_flag_fit."""
+
+    def _finish_band(self, number):
+        counts = self.histogram.counts
+        settings = self.swath.settings
+        super()._finish_band(number)
+        for window in range(model.WINDOW_COUNT):
+            index = window - model.WINDOW_COUNT
+            fit = late_flag_fit(counts[window], settings.count_floor, settings.min_count, settings.thresholds)
+            self.pending_fits[index] = self.pending_fits[index]._replace(fit=fit)
+
+
+def wrap_window(rng, tests, references, window):
+    """Pixels of WRAP_BINS in random places, and defects between the two bins in the rest."""
+    kinds = [key for key, count in WRAP_BINS.items() for _ in range(count)]
+    kinds += [None] * (BAND * WINDOW_WIDTH - len(kinds))
+    rng.shuffle(kinds)
+    planted = []
+    for pixel, kind in enumerate(kinds):
+        line = pixel // WINDOW_WIDTH
+        x = window * WINDOW_WIDTH + pixel % WINDOW_WIDTH
+        if kind is None:
+            test = rng.randint(*WRAP_TESTS)
+            reference = rng.randint(*WRAP_REFERENCES)
+            planted.append((line, x))
+        else:
+            test_bin, reference_bin = kind
+            test = 16 * test_bin + rng.randint(0, 15)
+            reference = 16 * reference_bin + rng.randint(0, 15)
+        tests[line][x] = test
+        references[line][x] = reference
+    return planted
 
 
 def run_forwarding():
@@ -716,8 +813,10 @@ def run_forwarding():
             references += band_references
         case.swath(tests, references)
 
-    # fit limits: clamped gain and offset, and a window whose bins all stay at the floor
-    tests, references = limit_band(case.random)
+    # fit limits: clamped gain and offset, a window whose bins all stay at the floor,
+    # and a saturated gain whose division wraps its remainder
+    tests, references, planted = limit_band(case.random)
+    limit_swath = case.channel.swath_number
     case.swath(tests, references)
     case.finish()
 
@@ -727,6 +826,24 @@ def run_forwarding():
     bins = window_bins(tests, references, 1)
     if max(bins.values()) > FORWARD_FLOOR or model.fit_window(bins, 0, min_count, FORWARD_CLASSES).offset == 0:
         raise AssertionError('forwarding: the window under the floor does not need its zero offset')
+
+    # the planted defects give their own events, and others under a late overflow flag
+    bins = window_bins(tests, references, WRAP_WINDOW)
+    exact = model.fit_window(bins, FORWARD_FLOOR, min_count, FORWARD_CLASSES)
+    late = late_flag_fit(bins, FORWARD_FLOOR, min_count, FORWARD_CLASSES)
+    if exact.gain != 4095 or late.gain == 4095:
+        raise AssertionError('forwarding: wrap window fits gain %d, %d with a late flag' % (exact.gain, late.gain))
+    events = {}
+    for transfer in case.channel.transfers:
+        fields = model.unpack_word(transfer.data)
+        if transfer.kind == 'event' and fields['swath'] == limit_swath:
+            events[fields['line'], fields['x']] = (fields['corrected'], fields['residual'])
+    for line, x in planted:
+        own = model.check_pixel(tests[line][x], references[line][x], exact, FORWARD_TABLE)
+        other = model.check_pixel(tests[line][x], references[line][x], late, FORWARD_TABLE)
+        if not own[2] or own[:2] == other[:2] or events.get((line, x)) != own[:2]:
+            raise AssertionError('forwarding: defect at line %d x %d does not show the gain overflow' % (line, x))
+    case.expect_difference(LateFlagChannel(queue_depth=QUEUE_DEPTH), 'a gain overflow flag taken at the fifth step')
 
 
 # ----------------------------------------------------------------------------
