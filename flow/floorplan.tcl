@@ -115,6 +115,16 @@ while 1 {
     if {$sites * $site_w * $rows * $row_h >= $core_target} break
     incr rows
 }
+puts [format "derived die %.2f x %.2f um" $die_w $die_h]
+
+# Frozen outline
+if {[info exists frozen_die_h]} {
+    set rows  [expr {int(round(($frozen_die_h - 2.0 * $my) / $row_h))}]
+    set die_h [expr {$rows * $row_h + 2.0 * $my}]
+    set die_w [expr {$aspect * $die_h}]
+    set sites [expr {int(($die_w - 2.0 * $mx) / $site_w)}]
+    puts [format "frozen die %.2f x %.2f um" $die_w $die_h]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_w $die_h] \
@@ -182,6 +192,10 @@ set main_beside [expr {2 * max(0.0, $delay_side) * $delay_h + $core_w * $south_b
 set ratio [expr {$hist_area / $main_area}]
 set hist_channel_h [expr {($ratio * ($free_h * $core_w + $main_beside) - $hist_beside) / ($core_w * (1.0 + $ratio))}]
 set main_channel_h [expr {$free_h - $hist_channel_h}]
+if {[info exists frozen_hist_channel]} {
+    set hist_channel_h $frozen_hist_channel
+    set main_channel_h $frozen_main_channel
+}
 
 proc on_rows {y} {
     return [expr {$::core_y0 + floor(($y - $::core_y0) / $::row_pitch + 1e-6) * $::row_pitch}]

@@ -102,6 +102,15 @@ set row_gap         10.0
 
 set core_margin     10.0
 
+# Outline fixed at RTL freeze. The die height of 1,270.08 um and the channel
+# heights were derived by the rules below from the frozen base netlist (RTL
+# commit 69fbb3b, 30,017 logic cells, 685,397 um2 of scan-inserted cells) and
+# are now held, so that the final revision lands in the same outline, rows
+# and pins. Remove them only to re-derive the outline of a new design.
+set frozen_die_h        1270.08
+set frozen_hist_channel 152.38
+set frozen_main_channel 295.36
+
 # Macro rows, north to south, west to east. Rows 1 and 3 face their pins
 # south, rows 2 and 4 north, so that each pair of rows faces one channel.
 set macro_rows {
