@@ -140,24 +140,25 @@ wrappers                       SRAM macros, clock gates, synchronizers
 EVENT_QUEUE_DEPTH, a parameter of ddc_channel, may lie between 8 and 24
 entries. It is the one size that moves the cell count by whole percents,
 and it sets how many events ride out a stall of the downstream port. The
-depth is set once, after the first synthesis, to bring the scan-inserted
-cell count nearest 30,000 cells. The rule is
+depth is set once, after the first synthesis, to bring the logic cell
+count of the synthesized netlist (buffers and ties aside) nearest 30,000
+cells. The rule is
 
    depth = 16 + round((30,000 - C16) / Centry), limited to 8 to 24,
 
 where C16 is the cell count at depth 16 and Centry the cells per entry,
 taken as one eighth of the difference between syntheses at depths 24
-and 16. An entry holds 64 data bits and a last bit with their share of the
-output multiplexer, so Centry is expected near 150 cells.
+and 16. An entry holds 64 data bits and a last bit with their clock gate
+and write steering, which the first synthesis measured at about 257 cells.
 
 The measured figures are entered in the following table.
 
 ========================  =====================================
 Figure                    Value
 ========================  =====================================
-C16                       derived at the first synthesis
-Centry                    derived at the first synthesis
-EVENT_QUEUE_DEPTH         derived at the first synthesis
+C16                       28,598 cells
+Centry                    257 cells (30,657 at depth 24)
+EVENT_QUEUE_DEPTH         21 (30,017 logic cells at RTL freeze)
 ========================  =====================================
 
 3.3 Pipeline
@@ -558,14 +559,19 @@ record.
 =============================  ======================  ==================================
 Figure                         Estimate                Value of record
 =============================  ======================  ==================================
-Acell (scan-inserted)          540,000 um2             derived at the first synthesis
-die W x H                      1,783.5 x 1,189.0 um    derived at the first synthesis
-core Wcore x Hcore             1,763.5 x 1,169.0 um    derived at the first synthesis
-histogram channel height h1    150 um                  derived at the first synthesis
-main channel height h2         219 um                  derived at the first synthesis
-U, base revision               51%                     derived at the first synthesis
+Acell (scan-inserted)          540,000 um2             685,397 um2
+die W x H                      1,783.5 x 1,189.0 um    1,905.12 x 1,270.08 um
+core Wcore x Hcore             1,763.5 x 1,169.0 um    1,884.48 x 1,247.40 um
+histogram channel height h1    150 um                  152.38 um
+main channel height h2         219 um                  295.36 um
+U, base revision               51%                     50.8%
 U, final revision              55%                     measured at its synthesis
 =============================  ======================  ==================================
+
+The values of record come from the netlist of the RTL freeze. The site
+and row grid round the core up, so U stays just under 51%. The die area is
+2,419,655 um2, and the floorplan script holds the die height and the two
+channel heights as fixed settings from here on.
 
 9.2 Rows
 --------
@@ -884,3 +890,13 @@ with set_max_delay of 8.333 ns, one period of the faster clock, ignoring
 clock latency, and their hold checks are removed. The reset inputs are
 bounded in the same way at the first stages of their synchronizers. There
 are no other exceptions.
+
+13 RTL freeze
+=============
+
+The base revision's RTL is frozen at commit 69fbb3b, with EVENT_QUEUE_DEPTH
+at 21 and the outline of section 9.1 derived from its netlist. From the
+freeze on, a change to the RTL needs a reason from a timing or sign-off
+report, a review finding or a failing test, and its commit names that
+reason. The final revision's RTL is a separate drop in the same outline,
+pins and macro placement.
