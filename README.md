@@ -20,6 +20,10 @@ noise model on the south edge, and the TopMetal1 supply straps.
 
 ## Status
 
+The base RTL is frozen at commit 69fbb3b. From there on an RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit.
+
 The base revision is not signed off. The RTL, the reference model and the
 self-checking bench are complete, and the bench, coverage and mutant checks
 pass. The flow runs from RTL through placement in CI. Clock tree, routing,
@@ -38,7 +42,7 @@ was measured, with the run that measured each figure.
 | hold at the fast corner | 50 ps uncertainty | not measured after the clock tree | open |
 | port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | constrained as specified | `signoff --early`, sdc PASS |
 | modes | func and shift, full scan, clock gating | 8 chains (7 clk, 1 pclk), 63 clock gates | `make check-scan` |
-| outline | 3:2, 51% utilization, fixed at RTL freeze | 1,893.78 x 1,262.52 um, 50.9% | `runs/place_first.rst` |
+| outline | 3:2, 51% utilization, fixed at RTL freeze | 1,905.12 x 1,270.08 um (2,419,655 um2), 50.8%, fixed | `doc/plan.rst` section 9.1, RTL freeze at 69fbb3b |
 | pin edges and macro rows | as planned | all pass | `make check-floorplan` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | placed design passes | `make check-floorplan` |
 | static IR drop | 3% per rail | not run | open |
