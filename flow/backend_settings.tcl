@@ -1,0 +1,75 @@
+# ============================================================================
+# backend_settings.tcl  Back-end flow settings, by stage
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The kit's fanout limit of 8 holds on the tree too, so leaf clusters take
+# at most 8 sinks and the regional trees are buffered every 100 um.
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+
+# The trunk from the clock pin to each region's root, with a buffer every
+# 150 um. Regions are balanced in steps of one trunk buffer, in ns.
+set cts_trunk_buffer     sg13g2_buf_8
+set cts_trunk_spacing    150.0
+set cts_delay_step       0.10
+
+# The macros' clock pins arrive early by this much at the slow corner, from
+# one buffer each, whose delay with its wire is first guessed in ns. A wire
+# from a tap costs the slope in ns per um, and a distant tap is charged as
+# if it missed its target by the charge in ns per um.
+set macro_clock_offset   0.40
+set macro_clock_buffer   sg13g2_buf_8
+set macro_tap_delay      0.20
+set tap_slope            0.0002
+set tap_charge           0.0001
+
+set setup_margin         0.10
+set hold_margin          0.05
+
+# Delay cells are barred in synthesis and placement, and freed here for hold
+# repair only, where they cost less area than chains of buffers.
+set hold_cells           {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Global routing capacity held back on each layer, from the congestion map
+set route_layer_adjust {Metal2 0.30 Metal3 0.30 Metal4 0.10 Metal5 0.20}
+
+# Detailed routing may use Metal1 for pin access, and never goes above
+# Metal5, which leaves TopMetal1 to the grid and TopMetal2 to the chip.
+set route_bottom_layer   Metal1
+set route_top_layer      Metal5
+set route_iterations     64
+
+set antenna_cell         sg13g2_antennanp
+set antenna_iterations   5
+set antenna_margin       10
+set antenna_rounds       3
+
+# ============================================================================
+# Finish
+# ============================================================================
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Cut resistances in ohms, as the technology LEF states them
+set via_ohms {
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1   4.0
+    TopVia2   2.2
+}
+
+# The kit's extraction rules are nominal. The slow corner takes 12% more
+# capacitance and the fast one 12% less, the spread of its other rule sets.
+set rcx_rules            $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
