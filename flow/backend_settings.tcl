@@ -3,6 +3,17 @@
 # ============================================================================
 
 # ============================================================================
+# Common
+# ============================================================================
+# Timing repair after the tree and at global routing
+set setup_margin         0.10
+set hold_margin          0.05
+
+# Delay cells are barred in synthesis and placement, and freed here for hold
+# repair only, where they cost less area than chains of buffers.
+set hold_cells           {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 # The kit's fanout limit of 8 holds on the tree too, so leaf clusters take
@@ -28,13 +39,6 @@ set macro_clock_buffer   sg13g2_buf_8
 set macro_tap_delay      0.20
 set tap_slope            0.0002
 set tap_charge           0.0001
-
-set setup_margin         0.10
-set hold_margin          0.05
-
-# Delay cells are barred in synthesis and placement, and freed here for hold
-# repair only, where they cost less area than chains of buffers.
-set hold_cells           {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ============================================================================
 # Routing

@@ -1,0 +1,51 @@
+# ============================================================================
+# backend.mk  Clock tree, routing, finish and GDS stages
+# ============================================================================
+
+# Each back-end stage sees only its own section of the back-end settings,
+# which are split like the front end's.
+$(BUILD_DIR)/settings/backend_%.tcl: flow/backend_settings.tcl FORCE
+	@mkdir -p $(@D)
+	@awk -v want='$*' ' \
+	    /^# =+$$/ { rule = !rule; next } \
+	    rule { title = tolower($$2); next } \
+	    title == "common" || title == want' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+backend_settings = $(call sum,$(BUILD_DIR)/settings/backend_$(1).tcl)
+
+BACKEND_COMMON := flow/views.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+# ============================================================================
+# Stages
+# ============================================================================
+$(BUILD_DIR)/5_cts.odb: $(call sum,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)) \
+                        $(call settings,placement) $(call backend_settings,clock)
+	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/5_1_groute.odb: $(call sum,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON)) \
+                             $(call settings,placement) $(call backend_settings,routing)
+	$(call run,5_1_groute,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/5_2_route.odb: $(call sum,$(BUILD_DIR)/5_1_groute.odb flow/route.tcl $(BACKEND_COMMON)) \
+                            $(call settings,placement) $(call backend_settings,routing)
+	$(call run,5_2_route,ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(call sum,$(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON)) \
+                          $(call settings,common) $(call backend_settings,finish)
+	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
+
+$(BUILD_DIR)/6_final.gds: $(call sum,$(BUILD_DIR)/6_final.odb flow/gds.py) \
+                          $(call backend_settings,finish)
+	$(call run,6_gds,$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(BUILD_DIR))
+
+# ============================================================================
+# Shortcuts
+# ============================================================================
+cts:    $(BUILD_DIR)/5_cts.odb
+groute: $(BUILD_DIR)/5_1_groute.odb
+route:  $(BUILD_DIR)/5_2_route.odb
+final:  $(BUILD_DIR)/6_final.odb
+gds:    $(BUILD_DIR)/6_final.gds
+
+.PHONY: cts groute route final gds

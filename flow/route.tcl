@@ -1,0 +1,112 @@
+# ============================================================================
+# route.tcl  Global routing, repair, antennas, detailed routing
+# ============================================================================
+# ROUTE_STEP=global writes 5_1_groute.odb, ROUTE_STEP=detailed 5_2_route.odb.
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/backend_settings.tcl
+source $flow_dir/views.tcl
+
+set step $::env(ROUTE_STEP)
+read_db $build_dir/[dict get {global 5_cts detailed 5_1_groute} $step].odb
+apply_cell_settings
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set block [ord::get_db_block]
+file mkdir $report_dir
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc report_stage {stage} {
+    set fp [open $::report_dir/$stage.txt w]
+    foreach corner $::corners {
+        puts $fp [format "%-26s %10.3f ns" "setup slack $corner" [sta::worst_slack -scene $corner -max]]
+        puts $fp [format "%-26s %10.3f ns" "setup TNS $corner" [sta::total_negative_slack -scene $corner -max]]
+        puts $fp [format "%-26s %10.3f ns" "hold slack $corner" [sta::worst_slack -scene $corner -min]]
+        puts $fp [format "%-26s %10.3f ns" "hold TNS $corner" [sta::total_negative_slack -scene $corner -min]]
+    }
+    close $fp
+    foreach corner $::corners {
+        report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+            -fields {slew capacitance input_pin fanout} -digits 3 > $::report_dir/${stage}_setup_$corner.txt
+        report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+            -fields {slew capacitance input_pin fanout} -digits 3 > $::report_dir/${stage}_hold_$corner.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_limits.txt
+    puts [read [open $::report_dir/$stage.txt]]
+}
+
+# scan_en is left free during repair, so that shift paths get hold repair,
+# and held low again for the reports.
+proc repair_on_routes {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+    estimate_parasitics -global_routing
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use $::hold_cells
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    set_case_analysis 0 [get_ports $::scan_enable_port]
+}
+
+proc route_in_detail {} {
+    detailed_route \
+        -bottom_routing_layer $::route_bottom_layer \
+        -top_routing_layer $::route_top_layer \
+        -droute_end_iter $::route_iterations \
+        -output_drc $::report_dir/5_2_route_drc.rpt \
+        -verbose 1
+}
+
+if {$step eq "global"} {
+    # ========================================================================
+    # Global routing
+    # ========================================================================
+    pin_access
+    global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+    report_stage 5_1_groute_unrepaired
+
+    # ========================================================================
+    # Repair on routed wires
+    # ========================================================================
+    repair_on_routes
+
+    # ========================================================================
+    # Antennas
+    # ========================================================================
+    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    check_placement
+    global_connect
+    check_antennas -report_file $report_dir/5_1_antennas.txt
+
+    estimate_parasitics -global_routing
+    report_stage 5_1_groute
+    write_db $build_dir/5_1_groute.odb
+} else {
+    # ========================================================================
+    # Detailed routing
+    # ========================================================================
+    route_in_detail
+
+    # Each round of diodes reroutes their nets, which can break a rule
+    # again, so repair and route alternate until the checker is clean.
+    for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+        repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+        route_in_detail
+    }
+    check_antennas -report_file $report_dir/5_2_antennas.txt
+    global_connect
+    write_db $build_dir/5_2_route.odb
+}
