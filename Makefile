@@ -67,6 +67,8 @@ $(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/
                           $(call settings,placement)
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
+include flow/backend.mk
+
 # ============================================================================
 # Checks and pictures
 # ============================================================================
@@ -118,6 +120,14 @@ summary:   $(REPORTS)/summary.txt
 # ============================================================================
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
+# The whole sign-off: every stage to GDS, the project's own checks on the
+# final database, then the sign-off command on everything.
+signoff: $(BUILD_DIR)/6_final.gds
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/reset_xcheck $(BUILD_DIR)/1_synth.v
+	scripts/scan_shift_check $(BUILD_DIR)/6_final.odb $(REPORTS)/scan_chains.txt
+	$(SIGNOFF)
+
 test:
 	python3 model/test_model.py
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -131,5 +141,5 @@ clean:
 FORCE:
 .SECONDARY:
 .PHONY: FORCE synth floorplan pdn place image summary check-floorplan check-floorplan-fault \
-        check-scan check-reset power-sources test clean
+        check-scan check-reset power-sources signoff test clean
 .DELETE_ON_ERROR:
