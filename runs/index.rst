@@ -14,4 +14,6 @@ synth, depth 8/16/24     synth                                                  
 place, depth 21          place   +0.196    0          -0.269                      720,986       place_first.rst
 global route, depth 21   groute  -1.02     -3.36                 0                              place_first.rst
 place, fixed RTL         place   -0.159    -1.426     -0.272                      742,550       place_first.rst
+CTS, frozen outline      cts     +0.154    0          +0.048                                    backend_first.rst
+global route, repaired   groute  -0.499    -3.246     -0.332     0                              backend_first.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================
