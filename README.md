@@ -24,11 +24,15 @@ The base RTL is frozen at commit 69fbb3b. From there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
 commit.
 
-The base revision is not signed off. The RTL, the reference model and the
-self-checking bench are complete, and the bench, coverage and mutant checks
-pass. The flow runs from RTL through placement in CI. Clock tree, routing,
-the GDS and the whole sign-off run are the next stage of work, and every
-target that they measure is open until then.
+The base revision is not signed off, and no whole `signoff run` has been
+made yet. The RTL, the reference model and the self-checking bench are
+complete, and the bench, coverage and mutant checks pass. The flow runs
+from RTL through placement in CI, and the early sign-off run passes on the
+placed database. The clock tree meets setup and hold; global routing has
+no overflow but its repair step leaves -0.499 ns of setup and -0.332 ns of
+hold (`runs/backend_first.rst`). Detailed routing, the GDS, the whole
+sign-off run, IR drop, DRC and LVS are the next work, and every target that
+they measure is open until then.
 
 The following table gives the targets of the statement of work against what
 was measured, with the run that measured each figure.
@@ -38,8 +42,8 @@ was measured, with the run that measured each figure.
 | pairs per cycle | 1.0, never stalled | 1.0 | bench `+test=workload`, `signoff --only bench` |
 | pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | bench `+test=workload` |
 | cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24) | 30,017 logic cells at synthesis, depth 21 | `runs/synth_queue_depth.rst`, commit 69fbb3b |
-| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | placed WNS -0.159 ns, ideal clocks (trial target -0.42 ns) | `runs/place_first.rst`, commit 69fbb3b |
-| hold at the fast corner | 50 ps uncertainty | not measured after the clock tree | open |
+| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | placed -0.159 ns (ideal clocks, trial target -0.42 ns); after the tree +0.154 ns; global route -0.499 ns | `runs/place_first.rst`, `runs/backend_first.rst` |
+| hold at the fast corner | 50 ps uncertainty | after the tree +0.048 ns; global route -0.332 ns | `runs/backend_first.rst`, open |
 | port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | constrained as specified | `signoff --early`, sdc PASS |
 | modes | func and shift, full scan, clock gating | 8 chains (7 clk, 1 pclk), 63 clock gates | `make check-scan` |
 | outline | 3:2, 51% utilization, fixed at RTL freeze | 1,905.12 x 1,270.08 um (2,419,655 um2), 50.8%, fixed | `doc/plan.rst` section 9.1, RTL freeze at 69fbb3b |
@@ -70,7 +74,14 @@ and mutants through `signoff run signoff/ddc_channel.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database, the project's floorplan check and its
 planted fault, the four-state reset check and the scan shift check. It
-takes about 20 minutes on 8 threads.
+took 12 to 20 minutes on this machine at 8 threads.
+
+`make signoff` builds every stage to GDS (`make gds`), runs the project's
+floorplan, reset and scan checks on the final database, then the whole
+`signoff run signoff/ddc_channel.toml`. It takes hours and runs outside CI.
+
+Clock skew and insertion at the port registers are judged by the sign-off
+command's clocks check, so the project has no script of its own for them.
 
 ## Layout of the repository
 
@@ -87,6 +98,7 @@ takes about 20 minutes on 8 threads.
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records |
 
-`make synth`, `floorplan`, `pdn` and `place` build the stages under
+`make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`,
+`final` and `gds` build the stages under
 `build/ddc_channel/`, each from the checkpoint before it, and a stage is
 rebuilt only when the content of one of its inputs changed.
