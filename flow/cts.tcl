@@ -329,6 +329,10 @@ proc split_wide_clock_nets {} {
 }
 split_wide_clock_nets
 
+# The tree's buffers are made legal before the arrivals are measured, since
+# the legalizer moves some of them by over 100 um.
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -377,32 +381,45 @@ proc mean_arrival {pins} {
 # ============================================================================
 # The regions' trees differ in depth and their trunks in length. Buffers in
 # front of the earlier roots bring every region's mean to the latest one.
-set region_means [dict create]
-dict for {region root} $region_roots {
-    dict set region_means $region [mean_arrival [registers_below [[$root findITerm X] getNet]]]
-}
-set register_mean [tcl::mathfunc::max {*}[dict values $region_means]]
-
-dict for {region root} $region_roots {
-    set input [$root findITerm A]
-    set missing [expr {$register_mean - [dict get $region_means $region]}]
-    set count [expr {int(round($missing / $cts_delay_step))}]
-    if {$count < 1} continue
-    set source [$input getNet]
-    $input disconnect
-    lassign [pin_location $input] x y
-    for {set index 0} {$index < $count} {incr index} {
-        set name "clock_delay_${region}_$index"
-        set buffer [odb::dbInst_create $block $trunk_cell $name]
-        [$buffer findITerm A] connect $source
-        set source [clock_net_named $name]
-        [$buffer findITerm X] connect $source
-        place_at $buffer $x $y
+# The first round stops short of the target and the second, after the
+# buffers are legal, makes up the rest.
+proc region_means {} {
+    set means [dict create]
+    dict for {region root} $::region_roots {
+        dict set means $region [mean_arrival [registers_below [[$root findITerm X] getNet]]]
     }
-    $input connect $source
-    puts [format "region %-12s %6.3f ns early, %d delay buffers" $region $missing $count]
+    return $means
 }
-estimate_parasitics -placement
+
+set delay_buffers [dict create]
+foreach round {short full} {
+    set means [region_means]
+    set register_mean [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {region root} $region_roots {
+        set input [$root findITerm A]
+        set missing [expr {($register_mean - [dict get $means $region]) / $cts_delay_step}]
+        set count [expr {int($round eq "short" ? floor($missing) : round($missing))}]
+        if {$count < 1} continue
+        set source [$input getNet]
+        $input disconnect
+        lassign [pin_location $input] x y
+        for {set index 0} {$index < $count} {incr index} {
+            dict incr delay_buffers $region
+            set name "clock_delay_${region}_[dict get $delay_buffers $region]"
+            set buffer [odb::dbInst_create $block $trunk_cell $name]
+            [$buffer findITerm A] connect $source
+            set source [clock_net_named $name]
+            [$buffer findITerm X] connect $source
+            place_at $buffer $x $y
+        }
+        $input connect $source
+        puts [format "region %-12s %6.3f ns early, %d delay buffers" $region \
+            [expr {$missing * $cts_delay_step}] $count]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+set register_mean [tcl::mathfunc::max {*}[dict values [region_means]]]
 
 # ============================================================================
 # Gates and macros tapped early
@@ -412,7 +429,7 @@ estimate_parasitics -placement
 # buffer of its own, placed at its tap and driving the wire to its clock
 # pins, and is tapped to arrive early by the offset. A distant tap is
 # charged as if it missed its target. The first pass guesses the delay of
-# the wire and buffer, the second uses the one that it measured.
+# the wire and buffer, the later ones use the one that they measured.
 proc tree_taps {root} {
     set taps [dict create]
     set queue [list $root]
@@ -462,17 +479,51 @@ set taps [tree_taps $clock_net]
 
 # Each entry: the pin that is tapped, the pin whose arrival counts, the
 # target, a guess of the delay between them, the place, and a buffer to
-# move to the tap
-set hung {}
+# move to the tap. Each pass measures the taps again, since the loads hung
+# on them in the pass before slow them down.
+proc measure_taps {} {
+    dict for {net tap} $::taps {
+        dict set ::taps $net [lreplace $tap 4 4 [arrival_ns [lindex $tap 0]]]
+    }
+}
+
+proc hang_all {entries} {
+    foreach pass {guess measured measured} {
+        if {$pass eq "measured"} {
+            measure_taps
+        }
+        foreach entry $entries {
+            lassign $entry tapped timed target delay x y buffer
+            if {$pass eq "measured"} {
+                set tap [dict get $::taps [$tapped getNet]]
+                set length [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]
+                set delay [expr {[arrival_ns $timed] - [lindex $tap 4] - $::tap_slope * $length}]
+            }
+            set net [best_tap $target $delay $x $y]
+            hang $tapped $net
+            if {$buffer ne ""} {
+                place_at $buffer {*}[lrange [dict get $::taps $net] 2 3]
+            }
+        }
+        estimate_parasitics -placement
+    }
+}
+
+set gate_entries {}
 foreach gate $gates {
     set clock_pin [$gate findITerm CLK]
     set registers [registers_below [[$gate findITerm GCLK] getNet]]
     set subtree [expr {[mean_arrival $registers] - [arrival_ns $clock_pin]}]
-    lappend hung [list $clock_pin $clock_pin [expr {$register_mean - $subtree}] 0.0 \
+    lappend gate_entries [list $clock_pin $clock_pin [expr {$register_mean - $subtree}] 0.0 \
         {*}[pin_location $clock_pin] ""]
 }
+hang_all $gate_entries
 
+# The macros are timed against the mean of every register, gated ones
+# included, as the port budgets are.
+set macro_target [expr {[mean_clock_arrival clk slow] - $macro_clock_offset}]
 set macro_cell [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_entries {}
 dict for {inst pins} $macro_clock_pins {
     set name [string map {.u_macro ""} [$inst getName]]_clock
     set buffer [odb::dbInst_create $block $macro_cell ${name}_buffer]
@@ -482,37 +533,11 @@ dict for {inst pins} $macro_clock_pins {
         [$inst findITerm $pin_name] connect $net
     }
     set first [$inst findITerm [lindex $pins 0]]
-    lappend hung [list [$buffer findITerm A] $first [expr {$register_mean - $macro_clock_offset}] \
-        $macro_tap_delay {*}[centroid [lmap pin_name $pins {pin_location [$inst findITerm $pin_name]}]] $buffer]
+    lappend macro_entries [list [$buffer findITerm A] $first $macro_target $macro_tap_delay \
+        {*}[centroid [lmap pin_name $pins {pin_location [$inst findITerm $pin_name]}]] $buffer]
 }
-
-# Each pass measures the taps again, since the loads hung on them in the
-# pass before slow them down.
-proc measure_taps {} {
-    dict for {net tap} $::taps {
-        dict set ::taps $net [lreplace $tap 4 4 [arrival_ns [lindex $tap 0]]]
-    }
-}
-
-foreach pass {guess measured measured} {
-    if {$pass eq "measured"} {
-        measure_taps
-    }
-    foreach entry $hung {
-        lassign $entry tapped timed target delay x y buffer
-        if {$pass eq "measured"} {
-            set tap [dict get $taps [$tapped getNet]]
-            set length [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]
-            set delay [expr {[arrival_ns $timed] - [lindex $tap 4] - $tap_slope * $length}]
-        }
-        set net [best_tap $target $delay $x $y]
-        hang $tapped $net
-        if {$buffer ne ""} {
-            place_at $buffer {*}[lrange [dict get $taps $net] 2 3]
-        }
-    }
-    estimate_parasitics -placement
-}
+hang_all $macro_entries
+set hung [concat $gate_entries $macro_entries]
 
 puts [format "%-50s %8s %8s" "clock pin" "arrival" "target"]
 foreach entry $hung {
