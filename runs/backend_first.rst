@@ -69,3 +69,18 @@ database, because no overflow remained and the session's time did not
 allow another tree and global route. The fit bank's gated entries should
 be balanced against their writers in the clock tree, or the repair kept
 to hold at the fast corner with a setup margin, before the next route.
+
+5 Detailed route
+================
+
+The detailed route of that database converged from 14,544 violations
+after the first iteration to 7,806, 6,794, 238, 47 and then 11 and 10 in
+the next iterations, and spent its stubborn-tile iterations between 6 and
+3 violations. At the end of the session it still ran, with 3 violations
+left after about 1 hour 45 minutes::
+
+   [INFO DRT-0199]   Number of violations = 3.
+
+The routed database was therefore not finished, and no fill, final
+database, GDS or extraction followed it. Nothing after global route in
+this record has been judged by the sign-off command.
