@@ -30,9 +30,10 @@ complete, and the bench, coverage and mutant checks pass. The flow runs
 from RTL through placement in CI, and the early sign-off run passes on the
 placed database. The clock tree meets setup and hold; global routing has
 no overflow but its repair step leaves -0.499 ns of setup and -0.332 ns of
-hold (`runs/backend_first.rst`). Detailed routing, the GDS, the whole
-sign-off run, IR drop, DRC and LVS are the next work, and every target that
-they measure is open until then.
+hold (`runs/backend_first.rst`). A detailed route of that database came
+down to 3 violations but had not finished. The GDS, the whole sign-off run,
+IR drop, DRC and LVS are the next work, and every target that they measure
+is open until then.
 
 The following table gives the targets of the statement of work against what
 was measured, with the run that measured each figure.
