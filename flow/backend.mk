@@ -34,9 +34,10 @@ $(BUILD_DIR)/5_2_route.odb: $(call sum,$(BUILD_DIR)/5_1_groute.odb flow/route.tc
 $(BUILD_DIR)/6_final.odb: $(call sum,$(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON)) \
                           $(call settings,common) $(call backend_settings,finish)
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
+	$(call run,6_final_func,FINISH_STEP=func $(OPENROAD) flow/finish.tcl)
+	$(call run,6_final_shift,FINISH_STEP=shift $(OPENROAD) flow/finish.tcl)
 
-$(BUILD_DIR)/6_final.gds: $(call sum,$(BUILD_DIR)/6_final.odb flow/gds.py) \
-                          $(call backend_settings,finish)
+$(BUILD_DIR)/6_final.gds: $(call sum,$(BUILD_DIR)/6_final.odb flow/gds.py)
 	$(call run,6_gds,$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(BUILD_DIR))
 
 # ============================================================================

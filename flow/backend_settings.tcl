@@ -46,11 +46,9 @@ set tap_charge           0.0001
 # Global routing capacity held back on each layer, from the congestion map
 set route_layer_adjust {Metal2 0.30 Metal3 0.30 Metal4 0.10 Metal5 0.20}
 
-# Detailed routing may use Metal1 for pin access, and never goes above
-# Metal5, which leaves TopMetal1 to the grid and TopMetal2 to the chip.
-set route_bottom_layer   Metal1
-set route_top_layer      Metal5
-set route_iterations     64
+# The router reached its last two markers by its 11th pass and moved them
+# no further in 20 more, so it stops at the 20th.
+set route_iterations     20
 
 set antenna_cell         sg13g2_antennanp
 set antenna_iterations   5

@@ -15,9 +15,20 @@ read_sdc $sdc_func
 set block [ord::get_db_block]
 file mkdir $report_dir
 
+# Both routers stop at Metal5: TopMetal1 holds the grid and TopMetal2 is
+# left to the chip. Metal1 serves only to reach the cells' pins.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The clock and reset pins stand one track apart, where the tree's double
+# spacing on pclk cannot be met, so nets on pins keep the default rule.
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
 }
 
 proc report_stage {stage} {
@@ -62,8 +73,6 @@ proc repair_on_routes {} {
 
 proc route_in_detail {} {
     detailed_route \
-        -bottom_routing_layer $::route_bottom_layer \
-        -top_routing_layer $::route_top_layer \
         -droute_end_iter $::route_iterations \
         -output_drc $::report_dir/5_2_route_drc.rpt \
         -verbose 1

@@ -1,0 +1,93 @@
+# ============================================================================
+# finish.tcl  Fill, final views, parasitics and timing reports
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/backend_settings.tcl
+source $flow_dir/views.tcl
+
+set step [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "write"}]
+file mkdir $report_dir
+
+if {$step eq "write"} {
+
+read_db $build_dir/5_2_route.odb
+apply_cell_settings
+set block [ord::get_db_block]
+
+# ============================================================================
+# Fill
+# ============================================================================
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# ============================================================================
+# Database, DEF and netlist
+# ============================================================================
+# The extraction below drops the router's patches from the database, so
+# everything that holds wires is written first.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $fill_cells $build_dir/6_final.v
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+# The estimates' set_layer_rc has overwritten the cut resistances in the
+# database. Extraction takes them from there, so the technology LEF's
+# values go back first. The rules are nominal, so each corner reads a copy
+# with the capacitance spread of the kit's other rule sets.
+set tech [ord::get_db_tech]
+foreach {layer ohms} $via_ohms {
+    [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/6_final.spef
+
+set nominal [read [open $build_dir/6_final.spef]]
+foreach corner $corners {
+    set fp [open $build_dir/6_final_$corner.spef w]
+    puts -nonewline $fp [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale($corner) PF"] $nominal]
+    close $fp
+}
+
+} else {
+
+# ============================================================================
+# Timing of one mode at every corner
+# ============================================================================
+set mode $step
+read_db $build_dir/6_final.odb
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/6_final_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc [set sdc_$mode]
+
+set stage 6_final_$mode
+foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew capacitance input_pin fanout} -digits 3 > $report_dir/${stage}_setup_$corner.txt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
+        -fields {slew capacitance input_pin fanout} -digits 3 > $report_dir/${stage}_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.txt
+report_clock_skew > $report_dir/${stage}_skew.txt
+
+set fp [open $report_dir/$stage.txt w]
+foreach corner $corners {
+    puts $fp [format "%-26s %10.3f ns" "setup slack $corner" [sta::worst_slack -scene $corner -max]]
+    puts $fp [format "%-26s %10.3f ns" "setup TNS $corner" [sta::total_negative_slack -scene $corner -max]]
+    puts $fp [format "%-26s %10.3f ns" "hold slack $corner" [sta::worst_slack -scene $corner -min]]
+    puts $fp [format "%-26s %10.3f ns" "hold TNS $corner" [sta::total_negative_slack -scene $corner -min]]
+}
+foreach clock {clk pclk} {
+    foreach corner $corners {
+        puts $fp [format "%-26s %10.3f ns" "$clock mean arrival $corner" [mean_clock_arrival $clock $corner]]
+    }
+}
+close $fp
+puts [read [open $report_dir/$stage.txt]]
+}
