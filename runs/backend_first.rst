@@ -76,8 +76,8 @@ to hold at the fast corner with a setup margin, before the next route.
 The detailed route of that database converged from 14,544 violations
 after the first iteration to 7,806, 6,794, 238, 47 and then 11 and 10 in
 the next iterations, and spent its stubborn-tile iterations between 6 and
-3 violations. At the end of the session it still ran, with 3 violations
-left after about 1 hour 45 minutes::
+3 violations. It was stopped after about 1 hour 55 minutes, because the
+stubborn-tile iterations no longer converged, with this count::
 
    [INFO DRT-0199]   Number of violations = 3.
 

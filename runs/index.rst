@@ -16,5 +16,5 @@ global route, depth 21   groute  -1.02     -3.36                 0              
 place, fixed RTL         place   -0.159    -1.426     -0.272                      742,550       place_first.rst
 CTS, frozen outline      cts     +0.154    0          +0.048                                    backend_first.rst
 global route, repaired   groute  -0.499    -3.246     -0.332     0                              backend_first.rst
-detailed route, running  route                                             3                    backend_first.rst
+detailed route, stopped  route                                             3                    backend_first.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

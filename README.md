@@ -31,7 +31,7 @@ from RTL through placement in CI, and the early sign-off run passes on the
 placed database. The clock tree meets setup and hold; global routing has
 no overflow but its repair step leaves -0.499 ns of setup and -0.332 ns of
 hold (`runs/backend_first.rst`). A detailed route of that database came
-down to 3 violations but had not finished. The GDS, the whole sign-off run,
+down to 3 violations and was stopped unfinished. The GDS, the whole sign-off run,
 IR drop, DRC and LVS are the next work, and every target that they measure
 is open until then.
 
