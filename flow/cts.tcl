@@ -27,6 +27,8 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# New nets never share a name with an instance, since a parasitics file
+# would read the net's inner nodes as pins of the instance.
 proc clock_net_named {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
@@ -210,7 +212,7 @@ foreach inst [$block getInsts] {
             }
         }
         place_at $gate {*}[centroid [lmap load $group {lrange $load 1 2}]]
-        lappend gates $gate
+        lappend gates [list $gate $region]
     }
 }
 
@@ -230,10 +232,10 @@ proc chain_along {source points} {
         set steps [expr {int($length / $::cts_trunk_spacing)}]
         for {set step 0} {$step < $steps} {incr step} {
             set fraction [expr {($step + 0.5) / $steps}]
-            set name "clock_trunk_[llength $::trunk_buffers]"
-            set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_cell $name]
+            set index [llength $::trunk_buffers]
+            set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_cell "clock_trunk_buffer_$index"]
             [$buffer findITerm A] connect $previous
-            set previous [clock_net_named $name]
+            set previous [clock_net_named "clock_trunk_$index"]
             [$buffer findITerm X] connect $previous
             place_at $buffer [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]
             lappend ::trunk_buffers $buffer
@@ -314,7 +316,7 @@ proc split_wide_clock_nets {} {
         for {set first 0} {$first < [llength $loads]} {incr first $size} {
             set group [lrange $loads $first [expr {$first + $size - 1}]]
             set name "[$net getName]_split_[expr {$first / $size}]"
-            set buffer [odb::dbInst_create $block $::trunk_cell $name]
+            set buffer [odb::dbInst_create $block $::trunk_cell ${name}_buffer]
             set branch [clock_net_named $name]
             foreach load $group {
                 set pin [lindex $load 0]
@@ -406,7 +408,7 @@ foreach round {short full} {
         for {set index 0} {$index < $count} {incr index} {
             dict incr delay_buffers $region
             set name "clock_delay_${region}_[dict get $delay_buffers $region]"
-            set buffer [odb::dbInst_create $block $trunk_cell $name]
+            set buffer [odb::dbInst_create $block $trunk_cell ${name}_buffer]
             [$buffer findITerm A] connect $source
             set source [clock_net_named $name]
             [$buffer findITerm X] connect $source
@@ -427,9 +429,11 @@ set register_mean [tcl::mathfunc::max {*}[dict values [region_means]]]
 # A gate is tapped from the ungated tree where its arrival, plus the delay
 # of its own subtree, comes nearest the register mean. A macro gets a
 # buffer of its own, placed at its tap and driving the wire to its clock
-# pins, and is tapped to arrive early by the offset. A distant tap is
-# charged as if it missed its target. The first pass guesses the delay of
-# the wire and buffer, the later ones use the one that they measured.
+# pins, and is tapped to arrive early by the offset. Taps are taken only in
+# the region of the gate or the macro's pins, since a wire to another
+# region is routed around the macros, and a distant tap is charged as if
+# it missed its target. The first pass guesses the delay of the wire and
+# buffer, the later ones use the one that they measured.
 proc tree_taps {root} {
     set taps [dict create]
     set queue [list $root]
@@ -441,18 +445,19 @@ proc tree_taps {root} {
             set next [$output getNet]
             if {$next eq "NULL"} continue
             lappend queue $next
-            dict set taps $next [list $output [llength [loads_of $next]] {*}[pin_location $output] [arrival_ns $output]]
+            lassign [pin_location $output] x y
+            dict set taps $next [list $output [llength [loads_of $next]] $x $y [arrival_ns $output] [region_of $x $y]]
         }
     }
     return $taps
 }
 
-proc best_tap {target delay x y} {
+proc best_tap {target delay x y region} {
     set best ""
     set best_cost 1e9
     dict for {net tap} $::taps {
-        lassign $tap output loads tap_x tap_y arrival
-        if {$loads >= $::cts_cluster_size} continue
+        lassign $tap output loads tap_x tap_y arrival tap_region
+        if {$loads >= $::cts_cluster_size || $tap_region ne $region} continue
         set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         set cost [expr {abs($arrival + $delay + $::tap_slope * $length - $target) + $::tap_charge * $length}]
         if {$cost < $best_cost} {
@@ -493,13 +498,13 @@ proc hang_all {entries} {
             measure_taps
         }
         foreach entry $entries {
-            lassign $entry tapped timed target delay x y buffer
+            lassign $entry tapped timed target delay x y buffer region
             if {$pass eq "measured"} {
                 set tap [dict get $::taps [$tapped getNet]]
                 set length [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]
                 set delay [expr {[arrival_ns $timed] - [lindex $tap 4] - $::tap_slope * $length}]
             }
-            set net [best_tap $target $delay $x $y]
+            set net [best_tap $target $delay $x $y $region]
             hang $tapped $net
             if {$buffer ne ""} {
                 place_at $buffer {*}[lrange [dict get $::taps $net] 2 3]
@@ -510,12 +515,13 @@ proc hang_all {entries} {
 }
 
 set gate_entries {}
-foreach gate $gates {
+foreach entry $gates {
+    lassign $entry gate region
     set clock_pin [$gate findITerm CLK]
     set registers [registers_below [[$gate findITerm GCLK] getNet]]
     set subtree [expr {[mean_arrival $registers] - [arrival_ns $clock_pin]}]
     lappend gate_entries [list $clock_pin $clock_pin [expr {$register_mean - $subtree}] 0.0 \
-        {*}[pin_location $clock_pin] ""]
+        {*}[pin_location $clock_pin] "" $region]
 }
 hang_all $gate_entries
 
@@ -533,8 +539,11 @@ dict for {inst pins} $macro_clock_pins {
         [$inst findITerm $pin_name] connect $net
     }
     set first [$inst findITerm [lindex $pins 0]]
+    lassign [centroid [lmap pin_name $pins {pin_location [$inst findITerm $pin_name]}]] x y
+    set box [$inst getBBox]
+    set outside [expr {$y - [um [$box yMin]] < [um [$box yMax]] - $y ? $y - 2 * $macro_halo : $y + 2 * $macro_halo}]
     lappend macro_entries [list [$buffer findITerm A] $first $macro_target $macro_tap_delay \
-        {*}[centroid [lmap pin_name $pins {pin_location [$inst findITerm $pin_name]}]] $buffer]
+        $x $y $buffer [region_of $x $outside]]
 }
 hang_all $macro_entries
 set hung [concat $gate_entries $macro_entries]
