@@ -50,6 +50,14 @@ set route_layer_adjust {Metal2 0.30 Metal3 0.30 Metal4 0.10 Metal5 0.20}
 # no further in 20 more, so it stops at the 20th.
 set route_iterations     20
 
+# Timing and slew lost from global to detailed routing, held back in the
+# repair on global routes. The first routed run lost 0.44 ns of setup on a
+# weak cell whose wire came out at twice its estimate, and 0.08 ns of hold.
+set route_setup_margin   0.20
+set route_hold_margin    0.10
+set route_slew_margin    20
+set route_cap_margin     20
+
 set antenna_cell         sg13g2_antennanp
 set antenna_iterations   5
 set antenna_margin       10

@@ -22,11 +22,11 @@ foreach {layer adjustment} $route_layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The clock and reset pins stand one track apart, where the tree's double
-# spacing on pclk cannot be met, so nets on pins keep the default rule.
-foreach term [$block getBTerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+# The tree's nets route with the default rule. Its double spacing cannot
+# be met at the clock pins, which stand one track apart, and during antenna
+# repair the global router stopped on it (GRT-0183, heap underflow).
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
     }
 }
@@ -55,15 +55,15 @@ proc report_stage {stage} {
 proc repair_on_routes {} {
     unset_case_analysis [get_ports $::scan_enable_port]
     estimate_parasitics -global_routing
-    repair_design
+    repair_design -slew_margin $::route_slew_margin -cap_margin $::route_cap_margin
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
 
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $::route_hold_margin
     set_dont_use $::hold_cells
     global_route -start_incremental
     detailed_placement
