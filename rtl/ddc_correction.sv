@@ -260,10 +260,6 @@ module ddc_correction (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      noise_enable        <= 1'b0;
-      noise_write         <= 1'b0;
-      noise_addr          <= '0;
-      noise_wdata         <= '0;
       table_pending       <= 1'b0;
       table_pending_write <= 1'b0;
       table_pending_index <= '0;
@@ -271,31 +267,40 @@ module ddc_correction (
       table_done          <= 1'b0;
     end else begin
       if (table_request) begin
-        noise_wdata         <= table_wdata;
         table_pending_write <= table_write;
         table_pending_index <= table_index;
       end
       table_pending <= (table_request || table_pending) && lookup;
 
-      if (lookup) begin
-        noise_enable <= 1'b1;
-        noise_write  <= 1'b0;
-        noise_addr   <= {clamp_next[7:3], sum_class};
-      end else if (table_request) begin
-        noise_enable <= 1'b1;
-        noise_write  <= table_write;
-        noise_addr   <= table_index;
-      end else if (table_pending) begin
-        noise_enable <= 1'b1;
-        noise_write  <= table_pending_write;
-        noise_addr   <= table_pending_index;
-      end else begin
-        noise_enable <= 1'b0;
-        noise_write  <= 1'b0;
-      end
-
       table_issued <= {table_issued[0], table_issue};
       table_done   <= table_issued[1];
+    end
+  end
+
+  // The registers at the macro's pins have no reset. An asynchronous rst_n
+  // would otherwise change the address or enable inside the macro's hold
+  // window after a clock edge and could corrupt the stored table, which rst_n
+  // keeps. In reset their inputs are idle, so the first edge disables the port.
+  always_ff @(posedge clk) begin
+    if (table_request) begin
+      noise_wdata <= table_wdata;
+    end
+
+    if (lookup) begin
+      noise_enable <= 1'b1;
+      noise_write  <= 1'b0;
+      noise_addr   <= {clamp_next[7:3], sum_class};
+    end else if (table_request) begin
+      noise_enable <= 1'b1;
+      noise_write  <= table_write;
+      noise_addr   <= table_index;
+    end else if (table_pending) begin
+      noise_enable <= 1'b1;
+      noise_write  <= table_pending_write;
+      noise_addr   <= table_pending_index;
+    end else begin
+      noise_enable <= 1'b0;
+      noise_write  <= 1'b0;
     end
   end
 
