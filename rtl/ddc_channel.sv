@@ -94,6 +94,7 @@ module ddc_channel #(
 
   // Front status
   logic         swath_active;
+  logic         swath_closing;
   logic         hist_ready;
   logic         hist_clearing;
   logic [1:0]   hist_reading;
@@ -294,6 +295,7 @@ module ddc_channel #(
     .fit_min_count       (fit_min_count),
     .fit_class_threshold (fit_class_threshold),
     .swath_active        (swath_active),
+    .swath_closing       (swath_closing),
     .start_accepted      (start_accepted),
     .start_ignored       (start_ignored),
     .framing_error       (framing_error)
@@ -577,6 +579,7 @@ module ddc_channel #(
     .start_ignored       (start_ignored),
     .framing_error       (framing_error),
     .swath_active        (swath_active),
+    .swath_closing       (swath_closing),
     .hist_ready          (hist_ready),
     .event_admitted      (event_admitted),
     .event_dropped       (event_dropped),

@@ -32,6 +32,7 @@ module ddc_handshake (
   input  logic         start_ignored,
   input  logic         framing_error,
   input  logic         swath_active,
+  input  logic         swath_closing,
   input  logic         hist_ready,
   input  logic         event_admitted,
   input  logic         event_dropped,
@@ -136,7 +137,7 @@ module ddc_handshake (
   assign take           = (state == IDLE) && clk_alive && request_synced && !pclk_in_reset;
   assign select_status  = (request_addr == 10'h010);
   assign select_table   = (request_addr[9:8] == 2'b01);
-  assign busy           = swath_active || ring_busy;
+  assign busy           = swath_closing || ring_busy;
   assign table_refused  = busy || set_enable;
 
   assign table_write = request_write;

@@ -69,6 +69,7 @@ module ddc_pixel_input #(
 
   // Status
   output logic           swath_active,
+  output logic           swath_closing,
   output logic           start_accepted,
   output logic           start_ignored,
   output logic           framing_error
@@ -410,7 +411,7 @@ module ddc_pixel_input #(
           hist_window, hist_pair, hist_band_end, hist_abandon} = mark_delay[MARK_DEPTH-1];
   assign mark_valid = mark_start || mark_end || mark_abandon;
 
-  // Swath active until its end or abandon mark has left this unit
+  // Busy until the end or abandon mark has left this unit
   logic [MARK_DEPTH-1:0] closing_marks;
 
   for (genvar i = 0; i < MARK_DEPTH; i++) begin : g_closing
@@ -419,6 +420,7 @@ module ddc_pixel_input #(
 
   assign closing_in_flight = end_pending || (|closing_marks);
 
-  assign swath_active = active || closing_in_flight;
+  assign swath_active  = active;
+  assign swath_closing = active || closing_in_flight;
 
 endmodule
