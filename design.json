@@ -45,7 +45,8 @@
       "+test=late_fit",
       "+test=backpressure",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1638,6 +1638,372 @@ def run_apb():
         raise AssertionError('apb: counters did not saturate')
 
 
+# ----------------------------------------------------------------------------
+# Boundaries: swaths that meet, a framing error behind a good swath, each
+# reset alone after programming, swaths that stop without their end marker
+# ----------------------------------------------------------------------------
+# Times of the bench's clocks, to place an APB access a number of pclk cycles
+# after rst_n rises. Verilator rounds the bench's delays to 1 ps. clk toggles
+# every 4.167 ns from 0 (edge k at 4.167 + 8.334 k), rst_n changes 2.083 ns
+# after the edge before the one it is sampled at, pclk rises at 13.217 + 20 j,
+# and an access with start edge S drives its setup phase from the first pclk
+# edge after clk edge S - 1.
+BENCH_CLK_HALF_NS    = 4.167
+BENCH_CLK_QUARTER_NS = 2.083
+BENCH_PCLK_RISE_NS   = 13.217
+BENCH_PCLK_PERIOD_NS = 20.0
+
+
+def bench_edge_ns(edge):
+    return BENCH_CLK_HALF_NS * (2 * edge + 1)
+
+
+def first_start_after_release(release_edge, pclk_edges):
+    """Earliest start edge whose setup phase begins at the given pclk rising edge after rst_n rises
+    (the first edge after the rise is 1), and that pclk edge's distance from the rise in ns."""
+    rise = bench_edge_ns(release_edge - 1) + BENCH_CLK_QUARTER_NS
+    start = release_edge
+    while True:
+        after = bench_edge_ns(start - 1)
+        setup = BENCH_PCLK_RISE_NS + BENCH_PCLK_PERIOD_NS * (
+            math.floor((after - BENCH_PCLK_RISE_NS) / BENCH_PCLK_PERIOD_NS) + 1)
+        if math.ceil((setup - rise) / BENCH_PCLK_PERIOD_NS) >= pclk_edges:
+            return start, setup - rise
+        start += 1
+
+
+class UnclearedPairChannel(model.Channel):
+    """Leaves the counts of an abandoned band in its histogram pair, for the next band on that pair."""
+
+    def _reset(self):
+        super()._reset()
+        self.left_over = {}
+
+    def _abandon(self, number):
+        if self.band_active:
+            self.left_over[self.current_band & 1] = self.histogram.counts
+        super()._abandon(number)
+
+    def _use_pixel(self, number, test, reference, swath_end):
+        begins = self.x == 0 and self.line % BAND == 0
+        super()._use_pixel(number, test, reference, swath_end)
+        left = self.left_over.pop(self.current_band & 1, None) if begins else None
+        if left:
+            for window, bins in enumerate(left):
+                for key, count in bins.items():
+                    counts = self.histogram.counts[window]
+                    counts[key] = counts.get(key, 0) + count
+
+
+def run_boundaries():
+    case = Case('boundaries', seed=113)
+    first = dict(dx=3, dy=6, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
+    second = dict(dx=9, dy=4, floor=2, min_count=40, thresholds=(24, 64, 128, 256, 512, 1024, 2048))
+    third = dict(dx=1, dy=12, floor=0, min_count=24, thresholds=(12, 40, 90, 200, 420, 900, 1800))
+    standard_start(case, **first)
+    rng = case.random
+    channel = case.channel
+    checks = []
+
+    def fail(text):
+        raise AssertionError('boundaries: ' + text)
+
+    def picture(lines, settings=first, look=0, gain=None, offset=None):
+        return scene(rng, lines, 40 + 30 * look, 150, 25, gain or 1.0 + 0.03 * look,
+                     -3.0 + 3.0 * look if offset is None else offset, noise=1.5, density=0.0,
+                     dx=settings['dx'], dy=settings['dy'])[:2]
+
+    def plant(tests, lines, count, extra=()):
+        spots = set(extra)
+        for line in lines:
+            spots.update((line, x) for x in rng.sample(range(LINE), count))
+        for line, x in spots:
+            tests[line][x] = flipped(tests[line][x], 90)
+        return spots
+
+    def counters():
+        return channel.swath_count, channel.ignored_starts, channel.framing_errors
+
+    def words(number, since):
+        # swath numbers start again after rst_n, so only pixels near the start count
+        events, records = set(), []
+        for transfer in channel.transfers:
+            fields = model.unpack_word(transfer.data)
+            if since <= transfer.pixel_edge < since + 4 * BAND * LINE and fields['swath'] == number:
+                if transfer.kind == 'event':
+                    events.add((fields['line'], fields['x']))
+                else:
+                    records.append(fields)
+        return events, records
+
+    def expect_swath(what, number, since, lines, abandoned, planted=None, quiet=False):
+        # checked once the run has drained
+        def check():
+            events, records = words(number, since)
+            if len(records) != 1:
+                fail('%s: %d records of swath %d' % (what, len(records), number))
+            record = records[0]
+            if record['lines'] != lines or record['abandoned'] != abandoned or record['dropped']:
+                fail('%s: record %s' % (what, record))
+            if record['admitted'] != len(events):
+                fail('%s: record counts %d events, %d sent' % (what, record['admitted'], len(events)))
+            if planted is not None and not planted <= events:
+                fail('%s: defects %s not reported' % (what, sorted(planted - events)))
+            if quiet and events:
+                fail('%s: abandoned band gives events %s' % (what, sorted(events)[:8]))
+        checks.append(check)
+
+    def accepted_at(what, edge, before):
+        # the start at 'edge' was taken: one more swath, no ignored start, no error
+        if channel.swath_count != before[0] + 1 or channel.ignored_starts != before[1] \
+                or channel.framing_errors != before[2]:
+            fail('%s: start at edge %d not taken cleanly, counters %s from %s'
+                 % (what, edge, counters(), before))
+
+    # ---------------------------------------------------------------- case 1
+    # (a) one-band swath A, B with no idle cycle; (b) B2 450 cycles after A2,
+    # while A2's pair is read back.  Neither waits for READY.
+    for label, gap in (('1a', 0), ('1b', 450)):
+        case.until_ready()
+        tests, references = picture(BAND, look=0)
+        a_planted = plant(tests, (6, 7), 6, extra=[(BAND - 1, LINE - 1)])
+        a_number, a_start, before = channel.swath_number, case.now, counters()
+        case.swath(tests, references)
+        a_last = case.now - 1
+        accepted_at(label + ' A', a_start, before)
+        a_pair = channel.current_band & 1
+        if gap:
+            case.read('STATUS', start=a_last + 100)
+        case.idle(gap)
+        tests, references = picture(BAND, look=1)
+        b_planted = plant(tests, (0, 1), 6, extra=[(0, 0)])
+        b_number, b_start, before = channel.swath_number, case.now, counters()
+        if b_start != a_last + 1 + gap:
+            fail('%s: B starts at %d' % (label, b_start))
+        if not channel.histogram.busy(a_pair, b_start, ('readback',)) or channel.histogram.ready(b_start):
+            fail('%s: A\'s pair is not being read back when B starts' % label)
+        if (channel.current_band + 1) & 1 == a_pair:
+            fail('%s: B\'s first band would use A\'s pair' % label)
+        case.read('SWATH_COUNT', start=b_start + 100)
+        case.read('IGNORED_STARTS')
+        case.swath(tests, references)
+        accepted_at(label + ' B', b_start, before)
+        expect_swath(label + ' A', a_number, a_start, BAND, 0, a_planted)
+        expect_swath(label + ' B', b_number, b_start, BAND, 0, b_planted)
+        print('  case %s: A %d..%d, B accepted at %d (A\'s last pixel + %d)' % (label, a_start, a_last, b_start,
+                                                                               b_start - a_last))
+
+    # ---------------------------------------------------------------- case 2
+    # good swath A in the ring, B abandoned by a short line 3, start C offered
+    # from 4,000 at every edge until taken
+    case.until_ready()
+    base = case.now
+    tests, references = picture(BAND, look=2)
+    a_planted = plant(tests, range(4, BAND), 5)
+    a_number, before = channel.swath_number, counters()
+    case.swath(tests, references)
+    accepted_at('2 A', base, before)
+    case.idle_until(base + 2600)
+    tests, references = picture(4, look=1)
+    plant(tests, (0, 1, 2), 6, extra=[(0, 0)])
+    b_number, b_start, before = channel.swath_number, case.now, counters()
+    for line in range(3):
+        case.line(tests[line], references[line], swath_start=int(line == 0))
+    accepted_at('2 B', b_start, before)
+    for x in range(82):
+        case.pixel(tests[3][x], references[3][x], line_start=int(x == 0))
+    error_edge = case.now
+    case.idle(1)
+    if channel.framing_errors != before[2] + 1 or error_edge - base != 3450:
+        fail('2: short line not seen at relative edge 3450 (%d)' % (error_edge - base))
+    case.read('STATUS', start=error_edge + 600)
+    case.idle_until(base + 4000)
+    tests, references = picture(BAND, look=3)
+    c_planted = plant(tests, (0, 3, 7), 5)
+    before = counters()
+    while not channel._accepts_start(case.now):
+        if channel.histogram.clearing(case.now) or not channel.error_hold:
+            fail('2: start C held by something other than the framing error at edge %d' % case.now)
+        case.pixel(tests[0][0], references[0][0], line_start=1, swath_start=1)
+    c_number, c_start = channel.swath_number, case.now
+    ignored = channel.ignored_starts - before[1]
+    if c_start != error_edge + LATENCY or ignored != c_start - (base + 4000):
+        fail('2: C taken at n_err + %d after %d ignored starts' % (c_start - error_edge, ignored))
+    before = counters()
+    case.read('IGNORED_STARTS', start=c_start + 100)
+    case.read('FRAMING_ERRORS')
+    case.read('SWATH_COUNT')
+    case.swath(tests, references)
+    accepted_at('2 C', c_start, before)
+    expect_swath('2 A', a_number, base, BAND, 0, a_planted)
+    expect_swath('2 B', b_number, b_start, 3, 1, quiet=True)
+    expect_swath('2 C', c_number, c_start, BAND, 0, c_planted)
+    print('  case 2: A at %d, B at +%d, error a at +%d, C refused from +4000, taken at n_err + %d after %d starts'
+          % (base, b_start - base, error_edge - base, c_start - error_edge, ignored))
+
+    # ---------------------------------------------------------------- case 4
+    # (a) a band stops after line 3 and the input goes idle: error d, then a
+    # two-band swath whose second band uses the cleared pair.  The stopped
+    # lines fill bins far from the later swath's.
+    case.until_ready()
+    tests, references = picture(4, look=0, gain=0.6, offset=70.0)
+    plant(tests, range(4), 4)
+    s_number, s_start, before = channel.swath_number, case.now, counters()
+    for line in range(4):
+        case.line(tests[line], references[line], swath_start=int(line == 0))
+    accepted_at('4a stopped', s_start, before)
+    case.idle(16)
+    error_edge = case.now
+    case.idle(1)
+    if channel.framing_errors != before[2] + 1 or channel.active:
+        fail('4a: no error d at the 17th idle edge')
+    case.read('STATUS', start=error_edge + 600)
+    case.idle_until(error_edge + 1000)
+    before = counters()
+    case.line(tests[0], references[0], swath_start=1)
+    case.idle_until(error_edge + LATENCY - 1)
+    case.pixel(tests[0][0], references[0][0], line_start=1, swath_start=1)
+    if channel.ignored_starts != before[1] + 2 or channel.swath_count != before[0]:
+        fail('4a: starts in the hold not ignored and counted')
+    tests, references = picture(2 * BAND, look=2)
+    n_planted = plant(tests, (0, 5, 9, 15), 4)
+    n_number, n_start, before = channel.swath_number, case.now, counters()
+    if n_start != error_edge + LATENCY:
+        fail('4a: start at n_err + %d' % (n_start - error_edge))
+    case.swath(tests, references)
+    accepted_at('4a next', n_start, before)
+    expect_swath('4a stopped', s_number, s_start, 4, 1, quiet=True)
+    expect_swath('4a next', n_number, n_start, 2 * BAND, 0, n_planted)
+
+    # (b) a 1,000-cycle pause after line 3: error d, then lines 4 to 7 are ignored
+    case.until_ready()
+    tests, references = picture(BAND, look=1)
+    plant(tests, range(BAND), 3)
+    p_number, p_start, before = channel.swath_number, case.now, counters()
+    for line in range(4):
+        case.line(tests[line], references[line], swath_start=int(line == 0))
+    case.idle(16)
+    pause_error = case.now
+    case.idle(1000 - 16)
+    for line in range(4, BAND):
+        case.line(tests[line], references[line], swath_end=int(line == BAND - 1))
+    if counters() != (before[0] + 1, before[1], before[2] + 1):
+        fail('4b: counters %s from %s' % (counters(), before))
+    expect_swath('4b', p_number, p_start, 4, 1, quiet=True)
+
+    # (c) a new swath start 5 idle cycles after line 3: error f, start counted
+    case.until_ready()
+    if case.now != pause_error + LATENCY:
+        fail('4b: next start possible at n_err + %d' % (case.now - pause_error))
+    tests, references = picture(5, look=3)
+    plant(tests, range(4), 3)
+    f_number, f_start, before = channel.swath_number, case.now, counters()
+    for line in range(4):
+        case.line(tests[line], references[line], swath_start=int(line == 0))
+    case.idle(5)
+    start_error = case.now
+    case.line(tests[4], references[4], swath_start=1)
+    if counters() != (before[0] + 1, before[1] + 1, before[2] + 1) or channel.active:
+        fail('4c: counters %s from %s' % (counters(), before))
+    expect_swath('4c', f_number, f_start, 4, 1, quiet=True)
+    case.read('STATUS', start=start_error + 300)
+    case.read('IGNORED_STARTS')
+    case.read('FRAMING_ERRORS')
+    case.read('SWATH_COUNT')
+    print('  case 4: error d at %d, next start at n_err + %d; error d at %d after a pause; error f at %d'
+          % (error_edge, n_start - error_edge, pause_error, start_error))
+
+    # ---------------------------------------------------------------- case 3
+    # (a) rst_n alone after programming
+    case.configure(**second)
+    case.read('SHIFT')
+    case.read('CTRL')
+    case.drain()
+    case.wait_apb(RESET_GUARD)
+    case.set_reset(0)
+    case.idle(8)
+    case.set_reset(1)
+    release = case.now
+    first_access, lag = first_start_after_release(release, 16)
+    case.read('STATUS', start=first_access)
+    for name in ('CTRL', 'SHIFT', 'FIT', 'CLASS_THRESHOLD3', 'CLASS_THRESHOLD6'):
+        case.read(name)
+    case.read('SWATH_COUNT')
+    case.wait_apb()
+    while not channel.histogram.ready(case.now):
+        case.idle(1)
+    if channel.settings.enable or channel.error_hold or channel.busy or any(channel.settings.values.values()):
+        fail('3a: settings or hold left after rst_n')
+    attempt = case.now
+    tests, references = picture(1, settings=second)
+    case.line(tests[0], references[0], swath_start=1)
+    if (channel.swath_count, channel.ignored_starts, channel.framing_errors) != (0, 1, 0):
+        fail('3a: start after READY with ENABLE 0 gives counters %s' % (counters(),))
+    case.read('IGNORED_STARTS')
+    case.read('SWATH_COUNT')
+    case.configure(**second)
+    case.wait_apb()
+    case.until_ready()
+    tests, references = picture(BAND, settings=second, look=1)
+    r_planted = plant(tests, (0, 4, 7), 5)
+    r_number, r_start, before = channel.swath_number, case.now, counters()
+    case.swath(tests, references)
+    accepted_at('3a', r_start, before)
+    expect_swath('3a', r_number, r_start, BAND, 0, r_planted)
+    r_last = case.now - 1
+    print('  case 3a: rst_n high from %d, STATUS read from %d (setup from the pclk edge %.2f ns after the rise), start refused at %d, '
+          'swath at %d' % (release, first_access, lag, attempt, r_start))
+
+    # (b) reprogram, then presetn alone while the swath's events are in flight;
+    # a settings write goes out with the release
+    case.configure(start=r_last + 20, **third)
+    case.wait_apb()
+    low = max(case.apb_free, r_last + 700)
+    case.preset(0, start=low)
+    case.preset(1, start=low + 200, then=('write', 'CLASS_THRESHOLD6', 0xBEEF))
+    for name in ('CTRL', 'SHIFT', 'FIT', 'CLASS_THRESHOLD0', 'CLASS_THRESHOLD6'):
+        case.read(name)
+    case.read('STATUS')
+    case.wait_apb()
+    while not channel.histogram.ready(case.now):
+        case.idle(1)
+    if channel.settings.enable or channel.error_hold or channel.active or channel.pclk_in_reset:
+        fail('3b: start refused for another reason than ENABLE')
+    if channel.settings.values['SHIFT'] or channel.settings.values['CLASS_THRESHOLD6'] != 0xBEEF:
+        fail('3b: settings after presetn %s' % channel.settings.values)
+    before = counters()
+    attempt = case.now
+    tests, references = picture(1, settings=third)
+    case.line(tests[0], references[0], swath_start=1)
+    if counters() != (before[0], before[1] + 1, before[2]):
+        fail('3b: start after presetn gives counters %s from %s' % (counters(), before))
+    case.read('IGNORED_STARTS')
+    case.configure(**third)
+    case.wait_apb()
+    case.until_ready()
+    tests, references = picture(BAND, settings=third, look=2)
+    q_planted = plant(tests, (0, 3, 7), 5)
+    q_number, q_start, before = channel.swath_number, case.now, counters()
+    case.swath(tests, references)
+    accepted_at('3b', q_start, before)
+    expect_swath('3b', q_number, q_start, BAND, 0, q_planted)
+    expect_swath('3a after presetn', r_number, r_start, BAND, 0, r_planted)
+    case.read('STATUS')
+    for name in ('EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT'):
+        case.read(name)
+    case.finish()
+    print('  case 3b: presetn low from %d, released at %d with a write, start refused at %d, swath at %d'
+          % (low, low + 200, attempt, q_start))
+
+    for check in checks:
+        check()
+    if channel.sticky & (model.STATUS_RECORD_LOST | model.STATUS_LATE_FIT) or channel.drop_count:
+        fail('records lost, late fits or drops in the model')
+    case.expect_difference(UnclearedPairChannel(queue_depth=QUEUE_DEPTH),
+                           'an abandoned band\'s counts left in its histogram pair')
+    case.expect_difference(HoldChannel(1), 'ending the hold one edge early')
+
+
 RUNS = {
     'workload':     run_workload,
     'forwarding':   run_forwarding,
@@ -1649,6 +2015,7 @@ RUNS = {
     'backpressure': run_backpressure,
     'resets':       run_resets,
     'apb':          run_apb,
+    'boundaries':   run_boundaries,
 }
 
 
