@@ -97,6 +97,10 @@ check-scan: $(BUILD_DIR)/4_place.odb
 check-reset: $(BUILD_DIR)/1_synth.v
 	scripts/reset_xcheck $<
 
+# rst_n keeps the noise table, so no clear arc may reach its macro's inputs.
+check-table-reset: $(BUILD_DIR)/1_synth.v
+	CHECK_NETLIST=$< sta -no_splash -exit scripts/table_reset_check.tcl
+
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/layout_image.py
 	$(KLAYOUT) -zz -r flow/layout_image.py \
 	    -rd def_file=$(BUILD_DIR)/4_place.def -rd png_file=$@
@@ -125,6 +129,7 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 signoff: $(BUILD_DIR)/6_final.gds
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/reset_xcheck $(BUILD_DIR)/1_synth.v
+	CHECK_NETLIST=$(BUILD_DIR)/1_synth.v sta -no_splash -exit scripts/table_reset_check.tcl
 	scripts/scan_shift_check $(BUILD_DIR)/6_final.odb $(REPORTS)/scan_chains.txt
 	$(SIGNOFF)
 
@@ -133,7 +138,7 @@ test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD_DIR)/4_place.odb
-	$(MAKE) check-floorplan check-floorplan-fault check-reset check-scan
+	$(MAKE) check-floorplan check-floorplan-fault check-reset check-table-reset check-scan
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -141,5 +146,5 @@ clean:
 FORCE:
 .SECONDARY:
 .PHONY: FORCE synth floorplan pdn place image summary check-floorplan check-floorplan-fault \
-        check-scan check-reset power-sources signoff test clean
+        check-scan check-reset check-table-reset power-sources signoff test clean
 .DELETE_ON_ERROR:

@@ -12,7 +12,9 @@ with its forwarding, the delay-ring bandwidth, the macro sizes and port use,
 the pin counts, the port budgets and the metal directions were worked
 through and held. DR-10 was raised after the reference model had been
 written, and its fix changed the swath acceptance in the plan and the
-interface. The run names below are the testbench runs (``+test=NAME``) and
+interface. DR-11 to DR-15 came from a second reading of the plan after the
+RTL had been written. DR-11 to DR-14 were already handled by the design and
+are now covered by a directed run, and DR-15 changed the noise-table port. The run names below are the testbench runs (``+test=NAME``) and
 the flow runs that cover each finding.
 
 2 Findings
@@ -151,3 +153,59 @@ queue rules added.
      - +test=framing (that sequence with a swath start at every edge until
        one is accepted at n_err + 3,096, and every event of swath 0 checked
        against the model)
+   * - DR-11
+     - serious
+     - A one-band swath ends and the next starts at once, or 450 cycles
+       later, while the first swath's pair is still read back. With starts
+       held until no read-back ran on either pair, the second swath was
+       ignored and went uninspected.
+     - A start waits only for the pair that its first band will use. The
+       pairs alternate across swaths, the fit settings have a copy for each
+       swath parity, and the queue takes a record and an event in one edge
+       (DR-9).
+     - +test=boundaries (starts 0 and 451 edges after a one-band swath,
+       with STATUS.READY at 0)
+   * - DR-12
+     - serious
+     - Good swath A is in the delay ring when swath B, started at 2,600, is
+       abandoned at 3,450. A rule that stopped all events until the next
+       accepted start lost A's defects corrected after 3,450, and B's queued
+       lines, whose band was cleared without a fit, were later corrected
+       with an old fit.
+     - Each queued line carries its band's tag, and a pixel is corrected
+       only if its fit-bank entry holds that tag. A's lines keep their
+       fits, and B's band in progress gets none, so it gives no event.
+     - +test=boundaries (defects in A's last four lines all reported, none
+       from B, start C taken at n_err + 3,096)
+   * - DR-13
+     - moderate
+     - After rst_n alone the clk-domain shadow returned to its reset values
+       while the APB registers kept the programmed ones, and after presetn
+       alone the reverse, so software and the channel disagreed on the
+       settings.
+     - The settings registers read back the shadow. Either reset alone
+       brings both to 0, and the interface document says that software
+       must program them again.
+     - +test=boundaries (settings read 0 and an unprogrammed start is
+       ignored after each reset alone), +test=resets
+   * - DR-14
+     - serious
+     - A swath stops after line 3 without an end marker, and a later start
+       is accepted on the same pair, whose first band then adds 8 lines to
+       the 4 left there. A pause of 1,000 cycles inside a band also let the
+       correction use an old fit.
+     - A 17th idle cycle between lines and a start between lines of an
+       active swath are framing errors (cases d and f), which clear the
+       band's pair. A start is then held until BUSY falls (DR-10).
+     - +test=boundaries (a stopped swath, a 1,000-cycle pause and a start
+       between lines, each followed by a clean swath), +test=framing
+   * - DR-15
+     - serious
+     - rst_n, asserted at any time, cleared the registers at u_noise_ram's
+       pins inside the macro's hold window of up to 1.1 ns after a clock
+       edge, so the table that rst_n keeps was no longer guaranteed.
+     - The registers that drive the table macro's pins have no reset and
+       change only at clock edges. Their idle inputs disable the port at
+       the first edge in reset.
+     - table_reset_check (no clear arc from rst_n reaches an input of
+       u_noise_ram; it found 43 of 75 before the fix)

@@ -680,7 +680,9 @@ following holds:
   return to 0,
 * the clk-domain shadow settings return to 0, and the settings registers on
   APB read 0 with it, so software must write them again,
-* the noise model is kept.
+* the noise model is kept, also when rst_n falls during a look-up, and
+  only an entry whose write is waiting may or may not be written
+  (section 8).
 
 After the release both histogram pairs are cleared, and the first swath
 start can be accepted at r = 514 (section 3.2). A swath start needs ENABLE

@@ -82,7 +82,8 @@ synchronizer (ddc_reset_sync) in its own domain. In shift mode scan_mode
 takes the reset straight from the port, so the synchronizers are bypassed.
 What a reset of one domain alone does at the ports is specified in the
 interface document. Internally, rst_n clears the whole clk domain except
-the macro contents, and presetn clears the pclk domain and holds the
+the macro contents and the noise-table port registers (section 5.2), and
+presetn clears the pclk domain and holds the
 clk-domain shadow settings at their reset values until the pclk domain is
 running again.
 
@@ -295,6 +296,19 @@ noise model      one entry a word, address {C[7:3], class}    one read a cycle w
 The line buffer's content after power-up or a reset never reaches the
 interpolation, because the first line of a swath uses itself as the previous
 line (section 6.1).
+
+The noise model is the only memory whose content must outlive rst_n. The
+registers that drive u_noise_ram's enable, write, address and data pins
+therefore have no reset. An asynchronous rst_n that cleared them could
+change a pin inside the macro's hold window after a clock edge (up to
+1.1 ns at the slow corner) and leave the stored table undefined. With these
+registers the pins change only at clock edges, and the idle look-up and
+table requests in reset disable the port at the first edge. The histogram
+pairs are cleared after rst_n, the delay ring is read only behind line
+marks queued after it, and the line buffer is covered by the first-line
+rule, so the other macros need no such registers. The project's own check
+table_reset_check follows the clear arcs from rst_n in the synthesized
+netlist and fails if any reaches an input of u_noise_ram.
 
 6 Datapath arithmetic
 =====================
