@@ -914,3 +914,13 @@ freeze on, a change to the RTL needs a reason from a timing or sign-off
 report, a review finding or a failing test, and its commit names that
 reason. The final revision's RTL is a separate drop in the same outline,
 pins and macro placement.
+
+The following table lists the changes made to the frozen RTL and their
+reasons.
+
+=========  ===============================================  =======================================
+Commit     Change                                           Reason
+=========  ===============================================  =======================================
+a1d1f1d    registers at u_noise_ram's pins without reset    review finding DR-15
+3444644    STATUS.SWATH_ACTIVE falls at the last pixel      failing test, +test=boundaries
+=========  ===============================================  =======================================
