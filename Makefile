@@ -144,7 +144,7 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
-.SECONDARY:
+.NOTINTERMEDIATE:
 .PHONY: FORCE synth floorplan pdn place image summary check-floorplan check-floorplan-fault \
         check-scan check-reset check-table-reset power-sources signoff test clean
 .DELETE_ON_ERROR:

@@ -64,6 +64,16 @@ set antenna_margin       10
 set antenna_rounds       3
 
 # ============================================================================
+# ECO
+# ============================================================================
+# Repair on the extracted routed wires. New nets carry no parasitics until
+# the final extraction, so the margins stand in for their wires.
+set eco_setup_margin     0.05
+set eco_hold_margin      0.03
+set eco_slew_margin      10
+set eco_cap_margin       10
+
+# ============================================================================
 # Finish
 # ============================================================================
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

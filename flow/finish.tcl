@@ -5,13 +5,14 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/backend_settings.tcl
 source $flow_dir/views.tcl
+source $flow_dir/extract.tcl
 
 set step [expr {[info exists ::env(FINISH_STEP)] ? $::env(FINISH_STEP) : "write"}]
 file mkdir $report_dir
 
 if {$step eq "write"} {
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 apply_cell_settings
 set block [ord::get_db_block]
 
@@ -34,24 +35,7 @@ write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 # ============================================================================
 # Parasitics
 # ============================================================================
-# The estimates' set_layer_rc has overwritten the cut resistances in the
-# database. Extraction takes them from there, so the technology LEF's
-# values go back first. The rules are nominal, so each corner reads a copy
-# with the capacitance spread of the kit's other rule sets.
-set tech [ord::get_db_tech]
-foreach {layer ohms} $via_ohms {
-    [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_final.spef
-
-set nominal [read [open $build_dir/6_final.spef]]
-foreach corner $corners {
-    set fp [open $build_dir/6_final_$corner.spef w]
-    puts -nonewline $fp [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale($corner) PF"] $nominal]
-    close $fp
-}
+extract_corners $build_dir/6_final
 
 } else {
 

@@ -111,3 +111,12 @@ scheme = "reset"
 from   = ["presetn"]
 modes  = ["func"]
 reason = "asserted asynchronously and released through ddc_reset_sync in pclk"
+
+# ----------------------------------------------------------------------------
+# Faults planted for the project's own checks
+# ----------------------------------------------------------------------------
+[[fault]]
+name    = "noise_port_reset"
+patch   = "tests/faults/noise_port_reset.patch"
+command = "make check-table-reset"
+says    = "TABLE RESET CHECK FAIL"
