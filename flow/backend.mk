@@ -31,13 +31,22 @@ $(BUILD_DIR)/5_2_route.odb: $(call sum,$(BUILD_DIR)/5_1_groute.odb flow/route.tc
                             $(call settings,placement) $(call backend_settings,routing)
 	$(call run,5_2_route,ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/5_3_eco.odb: $(call sum,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON)) \
-                          $(call settings,placement) $(call backend_settings,routing) \
-                          $(call backend_settings,eco) $(call backend_settings,finish)
-	$(call run,5_3_eco_extract,ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
-	$(call run,5_3_eco,ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+# Two rounds of repair on extracted wires. The second sees the wires of the
+# nets that the first added or rerouted, which had no parasitics then.
+ECO_SETTINGS := $(call settings,placement) $(call backend_settings,routing) \
+                $(call backend_settings,eco) $(call backend_settings,finish)
 
-$(BUILD_DIR)/6_final.odb: $(call sum,$(BUILD_DIR)/5_3_eco.odb flow/finish.tcl flow/extract.tcl $(BACKEND_COMMON)) \
+$(BUILD_DIR)/5_3_eco.odb: $(call sum,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON)) \
+                          $(ECO_SETTINGS)
+	$(call run,5_3_eco_extract,ECO_IN=5_2_route ECO_OUT=5_3_eco ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call run,5_3_eco,ECO_IN=5_2_route ECO_OUT=5_3_eco ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/5_4_eco.odb: $(call sum,$(BUILD_DIR)/5_3_eco.odb flow/eco.tcl flow/extract.tcl $(BACKEND_COMMON)) \
+                          $(ECO_SETTINGS)
+	$(call run,5_4_eco_extract,ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call run,5_4_eco,ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(call sum,$(BUILD_DIR)/5_4_eco.odb flow/finish.tcl flow/extract.tcl $(BACKEND_COMMON)) \
                           $(call settings,common) $(call backend_settings,finish)
 	$(call run,6_final,$(OPENROAD) flow/finish.tcl)
 	$(call run,6_final_func,FINISH_STEP=func $(OPENROAD) flow/finish.tcl)
@@ -52,7 +61,7 @@ $(BUILD_DIR)/6_final.gds: $(call sum,$(BUILD_DIR)/6_final.odb flow/gds.py)
 cts:    $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/5_1_groute.odb
 route:  $(BUILD_DIR)/5_2_route.odb
-eco:    $(BUILD_DIR)/5_3_eco.odb
+eco:    $(BUILD_DIR)/5_4_eco.odb
 final:  $(BUILD_DIR)/6_final.odb
 gds:    $(BUILD_DIR)/6_final.gds
 

@@ -73,6 +73,10 @@ set eco_hold_margin      0.03
 set eco_slew_margin      10
 set eco_cap_margin       10
 
+# Longest clock wire without a buffer, in um. A leaf net of 1,400 um across
+# the histogram channel reached 245 ps of slew at the typical corner.
+set eco_clock_wire_length 500
+
 # ============================================================================
 # Finish
 # ============================================================================

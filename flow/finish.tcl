@@ -12,7 +12,7 @@ file mkdir $report_dir
 
 if {$step eq "write"} {
 
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_eco.odb
 apply_cell_settings
 set block [ord::get_db_block]
 

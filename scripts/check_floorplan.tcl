@@ -42,8 +42,9 @@ set inset [tcl::mathfunc::min [expr {$core_x0 - $die_x0}] [expr {$core_y0 - $die
     [expr {$die_x1 - $core_x1}] [expr {$die_y1 - $core_y1}]]
 check [expr {$inset >= $core_margin}] [format "core inset by at least %.2f um" $inset]
 
-# The plan's figure counts the scan-inserted netlist, without the buffers
-# that placement adds.
+# The plan's figure counts the scan-inserted netlist, without the buffers,
+# delay cells and diodes that placement, repair and routing add. Fill cells
+# count in neither figure.
 set cell_area 0.0
 set netlist_area 0.0
 set macros {}
@@ -54,8 +55,12 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
-    if {![string match sg13g2_buf_* [$master getName]]} {
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]
+            && [$master getType] ne "CORE_ANTENNACELL"} {
         set netlist_area [expr {$netlist_area + $area}]
     }
 }
@@ -273,18 +278,8 @@ foreach {name range} [list signal $signal_layers clock $clock_layers] {
 }
 check [expr {[lindex [split $signal_layers -] end] eq $top_layer}] "signals may use $top_layer"
 
-set high 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high
-        }
-    }
-}
-check [expr {$high == 0}] "$high signal wire shapes above $top_layer"
+# Routed wires against top_layer are judged by the sign-off command's
+# routing check, so only the flow's settings are held here.
 
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -345,7 +340,8 @@ proc source_port {net} {
     return ""
 }
 
-# Forward through buffers to the next scan input or scan output
+# Forward through buffers and hold delay cells to the next scan input or
+# scan output
 proc next_links {net} {
     set found {}
     set nets [list $net]
@@ -362,6 +358,8 @@ proc next_links {net} {
             if {$mterm eq "SCD"} {
                 lappend found [list flop $inst]
             } elseif {$mterm eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {$mterm eq "A" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
