@@ -73,9 +73,15 @@ set eco_hold_margin      0.03
 set eco_slew_margin      10
 set eco_cap_margin       10
 
+# Delay cell put in front of a hold endpoint that the resizer left, and the
+# setup slack in ns that such an endpoint must keep.
+set eco_hold_cell        sg13g2_dlygate4sd1_1
+set eco_hold_setup_reserve 1.0
+
 # Longest clock wire without a buffer, in um. A leaf net of 1,400 um across
 # the histogram channel reached 245 ps of slew at the typical corner.
 set eco_clock_wire_length 500
+set eco_clock_round      5_3_eco
 
 # ============================================================================
 # Finish

@@ -89,7 +89,8 @@ foreach inst [$block getInsts] {
 # ============================================================================
 # The resizer estimates wires of its own and sees none of the extracted
 # ones, so a net over its slew or capacitance limit in the report gets the
-# next size of its driver here.
+# next size of its driver here. A macro output cannot be sized, so its
+# capture register is moved to the pin instead, where the plan puts it.
 proc next_size {master} {
     if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
         return ""
@@ -102,16 +103,38 @@ proc next_size {master} {
     return ""
 }
 
+# A pin by the name that reports print. Bus pins of macros match as
+# written, and flops named after a bus bit need their brackets escaped.
+proc pin_named {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    return $pin
+}
+
+# Just outside the macro edge that holds the pin
+proc beside_pin {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set gap [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    if {$y >= [$box yMax] - $gap} {
+        return [list $x [expr {[$box yMax] + $gap}]]
+    }
+    return [list $x [expr {[$box yMin] - 3 * $gap}]]
+}
+
 proc upsize_over_limits {stage} {
     set report $::report_dir/${stage}_upsized.txt
     report_check_types -max_slew -max_capacitance -violators > $report
     set drivers [dict create]
+    set moved {}
     set fp [open $report]
     while {[gets $fp line] >= 0} {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
             continue
         }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        set pin [pin_named $name]
         if {$pin eq ""} {
             continue
         }
@@ -121,11 +144,25 @@ proc upsize_over_limits {stage} {
         }
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            dict set drivers [$inst getName] $inst
+            if {[[$inst getMaster] isBlock]} {
+                set iterm [sta::sta_to_db_pin $driver]
+                foreach load [[$iterm getNet] getITerms] {
+                    set register [$load getInst]
+                    if {$register ne $inst && [lsearch $moved $register] < 0} {
+                        $register setLocation {*}[beside_pin $iterm]
+                        lappend moved $register
+                    }
+                }
+            } else {
+                dict set drivers [$inst getName] $inst
+            }
         }
     }
     close $fp
     set fp [open $report a]
+    foreach register $moved {
+        puts $fp "moved [$register getName] beside its macro pin"
+    }
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
         set larger [next_size $master]
@@ -135,30 +172,76 @@ proc upsize_over_limits {stage} {
         }
     }
     close $fp
+    return $moved
+}
+
+# The resizer times wires of its own, and its hold repair passes endpoints
+# that the extracted wires show under the margin. Each of those gets a
+# delay cell in front of its pin first, if its setup slack can pay for it.
+proc mend_hold {stage} {
+    set fp [open $::report_dir/${stage}_hold_mended.txt w]
+    set count 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set found {}
+        foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                         -slack_max $::eco_hold_margin] {
+            lappend found [list [get_full_name [$end pin]] [$end slack]]
+        }
+        if {[llength $found] == 0} {
+            break
+        }
+        foreach item $found {
+            lassign $item name slack
+            set pin [pin_named $name]
+            if {$pin eq ""} {
+                puts $fp "left $name, hold [format %.3f [expr {$slack * 1e9}]] ns, not a cell pin"
+                continue
+            }
+            if {[get_property $pin slack_max] < $::eco_hold_setup_reserve} {
+                puts $fp "left $name, hold [format %.3f [expr {$slack * 1e9}]] ns, too little setup slack"
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_xy x y
+            set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $::eco_hold_cell -load_pins $pin \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                -buffer_name ${stage}_hold_$count -net_name ${stage}_hold_${count}_net
+            puts $fp "mended $name, hold [format %.3f [expr {$slack * 1e9}]] ns"
+            incr count
+        }
+    }
+    close $fp
+    return $count
 }
 
 # ============================================================================
 # Repair
 # ============================================================================
-# Clock wires longer than the limit get buffers of their own first, since
-# a leaf net across a channel breaks the clock slew limit. scan_en is left
-# free, so that shift paths get hold repair too.
+# In the first round, clock wires longer than the limit get buffers of
+# their own, since a leaf net across a channel breaks the clock slew limit.
+# Later rounds leave the tree alone: its new nets carry no parasitics, and
+# hold behind them would be judged on clocks that read too early. scan_en
+# is left free, so that shift paths get hold repair too.
 global_route -start_incremental
-repair_clock_nets -max_wire_length $eco_clock_wire_length
-upsize_over_limits ${eco_out}
+if {$eco_out eq $eco_clock_round} {
+    repair_clock_nets -max_wire_length $eco_clock_wire_length
+}
+set moved [upsize_over_limits ${eco_out}]
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+puts "$eco_out: [mend_hold $eco_out] delay cells in front of hold endpoints"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# Only new and resized cells move: the rest is locked for legalization.
+# Only new, resized and moved cells move: the rest is locked for
+# legalization.
 set locked {}
 dict for {name master} $master_before {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [lsearch $moved $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
