@@ -205,7 +205,7 @@ proc mend_hold {stage} {
             set micron [[ord::get_db_tech] getDbUnitsPerMicron]
             insert_buffer -buffer_cell $::eco_hold_cell -load_pins $pin \
                 -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-                -buffer_name ${stage}_hold_$count -net_name ${stage}_hold_${count}_net
+                -buffer_name hold_${stage}_$count -net_name hold_${stage}_${count}_net
             puts $fp "mended $name, hold [format %.3f [expr {$slack * 1e9}]] ns"
             incr count
         }
