@@ -4,8 +4,12 @@ ddc_channel runs
 
 The following table lists the runs that decided something, with the stage
 each reached. Timing is func mode, slow corner for setup and fast corner for
-hold, with 5% derates and 250 ps setup uncertainty; before the clock tree
-the clocks are ideal. Area is the standard-cell area in the database.
+hold, with 5% derates and 250 ps setup uncertainty. Before the clock tree
+the clocks are ideal, and rows marked sign-off give the sign-off command's
+figures on extracted parasitics. Area is the standard-cell area in the
+database, fill excluded. DRC counts the router's markers, or the kit's deck
+in a sign-off row. The sign-off command's own figures of the last whole run
+are kept in signoff.csv, which ``signoff run --record`` writes.
 
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================
 run                      stage   WNS (ns)  TNS (ns)   hold (ns)  overflow  DRC    area (um2)    record
@@ -17,4 +21,12 @@ place, fixed RTL         place   -0.159    -1.426     -0.272                    
 CTS, frozen outline      cts     +0.154    0          +0.048                                    backend_first.rst
 global route, repaired   groute  -0.499    -3.246     -0.332     0                              backend_first.rst
 detailed route, stopped  route                                             3                    backend_first.rst
+stock tree, pre-freeze   groute  -1.49     -31.1      -1.302     0                              cts_regional_tree.rst
+regional tree            groute  -0.27     -2.17      -0.017     0                              cts_regional_tree.rst
+layer adjustments        groute  +0.095    0          +0.017     0                              groute_adjustments.rst
+first route, pre-freeze  final   -0.344    -0.953     -0.061     0         0                    route_first.rst
+frozen RTL, routed       route   -0.211    -0.363     -0.057     0         0                    signoff_first.rst
+sign-off run 1           final   +0.292    0          +0.049     0         0      820,722       signoff_first.rst
+sign-off run 2           final   +0.331    0          +0.011     0         0      821,571       signoff_first.rst
+sign-off run 4, passed   final   +0.337    0          +0.046     0         0      821,638       signoff_first.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================
