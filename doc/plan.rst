@@ -452,6 +452,49 @@ The noise model is read at index {C[7:3], k}, so C[7:3] forms index bits
 the entry's UPPER field or below minus its LOWER field (interface document,
 section 6.2).
 
+6.6 Interpolated gain and offset (final revision)
+-------------------------------------------------
+
+In the final revision each window's fit applies in full only at the
+window's centre, between its pixels 15 and 16, and gain and offset change
+linearly from one window's centre to the next. A pixel at x lies in window
+w = x >> 5 at place p = x & 31. It blends its own window's fit with the fit
+of its nearer neighbour in the same band, with a neighbour weight a in
+64ths, as the following table defines.
+
+==========  ==================  ======================
+Place p     Neighbour window    Weight a (64ths)
+==========  ==================  ======================
+0 to 15     w - 1               31 - 2 p (31 down to 1)
+16 to 31    w + 1               2 p - 31 (1 up to 31)
+==========  ==================  ======================
+
+The weight is 0 where the neighbour lies outside windows 0 to 7, so the
+outer halves of windows 0 and 7 use their own fit alone. It is also 0 where
+the neighbour's fit-bank entry, in bank band_seq[0], does not hold the tag
+of the pixel's band. A degenerate neighbour (section 6.3) takes part with
+its gain of 1.0 and its offset like any other fit. The pixel is still
+corrected only if its own window's entry holds the band's tag, and the
+class k always comes from its own window.
+
+With own fit (g, o) and neighbour fit (gn, on), the interpolated gain G and
+offset O keep the six extra fraction bits of the weight, and the corrected
+reference is rounded once,
+
+   G = 64 g + a (gn - g), from 0 to 262,080 (18 bits unsigned),
+
+   O = 64 o + a (on - o), from -131,072 to 131,008 (18 bits signed),
+
+   C = clamp((4 G R + 1,024 O + 131,072) >> 18, 0, 255).
+
+The sum lies between -134,086,656 and 401,604,864 and needs 30 bits
+signed. With a = 0 the rule gives exactly the base revision's C. At the
+edge between windows w and w + 1, pixel 31 of w weights the fits of w and
+w + 1 as 33 to 31 and pixel 0 of w + 1 as 31 to 33, so a step between
+neighbouring fits is spread evenly over the 32 pixels between their
+centres. The residual, the
+noise-model index and the limit compare are those of section 6.5.
+
 7 Settings and copies
 =====================
 
