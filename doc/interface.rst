@@ -772,3 +772,32 @@ address or resource, or states that the order is free.
      - cannot meet with framed input, because the last fit is written at
        least 341 cycles before it is needed. If it did, the pixels corrected
        before the write would give no event and STATUS.LATE_FIT would be set
+
+9 Final revision
+================
+
+The final revision has the same ports, registers, word layouts, queue rules
+and latency as the base revision, with L = 3,096 edges (section 4.4). It
+differs only in the values that the correction gives, as the following
+table shows.
+
+=================  =============================  =============================
+Event field        Base revision                  Final revision
+=================  =============================  =============================
+corrected (24:17)  C of the design                C of the design
+                   specification, section 6.5     specification, section 6.6,
+                                                  with gain and offset
+                                                  interpolated towards the
+                                                  nearer neighbour's fit
+residual (33:25)   T - C                          T - C, with the C of
+                                                  section 6.6
+=================  =============================  =============================
+
+Which pixels give events follows from these values, so it differs as well.
+The class field, the noise-model index and the limits are formed as in the
+base revision, and a pixel whose own window's fit lacks its band's tag gives
+no event in either revision. A neighbour's fit that reaches the fit bank
+after the pixel has read it takes no part in that pixel's correction. With
+framed input this cannot happen (*ddc_channel design specification*,
+section 4). If it did, STATUS.LATE_FIT would be set as in the base
+revision.

@@ -1,7 +1,8 @@
 # ============================================================================
-# ddc_channel.toml  Sign-off configuration of the ddc_channel block
+# ddc_channel.toml  Sign-off configuration of the ddc_channel block, base revision
 # ============================================================================
-include = ["signoff/ddc_channel.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/ddc_channel.limits.toml", "signoff/power_sources.toml",
+           "signoff/ddc_channel_common.toml"]
 design  = "design.json"
 
 # The stage whose database is judged; an early look at a placed database is
@@ -13,104 +14,6 @@ stage = "6_final"
 synth = "build/ddc_channel/1_synth.v"
 odb   = "build/ddc_channel/$stage.odb"
 gds   = "build/ddc_channel/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/ddc_channel_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/ddc_channel_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Port budgets beyond the locked ones
-# ----------------------------------------------------------------------------
-# Every port is driven by a mid-range kit buffer and loaded with one register
-# or buffer input plus about 40 um of wire (the plan's port constraints).
-[[timing.port]]
-name    = "*"
-driver  = "sg13g2_buf_4"
-load_ff = 10
-
-# Scan ports carry no traffic in func, and are given the write bus's budget.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 4.6]
-output_ns = [0.0, 4.6]
-
-# Shift runs every clock at 40 ns, and every port gets a quarter of it.
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the scan flops are swapped in at the floorplan and the eight chains are stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["evt_tdata[0]", "evt_tdata[1]", "evt_tdata[2]", "evt_tdata[3]", "evt_tdata[4]",
-          "evt_tdata[5]", "evt_tdata[6]", "evt_tdata[7]", "evt_tdata[8]"]
-reason = "bits 8 to 0 are reserved and zero in both the event word and the swath-end record"
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["acknowledge", "clk_alive", "clk_reset_seen", "pclk_alive", "pclk_reset_seen", "request"]
-reason = "the register bridge's four-phase request and acknowledge, and each domain's reset state, each through a two-flop ddc_sync"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["request_addr", "request_wdata", "request_write"]
-reason = "the request bundle is held in pclk from before request rises until acknowledge is seen, and the clk side loads it on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["reply_error", "reply_rdata"]
-reason = "the reply is held in clk while acknowledge is high, and the pclk side uses it only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "asserted asynchronously and released through ddc_reset_sync in clk; the pclk side samples it through a synchronizer of its own to refuse accesses while the clk domain is in reset"
-
-[[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-modes  = ["func"]
-reason = "asserted asynchronously and released through ddc_reset_sync in pclk"
 
 # ----------------------------------------------------------------------------
 # Faults planted for the project's own checks
