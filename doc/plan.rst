@@ -135,6 +135,22 @@ wrappers                       SRAM macros, clock gates, synchronizers
 **Total**                      with 16 queue entries                                28,600
 =============================  ===================================================  ======
 
+The final revision changes two units and adds none. The following table
+gives their estimates for both revisions, scaled from the syntheses of both.
+
+==============  ==============================================  ======  ======
+Module          Change in the final revision                    Base    Final
+==============  ==============================================  ======  ======
+ddc_fit_bank    second read port for the neighbour's entry      1,500   1,850
+ddc_correction  difference, product and sum stages of the       4,000   6,200
+                interpolation, 18 x 4 partial products and a
+                28-bit sum
+**Total**       with 16 queue entries                           28,600  31,150
+==============  ==============================================  ======  ======
+
+The synthesized netlists of the two revisions hold 29,918 and 32,425 logic
+cells (buffers and ties aside), so the final revision has 8.4% more.
+
 3.2 Queue depth as the sizing parameter
 ---------------------------------------
 
@@ -203,6 +219,39 @@ and each crossing has a cycle of its own. The cycle this adds to the
 correction is taken out of the ring. A fit entry written at an edge is
 seen by a read address presented at that edge or later.
 
+In the final revision the correction has 12 stages, and the ring is three
+cycles shorter to match. The ring holds 767 words instead of 768 and reads
+at phase 2 of each frame instead of phase 1 (section 6.4), so a slot reaches
+the ring output 3,074 cycles after the ring input. The following table
+gives the edges of the final revision from the ring output on.
+
+======================  ========================================================
+Edge                    Step, final revision
+======================  ========================================================
+n + 3,082               pair at the ring output, read addresses of its own and
+                        its neighbour's fit-bank entries, weight a
+n + 3,083               both entries registered at the fit bank, pair and a
+                        registered beside them (stage 1)
+n + 3,084               entries registered in the correction, a cleared unless
+                        the neighbour's entry holds the band's tag (stage 2)
+n + 3,085               differences gn - g and on - o (stage 3)
+n + 3,086               products a (gn - g) and a (on - o) (stage 4)
+n + 3,087               G and O (stage 5)
+n + 3,088               partial products G R[3:0] and G R[7:4] (stage 6)
+n + 3,089               sum, upper 12 bits kept (stage 7)
+n + 3,090 to n + 3,094  clamp, residual, noise-model read, limit compare and
+                        event, as in base stages 5 to 9 (stages 8 to 12)
+n + 3,095               event offered to the queue
+n + 3,096               event transferred, if the queue was empty and
+                        evt_tready high
+======================  ========================================================
+
+The difference, product and sum of the interpolation each take a stage,
+because the 13 x 5 bit product alone arrives 6.8 ns after the clock edge in
+the placed netlist at the slow corner, against 7.75 ns available. The ring
+delay is four cycles a word plus the read phase (0 to 2) plus 4, so the
+ring can give up 1, 3 or 4 cycles but not 2.
+
 4 Band timeline
 ===============
 
@@ -241,6 +290,39 @@ swath start is accepted until the abandon record has been offered
 
 The histogram pair of band b is used again by band b + 2, long after its
 read-back and clear have ended.
+
+In the final revision each pixel also reads the entry of its nearer
+neighbour (section 6.6), and the first pair of a band reaches the ring
+output at edge 3,082. The fit of window w is first read as a neighbour, by
+pixel 32 w - 16 of the band's first line, except that of window 0, which
+pixel 0 reads as its own. The following table gives the margin from each
+write to the first read, for a band without idle cycles and for one with 16
+idle cycles between every two of its lines.
+
+======  ===========  ==========  =======  ======  ==========
+Window  Fit written  First read  Pixel    Margin  Margin,
+                                                  112 idle
+======  ===========  ==========  =======  ======  ==========
+0       2,185        3,082       x = 0    897     785
+1       2,249        3,098       x = 16   849     737
+2       2,313        3,130       x = 48   817     705
+3       2,377        3,162       x = 80   785     673
+4       2,441        3,194       x = 112  753     641
+5       2,505        3,226       x = 144  721     609
+6       2,569        3,258       x = 176  689     577
+7       2,633        3,290       x = 208  657     545
+======  ===========  ==========  =======  ======  ==========
+
+Every fit that a pixel needs, its own or its neighbour's, is therefore in
+the bank at least 545 cycles before the pixel reads it. The neighbour's
+entry lies in the same bank as the pixel's own, so the rewrite margins hold
+for it as well. The last pair of band b reads the bank at edge 5,241 at the
+latest, 1,040 cycles before band b + 2 writes its first fit at edge 6,281.
+After a framing error at edge n_err, the last complete band was sampled
+before n_err and reads the bank up to edge n_err + 3,081. The next swath
+start is accepted at n_err + 3,096 at the earliest, so the next fit in that
+bank is written at n_err + 5,281 or later, 2,200 cycles after that band's
+last read.
 
 5 Memories
 ==========
@@ -309,6 +391,11 @@ marks queued after it, and the line buffer is covered by the first-line
 rule, so the other macros need no such registers. The project's own check
 table_reset_check follows the clear arcs from rst_n in the synthesized
 netlist and fails if any reaches an input of u_noise_ram.
+
+u_noise_ram is enabled only in a cycle that looks up a pixel or carries out
+a table access. A table access is carried out only while the ring is idle
+and takes one enabled cycle, so the port stays disabled in the cycles after
+a table write. The wrapper asserts this two cycles after every write.
 
 6 Datapath arithmetic
 =====================
@@ -473,9 +560,10 @@ The weight is 0 where the neighbour lies outside windows 0 to 7, so the
 outer halves of windows 0 and 7 use their own fit alone. It is also 0 where
 the neighbour's fit-bank entry, in bank band_seq[0], does not hold the tag
 of the pixel's band. A degenerate neighbour (section 6.3) takes part with
-its gain of 1.0 and its offset like any other fit. The pixel is still
-corrected only if its own window's entry holds the band's tag, and the
-class k always comes from its own window.
+its gain of 1.0 and its offset like any other fit. The neighbour's entry
+is read from the same bank and at the same edge as the pixel's own
+(section 3.3). The pixel is still corrected only if its own window's entry
+holds the band's tag, and the class k always comes from its own window.
 
 With own fit (g, o) and neighbour fit (gn, on), the interpolated gain G and
 offset O keep the six extra fraction bits of the weight, and the corrected
@@ -748,6 +836,10 @@ A gate's clock arrives ahead of the registers it feeds by the delay of the
 tree behind it, about 0.4 ns, so the enable logic is kept to one register
 and a few gates.
 
+A gated clock is high only while its source clock is high, so a register
+behind a gate loads at a rising edge of clk and never between edges.
+ddc_clock_gate asserts this whenever either clock changes.
+
 12 Timing
 =========
 
@@ -956,7 +1048,9 @@ at 21 and the outline of section 9.1 derived from its netlist. From the
 freeze on, a change to the RTL needs a reason from a timing or sign-off
 report, a review finding or a failing test, and its commit names that
 reason. The final revision's RTL is a separate drop in the same outline,
-pins and macro placement.
+pins and macro placement. It is the frozen RTL with one patch applied,
+final_interpolation.patch in eco/, which the build applies to a copy, so
+the base files stay as they are.
 
 The following table lists the changes made to the frozen RTL and their
 reasons.

@@ -16,4 +16,9 @@ module ddc_clock_gate (
     .SCE  (scan_en)
   );
 
+  // Gated clock inside its source pulse. The check is deferred to the end of
+  // the time step, where clk and gated_clk have both settled.
+  gated_clk_in_pulse: assert final (clk || !gated_clk)
+    else $error("gated_clk high outside a high phase of clk");
+
 endmodule

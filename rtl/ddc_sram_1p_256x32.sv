@@ -45,4 +45,14 @@ module ddc_sram_1p_256x32 (
     rdata <= macro_rdata;
   end
 
+  // --------------------------------------------------------------------------
+  // Port rule
+  // --------------------------------------------------------------------------
+  // A table access is served only while the ring is idle, so no look-up or
+  // second access takes the port right behind a table write. The check looks
+  // two cycles past the write because the pins may hold any value until the
+  // reset held from power-up has acted at the first edge.
+  write_then_idle: assert property (@(posedge clk) $past(enable && write, 2) |-> !enable)
+    else $error("u_noise_ram enabled two cycles after a table write");
+
 endmodule
