@@ -46,7 +46,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=apb",
-      "+test=boundaries"
+      "+test=boundaries",
+      "+test=interpolation"
     ]
   },
   "spec": "doc/plan.rst",

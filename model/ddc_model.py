@@ -11,6 +11,7 @@ LINE_PIXELS         = 256
 BAND_LINES          = 8
 WINDOW_COUNT        = 8
 WINDOW_SHIFT        = 5
+WINDOW_WIDTH        = 1 << WINDOW_SHIFT
 MAX_LINE_GAP        = 16
 LINE_MASK           = 0xFFF
 SEQUENCE_MASK       = 0xFF
@@ -28,6 +29,14 @@ WINDOW_READ_CYCLES  = 64
 CLEAR_CYCLES        = 512
 FIT_SOLVE_CYCLES    = 64
 DEFAULT_QUEUE_DEPTH = 16
+
+# ----------------------------------------------------------------------------
+# Revisions
+# ----------------------------------------------------------------------------
+# The final revision blends each pixel's own window fit with the fit of its
+# nearer neighbour, with a weight in 64ths.
+REVISIONS           = ('base', 'final')
+WEIGHT_ONE          = 64
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -293,14 +302,67 @@ def noise_index(corrected, contrast_class):
     return ((corrected >> 3) << 3) | contrast_class
 
 
-def check_pixel(test, reference, fit, table):
-    corrected = correct_reference(fit.gain, fit.offset, reference)
+def judge(test, corrected, contrast_class, table):
     residual = test - corrected
-    entry = table[noise_index(corrected, fit.contrast_class)]
+    entry = table[noise_index(corrected, contrast_class)]
     upper = entry & 0xFF
     lower = (entry >> 8) & 0xFF
     defect = residual > upper or residual < -lower
     return corrected, residual, defect
+
+
+def check_pixel(test, reference, fit, table):
+    corrected = correct_reference(fit.gain, fit.offset, reference)
+    return judge(test, corrected, fit.contrast_class, table)
+
+
+# ----------------------------------------------------------------------------
+# Interpolated correction of the final revision
+# ----------------------------------------------------------------------------
+def neighbour_weight(x):
+    """Nearer neighbour window of pixel x and its weight in 64ths, 0 outside windows 0 to 7."""
+    window = x >> WINDOW_SHIFT
+    place = x & (WINDOW_WIDTH - 1)
+    if place < WINDOW_WIDTH // 2:
+        neighbour = window - 1
+        weight = WINDOW_WIDTH - 1 - 2 * place
+    else:
+        neighbour = window + 1
+        weight = 2 * place - (WINDOW_WIDTH - 1)
+    if not 0 <= neighbour < WINDOW_COUNT:
+        weight = 0
+    return neighbour, weight
+
+
+def blend(own, neighbour, weight):
+    return WEIGHT_ONE * own + weight * (neighbour - own)
+
+
+def interpolated_sum(gain, offset, neighbour_gain, neighbour_offset, weight, reference):
+    blended_gain = blend(gain, neighbour_gain, weight)
+    blended_offset = blend(offset, neighbour_offset, weight)
+    return 4 * blended_gain * reference + 1024 * blended_offset + (1 << 17)
+
+
+def correct_interpolated(gain, offset, neighbour_gain, neighbour_offset, weight, reference):
+    value = interpolated_sum(gain, offset, neighbour_gain, neighbour_offset, weight, reference) >> 18
+    return max(0, min(255, value))
+
+
+def check_band_pixel(test, reference, x, fits, table, revision='base'):
+    """Correction of pixel x against the eight fits of its band (None where the tag misses)."""
+    fit = fits[x >> WINDOW_SHIFT]
+    if fit is None:
+        return None
+    if revision == 'base':
+        return check_pixel(test, reference, fit, table)
+    neighbour, weight = neighbour_weight(x)
+    other = fits[neighbour] if weight else None
+    if other is None:
+        other = fit
+        weight = 0
+    corrected = correct_interpolated(fit.gain, fit.offset, other.gain, other.offset, weight, reference)
+    return judge(test, corrected, fit.contrast_class, table)
 
 
 # ----------------------------------------------------------------------------
@@ -411,7 +473,10 @@ class Channel:
 
     LATENCY = LATENCY
 
-    def __init__(self, queue_depth=DEFAULT_QUEUE_DEPTH):
+    def __init__(self, queue_depth=DEFAULT_QUEUE_DEPTH, revision='base'):
+        if revision not in REVISIONS:
+            raise ValueError('revision must be one of %s' % ', '.join(REVISIONS))
+        self.revision = revision
         self.queue = EventQueue(queue_depth)
         self.settings = Settings()
         self.table = [0] * 256
@@ -611,10 +676,19 @@ class Channel:
             return None
         pixel = self.pending_pixels.popleft()
         self.correction_tag = pixel.band_seq
-        fit = self.fit_bank.lookup(pixel.band_seq & 1, pixel.x >> WINDOW_SHIFT, pixel.band_seq)
-        if fit is None:
-            return None
-        corrected, residual, defect = check_pixel(pixel.test, pixel.reference, fit, self.table)
+        bank = pixel.band_seq & 1
+        if self.revision == 'base':
+            fit = self.fit_bank.lookup(bank, pixel.x >> WINDOW_SHIFT, pixel.band_seq)
+            if fit is None:
+                return None
+            corrected, residual, defect = check_pixel(pixel.test, pixel.reference, fit, self.table)
+        else:
+            fits = [self.fit_bank.lookup(bank, window, pixel.band_seq) for window in range(WINDOW_COUNT)]
+            checked = check_band_pixel(pixel.test, pixel.reference, pixel.x, fits, self.table, self.revision)
+            if checked is None:
+                return None
+            corrected, residual, defect = checked
+            fit = fits[pixel.x >> WINDOW_SHIFT]
         if not defect:
             return None
         data = pack_event(pixel.swath.number, pixel.line, pixel.x, residual, corrected,

@@ -5,6 +5,7 @@
 
 import os
 import sys
+import random
 from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -13,8 +14,9 @@ from ddc_model import (                                          # noqa: E402
     CLEAR_CYCLES, HIST_WRITE_LATENCY, LATENCY, READBACK_CYCLES, RESET_SYNC_EDGES,
     STATUS_BUSY, STATUS_FRAMING_ERROR, STATUS_LATE_FIT, STATUS_READY, STATUS_RECORD_LOST,
     STATUS_SWATH_ACTIVE, Channel, EventQueue, FitResult, QueueEntry,
-    Registration, check_pixel, correct_reference, fit_window, interpolate,
-    noise_index, pack_event, pack_record, unpack_word,
+    Registration, check_band_pixel, check_pixel, correct_interpolated, correct_reference,
+    fit_window, interpolate, interpolated_sum, neighbour_weight, noise_index, pack_event,
+    pack_record, unpack_word,
 )
 
 ADDRESS_STATUS         = 0x040
@@ -35,8 +37,8 @@ NO_THRESHOLDS = (0, 0, 0, 0, 0, 0, 0)
 # ----------------------------------------------------------------------------
 class Bench:
 
-    def __init__(self, depth=16, limit=0x3232):
-        self.channel = Channel(depth)
+    def __init__(self, depth=16, limit=0x3232, revision='base'):
+        self.channel = Channel(depth, revision)
         self.tready = 1
         self.outputs = []
         for _ in range(3):
@@ -206,6 +208,258 @@ def test_defect_at_limits():
     assert check_pixel(111, 100, fit, table) == (100, 11, True)
     assert check_pixel(80, 100, fit, table) == (100, -20, False)
     assert check_pixel(79, 100, fit, table) == (100, -21, True)
+
+
+# ----------------------------------------------------------------------------
+# Interpolated correction (final revision)
+# ----------------------------------------------------------------------------
+def exact_interpolated(g, o, gn, on, weight, reference):
+    """C from fractions, rounded half up once at the end."""
+    gain = Fraction(64 * g + weight * (gn - g), 64 * 1024)
+    offset = Fraction(64 * o + weight * (on - o), 64 * 4)
+    value = gain * reference + offset
+    return max(0, min(255, int((value + Fraction(1, 2)) // 1)))
+
+
+def test_neighbour_weights():
+    expected = {
+        0:   (-1, 0),  15:  (-1, 0),  16:  (1, 1),   17:  (1, 3),   31:  (1, 31),
+        32:  (0, 31),  33:  (0, 29),  47:  (0, 1),   48:  (2, 1),   63:  (2, 31),
+        224: (6, 31),  239: (6, 1),   240: (8, 0),   255: (8, 0),   207: (5, 1),
+        208: (7, 1),   223: (7, 31),
+    }
+    for x, pair in expected.items():
+        assert neighbour_weight(x) == pair, x
+
+    # the weights fall by 2 towards the centre and are never 32 or more
+    for x in range(256):
+        neighbour, weight = neighbour_weight(x)
+        assert 0 <= weight <= 31 and weight % 2 == (1 if 0 <= neighbour < 8 else 0)
+        assert abs(neighbour - (x >> 5)) == 1
+
+    # across every inner edge the pair of pixels weights the two fits 33 to 31 and 31 to 33
+    for window in range(7):
+        left = 32 * window + 31
+        assert neighbour_weight(left) == (window + 1, 31)
+        assert neighbour_weight(left + 1) == (window, 31)
+
+
+def test_interpolated_equals_base_at_zero_weight():
+    rng = random.Random(5)
+    corners = [(g, o, r) for g in (0, 1, 1023, 1024, 1025, 4095) for o in (-2048, -1, 0, 1, 2047)
+               for r in (0, 1, 127, 128, 254, 255)]
+    samples = corners + [(rng.randint(0, 4095), rng.randint(-2048, 2047), rng.randint(0, 255))
+                         for _ in range(20000)]
+    for g, o, r in samples:
+        other = (rng.randint(0, 4095), rng.randint(-2048, 2047))
+        assert correct_interpolated(g, o, other[0], other[1], 0, r) == correct_reference(g, o, r)
+        assert interpolated_sum(g, o, g, o, 31, r) == 64 * (4 * g * r + 1024 * o + 2048)
+
+
+def test_interpolated_hand_worked():
+    # G = 65,536 + 31 x 1,024 = 97,280 and O = 31 x -40 = -1,240, so the sum is
+    # 38,912,000 - 1,269,760 + 131,072 = 37,773,312, and 37,773,312 >> 18 = 144
+    assert interpolated_sum(1024, 0, 2048, -40, 31, 100) == 37773312
+    assert correct_interpolated(1024, 0, 2048, -40, 31, 100) == 144
+    assert correct_reference(1024, 0, 100) == 100
+    assert correct_reference(2048, -40, 100) == 190
+
+    # One rounding at the end. G = 64,975 and O = 861 give 52,992,736, so
+    # C = 202, where G and O rounded to the base format (1,015 and 13) give 201.
+    assert interpolated_sum(945, 13, 1100, 14, 29, 200) == 52992736
+    assert correct_interpolated(945, 13, 1100, 14, 29, 200) == 202
+    assert correct_reference((64975 + 32) >> 6, (861 + 32) >> 6, 200) == 201
+
+    rng = random.Random(9)
+    for _ in range(20000):
+        g, gn = rng.randint(0, 4095), rng.randint(0, 4095)
+        o, on = rng.randint(-2048, 2047), rng.randint(-2048, 2047)
+        weight, r = rng.randint(0, 31), rng.randint(0, 255)
+        assert correct_interpolated(g, o, gn, on, weight, r) == exact_interpolated(g, o, gn, on, weight, r)
+
+
+def test_interpolated_extremes():
+    sums = [interpolated_sum(g, o, gn, on, weight, r)
+            for g in (0, 4095) for gn in (0, 4095) for o in (-2048, 2047) for on in (-2048, 2047)
+            for weight in (0, 1, 31) for r in (0, 255)]
+    assert min(sums) == -134086656
+    assert max(sums) == 401604864
+    assert -(1 << 29) <= min(sums) and max(sums) < (1 << 29)
+
+    assert correct_interpolated(4095, 2047, 4095, 2047, 31, 255) == 255
+    assert correct_interpolated(0, -2048, 0, -2048, 31, 255) == 0
+    assert correct_interpolated(4095, -2048, 4095, -2048, 17, 0) == 0
+    assert correct_interpolated(4095, -2048, 4095, -2048, 17, 128) == 0
+    assert correct_interpolated(4095, -2048, 4095, -2048, 17, 255) == 255
+    assert correct_interpolated(0, 992, 0, 992, 9, 17) == 248
+
+    # The own fit alone clamps at 255 (C = 260). The blend with a gain-0
+    # neighbour gives G = 135,135 and O = -36,832, and a sum of 66,739,324.
+    assert correct_reference(4095, -2048, 193) == 255
+    assert interpolated_sum(4095, -2048, 0, 992, 31, 193) == 66739324
+    assert correct_interpolated(4095, -2048, 0, 992, 31, 193) == 254
+    assert correct_interpolated(0, 992, 4095, -2048, 31, 200) == 255
+    assert correct_interpolated(0, 992, 4095, -2048, 1, 200) == 249
+
+
+def test_interpolated_step_is_continuous():
+    # two windows a step apart: the base rule jumps at the edge, the final
+    # rule moves by at most two gray levels a pixel
+    left = FitResult(900, 40, 100, 2)
+    right = FitResult(1300, -60, 100, 5)
+    fits = [left] * 4 + [right] * 4
+    table = [0] * 256
+    base = [check_band_pixel(0, 160, x, fits, table, 'base')[0] for x in range(64, 192)]
+    final = [check_band_pixel(0, 160, x, fits, table, 'final')[0] for x in range(64, 192)]
+    assert base[63] == correct_reference(900, 40, 160) == 151
+    assert base[64] == correct_reference(1300, -60, 160) == 188
+    steps = [later - earlier for earlier, later in zip(final, final[1:])]
+    assert max(steps) == 2 and min(steps) == 0 and sum(steps) == base[-1] - base[0]
+    assert final[:16] == base[:16] and final[-16:] == base[-16:]
+    assert final[63] == correct_interpolated(900, 40, 1300, -60, 31, 160) == 169
+    assert final[64] == correct_interpolated(1300, -60, 900, 40, 31, 160) == 170
+
+
+def test_interpolated_edge_windows():
+    table = [0] * 256
+    fits = [FitResult(1024 + 100 * w, 8 * w, 0, w) for w in range(8)]
+    wild = list(fits)
+    wild[7] = FitResult(4095, -2048, 0, 7)
+    for x in range(16):
+        assert check_band_pixel(50, 90, x, wild, table, 'final') == check_pixel(50, 90, fits[0], table)
+    wild = list(fits)
+    wild[0] = FitResult(0, 992, 0, 0)
+    for x in range(240, 256):
+        assert check_band_pixel(50, 90, x, wild, table, 'final') == check_pixel(50, 90, fits[7], table)
+    for x in (24, 31):
+        assert check_band_pixel(50, 90, x, fits, table, 'final') != check_pixel(50, 90, fits[0], table)
+    for x in (224, 231):
+        assert check_band_pixel(50, 90, x, fits, table, 'final') != check_pixel(50, 90, fits[7], table)
+
+
+def test_interpolated_class_and_index_from_own_window():
+    table = [0] * 256
+    table[(170 >> 3) << 3 | 2] = (3 << 8) | 3
+    own = FitResult(1024, 0, 100, 2)
+    neighbour = FitResult(1024, 40, 5000, 6)
+    fits = [own, neighbour] + [own] * 6
+    corrected, residual, defect = check_band_pixel(173, 160, 31, fits, table, 'final')
+    assert corrected == correct_interpolated(1024, 0, 1024, 40, 31, 160) == 165
+    assert (residual, defect) == (8, True)
+    # 165 is on gray row 20 of the table, so the own class 2 picks entry 162
+    table[162] = (8 << 8) | 8
+    assert check_band_pixel(173, 160, 31, fits, table, 'final')[2] is False
+    table[166] = (8 << 8) | 8
+    table[162] = 0
+    assert check_band_pixel(173, 160, 31, fits, table, 'final')[2] is True
+
+
+def test_interpolated_tag_mismatch():
+    table = [0] * 256
+    fits = [FitResult(1024 + 300 * (w & 1), 16 * w, 0, 1) for w in range(8)]
+    missing = list(fits)
+    missing[3] = None
+    for x in range(64, 96):
+        if x >= 80:
+            assert check_band_pixel(40, 200, x, missing, table, 'final') == check_pixel(40, 200, fits[2], table)
+        else:
+            assert check_band_pixel(40, 200, x, missing, table, 'final') != check_pixel(40, 200, fits[2], table)
+    for x in range(96, 128):
+        assert check_band_pixel(40, 200, x, missing, table, 'final') is None
+    for x in range(128, 144):
+        assert check_band_pixel(40, 200, x, missing, table, 'final') == check_pixel(40, 200, fits[4], table)
+
+
+def test_interpolated_degenerate_neighbour():
+    sparse = {(9, 6): 40, (1, 1): 2, (2, 14): 2, (15, 3): 1}
+    neighbour = fit_window(sparse, 2, 64, NO_THRESHOLDS)
+    assert neighbour == FitResult(1024, 192, 0, 0)
+    empty = fit_window({(4, 4): 2, (7, 9): 1}, 2, 0, NO_THRESHOLDS)
+    assert empty == FitResult(1024, 0, 0, 0)
+
+    own = FitResult(980, -30, 300, 4)
+    table = [0] * 256
+    for neighbour_fit in (neighbour, empty):
+        fits = [own, neighbour_fit] + [own] * 6
+        for x in (16, 23, 31):
+            _, weight = neighbour_weight(x)
+            corrected = correct_interpolated(980, -30, 1024, neighbour_fit.offset, weight, 120)
+            assert check_band_pixel(0, 120, x, fits, table, 'final')[0] == corrected
+    fits = [own, neighbour] + [own] * 6
+    assert check_band_pixel(0, 120, 31, fits, table, 'final')[0] == 137
+    assert check_band_pixel(0, 120, 31, fits, table, 'base')[0] == 107
+
+
+def test_final_channel_matches_base_on_even_fits():
+    # every window fits the same, so the blend changes nothing
+    words = []
+    for revision in ('base', 'final'):
+        bench = Bench(limit=(1 << 8) | 1, revision=revision)
+        bench.swath(lambda line, x: (53 + 4 * (x & 31) + 3 * line + 7 * (((x & 31) * 5 + line) % 3),
+                                     60 + 4 * (x & 31) + 3 * line), 8)
+        bench.drain()
+        words.append([(edge, tuple(sorted(word.items()))) for edge, word, _, _ in bench.words()])
+    assert len(words[0]) > 100
+    assert words[0] == words[1]
+
+
+def test_final_channel_interpolates_between_bands_windows():
+    # test = reference + 6 in windows 0 to 3 and reference - 6 in windows 4 to 7,
+    # with the same picture in every window
+    def pixel(line, x):
+        reference = 40 + ((x & 31) * 7 + line * 13) % 160
+        return reference + (6 if x < 128 else -6), reference
+
+    events = {}
+    for revision in ('base', 'final'):
+        bench = Bench(limit=0, revision=revision)
+        bench.swath(pixel, 8)
+        bench.drain()
+        events[revision] = {(w['line'], w['x']): (w['corrected'], w['residual'])
+                            for _, w, _, _ in bench.words() if w['kind'] == 'event'}
+    bins = [dict() for _ in range(8)]
+    for line in range(8):
+        for x in range(256):
+            test, reference = pixel(line, x)
+            key = (test >> 4, reference >> 4)
+            bins[x >> 5][key] = bins[x >> 5].get(key, 0) + 1
+    fits = [fit_window(window, 0, 16, NO_THRESHOLDS) for window in bins]
+    for (line, x), outcome in events['final'].items():
+        test, reference = pixel(line, x)
+        assert check_band_pixel(test, reference, x, fits, [0] * 256, 'final')[:2] == outcome
+    changed = [key for key in events['base'] if events['final'].get(key) != events['base'][key]]
+    assert all(112 <= x < 144 for _, x in changed) and len(changed) > 100
+    for key in events['base']:
+        if not 112 <= key[1] < 144:
+            assert events['final'].get(key) == events['base'][key]
+
+
+def test_final_channel_neighbour_tag_mismatch():
+    # the fit of window 5 is taken back to an older band just before its band is corrected
+    def pixel(line, x):
+        reference = 30 + (x * 11 + line * 7) % 180
+        return (reference * (5 + (x >> 5)) // 8 + 20) & 0xFF, reference
+
+    outcome = {}
+    for poke in (False, True):
+        bench = Bench(limit=0, revision='final')
+        edges = bench.swath(pixel, 8)
+        bench.idle(edges[(0, 0)] + LATENCY - 20 - bench.now)
+        if poke:
+            entry = bench.channel.fit_bank.entries[0][5]
+            bench.channel.fit_bank.entries[0][5] = (entry[0] + 2, entry[1])
+        bench.drain()
+        outcome[poke] = {(w['line'], w['x']): w['corrected'] for _, w, _, _ in bench.words()
+                         if w['kind'] == 'event'}
+    fits = bench.channel.fit_bank.entries[0]
+    changed = {key for key in set(outcome[False]) | set(outcome[True])
+               if outcome[False].get(key) != outcome[True].get(key)}
+    assert changed and all(144 <= x < 208 for _, x in changed)
+    assert not any(160 <= x < 192 for _, x in outcome[True])
+    for (line, x), corrected in outcome[True].items():
+        if 144 <= x < 160 or 192 <= x < 208:
+            own = fits[x >> 5][1]
+            assert corrected == correct_reference(own.gain, own.offset, pixel(line, x)[1])
 
 
 # ----------------------------------------------------------------------------

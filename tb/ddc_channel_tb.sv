@@ -116,6 +116,7 @@ module ddc_channel_tb;
   // Run state
   // ==========================================================================
   string        test_name;
+  string        revision;
   real          period_ns;
   logic [31:0]  stimulus [STIM_DEPTH];
   logic [127:0] expected [EXPECT_DEPTH];
@@ -170,6 +171,10 @@ module ddc_channel_tb;
 
   initial begin : load
     string stem;
+    string final_stem;
+    string stim_path;
+    string expect_path;
+    string apb_path;
     bit    found;
 
     loaded = 1'b0;
@@ -179,8 +184,28 @@ module ddc_channel_tb;
       fail("no +test given");
       $finish;
     end
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "base";
+    if (revision != "base" && revision != "final") begin
+      fail({"unknown revision ", revision});
+      $finish;
+    end
     stem = {"tests/cases/", test_name};
     measure_latency = (test_name == "workload");
+
+    // The final revision has its own expected words, and its own stimulus and
+    // APB operations only where they differ from the base's
+    stim_path = {stem, ".stim"};
+    expect_path = {stem, ".expect"};
+    apb_path = {stem, ".apb"};
+    if (revision == "final") begin
+      final_stem = {"tests/cases/final/", test_name};
+      expect_path = {final_stem, ".expect"};
+      if (readable({final_stem, ".stim"}))
+        stim_path = {final_stem, ".stim"};
+      if (readable({final_stem, ".apb"}))
+        apb_path = {final_stem, ".apb"};
+    end
 
     for (int i = 0; i < STIM_DEPTH; i++)
       stimulus[i] = '0;
@@ -189,13 +214,13 @@ module ddc_channel_tb;
     for (int i = 0; i < APB_DEPTH; i++)
       apb_ops[i] = '0;
 
-    if (!readable({stem, ".stim"}) || !readable({stem, ".expect"}) || !readable({stem, ".apb"})) begin
-      fail({"case files missing for ", stem});
+    if (!readable(stim_path) || !readable(expect_path) || !readable(apb_path)) begin
+      fail({"case files missing for ", test_name, ", ", revision, " revision"});
       $finish;
     end
-    $readmemh({stem, ".stim"}, stimulus);
-    $readmemh({stem, ".expect"}, expected);
-    $readmemh({stem, ".apb"}, apb_ops);
+    $readmemh(stim_path, stimulus);
+    $readmemh(expect_path, expected);
+    $readmemh(apb_path, apb_ops);
 
     // Every file must end in its own end record
     found = 1'b0;
@@ -227,7 +252,8 @@ module ddc_channel_tb;
 
     if (failures != 0)
       $finish;
-    $display("%s: %0d edges, %0d output words, %0d APB operations", test_name, stim_edges, expect_count, apb_count);
+    $display("%s, %s revision: %0d edges, %0d output words, %0d APB operations from %s, %s, %s", test_name,
+             revision, stim_edges, expect_count, apb_count, stim_path, expect_path, apb_path);
     loaded = 1'b1;
   end
 
