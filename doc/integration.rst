@@ -49,13 +49,13 @@ delivered with each revision.
    * - south
      - dmw_in_valid, dmw_in_data, APB, scan, clk, rst_n, pclk, presetn
      - 232
-     - Metal2, Metal4
+     - Metal2
      - between u_line_ram and u_noise_ram, with the clocks and resets next
        to the central column
    * - north
      - dmw_out_valid, dmw_out_data
      - 129
-     - Metal2, Metal4
+     - Metal2
      - over the central column
 
 The die-memory write bus enters on the south edge and leaves on the north
@@ -73,8 +73,31 @@ specification, section 12.2. The chip meets these if every signal pin is
 driven from a register and a buffer of that strength or stronger placed at
 the block edge, and if every output feeds one register or buffer within
 about 40 um. The budgets count from the mean clock arrival at the block's
-port registers, and the Liberty model carries the block's clock insertion
-delay, so the chip's clock tree must balance against that insertion delay.
+registers, not from the clock pin. The Liberty models carry the block's
+clock insertion delay, so the chip's clock tree must balance against that
+insertion delay. The mean arrivals of the routed base revision are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - clk
+     - 2.455 ns
+     - 1.533 ns
+     - 1.021 ns
+   * - pclk
+     - 0.924 ns
+     - 0.586 ns
+     - 0.389 ns
+
+rst_n and presetn are asynchronous. The functional constraints bound them
+by one clk period (8.333 ns) to their synchronizers, without a hold check,
+and the timing models show that bound as a setup arc.
 
 3 Clocks and resets
 ===================
@@ -119,29 +142,212 @@ their content is undefined after a scan test.
 6 Hand-off views
 ================
 
-Each revision is handed over as the following views, all built by make
-from the repository.
+6.1 Views
+---------
+
+Each revision is handed over as the views below. They are built by
+``make views`` (with ``REVISION=final`` for the final revision) from the
+routed database of that revision, into the folder views of its build
+folder. None of them is kept in the repository. The following table lists
+the views and the script that writes each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 26 40 34
 
-   * - View
+   * - File
      - Content
-   * - GDS
+     - Written by
+   * - ddc_channel.gds
      - layout of the block with the macros and the standard cells
-   * - LEF
-     - abstract with the outline, pins, TopMetal1 supply straps and
-       blockages up to TopMetal1
-   * - Liberty
-     - timing models at the sign-off corners, with the clock insertion
-       delay at the clock pins
-   * - netlist
-     - scan-inserted Verilog netlist of the routed block
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints by mode (func and shift)
-   * - pin file
-     - pin names, edges, layers and coordinates, identical in both
-       revisions
+     - copy of the flow's GDS (flow/gds.py)
+   * - ddc_channel.v
+     - scan-inserted netlist of the routed block, without supply pins
+     - write_verilog (flow/handoff.tcl)
+   * - ddc_channel_pg.v
+     - the same netlist with VDD and VSS on every cell
+     - write_verilog -include_pwr_gnd (flow/handoff.tcl)
+   * - ddc_channel_slow.spef, _typical.spef, _fast.spef
+     - extracted parasitics by corner
+     - copies of the flow's extraction (flow/extract.tcl)
+   * - ddc_channel.lef
+     - abstract with the outline, the pins and the blockages
+     - write_abstract_lef (flow/handoff.tcl)
+   * - ddc_channel_slow.lib, _typical.lib, _fast.lib
+     - timing models, one for each corner
+     - write_timing_model (flow/handoff.tcl)
+   * - ddc_channel_func.sdc, _shift.sdc
+     - stand-alone constraints of each mode
+     - flow/handoff.tcl
+   * - ddc_channel_pins.txt
+     - pin file
+     - scripts/write_pin_file.tcl
+
+The netlists leave out the filler cells, which have no logic, and keep
+every other cell, antenna diodes and the delay cells of the hold repair
+included. The GDS holds no metal fill, which the chip adds with its own.
+
+6.2 Corners
+-----------
+
+The models and parasitics cover three corners. The flow itself repairs and
+reports at slow and fast only, and typical is added for the views. The
+following table gives the kit's Liberty files for each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+   * - slow
+     - sg13g2_stdcell_slow_1p08V_125C
+     - RM_IHPSG13_*_slow_1p08V_125C
+   * - typical
+     - sg13g2_stdcell_typ_1p20V_25C
+     - RM_IHPSG13_*_typ_1p20V_25C
+   * - fast
+     - sg13g2_stdcell_fast_1p32V_m40C
+     - RM_IHPSG13_*_fast_1p32V_m55C
+
+The kit has all three views of each of the four SRAM masters, so no figure
+rests on a typical-only SRAM model. Note that the fast SRAM view is
+characterized at -55 C and the cells at -40 C. The typical parasitics are
+the nominal extraction with the kit's rules. The slow and fast files are
+the same extraction with 12% more and 12% less capacitance, the spread of
+the kit's other rule sets. Sign-off extracts afresh with its own rules,
+so its slack differs from what the hand-off parasitics give.
+
+6.3 Timing models
+-----------------
+
+Each model is written by write_timing_model in an OpenROAD session of its
+own, with only that corner's Liberty and parasitics loaded. With several
+corners in one session, the clock-to-output of one corner is taken into
+the model of another. The model of each corner is written from the
+functional constraints without set_driving_cell and without the 5%
+derates. A driving cell would be counted into every arc, and the chip
+applies its own derates to the model's arcs. The clock pins carry the
+insertion delay as max_clock_tree_path and min_clock_tree_path. Shift mode
+is not modelled, so the scan_in arcs are those of functional mode, where
+the chains do not shift.
+
+The following table gives some arcs of the base revision's models, for
+the smallest load of the tables (1 fF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - slow
+     - typical
+     - fast
+   * - clk to evt_tvalid (rise)
+     - 3.086 ns
+     - 1.920 ns
+     - 1.278 ns
+   * - clk insertion delay, max (rise)
+     - 2.872 ns
+     - 1.817 ns
+     - 1.229 ns
+   * - pix_valid setup to clk (rising data)
+     - -0.907 ns
+     - -0.595 ns
+     - -0.413 ns
+   * - pix_valid hold to clk (rising data)
+     - 1.027 ns
+     - 0.671 ns
+     - 0.467 ns
+
+6.4 Constraints
+---------------
+
+The committed constraints place each port budget against the register
+nearest the mean clock arrival, which a procedure of the sign-off tool
+finds in the layout. The hand-off SDC of each mode names that register
+instead (set_input_delay and set_output_delay with -reference_pin), so it
+reads in any SDC reader without the sign-off tool. It sets the clocks as
+propagated, because the tree is built. The clocks, uncertainties, derates,
+case analysis, drivers, loads and exceptions are those of the committed
+file. The register is chosen with all three corners loaded, so that it
+lies near the mean at each. With the slow corner alone, the functional SDC
+of the base revision gives the same slack as the flow's final report
+(setup 0.082 ns, hold 0.175 ns).
+
+6.5 Abstract
+------------
+
+The abstract blocks the whole outline on Metal1 to Metal5, where the
+signals are routed, and on TopMetal1, which holds the block's grid. The
+chip may route TopMetal2 over the block and reaches the supply pins with
+TopVia2, which the abstract leaves free. The VDD and VSS pins are the 25
+TopMetal1 straps of each net described in section 4. The signal pins lie
+on the edges as in section 2.1, each a single shape of 0.2 x 0.72 um
+(Metal2 on the south and north edges, Metal3 on the west and east edges).
+The abstract has no antenna figures, so the chip must put a diode beside
+each of its gates that a block output drives, and beside each input of the
+block.
+
+The IR-drop figure of section 4 rests on the assumed chip TopMetal2 straps
+every 100 um on each rail. The chip must confirm that feed, or the block's
+analysis must be run again with the real one.
+
+6.6 Pin file
+------------
+
+The pin file lists every signal port of the block, one row for each bit.
+A bus bit is named with its index, and its bus and the bus width are given
+beside it. The supply pins are not listed, because they are straps, not
+points (section 4 and the abstract give them). The columns are described
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Column
+     - Content
+   * - port
+     - port name, with the bit index for a bus bit
+   * - bus
+     - bus name, or - for a single-bit port
+   * - bits
+     - width of the bus, 1 for a single-bit port
+   * - direction
+     - input or output
+   * - edge
+     - south, north, west or east
+   * - layer
+     - metal layer of the pin shape
+   * - x, y
+     - centre of the pin shape in um from the lower-left corner of the block
+   * - dx, dy
+     - size of the pin shape in um
+   * - clock
+     - clock that the port's budget counts against, or - for an
+       asynchronous or constant port
+   * - max_ns, min_ns
+     - input or output delay of the functional SDC, or - where it sets none
+
+The budgets are those of functional mode. In shift mode every port but
+the test controls and the resets gets 10 ns on each side, as the design
+specification states in section 12.2. The ports without a clock are rst_n
+and presetn, which are asynchronous, and scan_mode and scan_en, which are
+constant in each mode.
+
+6.7 Checks of the views
+-----------------------
+
+``make views`` ends with ``make check-handoff`` (scripts/check_handoff.tcl),
+which holds the abstract and the pin file to the final DEF. Every DEF pin must be in each exactly
+once, on the same layer, with the same position, size, direction and edge,
+and the abstract must have the DEF's outline, VDD and VSS only on
+TopMetal1, full blockages on Metal1 to Metal5 and TopMetal1, and nothing
+on TopVia2 or TopMetal2. ``make check-handoff-fault`` moves pix_valid by
+0.48 um in a copy of the abstract and evt_tlast by 5.04 um in a copy of
+the pin file, and fails unless the check rejects each copy on that pin.
+
+The timing models are not checked against flat timing of the block, and
+the abstract has not been read into a chip floorplan.

@@ -1,7 +1,7 @@
 # ============================================================================
 # table_reset_check.tcl  No rst_n clear arc reaches the noise table
 # ============================================================================
-# Usage: CHECK_NETLIST=1_synth.v sta -no_splash -exit scripts/table_reset_check.tcl
+# Usage: CHECK_NETLIST=NETLIST.v sta -no_splash -exit scripts/table_reset_check.tcl
 #
 # rst_n keeps the noise table, so no register whose asynchronous clear follows
 # rst_n may drive an input of u_noise_ram. The check enables the timing arcs
@@ -39,6 +39,15 @@ foreach pattern {A_MEN A_WEN A_REN A_ADDR* A_DIN* A_BM*} {
 if {[llength $watched] < 44} {
     puts "table_reset_check: only [llength $watched] macro inputs found"
     exit 1
+}
+
+# Functional mode, with both test controls low as its SDC holds them
+foreach port {scan_mode scan_en} {
+    if {[llength [get_ports -quiet $port]] != 1} {
+        puts "table_reset_check: no port $port"
+        exit 1
+    }
+    set_case_analysis 0 [get_ports $port]
 }
 
 create_clock -name clk -period 8.333 [get_ports clk]
