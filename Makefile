@@ -3,8 +3,19 @@
 # ============================================================================
 
 DESIGN    := ddc_channel
+
+# The base revision is built from rtl/, the final revision from a copy of it
+# with the patch in eco/ applied (flow/final.mk).
+REVISION  ?= base
+ifeq ($(REVISION),final)
+BUILD_DIR ?= $(CURDIR)/build/$(DESIGN)_final
+RTL_FILES ?= $(FINAL_RTL)
+CONFIG    := signoff/$(DESIGN)_final.toml
+else
 BUILD_DIR ?= $(CURDIR)/build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+CONFIG    := signoff/$(DESIGN).toml
+endif
 
 YOSYS     ?= yosys
 OPENROAD  ?= openroad -no_splash -exit
@@ -14,7 +25,9 @@ SUMS      := $(BUILD_DIR)/sums
 LOGS      := $(BUILD_DIR)/logs
 REPORTS   := $(BUILD_DIR)/reports
 
-export BUILD_DIR
+export BUILD_DIR REVISION
+
+include flow/final.mk
 
 # A stage depends on the checksums of its inputs, and a checksum file is only
 # rewritten when the content changes, so a touched but unchanged file, or a
@@ -68,6 +81,7 @@ $(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
 include flow/backend.mk
+include flow/handoff.mk
 
 # ============================================================================
 # Checks and pictures
@@ -122,20 +136,44 @@ summary:   $(REPORTS)/summary.txt
 # ============================================================================
 # Continuous integration
 # ============================================================================
-SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF := signoff run $(CONFIG)
 
-# The whole sign-off: every stage to GDS, the project's own checks on the
-# final database, then the sign-off command on everything.
-signoff: $(BUILD_DIR)/6_final.gds
+# The whole sign-off of both revisions. Both are built side by side to GDS
+# and their views, then each gets the project's own checks on its final
+# database and netlist and the sign-off command. The final revision's
+# frozen and macro checks read the base's database, so the builds finish
+# first. SIGNOFF_FLAGS may add --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 7
+
+signoff:
+	$(MAKE) -j2 build-base build-final
+	$(MAKE) -j2 signoff-base signoff-final
+
+build-%:
+	$(MAKE) REVISION=$* views
+
+signoff-%:
+	$(MAKE) REVISION=$* signoff-revision
+
+signoff-revision: views
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	scripts/reset_xcheck $(BUILD_DIR)/1_synth.v
+	scripts/reset_xcheck $(BUILD_DIR)/6_final.v
 	CHECK_NETLIST=$(BUILD_DIR)/1_synth.v sta -no_splash -exit scripts/table_reset_check.tcl
+	CHECK_NETLIST=$(BUILD_DIR)/6_final.v sta -no_splash -exit scripts/table_reset_check.tcl
 	scripts/scan_shift_check $(BUILD_DIR)/6_final.odb $(REPORTS)/scan_chains.txt
-	$(SIGNOFF)
+	$(if $(filter final,$(REVISION)),$(MAKE) check-macro-match check-macro-match-fault)
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 test:
 	python3 model/test_model.py
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) REVISION=base test-revision
+	$(MAKE) REVISION=final test-revision
+
+# Function checks, then the flow through placement, of one revision
+test-revision: $(RTL_FILES)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_$(REVISION)
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-floorplan check-floorplan-fault check-reset check-table-reset check-scan
@@ -146,5 +184,5 @@ clean:
 FORCE:
 .NOTINTERMEDIATE:
 .PHONY: FORCE synth floorplan pdn place image summary check-floorplan check-floorplan-fault \
-        check-scan check-reset check-table-reset power-sources signoff test clean
+        check-scan check-reset check-table-reset power-sources signoff signoff-revision test test-revision clean views
 .DELETE_ON_ERROR:

@@ -52,6 +52,9 @@ $(BUILD_DIR)/6_final.odb: $(call sum,$(BUILD_DIR)/5_4_eco.odb flow/finish.tcl fl
 	$(call run,6_final_func,FINISH_STEP=func $(OPENROAD) flow/finish.tcl)
 	$(call run,6_final_shift,FINISH_STEP=shift $(OPENROAD) flow/finish.tcl)
 
+# Written by the finish stage beside its database
+$(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb ;
+
 $(BUILD_DIR)/6_final.gds: $(call sum,$(BUILD_DIR)/6_final.odb flow/gds.py)
 	$(call run,6_gds,$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(BUILD_DIR))
 

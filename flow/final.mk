@@ -31,17 +31,17 @@ final-rtl: $(FINAL_DIR)/rtl/.patched
 # ============================================================================
 # Macro placement against the base
 # ============================================================================
-BASE_DB  := $(CURDIR)/build/$(DESIGN)/6_final.odb
-FINAL_DB := $(FINAL_DIR)/6_final.odb
+BASE_FINAL_DB     := $(CURDIR)/build/$(DESIGN)/6_final.odb
+FINAL_REVISION_DB := $(FINAL_DIR)/6_final.odb
 
 check-macro-match:
-	BASE_DB=$(BASE_DB) FINAL_DB=$(FINAL_DB) $(OPENROAD) scripts/check_macro_match.tcl
+	BASE_DB=$(BASE_FINAL_DB) FINAL_DB=$(FINAL_REVISION_DB) $(OPENROAD) scripts/check_macro_match.tcl
 
 # The same check on a copy with one macro moved by one site must fail.
 check-macro-match-fault:
 	@mkdir -p $(FINAL_DIR)/fault
-	FAULT_IN=$(FINAL_DB) FAULT_OUT=$(FINAL_DIR)/fault/6_final.odb $(OPENROAD) tests/faults/move_hist_ram.tcl
-	@if BASE_DB=$(BASE_DB) FINAL_DB=$(FINAL_DIR)/fault/6_final.odb $(OPENROAD) scripts/check_macro_match.tcl \
+	FAULT_IN=$(FINAL_REVISION_DB) FAULT_OUT=$(FINAL_DIR)/fault/6_final.odb $(OPENROAD) tests/faults/move_hist_ram.tcl
+	@if BASE_DB=$(BASE_FINAL_DB) FINAL_DB=$(FINAL_DIR)/fault/6_final.odb $(OPENROAD) scripts/check_macro_match.tcl \
 	        > $(FINAL_DIR)/fault/check_macro_match.log 2>&1; then \
 	    echo "check_macro_match passed a moved u_hist_ram1"; exit 1; \
 	else \

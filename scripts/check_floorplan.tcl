@@ -29,6 +29,13 @@ proc box_um {box} {
 
 set tolerance 0.5
 
+# The outline is sized for the base netlist at target_util. The final
+# revision adds about 8% of cells in the same outline, which the plan
+# budgets at 55%.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set target_util 0.55
+}
+
 # ============================================================================
 # Outline and utilization
 # ============================================================================
