@@ -14,8 +14,12 @@ through and held. DR-10 was raised after the reference model had been
 written, and its fix changed the swath acceptance in the plan and the
 interface. DR-11 to DR-15 came from a second reading of the plan after the
 RTL had been written. DR-11 to DR-14 were already handled by the design and
-are now covered by a directed run, and DR-15 changed the noise-table port. The run names below are the testbench runs (``+test=NAME``) and
-the flow runs that cover each finding.
+are now covered by a directed run, and DR-15 changed the noise-table port.
+DR-16 to DR-22 came from a review of the final revision's change (section
+6.6 of the plan and the sections it touches) by a reviewer who had no part
+in it, before the patch was written. The run names below are the
+testbench runs (``+test=NAME``, on both revisions unless a revision is
+named) and the flow runs that cover each finding.
 
 2 Findings
 ==========
@@ -209,3 +213,81 @@ queue rules added.
        the first edge in reset.
      - table_reset_check (no clear arc from rst_n reaches an input of
        u_noise_ram; it found 43 of 75 before the fix)
+   * - DR-16
+     - serious
+     - rst_n returns every fit-bank entry to tag 0, and the first band after
+       the reset also has sequence number 0. A first swath abandoned at
+       line 3 would then match the reset entries, be corrected to C = 0
+       with gain and offset 0, and give an event for every test pixel
+       above the noise limit, in both revisions. The plan named no valid
+       bit and no tag width.
+     - Already handled in the RTL, which keeps a valid bit per entry that
+       rst_n clears and the fit write sets, and matches an entry only if it
+       is valid and holds the band's 8-bit tag. The plan now says so
+       (section 6.3), for the own and the neighbour entry alike.
+     - +test=framing (case c: a line of the first band after reset finds
+       only reset entries and gives no event). With the valid term removed
+       from the match, the run fails at edge 20154.
+   * - DR-17
+     - moderate
+     - The ring's delay is 4 N + 5 for N words, so removing ring words
+       moves the latency in steps of 4 cycles. Two extra correction stages
+       would give L = 3,094 or 3,098, and an odd N breaks the alternation
+       of the two delay macros.
+     - The final revision has three extra stages and reads its ring of 767
+       words at frame phase 2, which gives the base's 3,077 cycles from
+       ring input to ring output (plan section 3.3).
+     - +test=workload on the final revision (FIGURE latency_cycles 3096,
+       latency_spread_cycles 0)
+   * - DR-18
+     - moderate
+     - The plan gated "the fit bank while no band is being fitted". Between
+       the end of band b's fits (edge 2,633) and band b + 1's read-back
+       (4,096) the correction reads band b's entries, and gated read
+       registers would hold a stale entry for about 1,000 cycles.
+     - Already handled in the RTL: each entry has its own gate, opened by
+       its write, and the read registers, own and neighbour, run on the
+       free clock. The plan's list of gated groups now says so
+       (section 11).
+     - +test=workload and +test=late_fit (every pixel reads the bank);
+       ddc_clock_gate's assertion that a gated clock is high only within
+       clk's high phase
+   * - DR-19
+     - moderate
+     - The two multiply-adds and the wider product 4 G R in one stage take
+       about 10.2 ns at the slow corner against 8.083 ns available (hand
+       estimate from the kit's Liberty), a slack of about -2.1 ns.
+     - The differences gn - g and on - o, the products with the weight,
+       G and O, the partial products of G R and the sum each have a stage
+       of their own (plan section 3.3).
+     - Placement of the final revision, setup +0.569 ns at slow with scan,
+       clock gates, OCV and uncertainty; sign-off timing of the final
+       revision
+   * - DR-20
+     - minor
+     - The band timeline's margins (452 and 340 cycles) and the ring output
+       edge 3,085 were stated for both revisions but hold only for the
+       base. The interface document did not say what a late neighbour fit
+       does.
+     - The plan gives the figures for each revision (section 4), and the
+       interface document says that a neighbour fit that arrives late
+       takes no part, with weight 0 (section 9).
+     - +test=interpolation (window 7's fit written last, lines with 16
+       idle cycles, window 6 blends with it); the model's unit test of a
+       neighbour without the band's tag
+   * - DR-21
+     - minor
+     - The 55% budget assumes that the added cells have the mean cell area,
+       while most of them are scan flops in the correction, at the east
+       end of the main channel, whose height is frozen. Flop-heavy growth
+       could reach 57 to 59% in the whole core and more locally.
+     - Measured, not estimated: the final netlist is 54.1% at synthesis
+       by the plan's definition. The local density is judged at placement
+       and global route of the final revision.
+     - check_floorplan on the final revision (utilization); global route
+       of the final revision without overflow
+   * - DR-22
+     - minor
+     - Grammar in the plan's scan section.
+     - Corrected.
+     - None needed

@@ -499,7 +499,11 @@ quotient bits a cycle for the gain, the variance and the offset. It takes
 32 cycles a window, half the read-back's 64, and the sums are double
 buffered between the accumulator and the solver. The result of window w is
 written into the fit bank, bank band_seq[0] and entry w, with the band
-sequence number as its tag, 64 cycles after the window's read-back ends.
+sequence number (8 bits) as its tag, 64 cycles after the window's
+read-back ends. Each entry also holds a valid bit, which rst_n clears and
+the write sets. An entry matches a band only if it is valid and holds the
+band's tag, so the first band after a reset, which has sequence number 0,
+never matches an entry left by the reset.
 
 6.4 Delay ring and line-start queue
 -----------------------------------
@@ -814,7 +818,7 @@ at the workload's activity decides.
 
 Full scan has eight chains, seven on clk and one on pclk, with their ports
 scan_in[7:0] and scan_out[7:0] on the south edge. Chain 7 is the pclk
-chain. All flip-flops except the first stages of the synchronizers is on a
+chain. All flip-flops except the first stages of the synchronizers are on a
 chain, the macros are not. Scan cells replace the flip-flops before
 placement, and the chains are stitched by location after global placement,
 so that each chain runs through one region of the core and the lengths of
@@ -826,7 +830,10 @@ again.
 Clock gates are kit cells (sg13g2_slgcp_1) behind ddc_clock_gate, with the
 enable on GATE and scan_en on SCE. They gate the following groups:
 
-* the fit accumulator, solver and bank while no band is being fitted,
+* the fit accumulator and solver while no band is being fitted,
+* each fit-bank entry, loaded only when its window's fit is written (the
+  bank's read registers are on the free clock, since the correction reads
+  the bank in every cycle),
 * the event queue entries, each loaded only when an entry is written,
 * the settings registers on both clocks and the working copies,
 * the data registers of the write bus, which load only with a valid
