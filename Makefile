@@ -6,15 +6,20 @@ DESIGN    := ddc_channel
 
 # The base revision is built from rtl/, the final revision from a copy of it
 # with the patch in eco/ applied (flow/final.mk).
+# BUILD_DIR is exported to the stage scripts, so a sub-make of the other
+# revision sets it again unless it was given on the command line.
 REVISION  ?= base
 ifeq ($(REVISION),final)
-BUILD_DIR ?= $(CURDIR)/build/$(DESIGN)_final
-RTL_FILES ?= $(FINAL_RTL)
-CONFIG    := signoff/$(DESIGN)_final.toml
+REVISION_DIR := $(CURDIR)/build/$(DESIGN)_final
+RTL_FILES    ?= $(FINAL_RTL)
+CONFIG       := signoff/$(DESIGN)_final.toml
 else
-BUILD_DIR ?= $(CURDIR)/build/$(DESIGN)
-RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
-CONFIG    := signoff/$(DESIGN).toml
+REVISION_DIR := $(CURDIR)/build/$(DESIGN)
+RTL_FILES    ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+CONFIG       := signoff/$(DESIGN).toml
+endif
+ifneq ($(origin BUILD_DIR),command line)
+BUILD_DIR := $(REVISION_DIR)
 endif
 
 YOSYS     ?= yosys
