@@ -24,6 +24,11 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 
+# A clock gate is cloned for each group of its registers that lies within
+# this span in x, in um. The histogram channel is 1.9 mm long and 0.17 mm
+# high, and one gate's registers can sit at both ends of it.
+set cts_gate_span        300.0
+
 # The trunk from the clock pin to each region's root, with a buffer every
 # 150 um. Regions are balanced in steps of one trunk buffer, in ns.
 set cts_trunk_buffer     sg13g2_buf_8
@@ -39,6 +44,12 @@ set macro_clock_buffer   sg13g2_buf_8
 set macro_tap_delay      0.20
 set tap_slope            0.0002
 set tap_charge           0.0001
+
+# A gate is tapped within this reach in um, so that its clock wire stays
+# local like its registers. A macro's buffer moves to its tap, and may take
+# one anywhere in its region.
+set gate_tap_reach       150.0
+set macro_tap_reach      1e9
 
 # ============================================================================
 # Routing

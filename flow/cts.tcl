@@ -185,12 +185,37 @@ proc regions_of_loads {net} {
     return $groups
 }
 
+# Within a region, the registers are cut into runs along x, each no wider
+# than the gate span. A gate shared by registers at both ends of a channel
+# otherwise gets leaves over 1 mm long, and the hold misses behind them.
+proc local_groups_of_loads {net} {
+    set groups [dict create]
+    dict for {region group} [regions_of_loads $net] {
+        set run 0
+        set run_x0 ""
+        foreach load [lsort -real -index 1 $group] {
+            set x [lindex $load 1]
+            if {$run_x0 eq ""} {
+                set run_x0 $x
+            } elseif {$x - $run_x0 > $::cts_gate_span} {
+                incr run
+                set run_x0 $x
+            }
+            set key [expr {$run ? "${region}_$run" : $region}]
+            dict lappend groups $key $load
+            dict set ::group_region $key $region
+        }
+    }
+    return $groups
+}
+
 set gates {}
+set group_region [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $gate_master} continue
     if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
     set gated_net [[$inst findITerm GCLK] getNet]
-    set groups [regions_of_loads $gated_net]
+    set groups [local_groups_of_loads $gated_net]
     set order [lsort -decreasing -command {apply {{a b} {
         expr {[llength [dict get $::groups $a]] - [llength [dict get $::groups $b]]}
     }}} [dict keys $groups]]
@@ -212,7 +237,7 @@ foreach inst [$block getInsts] {
             }
         }
         place_at $gate {*}[centroid [lmap load $group {lrange $load 1 2}]]
-        lappend gates [list $gate $region]
+        lappend gates [list $gate [dict get $::group_region $region]]
     }
 }
 
@@ -452,20 +477,27 @@ proc tree_taps {root} {
     return $taps
 }
 
-proc best_tap {target delay x y region} {
+proc best_tap {target delay x y region reach} {
     set best ""
     set best_cost 1e9
+    set nearest ""
+    set nearest_length 1e9
     dict for {net tap} $::taps {
         lassign $tap output loads tap_x tap_y arrival tap_region
         if {$loads >= $::cts_cluster_size || $tap_region ne $region} continue
         set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$length < $nearest_length} {
+            set nearest $net
+            set nearest_length $length
+        }
+        if {$length > $reach} continue
         set cost [expr {abs($arrival + $delay + $::tap_slope * $length - $target) + $::tap_charge * $length}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
         }
     }
-    return $best
+    return [expr {$best ne "" ? $best : $nearest}]
 }
 
 proc hang {pin net} {
@@ -498,13 +530,13 @@ proc hang_all {entries} {
             measure_taps
         }
         foreach entry $entries {
-            lassign $entry tapped timed target delay x y buffer region
+            lassign $entry tapped timed target delay x y buffer region reach
             if {$pass eq "measured"} {
                 set tap [dict get $::taps [$tapped getNet]]
                 set length [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]
                 set delay [expr {[arrival_ns $timed] - [lindex $tap 4] - $::tap_slope * $length}]
             }
-            set net [best_tap $target $delay $x $y $region]
+            set net [best_tap $target $delay $x $y $region $reach]
             hang $tapped $net
             if {$buffer ne ""} {
                 place_at $buffer {*}[lrange [dict get $::taps $net] 2 3]
@@ -521,7 +553,7 @@ foreach entry $gates {
     set registers [registers_below [[$gate findITerm GCLK] getNet]]
     set subtree [expr {[mean_arrival $registers] - [arrival_ns $clock_pin]}]
     lappend gate_entries [list $clock_pin $clock_pin [expr {$register_mean - $subtree}] 0.0 \
-        {*}[pin_location $clock_pin] "" $region]
+        {*}[pin_location $clock_pin] "" $region $gate_tap_reach]
 }
 hang_all $gate_entries
 
@@ -543,7 +575,7 @@ dict for {inst pins} $macro_clock_pins {
     set box [$inst getBBox]
     set outside [expr {$y - [um [$box yMin]] < [um [$box yMax]] - $y ? $y - 2 * $macro_halo : $y + 2 * $macro_halo}]
     lappend macro_entries [list [$buffer findITerm A] $first $macro_target $macro_tap_delay \
-        $x $y $buffer [region_of $x $outside]]
+        $x $y $buffer [region_of $x $outside] $macro_tap_reach]
 }
 hang_all $macro_entries
 set hung [concat $gate_entries $macro_entries]
