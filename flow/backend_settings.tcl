@@ -24,11 +24,6 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 
-# A clock gate is cloned for each group of its registers that lies within
-# this span in x, in um. The histogram channel is 1.9 mm long and 0.17 mm
-# high, and one gate's registers can sit at both ends of it.
-set cts_gate_span        300.0
-
 # The trunk from the clock pin to each region's root, with a buffer every
 # 150 um. Regions are balanced in steps of one trunk buffer, in ns.
 set cts_trunk_buffer     sg13g2_buf_8

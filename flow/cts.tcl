@@ -185,37 +185,12 @@ proc regions_of_loads {net} {
     return $groups
 }
 
-# Within a region, the registers are cut into runs along x, each no wider
-# than the gate span. A gate shared by registers at both ends of a channel
-# otherwise gets leaves over 1 mm long, and the hold misses behind them.
-proc local_groups_of_loads {net} {
-    set groups [dict create]
-    dict for {region group} [regions_of_loads $net] {
-        set run 0
-        set run_x0 ""
-        foreach load [lsort -real -index 1 $group] {
-            set x [lindex $load 1]
-            if {$run_x0 eq ""} {
-                set run_x0 $x
-            } elseif {$x - $run_x0 > $::cts_gate_span} {
-                incr run
-                set run_x0 $x
-            }
-            set key [expr {$run ? "${region}_$run" : $region}]
-            dict lappend groups $key $load
-            dict set ::group_region $key $region
-        }
-    }
-    return $groups
-}
-
 set gates {}
-set group_region [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $gate_master} continue
     if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
     set gated_net [[$inst findITerm GCLK] getNet]
-    set groups [local_groups_of_loads $gated_net]
+    set groups [regions_of_loads $gated_net]
     set order [lsort -decreasing -command {apply {{a b} {
         expr {[llength [dict get $::groups $a]] - [llength [dict get $::groups $b]]}
     }}} [dict keys $groups]]
@@ -237,7 +212,7 @@ foreach inst [$block getInsts] {
             }
         }
         place_at $gate {*}[centroid [lmap load $group {lrange $load 1 2}]]
-        lappend gates [list $gate [dict get $::group_region $region]]
+        lappend gates [list $gate $region]
     }
 }
 
