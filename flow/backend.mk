@@ -58,6 +58,11 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v: $(BUILD_DIR)/6_final.odb ;
 $(BUILD_DIR)/6_final.gds: $(call sum,$(BUILD_DIR)/6_final.odb flow/gds.py)
 	$(call run,6_gds,$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(BUILD_DIR))
 
+# Picture of the routed block for the README, 800 pixels wide
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.def flow/layout_image.py
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd def_file=$< -rd png_file=$@ \
+	    -rd width=800 -rd routed=1
+
 # ============================================================================
 # Shortcuts
 # ============================================================================
@@ -67,5 +72,6 @@ route:  $(BUILD_DIR)/5_2_route.odb
 eco:    $(BUILD_DIR)/5_4_eco.odb
 final:  $(BUILD_DIR)/6_final.odb
 gds:    $(BUILD_DIR)/6_final.gds
+image-final: $(BUILD_DIR)/6_final.png
 
-.PHONY: cts groute route eco final gds
+.PHONY: cts groute route eco final gds image-final

@@ -32,6 +32,16 @@ style = {
     "Metal5":        (0x20a040, 0),
     "TopMetal1":     (0xe08000, 0),
 }
+# A routed picture shows the signal wires in place of the cell outlines,
+# which fill cells would turn into one grey area.
+if globals().get("routed", "0") == "1":
+    del style["OUTLINE"]
+    style.update({
+        "Metal2": (0x6080d0, 0),
+        "Metal3": (0xd06060, 0),
+        "Metal4": (0x50a050, 0),
+    })
+
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -1,0 +1,71 @@
+===================================
+Rules behind the two mutant survivors
+===================================
+
+1 Result
+========
+
+The whole sign-off runs of the base revision left 2 of 30 drawn mutants
+alive, and the mutants check passed with 28 caught. Neither survivor
+changes a value at a port for legal input, so each was answered with a
+rule of the design, stated in the plan and asserted in the RTL wrapper
+where the rule can be seen. The synthesized netlist is unchanged (md5 of
+``1_synth.v`` equal before and after, 7faca74a6aac55847c7585ed5a17e558).
+
+The mutants check reads the RTL with its assertions removed
+(``read_slang --ignore-assertions`` and ``chformal -remove`` in the check's
+``mutated.log.cmd``) and simulates the flattened result, so the assertions
+cannot catch a mutant inside that check. Both survivors therefore remain in
+the check's notes. They are not entered in tb/pending, because the check
+passes and the sign-off command takes a pending row only for an item that
+fails.
+
+2 Survivors and their rules
+===========================
+
+The following table gives each survivor, the rule it breaks and where the
+rule is checked.
+
+==========  ==============================  ==================================  ==========================================
+Survivor    Mutant                          Rule (plan section)                 Check
+==========  ==============================  ==================================  ==========================================
+10          u_correction.noise_enable       u_noise_ram is enabled only in a    ``write_then_idle`` in
+            held at 1                       cycle that looks up a pixel or      ``ddc_sram_1p_256x32``: the port is
+                                            carries out a table access (5.2)    disabled two cycles after a table write
+13          CLK of a fit-bank entry's       a gated clock is high only while    ``gated_clk_in_pulse`` in
+            clock gate inverted             its source clock is high (11)       ``ddc_clock_gate``, checked whenever
+                                                                                either clock changes
+==========  ==============================  ==================================  ==========================================
+
+3 Checks seen to fail
+=====================
+
+Each mutant was planted by hand in a scratch copy of rtl/ and the bench was
+built with the sign-off command's Verilator options. Both runs named below
+stopped with the assertion, and passed without the mutant.
+
+* Survivor 10, +test=registration::
+
+     [388000] %Error: ddc_sram_1p_256x32.sv:56: Assertion failed in
+     ddc_channel_tb.dut.u_noise_ram.write_then_idle: u_noise_ram enabled
+     two cycles after a table write
+
+* Survivor 13 (entry 6's gate), +test=registration::
+
+     [163421000] %Error: ddc_clock_gate.sv:24: Assertion failed in
+     ddc_channel_tb.dut.u_fit_bank.g_entry[6].u_clock_gate.gated_clk_in_pulse:
+     gated_clk high outside a high phase of clk
+
+The bench passed with the assertions in place from six starting states
+(all zeros, all ones and four random seeds), and the mutants check
+afterwards gave the same verdicts as before (28 of 30, control 20 of 20).
+
+4 Not covered
+=============
+
+The noise-table assertion checks only the cycles after a write, not every
+idle cycle, since the register at the macro's enable may hold any value
+until the first edge of reset. An assertion placed in a procedural block
+renumbered the cells that the mutants check reads and turned an earlier
+proved control mutant into an undecided survivor, so both checks are
+written as concurrent or deferred assertions outside any process.
