@@ -234,9 +234,9 @@ queue rules added.
        moves the latency in steps of 4 cycles. Two extra correction stages
        would give L = 3,094 or 3,098, and an odd N breaks the alternation
        of the two delay macros.
-     - The final revision has three extra stages and reads its ring of 767
-       words at frame phase 2, which gives the base's 3,077 cycles from
-       ring input to ring output (plan section 3.3).
+     - The final revision has four extra stages and reads its ring of 767
+       words at frame phase 1, four cycles fewer than the base's 3,077
+       from ring input to ring output (plan section 3.3).
      - +test=workload on the final revision (FIGURE latency_cycles 3096,
        latency_spread_cycles 0)
    * - DR-18

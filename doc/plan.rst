@@ -148,8 +148,8 @@ ddc_correction  difference, product and sum stages of the       4,000   6,200
 **Total**       with 16 queue entries                           28,600  31,150
 ==============  ==============================================  ======  ======
 
-The synthesized netlists of the two revisions hold 29,918 and 32,425 logic
-cells (buffers and ties aside), so the final revision has 8.4% more.
+The synthesized netlists of the two revisions hold 29,918 and 32,714 logic
+cells (buffers and ties aside), so the final revision has 9.3% more.
 
 3.2 Queue depth as the sizing parameter
 ---------------------------------------
@@ -219,38 +219,45 @@ and each crossing has a cycle of its own. The cycle this adds to the
 correction is taken out of the ring. A fit entry written at an edge is
 seen by a read address presented at that edge or later.
 
-In the final revision the correction has 12 stages, and the ring is three
+In the final revision the correction has 13 stages, and the ring is four
 cycles shorter to match. The ring holds 767 words instead of 768 and reads
-at phase 2 of each frame instead of phase 1 (section 6.4), so a slot reaches
-the ring output 3,074 cycles after the ring input. The following table
+at phase 1 of each frame as in the base (section 6.4), so a slot reaches
+the ring output 3,073 cycles after the ring input. The following table
 gives the edges of the final revision from the ring output on.
 
 ======================  ========================================================
 Edge                    Step, final revision
 ======================  ========================================================
-n + 3,082               pair at the ring output, read addresses of its own and
+n + 3,081               pair at the ring output, read addresses of its own and
                         its neighbour's fit-bank entries, weight a
-n + 3,083               both entries registered at the fit bank, pair and a
+n + 3,082               both entries registered at the fit bank, pair and a
                         registered beside them (stage 1)
-n + 3,084               entries registered in the correction, a cleared unless
+n + 3,083               entries registered in the correction, a cleared unless
                         the neighbour's entry holds the band's tag (stage 2)
-n + 3,085               differences gn - g and on - o (stage 3)
-n + 3,086               products a (gn - g) and a (on - o) (stage 4)
-n + 3,087               G and O (stage 5)
-n + 3,088               partial products G R[3:0] and G R[7:4] (stage 6)
-n + 3,089               sum, upper 12 bits kept (stage 7)
+n + 3,084               differences gn - g and on - o (stage 3)
+n + 3,085               64 g + a (gn - g) and 64 o + a (on - o), each as a sum
+                        word and a carry word (stage 4)
+n + 3,086               bits 8:0 of G and O and their carries (stage 5)
+n + 3,087               G and O (stage 6)
+n + 3,088               partial products G R[3:0] and G R[7:4] (stage 7)
+n + 3,089               sum, upper 12 bits kept (stage 8)
 n + 3,090 to n + 3,094  clamp, residual, noise-model read, limit compare and
-                        event, as in base stages 5 to 9 (stages 8 to 12)
+                        event, as in base stages 5 to 9 (stages 9 to 13)
 n + 3,095               event offered to the queue
 n + 3,096               event transferred, if the queue was empty and
                         evt_tready high
 ======================  ========================================================
 
-The difference, product and sum of the interpolation each take a stage,
-because the 13 x 5 bit product alone arrives 6.8 ns after the clock edge in
-the placed netlist at the slow corner, against 7.75 ns available. The ring
-delay is four cycles a word plus the read phase (0 to 2) plus 4, so the
-ring can give up 1, 3 or 4 cycles but not 2.
+Stage 4 reduces the own fit and the five rows of the product a (gn - g) to
+a sum word and a carry word with three levels of 3:2 compressors, and their
+carry-propagate add is split into bits 8:0 (stage 5) and bits 17:9
+(stage 6). The placement stretches the stages that follow the fit bank
+across the central column, so no carry in them runs through more than 13
+bits. With the whole product and its add in one stage, routing left too
+little margin. In the placed netlist at the slow corner the worst path of
+stages 3 to 8 has 2.47 ns of slack. The ring delay is four cycles a word
+plus the read phase (0 to 2) plus 4, so the ring can give up 1, 3 or 4
+cycles but not 2.
 
 4 Band timeline
 ===============
@@ -293,7 +300,7 @@ read-back and clear have ended.
 
 In the final revision each pixel also reads the entry of its nearer
 neighbour (section 6.6), and the first pair of a band reaches the ring
-output at edge 3,082. The fit of window w is first read as a neighbour, by
+output at edge 3,081. The fit of window w is first read as a neighbour, by
 pixel 32 w - 16 of the band's first line, except that of window 0, which
 pixel 0 reads as its own. The following table gives the margin from each
 write to the first read, for a band without idle cycles and for one with 16
@@ -303,25 +310,25 @@ idle cycles between every two of its lines.
 Window  Fit written  First read  Pixel    Margin  Margin,
                                                   112 idle
 ======  ===========  ==========  =======  ======  ==========
-0       2,185        3,082       x = 0    897     785
-1       2,249        3,098       x = 16   849     737
-2       2,313        3,130       x = 48   817     705
-3       2,377        3,162       x = 80   785     673
-4       2,441        3,194       x = 112  753     641
-5       2,505        3,226       x = 144  721     609
-6       2,569        3,258       x = 176  689     577
-7       2,633        3,290       x = 208  657     545
+0       2,185        3,081       x = 0    896     784
+1       2,249        3,097       x = 16   848     736
+2       2,313        3,129       x = 48   816     704
+3       2,377        3,161       x = 80   784     672
+4       2,441        3,193       x = 112  752     640
+5       2,505        3,225       x = 144  720     608
+6       2,569        3,257       x = 176  688     576
+7       2,633        3,289       x = 208  656     544
 ======  ===========  ==========  =======  ======  ==========
 
 Every fit that a pixel needs, its own or its neighbour's, is therefore in
-the bank at least 545 cycles before the pixel reads it. The neighbour's
+the bank at least 544 cycles before the pixel reads it. The neighbour's
 entry lies in the same bank as the pixel's own, so the rewrite margins hold
-for it as well. The last pair of band b reads the bank at edge 5,241 at the
-latest, 1,040 cycles before band b + 2 writes its first fit at edge 6,281.
+for it as well. The last pair of band b reads the bank at edge 5,240 at the
+latest, 1,041 cycles before band b + 2 writes its first fit at edge 6,281.
 After a framing error at edge n_err, the last complete band was sampled
-before n_err and reads the bank up to edge n_err + 3,081. The next swath
+before n_err and reads the bank up to edge n_err + 3,080. The next swath
 start is accepted at n_err + 3,096 at the earliest, so the next fit in that
-bank is written at n_err + 5,281 or later, 2,200 cycles after that band's
+bank is written at n_err + 5,281 or later, 2,201 cycles after that band's
 last read.
 
 5 Memories

@@ -46,11 +46,11 @@
    // Delay line, correction and event queue
    // ==========================================================================
 -  ddc_delay_line u_delay_line (
-+  // The ring is three cycles short of its default 3,077, which the three
++  // The ring is four cycles short of its default 3,077, which the four
 +  // interpolation stages of the correction take up.
 +  ddc_delay_line #(
 +    .RING_WORDS (767),
-+    .READ_PHASE (2)
++    .READ_PHASE (1)
 +  ) u_delay_line (
      .clk               (clk),
      .rst_n             (clk_rst_n),
@@ -173,7 +173,7 @@
  );
  
 -  localparam int STAGES = 9;
-+  localparam int STAGES = 12;
++  localparam int STAGES = 13;
  
    // --------------------------------------------------------------------------
    // Slot context
@@ -181,7 +181,7 @@
    // Markers and position travel beside the datapath, one entry per stage.
    // live marks a valid pixel whose window fit carries the band's tag, and
 -  // becomes the event offer itself in stage 9.
-+  // becomes the event offer itself in stage 12.
++  // becomes the event offer itself in stage 13.
    logic [STAGES-1:2] live_pipe;
    logic [STAGES:1]   line_done_pipe;
    logic [STAGES:1]   first_line_pipe;
@@ -190,7 +190,7 @@
    end
  
 -  // Stage 9 fields of the offers
-+  // Stage 12 fields of the offers
++  // Stage 13 fields of the offers
    logic [7:0]  offer_swath;
    logic [11:0] offer_line;
    logic [7:0]  offer_x;
@@ -222,7 +222,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -123,50 +137,161 @@
+@@ -123,50 +137,222 @@
        read_band_seq <= '0;
        read_test     <= '0;
        read_ref      <= '0;
@@ -249,12 +249,24 @@
 +  logic [11:0] fit_neighbour_offset;
 +  logic [4:0]  fit_weight;
 +  logic        neighbour_match;
-+
+ 
+-  assign fit_match = fb_valid && (fb_tag == read_band_seq);
 +  assign fit_match       = fb_valid && (fb_tag == read_band_seq);
 +  assign neighbour_match = fb_neighbour_valid && (fb_neighbour_tag == read_band_seq);
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      fit_test   <= '0;
+-      fit_ref    <= '0;
+-      fit_gain   <= '0;
+-      fit_offset <= '0;
+-      fit_class  <= '0;
+-    end else begin
+-      fit_test   <= read_test;
+-      fit_ref    <= read_ref;
+-      fit_gain   <= fb_gain;
+-      fit_offset <= fb_offset;
+-      fit_class  <= fb_class;
 +      fit_test             <= '0;
 +      fit_ref              <= '0;
 +      fit_gain             <= '0;
@@ -272,10 +284,11 @@
 +      fit_neighbour_gain   <= fb_neighbour_gain;
 +      fit_neighbour_offset <= fb_neighbour_offset;
 +      fit_weight           <= neighbour_match ? read_weight : 5'd0;
-+    end
-+  end
-+
-+  // --------------------------------------------------------------------------
+     end
+   end
+ 
+   // --------------------------------------------------------------------------
+-  // Stage 3: partial products
 +  // Stage 3: neighbour differences
 +  // --------------------------------------------------------------------------
 +  logic signed [12:0] delta_gain;
@@ -286,8 +299,7 @@
 +  logic [7:0]         delta_test;
 +  logic [7:0]         delta_ref;
 +  logic [2:0]         delta_class;
- 
--  assign fit_match = fb_valid && (fb_tag == read_band_seq);
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      delta_gain       <= '0;
@@ -312,80 +324,128 @@
 +  end
 +
 +  // --------------------------------------------------------------------------
-+  // Stage 4: weighted differences
++  // Stage 4: weighted differences in carry-save form
 +  // --------------------------------------------------------------------------
-+  // Each product is a 13 x 5 bit multiply, at most 31 x 4,095 in magnitude.
-+  logic signed [17:0] weight_extended;
-+  logic signed [17:0] share_gain;
-+  logic signed [17:0] share_offset;
-+  logic [11:0]        share_own_gain;
-+  logic [11:0]        share_own_offset;
-+  logic [7:0]         share_test;
-+  logic [7:0]         share_ref;
-+  logic [2:0]         share_class;
++  // 64 g + a (gn - g) is reduced from six rows to a sum and a carry word by
++  // three levels of 3:2 compressors, and the carry-propagate add follows in
++  // stages 5 and 6. The whole product and its add in one stage missed setup
++  // after routing. Every word is taken modulo 2^18, which G and O fit.
++  typedef struct packed {
++    logic [17:0] sum;
++    logic [17:0] carry;
++  } redundant_t;
 +
-+  assign weight_extended = $signed({13'd0, delta_weight});
++  function automatic redundant_t compress(input logic [17:0] x, input logic [17:0] y,
++                                          input logic [17:0] z);
++    logic [16:0] majority;
++    majority       = (x[16:0] & y[16:0]) | (x[16:0] & z[16:0]) | (y[16:0] & z[16:0]);
++    compress.sum   = x ^ y ^ z;
++    compress.carry = {majority, 1'b0};
++  endfunction
++
++  function automatic redundant_t weigh(input logic [11:0] own, input logic signed [12:0] delta,
++                                       input logic [4:0] weight);
++    logic [17:0] rows [0:4];
++    redundant_t  first;
++    redundant_t  second;
++    redundant_t  third;
++    for (int bit_index = 0; bit_index < 5; bit_index++) begin
++      rows[bit_index] = weight[bit_index] ? 18'(18'(delta) << bit_index) : 18'd0;
++    end
++    first  = compress({own, 6'd0}, rows[0], rows[1]);
++    second = compress(rows[2], rows[3], rows[4]);
++    third  = compress(first.sum, first.carry, second.sum);
++    weigh  = compress(third.sum, third.carry, second.carry);
++  endfunction
++
++  redundant_t share_gain;
++  redundant_t share_offset;
++  logic [7:0] share_test;
++  logic [7:0] share_ref;
++  logic [2:0] share_class;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      share_gain       <= '0;
-+      share_offset     <= '0;
-+      share_own_gain   <= '0;
-+      share_own_offset <= '0;
-+      share_test       <= '0;
-+      share_ref        <= '0;
-+      share_class      <= '0;
++      share_gain   <= '0;
++      share_offset <= '0;
++      share_test   <= '0;
++      share_ref    <= '0;
++      share_class  <= '0;
 +    end else begin
-+      share_gain       <= 18'(delta_gain) * weight_extended;
-+      share_offset     <= 18'(delta_offset) * weight_extended;
-+      share_own_gain   <= delta_own_gain;
-+      share_own_offset <= delta_own_offset;
-+      share_test       <= delta_test;
-+      share_ref        <= delta_ref;
-+      share_class      <= delta_class;
++      share_gain   <= weigh(delta_own_gain, delta_gain, delta_weight);
++      share_offset <= weigh(delta_own_offset, delta_offset, delta_weight);
++      share_test   <= delta_test;
++      share_ref    <= delta_ref;
++      share_class  <= delta_class;
 +    end
 +  end
 +
 +  // --------------------------------------------------------------------------
-+  // Stage 5: interpolated gain and offset
++  // Stage 5: lower half of the interpolated gain and offset
++  // --------------------------------------------------------------------------
++  logic [9:0]  half_gain_low;
++  logic [9:0]  half_offset_low;
++  logic [17:9] half_gain_sum;
++  logic [17:9] half_gain_carry;
++  logic [17:9] half_offset_sum;
++  logic [17:9] half_offset_carry;
++  logic [7:0]  half_test;
++  logic [7:0]  half_ref;
++  logic [2:0]  half_class;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      half_gain_low     <= '0;
++      half_offset_low   <= '0;
++      half_gain_sum     <= '0;
++      half_gain_carry   <= '0;
++      half_offset_sum   <= '0;
++      half_offset_carry <= '0;
++      half_test         <= '0;
++      half_ref          <= '0;
++      half_class        <= '0;
++    end else begin
++      half_gain_low     <= 10'(share_gain.sum[8:0]) + 10'(share_gain.carry[8:0]);
++      half_offset_low   <= 10'(share_offset.sum[8:0]) + 10'(share_offset.carry[8:0]);
++      half_gain_sum     <= share_gain.sum[17:9];
++      half_gain_carry   <= share_gain.carry[17:9];
++      half_offset_sum   <= share_offset.sum[17:9];
++      half_offset_carry <= share_offset.carry[17:9];
++      half_test         <= share_test;
++      half_ref          <= share_ref;
++      half_class        <= share_class;
++    end
++  end
++
++  // --------------------------------------------------------------------------
++  // Stage 6: interpolated gain and offset
 +  // --------------------------------------------------------------------------
 +  // Both keep six fraction bits. The gain lies in 0 to 262,080 and the offset
-+  // in -131,072 to 131,008, so neither sum wraps in 18 bits.
++  // in -131,072 to 131,008, so neither wraps in 18 bits.
 +  logic [17:0]        blend_gain;
 +  logic signed [17:0] blend_offset;
 +  logic [7:0]         blend_test;
 +  logic [7:0]         blend_ref;
 +  logic [2:0]         blend_class;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
--      fit_test   <= '0;
--      fit_ref    <= '0;
--      fit_gain   <= '0;
--      fit_offset <= '0;
--      fit_class  <= '0;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
 +      blend_gain   <= '0;
 +      blend_offset <= '0;
 +      blend_test   <= '0;
 +      blend_ref    <= '0;
 +      blend_class  <= '0;
-     end else begin
--      fit_test   <= read_test;
--      fit_ref    <= read_ref;
--      fit_gain   <= fb_gain;
--      fit_offset <= fb_offset;
--      fit_class  <= fb_class;
-+      blend_gain   <= {share_own_gain, 6'd0} + $unsigned(share_gain);
-+      blend_offset <= $signed({share_own_offset, 6'd0}) + share_offset;
-+      blend_test   <= share_test;
-+      blend_ref    <= share_ref;
-+      blend_class  <= share_class;
-     end
-   end
- 
-   // --------------------------------------------------------------------------
--  // Stage 3: partial products
-+  // Stage 6: partial products
++    end else begin
++      blend_gain[8:0]    <= half_gain_low[8:0];
++      blend_gain[17:9]   <= half_gain_sum + half_gain_carry + 9'(half_gain_low[9]);
++      blend_offset[8:0]  <= half_offset_low[8:0];
++      blend_offset[17:9] <= half_offset_sum + half_offset_carry + 9'(half_offset_low[9]);
++      blend_test         <= half_test;
++      blend_ref          <= half_ref;
++      blend_class        <= half_class;
++    end
++  end
++
    // --------------------------------------------------------------------------
 -  // gain x R is split on the nibbles of R, each a 12 x 4 product.
 -  logic [15:0] product_low;
@@ -393,6 +453,8 @@
 -  logic [7:0]  product_test;
 -  logic [11:0] product_offset;
 -  logic [2:0]  product_class;
++  // Stage 7: partial products
++  // --------------------------------------------------------------------------
 +  // gain x R is split on the nibbles of R, each an 18 x 4 product.
 +  logic [21:0]        product_low;
 +  logic [21:0]        product_high;
@@ -402,7 +464,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -176,29 +301,29 @@
+@@ -176,29 +362,29 @@
        product_offset <= '0;
        product_class  <= '0;
      end else begin
@@ -421,7 +483,7 @@
  
    // --------------------------------------------------------------------------
 -  // Stage 4: corrected reference sum
-+  // Stage 7: corrected reference sum
++  // Stage 8: corrected reference sum
    // --------------------------------------------------------------------------
 -  // (gain*R*4 + offset*1024 + 2048) >> 12 equals (gain*R + offset*256 + 512)
 -  // >> 10, which keeps the sum to 22 bits. Only its upper 12 bits are kept.
@@ -444,7 +506,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -206,14 +331,14 @@
+@@ -206,14 +392,14 @@
        sum_test  <= '0;
        sum_class <= '0;
      end else begin
@@ -457,52 +519,52 @@
  
    // --------------------------------------------------------------------------
 -  // Stage 5: clamp and noise-model address
-+  // Stage 8: clamp and noise-model address
++  // Stage 9: clamp and noise-model address
    // --------------------------------------------------------------------------
    logic [7:0] clamp_next;
    logic [7:0] clamp_value;
-@@ -231,7 +356,7 @@
+@@ -231,7 +417,7 @@
      end
    end
  
 -  assign lookup = live_pipe[4];
-+  assign lookup = live_pipe[7];
++  assign lookup = live_pipe[8];
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -307,7 +432,7 @@
+@@ -307,7 +493,7 @@
    assign table_rdata = noise_rdata;
  
    // --------------------------------------------------------------------------
 -  // Stage 6: residual
-+  // Stage 9: residual
++  // Stage 10: residual
    // --------------------------------------------------------------------------
    logic signed [8:0] residual_value;
    logic [7:0]        residual_gray;
-@@ -326,7 +451,7 @@
+@@ -326,7 +512,7 @@
    end
  
    // --------------------------------------------------------------------------
 -  // Stage 7: noise-model read
-+  // Stage 10: noise-model read
++  // Stage 11: noise-model read
    // --------------------------------------------------------------------------
    logic signed [8:0] limit_residual;
    logic [7:0]        limit_gray;
-@@ -345,7 +470,7 @@
+@@ -345,7 +531,7 @@
    end
  
    // --------------------------------------------------------------------------
 -  // Stage 8: limit compare
-+  // Stage 11: limit compare
++  // Stage 12: limit compare
    // --------------------------------------------------------------------------
    logic signed [9:0] limit_extended;
    logic signed [9:0] upper_limit;
-@@ -377,7 +502,7 @@
+@@ -377,7 +563,7 @@
    end
  
    // --------------------------------------------------------------------------
 -  // Stage 9: event offer
-+  // Stage 12: event offer
++  // Stage 13: event offer
    // --------------------------------------------------------------------------
    logic signed [8:0] event_residual;
    logic [7:0]        event_gray;
