@@ -40,12 +40,6 @@ set macro_tap_delay      0.20
 set tap_slope            0.0002
 set tap_charge           0.0001
 
-# A gate is tapped within this reach in um, so that its clock wire stays
-# local like its registers. A macro's buffer moves to its tap, and may take
-# one anywhere in its region.
-set gate_tap_reach       150.0
-set macro_tap_reach      1e9
-
 # ============================================================================
 # Routing
 # ============================================================================

@@ -452,27 +452,20 @@ proc tree_taps {root} {
     return $taps
 }
 
-proc best_tap {target delay x y region reach} {
+proc best_tap {target delay x y region} {
     set best ""
     set best_cost 1e9
-    set nearest ""
-    set nearest_length 1e9
     dict for {net tap} $::taps {
         lassign $tap output loads tap_x tap_y arrival tap_region
         if {$loads >= $::cts_cluster_size || $tap_region ne $region} continue
         set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$length < $nearest_length} {
-            set nearest $net
-            set nearest_length $length
-        }
-        if {$length > $reach} continue
         set cost [expr {abs($arrival + $delay + $::tap_slope * $length - $target) + $::tap_charge * $length}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
         }
     }
-    return [expr {$best ne "" ? $best : $nearest}]
+    return $best
 }
 
 proc hang {pin net} {
@@ -505,13 +498,13 @@ proc hang_all {entries} {
             measure_taps
         }
         foreach entry $entries {
-            lassign $entry tapped timed target delay x y buffer region reach
+            lassign $entry tapped timed target delay x y buffer region
             if {$pass eq "measured"} {
                 set tap [dict get $::taps [$tapped getNet]]
                 set length [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]
                 set delay [expr {[arrival_ns $timed] - [lindex $tap 4] - $::tap_slope * $length}]
             }
-            set net [best_tap $target $delay $x $y $region $reach]
+            set net [best_tap $target $delay $x $y $region]
             hang $tapped $net
             if {$buffer ne ""} {
                 place_at $buffer {*}[lrange [dict get $::taps $net] 2 3]
@@ -528,7 +521,7 @@ foreach entry $gates {
     set registers [registers_below [[$gate findITerm GCLK] getNet]]
     set subtree [expr {[mean_arrival $registers] - [arrival_ns $clock_pin]}]
     lappend gate_entries [list $clock_pin $clock_pin [expr {$register_mean - $subtree}] 0.0 \
-        {*}[pin_location $clock_pin] "" $region $gate_tap_reach]
+        {*}[pin_location $clock_pin] "" $region]
 }
 hang_all $gate_entries
 
@@ -550,7 +543,7 @@ dict for {inst pins} $macro_clock_pins {
     set box [$inst getBBox]
     set outside [expr {$y - [um [$box yMin]] < [um [$box yMax]] - $y ? $y - 2 * $macro_halo : $y + 2 * $macro_halo}]
     lappend macro_entries [list [$buffer findITerm A] $first $macro_target $macro_tap_delay \
-        $x $y $buffer [region_of $x $outside] $macro_tap_reach]
+        $x $y $buffer [region_of $x $outside]]
 }
 hang_all $macro_entries
 set hung [concat $gate_entries $macro_entries]
