@@ -351,3 +351,48 @@ the pin file, and fails unless the check rejects each copy on that pin.
 
 The timing models are not checked against flat timing of the block, and
 the abstract has not been read into a chip floorplan.
+
+7 Revisions
+===========
+
+Two revisions of the block are delivered. The base revision interpolates
+nothing and goes to the alpha tools. The final revision blends each pixel's
+gain and offset with its nearer neighbour window's fit (*ddc_channel design
+specification*, section 6.6), and replaces the base once it is approved.
+The chip sees the same block in both: the ports, the pin shapes, edges and
+order, the outline and the macro placement are equal. The sign-off
+command's frozen check holds the final revision's pins, pin order and
+outline to the base's final database, and scripts/check_macro_match.tcl
+holds every macro's name, cell, origin and orientation to it. The chip
+floorplan, the supply feed and the four instances therefore do not change
+when the final revision replaces the base.
+
+The following table lists what differs between them. Figures come from the
+clean ``make signoff`` recorded in runs/release_first.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - corrected reference
+     - window's own fit (specification section 6.5)
+     - own and neighbour fit blended (section 6.6), so events differ
+   * - pixel-to-result latency
+     - 3,096 cycles
+     - 3,096 cycles
+   * - cells without buffers, utilization
+     - 29,918, 51.0%
+     - 32,425, 54.3%
+   * - clk to evt_tvalid in the timing model, smallest load
+     - 3.137, 1.942 and 1.287 ns (slow, typical, fast)
+     - 3.200, 1.991 and 1.325 ns
+   * - sign-off
+     - signed off
+     - not signed off (runs/final_first.rst)
+
+The final revision's timing models, like all its views, come from a
+database that misses setup at the slow corner, so they are for floorplan
+and budget work only until it is signed off.

@@ -1,6 +1,6 @@
-=====================================
+================================
 Clock gates near their registers
-=====================================
+================================
 
 1 Cause
 =======
@@ -61,9 +61,8 @@ a 50 um square), and the global route before repair had no overflow. The
 place of the overflow was not found.
 
 Tapping every gate within 150 um alone halved the hold misses before
-repair again, and the hold repair stayed at one pass. This is what the
-flow now does (commit b8895d2). The remaining misses at global route lie
-behind the accumulator's long leaves, for example::
+repair again, and the hold repair stayed at one pass. The remaining misses
+at global route lie behind the accumulator's long leaves, for example::
 
    -0.074  u_fit_accumulate.t_3[0] -> u_fit_accumulate.total_r[11]
 
@@ -76,16 +75,25 @@ to GDS in this session.
 3 Result at GDS
 ===============
 
-The clean ``make signoff`` (runs/release_first.rst) took the flow with the
-local taps to GDS. The figures against the signed-off build are given
-there.
+The clean ``make signoff`` of commit b8895d2 (runs/release_first.rst)
+took the local taps to GDS. Against the signed-off build, the ECO rounds
+added 24 clock-wire buffers on 15 nets (31 on 21) and 33 hold delay cells
+(44), and only one of them, on a scan path, sits on the accumulator's tree.
+Hold at the fast corner came to +0.049 ns in sign-off (+0.046) and the
+clock slew at typical to 140 ps (129). But the write bus's north gate,
+tapped within 150 um, was clocked from deep in the histogram channel's
+tree, and its 128 output registers came 0.86 ns after the register mean,
+which fails the port skew limit of 0.5 ns. The local taps were therefore
+taken out again (commit 9123dee), and the flow is back to the tree of the
+signed-off build.
 
 4 Open
 ======
 
 The aim, hold met at the fast corner without ECO delay cells on the
-accumulator's tree, is not reached. What limits it is the stall of the
-incremental global route during hold repair once the gates are cloned.
-The next attempt is the 600 um clones taken to GDS, or keeping the
-accumulator's sum registers as a placement group beside the solver with
-their gate, so that its leaves stay local without more gates.
+accumulator's tree, is not reached in the flow as committed. Two limits
+were found: the stall of the incremental global route during hold repair
+once the gates are cloned, and the port registers' skew once every gate is
+tapped locally. The next attempt keeps the local taps for gates without
+port registers, or gives the write bus gates a tap of their own on the
+trunk, and takes the 600 um clones to GDS.

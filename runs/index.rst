@@ -29,4 +29,10 @@ frozen RTL, routed       route   -0.211    -0.363     -0.057     0         0    
 sign-off run 1           final   +0.292    0          +0.049     0         0      820,722       signoff_first.rst
 sign-off run 2           final   +0.331    0          +0.011     0         0      821,571       signoff_first.rst
 sign-off run 4, passed   final   +0.337    0          +0.046     0         0      821,638       signoff_first.rst
+gate clones, 300 um      groute                       stalled                                   cts_gate_locality.rst
+gate taps, 150 um        groute  -0.021    0          +0.007     0                              cts_gate_locality.rst
+gate clones, 600 um      groute  -0.149    -0.149     +0.073     0                              cts_gate_locality.rst
+clean signoff, base      final   +0.079    0          +0.049     0         0      821,807       release_first.rst
+clean signoff, final     final   -0.407    -0.772     +0.052     0         0      875,002       final_first.rst
+final, products in 2     place   +0.268    0          -0.275                                    final_first.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

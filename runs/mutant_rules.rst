@@ -1,6 +1,6 @@
-===================================
+=====================================
 Rules behind the two mutant survivors
-===================================
+=====================================
 
 1 Result
 ========
