@@ -19,7 +19,8 @@ DR-16 to DR-22 came from a review of the final revision's change (section
 6.6 of the plan and the sections it touches) by a reviewer who had no part
 in it, before the patch was written. The run names below are the
 testbench runs (``+test=NAME``, on both revisions unless a revision is
-named) and the flow runs that cover each finding.
+named) and the flow runs that cover each finding. DR-23 and DR-24 came
+from the first clean sign-off run of both revisions.
 
 2 Findings
 ==========
@@ -259,10 +260,13 @@ queue rules added.
        estimate from the kit's Liberty), a slack of about -2.1 ns.
      - The differences gn - g and on - o, the products with the weight,
        G and O, the partial products of G R and the sum each have a stage
-       of their own (plan section 3.3).
-     - Placement of the final revision, setup +0.569 ns at slow with scan,
-       clock gates, OCV and uncertainty; sign-off timing of the final
-       revision
+       of their own (plan section 3.3). Routed, the weighted product still
+       missed by 0.407 ns, so each product is now reduced to sum and carry
+       words in one stage and its carry added over the next two.
+     - Sign-off of the final revision at commit b8895d2 (setup -0.407 ns
+       in the product stage, runs/final_first.rst); placement of the
+       reworked patch, at least +2.47 ns in every interpolation stage, not
+       yet routed
    * - DR-20
      - minor
      - The band timeline's margins (452 and 340 cycles) and the ring output
@@ -284,10 +288,35 @@ queue rules added.
      - Measured, not estimated: the final netlist is 54.1% at synthesis
        by the plan's definition. The local density is judged at placement
        and global route of the final revision.
-     - check_floorplan on the final revision (utilization); global route
-       of the final revision without overflow
+     - check_floorplan on the final revision (54.3% at commit b8895d2);
+       global route of the final revision without overflow
    * - DR-22
      - minor
      - Grammar in the plan's scan section.
      - Corrected.
      - None needed
+   * - DR-23
+     - serious
+     - Nothing in the flow places the write bus's two register stages.
+       Global placement put the final revision's whole north stage (128
+       registers) beside the south pins, 1,150 um from the north pins it
+       drives, which failed output capacitance, the slew of the clock
+       buffers added on its gated tree, and the clock slew at typical. In
+       the base the stage stood north by chance.
+     - Each stage is to be stacked beside its own edge in the column, in
+       pin order, before global placement. Tried on the final revision's
+       placement (all 128 north registers then at the north edge); it
+       changes the base's placement too and goes in with the next run of
+       both revisions.
+     - Sign-off electrical and clocks checks of the final revision (open,
+       signoff/pending)
+   * - DR-24
+     - moderate
+     - Tapping every clock gate within 150 um of it, to shorten the gated
+       trees, left the write bus's north gate only taps deep in the
+       histogram channel's tree. Its 128 output registers were clocked
+       0.86 ns after the register mean, against the port skew limit of
+       0.5 ns.
+     - The local taps were taken out again (commit 9123dee).
+     - Sign-off clocks check (port_skew) of the base revision,
+       runs/release_first.rst
