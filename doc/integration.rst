@@ -389,8 +389,11 @@ clean ``make signoff`` recorded in runs/release_first.rst.
    * - clk to evt_tvalid in the timing model, smallest load
      - 3.137, 1.942 and 1.287 ns (slow, typical, fast)
      - 3.200, 1.991 and 1.325 ns
+   * - power on the workload
+     - 54.07 mW
+     - 57.16 mW
    * - sign-off
-     - signed off
+     - signed off (commit 9123dee)
      - not signed off (runs/final_first.rst)
 
 The final revision's timing models, like all its views, come from a

@@ -35,4 +35,5 @@ gate clones, 600 um      groute  -0.149    -0.149     +0.073     0              
 clean signoff, base      final   +0.079    0          +0.049     0         0      821,807       release_first.rst
 clean signoff, final     final   -0.407    -0.772     +0.052     0         0      875,002       final_first.rst
 final, products in 2     place   +0.268    0          -0.275                                    final_first.rst
+base only, 9123dee       final   +0.337    0          +0.046     0         0      821,638       release_first.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

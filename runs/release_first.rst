@@ -87,3 +87,19 @@ A second clean checkout, of commit 9123dee, built and signed off the base
 alone (``make REVISION=base signoff-revision``), since the clean run of
 both revisions takes about 2.5 hours. Its result follows.
 
+It ran the same stage scripts as the signed-off build of commit 97695a6,
+and reproduced its figures at every stage (global route -0.075 ns setup
+and +0.063 ns hold, detailed route -0.211 ns and -0.057 ns, 44 hold delay
+cells). Stage times: placement 190 s, clock tree 236 s, global route 356 s,
+detailed route 1,712 s, ECO rounds 856 s and 453 s, finish and GDS 169 s, views
+191 s. In the sign-off run, at 14 cores, DRC was the longest check at 27
+minutes.
+The project's own checks passed as in section 2, and the sign-off run
+gave::
+
+   SIGNOFF PASS ddc_channel
+
+with setup slack +0.337 ns at the slow corner, hold slack +0.046 ns at the
+fast corner, clock slew 129 ps at typical, power 54.07 mW, static IR drop
+0.104% and cell area 821,638 um2. runs/signoff.csv holds this run's base
+figures and the final revision's of the run of section 1.

@@ -16,3 +16,20 @@ ddc_channel,setup_slack_ns,0.337036
 ddc_channel,synth_cells,36686
 ddc_channel,timed_endpoints,37867
 ddc_channel,wire_length_um,2.87002e+06
+ddc_channel_final,bench_cycles,36625
+ddc_channel_final,bench_latency_cycles,3096
+ddc_channel_final,bench_latency_spread_cycles,0
+ddc_channel_final,bench_pairs_per_cycle,1
+ddc_channel_final,cell_area_um2,875002
+ddc_channel_final,core_area_um2,2.3507e+06
+ddc_channel_final,die_area_um2,2.41965e+06
+ddc_channel_final,excepted_endpoints,1162
+ddc_channel_final,exceptions,16
+ddc_channel_final,hold_slack_ns,0.052462
+ddc_channel_final,max_delays_ns,8.333
+ddc_channel_final,period_ns,8.333
+ddc_channel_final,power_mw,57.1632
+ddc_channel_final,setup_slack_ns,-0.407121
+ddc_channel_final,synth_cells,40135
+ddc_channel_final,timed_endpoints,39821
+ddc_channel_final,wire_length_um,3.03014e+06

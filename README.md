@@ -10,47 +10,79 @@ AXI4-Stream wherever the residual leaves the limits of a scatter-plot noise
 model. An APB port loads the settings and the noise model. The block is one
 flat level in IHP SG13G2 with eight SRAM macros and about 30,000 standard
 cells, built with the project's own Yosys and OpenROAD scripts driven by
-make.
+make. It comes in two revisions with the same outline, pins and macro
+placement: the base revision, and the final revision, which blends each
+pixel's gain and offset with the fit of its nearer neighbour window (the
+patch in `eco/`).
 
-![Placed ddc_channel](doc/images/ddc_channel_placed.png)
+![Routed ddc_channel, base revision](doc/images/ddc_channel_routed.png)
 
-The picture shows the placed base revision: the four histogram macros in
-the two northern rows, the delay ring below them, the line buffer and the
-noise model on the south edge, and the TopMetal1 supply straps.
+The picture shows the routed base revision: the four histogram macros in
+the two northern rows with the histogram channel between them, the delay
+ring below them, the line buffer and the noise model on the south edge, the
+write bus's column in the middle on Metal5, the signal wiring (Metal2 blue,
+Metal3 red, Metal4 and Metal5 green) and the TopMetal1 supply straps.
 
 ## Status
 
-The base RTL is frozen at commit 69fbb3b. From there on an RTL change needs
-a reason from a report, a review finding or a failing test, named in its
-commit, and the plan's section 13 lists those made since.
+Release 1.0 is not reached: the final revision is not signed off.
 
-The base revision is signed off. It was taken from RTL to GDS on the
-fixed outline with the flow's stage scripts, including two ECO rounds on
-the routed database, and the whole `signoff run signoff/ddc_channel.toml` on it gave
-SIGNOFF PASS, both modes at every corner, at commit 97695a6
-(`runs/signoff_first.rst`). The project's own floorplan, scan shift,
-four-state reset and noise-table reset checks pass on the same build, so
-signoff/pending holds no row. The hand-off views other than the GDS,
-netlist, DEF and SPEF (abstract, timing models, pin file) are not built
-yet, and the final RTL drop has not been received.
+The base revision is signed off. A clean checkout of commit 9123dee built
+it to GDS and its hand-off views with `make REVISION=base
+signoff-revision`, and the project's own checks (floorplan, scan shift,
+four-state reset and noise-table reset on the synthesized and the final
+netlist, views against the DEF) and the whole `signoff run
+signoff/ddc_channel.toml` on it gave SIGNOFF PASS, both modes at every
+corner (`runs/release_first.rst`, section 4). The one-piece `make signoff`
+of both revisions at commit b8895d2 had failed the base on clk port skew,
+from a clock-tree change that was then taken out; the base-only run
+reproduces the clock tree and the figures of the earlier signed-off build
+of commit 97695a6. `make signoff` of both revisions has therefore not yet
+passed in one piece.
+
+The final revision was built in the one-piece run of commit b8895d2, in the
+base's outline with the base's pins and macro placement (the sign-off frozen check and
+`scripts/check_macro_match.tcl` pass), and passes the bench, coverage,
+mutants, equivalence, gate-level simulation, DRC, LVS, IR and power
+checks. It is not signed off: setup misses by 0.407 ns at the slow corner
+in one stage of the patch, and the write bus's north stage, which global
+placement put at the south edge, leaves clock-slew and electrical misses
+(`runs/final_first.rst`). These stand in `signoff/pending`. The patch was
+reworked afterwards (commit af78112, +2.47 ns placed slack in every
+interpolation stage) but not yet routed.
+
+The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
+the changes made since, each with its reason.
 
 The following table gives the targets of the statement of work against what
-was measured, with the run that measured each figure.
+was measured, with the run and commit that measured each figure.
 
-| target | required | measured | run |
-|---|---|---|---|
-| pairs per cycle | 1.0, never stalled | 1.0 | bench `+test=workload`, whole sign-off run, commit 97695a6 |
-| pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | bench `+test=workload`, commit 97695a6 |
-| cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24) | 29,918 cells without buffers at synthesis, depth 21 (size check) | whole sign-off run, commit 97695a6 |
-| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.337 ns, extracted, 5% OCV | whole sign-off run, commit 97695a6 |
-| hold at the fast corner | 50 ps uncertainty | hold slack +0.046 ns at the fast corner, extracted | whole sign-off run, commit 97695a6 |
-| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | constrained as specified, met | sign-off sdc and slack checks, commit 97695a6 |
-| modes | func and shift, full scan, clock gating | both modes timed at three corners; 8 chains (1015 or 1016 flops on clk, 225 on pclk) | sign-off, `scripts/scan_shift_check` on the final database |
-| outline | 3:2, 51% utilization, fixed at RTL freeze | 1,905.12 x 1,270.08 um (2,419,655 um2), 51.0% on the final netlist | `scripts/check_floorplan.tcl` on the final database |
-| pin edges and macro rows | as planned | all pass | `scripts/check_floorplan.tcl` on the final database |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | sign-off routing and grid checks |
-| static IR drop | 3% per rail | 0.104% (VSS) and 0.094% (VDD) at the assumed feed points | whole sign-off run, commit 97695a6 |
-| DRC, LVS, antennas | clean | DRC, LVS and antenna checks pass (density left to the chip) | whole sign-off run, commit 97695a6 |
+| target | required | base (commit 9123dee) | final (commit b8895d2) | measured by |
+|---|---|---|---|---|
+| pairs per cycle | 1.0, never stalled | 1.0 | 1.0 | bench `+test=workload` |
+| pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | 3,096, spread 0 | bench `+test=workload` |
+| cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24), final about 8% more | 29,918 without buffers, depth 21 | 32,425 (+8.4%) | synthesis |
+| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.337 ns | setup slack -0.407 ns | sign-off slack check |
+| hold at the fast corner | 50 ps uncertainty | hold slack +0.046 ns | +0.052 ns | sign-off slack check |
+| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew within 0.5 ns | met | sign-off sdc, slack and clocks checks |
+| clock slew | 150 ps at typical (locked) | 129 ps | 458 ps (pending) | sign-off clocks check |
+| modes | func and shift, full scan, clock gating | both modes at three corners, 8 chains | both modes at three corners, 8 chains | sign-off, `scripts/scan_shift_check` |
+| outline | 3:2, 51% (base) and about 55% (final) utilization, never grows | 1,905.12 x 1,270.08 um, 51.0% | same outline, 54.3% | `scripts/check_floorplan.tcl` on the final database |
+| pins and macros | final equal to base | as planned | equal to the base | sign-off frozen check, `scripts/check_macro_match.tcl` |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | sign-off routing and grid checks |
+| static IR drop | 3% per rail | 0.104% | 0.086% | sign-off ir check, assumed feed points |
+| power on the workload | measured | 54.07 mW | 57.16 mW | sign-off power check |
+| DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
+
+Not run, or resting on estimates: DRC ran without the density rules, since
+the chip adds the metal fill; the macros are black boxes in DRC and LVS;
+the IR drop rests on TopMetal2 straps every 100 um feeding the block's
+TopMetal1 (`doc/integration.rst`); the SRAMs are timed with the kit's
+Liberty views at each corner. The mutants check leaves two survivors that
+change no port, answered by assertions in their wrappers
+(`runs/mutant_rules.rst`). The hold repairs behind the fit accumulator's
+clock gate were not removed at their cause: two fixes were tried and
+taken out again (`runs/cts_gate_locality.rst`).
 
 ## Tools
 
@@ -59,7 +91,7 @@ The project needs these installed tools, used where they lie:
 - `signoff` (the project's sign-off command; only SIGNOFF PASS is sign-off),
 - Yosys with read_slang, OpenROAD and OpenSTA,
 - Verilator and Icarus Verilog,
-- KLayout (layout picture),
+- KLayout (layout picture, GDS),
 - Python 3 (standard library only) for the model and the case generator,
 - the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
@@ -69,39 +101,39 @@ The test command is
 
     make test
 
-which `.ci/run` calls. It runs the model's own checks, the bench, coverage
-and mutants through `signoff run signoff/ddc_channel.toml --only
+which `.ci/run` calls. For each revision in turn it runs the model's own
+checks, the bench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database, the project's floorplan check and its
 planted fault, the four-state reset check, the noise-table reset check and
-the scan shift check. It took 8 minutes on this machine at 8 threads.
+the scan shift check. It took 18 minutes on this machine.
 
-`make signoff` builds every stage to GDS (`make gds`), runs the project's
-floorplan, reset, noise-table reset and scan checks on the final database,
-then the whole `signoff run signoff/ddc_channel.toml`. Its stages took
-about 1 h on this machine, 30 min of it detailed routing, and the sign-off
-run 32 min, most of it DRC. It runs outside CI, and has not yet been run
-in one piece from a clean checkout.
-
-Clock skew and insertion at the port registers are judged by the sign-off
-command's clocks check, so the project has no script of its own for them.
+`make signoff` builds both revisions side by side to GDS and their
+hand-off views (`make views`), then runs the project's own checks on each
+final database and netlist (floorplan, four-state reset and noise-table
+reset on both netlists, scan shift, the views against the DEF, and for the
+final revision the macro match with its planted fault) and the whole
+`signoff run` of each. It took 148 minutes in one piece from a clean
+checkout (`runs/release_first.rst`). `make REVISION=final ...` builds any
+stage of the final revision under `build/ddc_channel_final/`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `ddc_channel.sv` is the top |
-| `model/` | bit-exact, cycle-exact reference model at the ports, with its checks |
-| `tb/`, `tests/cases/` | self-checking bench and the cases that `tests/cases/generate.py` writes from the model |
+| `rtl/` | SystemVerilog of the base revision, one module per file; `ddc_channel.sv` is the top |
+| `eco/` | the final revision as a patch to `rtl/`, applied by make to a copy under `build/` |
+| `model/` | bit-exact, cycle-exact reference model at the ports, for both revisions, with its checks |
+| `tb/`, `tests/cases/` | self-checking bench and the cases that `tests/cases/generate.py` writes from the model (`tests/cases/final/` for the final revision) |
 | `tests/reset/`, `tests/scan/`, `tests/faults/` | benches of the reset and scan checks, and planted faults |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | one Tcl script per stage, settings by stage |
-| `scripts/` | the project's own checks: floorplan, reset, noise-table reset, scan |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | one Tcl script per stage, settings by stage, the hand-off views |
+| `scripts/` | the project's own checks: floorplan, reset, noise-table reset, scan, views, macro match |
+| `signoff/` | sign-off configuration of each revision, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run records |
+| `runs/` | run records, the run table and the sign-off figures |
 
 `make synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`,
-`eco`, `final` and `gds` build the stages under
+`eco`, `final`, `gds` and `views` build the stages under
 `build/ddc_channel/`, each from the checkpoint before it, and a stage is
 rebuilt only when the content of one of its inputs changed.
