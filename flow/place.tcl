@@ -35,8 +35,86 @@ foreach inst [$block getInsts] {
 set density [expr {min(1.0, $padded_area / $row_area + $density_margin)}]
 puts [format "placement density %.3f" $density]
 
+# ============================================================================
+# Write bus stages
+# ============================================================================
+# The bus's south stage takes its inputs at the south pins and its north
+# stage drives the north pins. Global placement weighs the 1,200 um wire
+# between the stages against the short wires to the pins, and can put a
+# whole stage at the wrong edge. Each stage is therefore stacked in the
+# column beside its own edge before global placement, in the order of its
+# pins, and held there through global placement. Detailed placement may
+# then move them by a few sites for the padding. The step is taken where
+# stack_write_bus is set (settings.tcl).
+proc stage_registers {port_pattern side} {
+    set registers {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {![string match $port_pattern [$term getName]]} continue
+        set box [$term getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach pin [[$term getNet] getITerms] {
+            set inst [$pin getInst]
+            if {[[$inst getMaster] isSequential] && ($side eq "south") == [$pin isInputSignal]} {
+                lappend registers [list $inst $pin_x]
+            }
+        }
+    }
+    return [lsort -integer -index 1 $registers]
+}
+
+proc stack_at_edge {registers side} {
+    set x0 [lindex $registers 0 1]
+    set x1 [lindex $registers end 1]
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $x0 && [$box xMax] >= $x1} {
+            lappend rows $row
+        }
+    }
+    set rows [lsort -integer -command {apply {{a b} {
+        expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}
+    }}} $rows]
+    if {$side eq "north"} {
+        set rows [lreverse $rows]
+    }
+    set site_width [[[lindex $rows 0] getSite] getWidth]
+    set row_index 0
+    set x $x1
+    foreach item $registers {
+        set inst [lindex $item 0]
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > $x1} {
+            set row [lindex $rows $row_index]
+            incr row_index
+            lassign [$row getOrigin] row_x row_y
+            set x [expr {$row_x + int(ceil(($x0 - $row_x) / double($site_width))) * $site_width}]
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $width}]
+    }
+    puts "write bus $side stage: [llength $registers] registers in $row_index rows"
+}
+
+set stacked {}
+if {$stack_write_bus} {
+    foreach {ports side} {dmw_in_* south dmw_out_* north} {
+        set registers [stage_registers $ports $side]
+        if {[llength $registers] == 0} {
+            error "write bus $side stage: no registers on $ports"
+        }
+        stack_at_edge $registers $side
+        lappend stacked {*}[lmap item $registers {lindex $item 0}]
+    }
+}
+
 global_placement -density $density -timing_driven -routability_driven \
     -pad_left $place_padding -pad_right $place_padding
+foreach inst $stacked {
+    $inst setPlacementStatus PLACED
+}
 write_db $build_dir/4_1_global.odb
 
 # ============================================================================

@@ -159,3 +159,10 @@ set place_padding   1
 set max_fanout      8
 set density_margin  0.05
 set layer_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# The write bus's south and north register stages are stacked beside their
+# own pins before global placement in the final revision, where global
+# placement had put the whole north stage at the south edge. The base
+# revision was signed off with global placement deciding them, which put
+# them beside their pins, and is rebuilt unchanged.
+set stack_write_bus [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"}]
