@@ -19,15 +19,15 @@ BACKEND_COMMON := flow/views.tcl constraints/$(DESIGN)_func.sdc constraints/$(DE
 # ============================================================================
 # Stages
 # ============================================================================
-$(BUILD_DIR)/5_cts.odb: $(call sum,$(BUILD_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON)) \
+$(BUILD_DIR)/5_cts.odb: $(call sum,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clock_regions.tcl $(BACKEND_COMMON)) \
                         $(call settings,placement) $(call backend_settings,clock)
 	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD_DIR)/5_1_groute.odb: $(call sum,$(BUILD_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON)) \
+$(BUILD_DIR)/5_1_groute.odb: $(call sum,$(BUILD_DIR)/5_cts.odb flow/route.tcl flow/clock_regions.tcl $(BACKEND_COMMON)) \
                              $(call settings,placement) $(call backend_settings,routing)
 	$(call run,5_1_groute,ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/5_2_route.odb: $(call sum,$(BUILD_DIR)/5_1_groute.odb flow/route.tcl $(BACKEND_COMMON)) \
+$(BUILD_DIR)/5_2_route.odb: $(call sum,$(BUILD_DIR)/5_1_groute.odb flow/route.tcl flow/clock_regions.tcl $(BACKEND_COMMON)) \
                             $(call settings,placement) $(call backend_settings,routing)
 	$(call run,5_2_route,ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl)
 

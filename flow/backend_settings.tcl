@@ -43,6 +43,13 @@ set tap_charge           0.0001
 # ============================================================================
 # Routing
 # ============================================================================
+# The final revision balances the regional clock trees again on global
+# routes, where its western strip's registers came out 0.55 ns ahead of the
+# histogram channel's, in steps of one trunk buffer (ns). The base revision
+# was signed off without the step and is rebuilt unchanged.
+set route_region_balance [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"}]
+set route_delay_step     0.10
+
 # Global routing capacity held back on each layer, from the congestion map
 set route_layer_adjust {Metal2 0.30 Metal3 0.30 Metal4 0.10 Metal5 0.20}
 

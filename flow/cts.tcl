@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/backend_settings.tcl
 source $flow_dir/views.tcl
+source $flow_dir/clock_regions.tcl
 
 read_db $build_dir/4_place.odb
 apply_cell_settings
@@ -16,29 +17,6 @@ set clock_net   [[$block findBTerm clk] getNet]
 set pclock_net  [[$block findBTerm pclk] getNet]
 set trunk_cell  [[ord::get_db] findMaster $cts_trunk_buffer]
 set root_cell   [[ord::get_db] findMaster $cts_root_buffer]
-set gate_master sg13g2_slgcp_1
-
-proc um {value} {
-    return [expr {$value / 1e3}]
-}
-
-proc place_at {inst x y} {
-    $inst setLocation [expr {round($x * 1e3)}] [expr {round($y * 1e3)}]
-    $inst setPlacementStatus PLACED
-}
-
-# New nets never share a name with an instance, since a parasitics file
-# would read the net's inner nodes as pins of the instance.
-proc clock_net_named {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-proc pin_location {pin} {
-    set box [$pin getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 
 proc centroid {points} {
     set x 0.0
@@ -48,16 +26,6 @@ proc centroid {points} {
         set y [expr {$y + [lindex $point 1]}]
     }
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
-proc loads_of {net} {
-    set loads {}
-    foreach pin [$net getITerms] {
-        if {[$pin isInputSignal]} {
-            lappend loads $pin
-        }
-    }
-    return $loads
 }
 
 # ============================================================================
@@ -339,89 +307,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
-# Arrivals
-# ============================================================================
-proc arrival_ns {pin} {
-    sta::worst_slack_cmd max
-    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    set times [::clock_arrival::at_vertex $vertex rise 1]
-    return [sta::time_sta_ui [dict get $times clk slow]]
-}
-
-# Register clock pins below a net, through buffers only
-proc registers_below {net} {
-    set registers {}
-    set queue [list $net]
-    for {set head 0} {$head < [llength $queue]} {incr head} {
-        foreach pin [loads_of [lindex $queue $head]] {
-            set inst [$pin getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                set next [[$inst findITerm X] getNet]
-                if {$next ne "NULL"} {
-                    lappend queue $next
-                }
-            } elseif {$master ne $::gate_master} {
-                lappend registers $pin
-            }
-        }
-    }
-    return $registers
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [arrival_ns $pin]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-# ============================================================================
 # Region balance
 # ============================================================================
 # The regions' trees differ in depth and their trunks in length. Buffers in
 # front of the earlier roots bring every region's mean to the latest one.
 # The first round stops short of the target and the second, after the
 # buffers are legal, makes up the rest.
-proc region_means {} {
-    set means [dict create]
-    dict for {region root} $::region_roots {
-        dict set means $region [mean_arrival [registers_below [[$root findITerm X] getNet]]]
-    }
-    return $means
-}
-
-set delay_buffers [dict create]
 foreach round {short full} {
-    set means [region_means]
+    set means [region_means $region_roots]
     set register_mean [tcl::mathfunc::max {*}[dict values $means]]
     dict for {region root} $region_roots {
-        set input [$root findITerm A]
         set missing [expr {($register_mean - [dict get $means $region]) / $cts_delay_step}]
         set count [expr {int($round eq "short" ? floor($missing) : round($missing))}]
         if {$count < 1} continue
-        set source [$input getNet]
-        $input disconnect
-        lassign [pin_location $input] x y
-        for {set index 0} {$index < $count} {incr index} {
-            dict incr delay_buffers $region
-            set name "clock_delay_${region}_[dict get $delay_buffers $region]"
-            set buffer [odb::dbInst_create $block $trunk_cell ${name}_buffer]
-            [$buffer findITerm A] connect $source
-            set source [clock_net_named $name]
-            [$buffer findITerm X] connect $source
-            place_at $buffer $x $y
-        }
-        $input connect $source
+        delay_region $region $root $count
         puts [format "region %-12s %6.3f ns early, %d delay buffers" $region \
             [expr {$missing * $cts_delay_step}] $count]
     }
     detailed_placement
     estimate_parasitics -placement
 }
-set register_mean [tcl::mathfunc::max {*}[dict values [region_means]]]
+set register_mean [tcl::mathfunc::max {*}[dict values [region_means $region_roots]]]
 
 # ============================================================================
 # Gates and macros tapped early

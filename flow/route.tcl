@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/backend_settings.tcl
 source $flow_dir/views.tcl
+source $flow_dir/clock_regions.tcl
 
 set step $::env(ROUTE_STEP)
 read_db $build_dir/[dict get {global 5_cts detailed 5_1_groute} $step].odb
@@ -71,6 +72,66 @@ proc repair_on_routes {} {
     set_case_analysis 0 [get_ports $::scan_enable_port]
 }
 
+# The tree step balanced the regions' mean register arrivals on placement
+# estimates. On global routes the long channels' trees come out later than
+# the compact strips'. Buffers in front of the earlier roots bring every
+# region's mean to the latest one again, in a short and a full round like
+# the tree step's, and the means are reported. The buffers go in through
+# the resizer inside an incremental route, since nets edited in the
+# database directly left the parasitics estimator inconsistent for the
+# repair that follows (EST-0104).
+proc delay_region_on_routes {region root count} {
+    set block [ord::get_db_block]
+    lassign [pin_location [$root findITerm A]] x y
+    set number 0
+    for {set index 0} {$index < $count} {incr index} {
+        while {[$block findInst "clock_delay_${region}_[incr number]_buffer"] ne "NULL"} {}
+        insert_buffer -buffer_cell $::cts_trunk_buffer -load_pins [get_pins [$root getName]/A] \
+            -location [list $x $y] \
+            -buffer_name clock_delay_${region}_${number}_buffer -net_name clock_delay_${region}_$number
+        [[$root findITerm A] getNet] setSigType CLOCK
+    }
+}
+
+proc balance_regions_on_routes {} {
+    set roots [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clock_root_(.+)$} [$inst getName] -> region]} {
+            dict set roots $region $inst
+        }
+    }
+    if {[dict size $roots] == 0} {
+        error "no regional clock roots (clock_root_*) in the database"
+    }
+    # The resizer legalizes each buffer it inserts, and the legalizer stops
+    # on a division by zero until it has run once in the session. The
+    # placement is legal, so this moves nothing.
+    detailed_placement
+    set fp [open $::report_dir/5_1_groute_regions.txt w]
+    foreach round {short full} {
+        set means [region_means $roots 1]
+        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        global_route -start_incremental
+        dict for {region root} $roots {
+            set missing [expr {($latest - [dict get $means $region]) / $::route_delay_step}]
+            set count [expr {max(0, int($round eq "short" ? floor($missing) : round($missing)))}]
+            puts $fp [format "%-6s %-12s mean %6.3f ns, %2d delay buffers" $round $region \
+                [dict get $means $region] $count]
+            if {$count > 0} {
+                delay_region_on_routes $region $root $count
+            }
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    dict for {region mean} [region_means $roots 1] {
+        puts $fp [format "%-6s %-12s mean %6.3f ns" after $region $mean]
+    }
+    close $fp
+    puts [read [open $::report_dir/5_1_groute_regions.txt]]
+}
+
 proc route_in_detail {} {
     detailed_route \
         -droute_end_iter $::route_iterations \
@@ -86,6 +147,10 @@ if {$step eq "global"} {
     global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
     estimate_parasitics -global_routing
     report_stage 5_1_groute_unrepaired
+
+    if {$route_region_balance} {
+        balance_regions_on_routes
+    }
 
     # ========================================================================
     # Repair on routed wires
