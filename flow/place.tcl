@@ -129,8 +129,10 @@ source $flow_dir/scan_stitch.tcl
 # ============================================================================
 # The repair below skips nets under case analysis and strings scan_en's
 # 7,000 loads into one long chain. A tree is built here instead: the loads
-# are split in halves across their wider spread until at most eight remain,
-# each group gets a buffer at its centre, and so on up to the port.
+# are split in halves across their wider spread until no more remain than
+# the level's fanout, each group gets a buffer at its centre, and so on up
+# to the port. The fanout and the buffer of each level, from the registers
+# up, are scan_tree_fanout and scan_tree_buffers (settings.tcl).
 proc split_groups {items limit} {
     if {[llength $items] <= $limit} {
         return [list $items]
@@ -145,7 +147,11 @@ proc split_groups {items limit} {
                    [split_groups [lrange $sorted $half end] $limit]]
 }
 
-proc build_fanout_tree {net master limit} {
+proc level_setting {values level} {
+    return [lindex $values [expr {min($level, [llength $values] - 1)}]]
+}
+
+proc build_fanout_tree {net masters limits} {
     set block [ord::get_db_block]
     set loads {}
     foreach pin [$net getITerms] {
@@ -155,7 +161,11 @@ proc build_fanout_tree {net master limit} {
         }
     }
     set count 0
-    while {[llength $loads] > $limit} {
+    set level 0
+    while {[llength $loads] > [level_setting $limits $level]} {
+        set limit [level_setting $limits $level]
+        set master [[ord::get_db] findMaster [level_setting $masters $level]]
+        incr level
         set next {}
         foreach group [split_groups $loads $limit] {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
@@ -182,7 +192,7 @@ proc build_fanout_tree {net master limit} {
 }
 
 set tree_buffers [build_fanout_tree [$block findNet $scan_enable_port] \
-    [[ord::get_db] findMaster sg13g2_buf_4] $max_fanout]
+    $scan_tree_buffers $scan_tree_fanout]
 puts "scan enable tree: $tree_buffers buffers"
 
 # ============================================================================

@@ -166,3 +166,22 @@ set layer_adjust    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # revision was signed off with global placement deciding them, which put
 # them beside their pins, and is rebuilt unchanged.
 set stack_write_bus [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"}]
+
+# The scan enable tree's loads per buffer and its buffers, by level from
+# the registers up, the last entry serving every level above. Antenna
+# repair puts diodes on the tree's long nets above the registers, and a net
+# with eight loads and a diode then broke the fanout limit of 8: the repair
+# after routing split it behind an sg13g2_buf_1 sized without the new net's
+# wire, whose input slews reached 1.77 ns in the base and 2.89 ns in the
+# final revision's first routed run (limit 2.51 ns). The final revision
+# therefore leaves room for two diodes on every net above the registers,
+# and drives the third level with sg13g2_buf_8 and those above, which span
+# half the core, with sg13g2_buf_16. The base was signed off with eight
+# loads and sg13g2_buf_4 throughout and is rebuilt unchanged.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set scan_tree_fanout  {8 6}
+    set scan_tree_buffers {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+} else {
+    set scan_tree_fanout  $max_fanout
+    set scan_tree_buffers {sg13g2_buf_4}
+}
