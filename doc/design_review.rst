@@ -20,7 +20,8 @@ DR-16 to DR-22 came from a review of the final revision's change (section
 in it, before the patch was written. The run names below are the
 testbench runs (``+test=NAME``, on both revisions unless a revision is
 named) and the flow runs that cover each finding. DR-23 and DR-24 came
-from the first clean sign-off run of both revisions.
+from the first clean sign-off run of both revisions, DR-25 and DR-26 from
+the final revision's second implementation.
 
 2 Findings
 ==========
@@ -303,13 +304,14 @@ queue rules added.
        drives, which failed output capacitance, the slew of the clock
        buffers added on its gated tree, and the clock slew at typical. In
        the base the stage stood north by chance.
-     - Each stage is to be stacked beside its own edge in the column, in
-       pin order, before global placement. Tried on the final revision's
-       placement (all 128 north registers then at the north edge); it
-       changes the base's placement too and goes in with the next run of
-       both revisions.
-     - Sign-off electrical and clocks checks of the final revision (open,
-       signoff/pending)
+     - In the final revision each stage is stacked beside its own edge in
+       the column, in pin order, before global placement (flow setting
+       stack_write_bus). The base revision, whose stages global placement
+       put beside their pins, was signed off without the step and is
+       rebuilt unchanged.
+     - Placement log of the final revision (both stages beside their
+       pins) and its sign-off electrical and clocks checks
+       (runs/final_second.rst)
    * - DR-24
      - moderate
      - Tapping every clock gate within 150 um of it, to shorten the gated
@@ -320,3 +322,34 @@ queue rules added.
      - The local taps were taken out again (commit 9123dee).
      - Sign-off clocks check (port_skew) of the base revision,
        runs/release_first.rst
+   * - DR-25
+     - serious
+     - The clock-tree step balances the regional trees' mean register
+       arrivals on placement estimates. On global routes the final
+       revision's western strip came out 0.55 ns ahead of the histogram
+       channel. Registers there drive the histogram SRAMs' inputs, whose
+       hold time at the slow corner is 0.69 ns, and hold repair put 748
+       delay cells in, some on the increment chain that also feeds a
+       register in the channel, which then missed setup by 0.60 ns at
+       global routing.
+     - In the final revision the global-route step measures each region's
+       mean register arrival on the global routes and puts trunk buffers
+       in front of the earlier roots (flow setting route_region_balance).
+       The base was signed off without the step and is rebuilt unchanged.
+     - Region report of the final revision's global-route step and its
+       sign-off slack and clocks checks (runs/final_second.rst)
+   * - DR-26
+     - moderate
+     - Antenna repair puts diodes on the scan enable tree's long nets, so
+       a tree net with eight loads then has nine against the fanout limit
+       of 8. The repair after routing split such nets behind
+       sg13g2_buf_1 cells sized without their new wires: input slews of
+       1.77 ns in the base and 2.89 ns in the final revision's first
+       routed run, against the cells' limit of 2.51 ns.
+     - In the final revision every tree net above the registers takes at
+       most six loads, leaving room for two diodes, and the upper levels
+       are driven by sg13g2_buf_8 and sg13g2_buf_16 (flow settings
+       scan_tree_fanout and scan_tree_buffers). The base passes with its
+       1.77 ns and is rebuilt unchanged.
+     - Sign-off electrical check of the final revision
+       (runs/final_second.rst)
