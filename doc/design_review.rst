@@ -21,7 +21,7 @@ in it, before the patch was written. The run names below are the
 testbench runs (``+test=NAME``, on both revisions unless a revision is
 named) and the flow runs that cover each finding. DR-23 and DR-24 came
 from the first clean sign-off run of both revisions, DR-25 and DR-26 from
-the final revision's second implementation.
+the final revision's second implementation, DR-27 from its clean run.
 
 2 Findings
 ==========
@@ -310,8 +310,8 @@ queue rules added.
        put beside their pins, was signed off without the step and is
        rebuilt unchanged.
      - Placement log of the final revision (both stages beside their
-       pins) and its sign-off electrical and clocks checks
-       (runs/final_second.rst)
+       pins, runs/final_second.rst) and its sign-off electrical check,
+       which passes (runs/release_second.rst)
    * - DR-24
      - moderate
      - Tapping every clock gate within 150 um of it, to shorten the gated
@@ -336,8 +336,9 @@ queue rules added.
        mean register arrival on the global routes and puts trunk buffers
        in front of the earlier roots (flow setting route_region_balance).
        The base was signed off without the step and is rebuilt unchanged.
-     - Region report of the final revision's global-route step and its
-       sign-off slack and clocks checks (runs/final_second.rst)
+     - Region report of the final revision's global-route step
+       (runs/final_second.rst); its sign-off slack check still misses by
+       7.6 ps on another path (runs/release_second.rst)
    * - DR-26
      - moderate
      - Antenna repair puts diodes on the scan enable tree's long nets, so
@@ -351,5 +352,19 @@ queue rules added.
        are driven by sg13g2_buf_8 and sg13g2_buf_16 (flow settings
        scan_tree_fanout and scan_tree_buffers). The base passes with its
        1.77 ns and is rebuilt unchanged.
-     - Sign-off electrical check of the final revision
-       (runs/final_second.rst)
+     - Sign-off electrical check of the final revision, which passes in
+       the clean run of commit 790b4a2 (runs/release_second.rst)
+   * - DR-27
+     - moderate
+     - The scan chains are stitched by location, and each chain's last
+       flop drives its scan_out pin in function mode too. In the final
+       revision chains 0 and 4 end on data registers
+       (u_registration.current_left[1], u_delay_line.unpack_word[57]),
+       which stay unknown after reset when the data inputs are unknown,
+       so the four-state reset check of the final netlist fails on
+       scan_out. The base's chains end on registers that reset makes
+       known, by the same stitching, not by rule.
+     - Open: end each chain on a flop that the four-state simulation of
+       the synthesized netlist shows known after reset.
+     - scripts/reset_xcheck on the final netlist (fails in the clean run
+       of commit 790b4a2, runs/release_second.rst)

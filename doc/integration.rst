@@ -368,7 +368,8 @@ floorplan, the supply feed and the four instances therefore do not change
 when the final revision replaces the base.
 
 The following table lists what differs between them. Figures come from the
-clean ``make signoff`` recorded in runs/release_first.rst.
+clean ``make signoff`` of commit 790b4a2 recorded in
+runs/release_second.rst.
 
 .. list-table::
    :header-rows: 1
@@ -385,16 +386,21 @@ clean ``make signoff`` recorded in runs/release_first.rst.
      - 3,096 cycles
    * - cells without buffers, utilization
      - 29,918, 51.0%
-     - 32,425, 54.3%
+     - 32,714, 54.9%
    * - clk to evt_tvalid in the timing model, smallest load
-     - 3.137, 1.942 and 1.287 ns (slow, typical, fast)
-     - 3.200, 1.991 and 1.325 ns
+     - 3.086, 1.920 and 1.278 ns (slow, typical, fast)
+     - 3.703, 2.290 and 1.509 ns
+   * - clk insertion delay in the timing model, max, slow
+     - 2.872 ns
+     - 3.035 ns
    * - power on the workload
      - 54.07 mW
-     - 57.16 mW
+     - 58.78 mW
    * - sign-off
-     - signed off (commit 9123dee)
-     - not signed off (runs/final_first.rst)
+     - signed off (commit 790b4a2)
+     - not signed off: setup -7.6 ps, clock slew 431 ps at typical, and
+       scan_out unknown in the four-state reset check
+       (runs/release_second.rst)
 
 The final revision's timing models, like all its views, come from a
 database that misses setup at the slow corner, so they are for floorplan

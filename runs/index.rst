@@ -36,4 +36,9 @@ clean signoff, base      final   +0.079    0          +0.049     0         0    
 clean signoff, final     final   -0.407    -0.772     +0.052     0         0      875,002       final_first.rst
 final, products in 2     place   +0.268    0          -0.275                                    final_first.rst
 base only, 9123dee       final   +0.337    0          +0.046     0         0      821,638       release_first.rst
+final, bus stacked       groute  -0.603    -0.862     +0.051     0                              final_second.rst
+final, regions again     groute  -0.143    -0.143     +0.058     0                              final_second.rst
+final, scan tree         groute  -0.102    -0.110     +0.079     0                              final_second.rst
+clean signoff 2, base    final   +0.337    0          +0.046     0         0      821,638       release_second.rst
+clean signoff 2, final   final   -0.0076   -0.0076    +0.046     0         0      892,313       release_second.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

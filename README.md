@@ -25,53 +25,61 @@ Metal3 red, Metal4 and Metal5 green) and the TopMetal1 supply straps.
 
 ## Status
 
-Release 1.0 is not reached: the final revision is not signed off.
+Release 1.0 is not reached: the final revision is not signed off, and
+`make signoff` of both revisions does not yet pass in one piece.
 
-The base revision is signed off. A clean checkout of commit 9123dee built
-it to GDS and its hand-off views with `make REVISION=base
-signoff-revision`, and the project's own checks (floorplan, scan shift,
-four-state reset and noise-table reset on the synthesized and the final
-netlist, views against the DEF) and the whole `signoff run
-signoff/ddc_channel.toml` on it gave SIGNOFF PASS, both modes at every
-corner (`runs/release_first.rst`, section 4). The one-piece `make signoff`
-of both revisions at commit b8895d2 had failed the base on clk port skew,
-from a clock-tree change that was then taken out; the base-only run
-reproduces the clock tree and the figures of the earlier signed-off build
-of commit 97695a6. `make signoff` of both revisions has therefore not yet
-passed in one piece.
+The base revision is signed off. The clean `make signoff` of commit
+790b4a2 built both revisions to GDS and their hand-off views, ran the
+project's own checks (floorplan, four-state reset and noise-table reset on
+the synthesized and the final netlist, scan shift, views against the DEF)
+and the whole `signoff run signoff/ddc_channel.toml` on the base, which
+gave SIGNOFF PASS, both modes at every corner, with the same figures as
+the signed-off builds of commits 97695a6 and 9123dee
+(`runs/release_second.rst`).
 
-The final revision was built in the one-piece run of commit b8895d2, in the
-base's outline with the base's pins and macro placement (the sign-off frozen check and
-`scripts/check_macro_match.tcl` pass), and passes the bench, coverage,
-mutants, equivalence, gate-level simulation, DRC, LVS, IR and power
-checks. It is not signed off: setup misses by 0.407 ns at the slow corner
-in one stage of the patch, and the write bus's north stage, which global
-placement put at the south edge, leaves clock-slew and electrical misses
-(`runs/final_first.rst`). These stand in `signoff/pending`. The patch was
-reworked afterwards (commit af78112, +2.47 ns placed slack in every
-interpolation stage) but not yet routed.
+The final revision was built in the same run, in the base's outline with
+the base's pins and macro placement (the sign-off frozen check and
+`scripts/check_macro_match.tcl` pass). Its four-state reset check on the
+final netlist fails, because two scan chains end on data registers whose
+scan_out stays unknown in function mode (DR-27 in
+`doc/design_review.rst`), so make stopped the final revision there; its
+remaining own checks and its `signoff run` were then run by hand on the
+same databases. Sign-off gave SIGNOFF FAIL: setup misses by 7.6 ps on one
+endpoint of the fit solver at the slow corner, and 18 fit-bank clock pins
+see up to 431 ps of slew at typical behind clock-wire buffers of the ECO;
+both stand in `signoff/pending` with their causes. The electrical check
+failed only on that file's stale row for the first run's misses, which
+are gone and whose row was then removed. Bench, coverage, mutants,
+equivalence, gate-level simulation, DRC, LVS, IR, power and hold pass.
+The misses were met in the second implementation of the final revision
+(the first, at commit b8895d2, missed setup by 0.407 ns in the patch and
+clock slew by the write bus's placement, `runs/final_first.rst`), so
+neither has had three attempts, and the release waits for a third run.
 
 The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
 the changes made since, each with its reason.
 
-The following table gives the targets of the statement of work against what
-was measured, with the run and commit that measured each figure.
+The following table gives the targets of the statement of work against
+what was measured. Every figure comes from the clean `make signoff` of
+commit 790b4a2 (`runs/release_second.rst`); the final revision's sign-off
+run in it was started by hand, as above.
 
-| target | required | base (commit 9123dee) | final (commit b8895d2) | measured by |
+| target | required | base (commit 790b4a2) | final (commit 790b4a2) | measured by |
 |---|---|---|---|---|
 | pairs per cycle | 1.0, never stalled | 1.0 | 1.0 | bench `+test=workload` |
 | pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | 3,096, spread 0 | bench `+test=workload` |
-| cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24), final about 8% more | 29,918 without buffers, depth 21 | 32,425 (+8.4%) | synthesis |
-| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.337 ns | setup slack -0.407 ns | sign-off slack check |
-| hold at the fast corner | 50 ps uncertainty | hold slack +0.046 ns | +0.052 ns | sign-off slack check |
-| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew within 0.5 ns | met | sign-off sdc, slack and clocks checks |
-| clock slew | 150 ps at typical (locked) | 129 ps | 458 ps (pending) | sign-off clocks check |
+| cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24), final about 8% more | 29,918 without buffers, depth 21 | 32,714 (+9.3%) | sign-off size check |
+| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.337 ns | setup slack -0.0076 ns, 1 endpoint (pending) | sign-off slack check |
+| hold at the fast corner | 50 ps uncertainty | hold slack +0.046 ns | +0.046 ns | sign-off slack check |
+| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew 0.340 ns of 0.5 | met, port skew 0.265 ns | sign-off sdc, slack and clocks checks |
+| clock slew | 150 ps at typical (locked) | 129 ps | 431 ps on 18 pins (pending) | sign-off clocks check |
 | modes | func and shift, full scan, clock gating | both modes at three corners, 8 chains | both modes at three corners, 8 chains | sign-off, `scripts/scan_shift_check` |
-| outline | 3:2, 51% (base) and about 55% (final) utilization, never grows | 1,905.12 x 1,270.08 um, 51.0% | same outline, 54.3% | `scripts/check_floorplan.tcl` on the final database |
+| reset | no control output unknown after reset | met on both netlists | met on the synthesized netlist; scan_out unknown on the final netlist (DR-27) | `scripts/reset_xcheck` |
+| outline | 3:2, 51% (base) and about 55% (final) utilization, never grows | 1,905.12 x 1,270.08 um, 51.0% | same outline, 54.9% | `scripts/check_floorplan.tcl` on the final database |
 | pins and macros | final equal to base | as planned | equal to the base | sign-off frozen check, `scripts/check_macro_match.tcl` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | sign-off routing and grid checks |
-| static IR drop | 3% per rail | 0.104% | 0.086% | sign-off ir check, assumed feed points |
-| power on the workload | measured | 54.07 mW | 57.16 mW | sign-off power check |
+| static IR drop | 3% per rail | 0.104% | 0.136% | sign-off ir check, assumed feed points |
+| power on the workload | measured | 54.07 mW | 58.78 mW | sign-off power check |
 | DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
 
 Not run, or resting on estimates: DRC ran without the density rules, since
@@ -106,15 +114,19 @@ checks, the bench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database, the project's floorplan check and its
 planted fault, the four-state reset check, the noise-table reset check and
-the scan shift check. It took 18 minutes on this machine.
+the scan shift check. It took 25 minutes on this machine, beside a
+run of `make signoff`.
 
 `make signoff` builds both revisions side by side to GDS and their
 hand-off views (`make views`), then runs the project's own checks on each
 final database and netlist (floorplan, four-state reset and noise-table
 reset on both netlists, scan shift, the views against the DEF, and for the
 final revision the macro match with its planted fault) and the whole
-`signoff run` of each. It took 148 minutes in one piece from a clean
-checkout (`runs/release_first.rst`). `make REVISION=final ...` builds any
+`signoff run` of each; a failing own check stops its revision before
+its `signoff run`. It took 148 minutes from a clean checkout at commit
+b8895d2 (`runs/release_first.rst`) and 147 at commit 790b4a2, where
+the final revision stopped at its four-state reset check
+(`runs/release_second.rst`). `make REVISION=final ...` builds any
 stage of the final revision under `build/ddc_channel_final/`.
 
 ## Layout of the repository
