@@ -51,10 +51,12 @@ both stand in `signoff/pending` with their causes. The electrical check
 failed only on that file's stale row for the first run's misses, which
 are gone and whose row was then removed. Bench, coverage, mutants,
 equivalence, gate-level simulation, DRC, LVS, IR, power and hold pass.
-The misses were met in the second implementation of the final revision
-(the first, at commit b8895d2, missed setup by 0.407 ns in the patch and
-clock slew by the write bus's placement, `runs/final_first.rst`), so
-neither has had three attempts, and the release waits for a third run.
+This is the final revision's second implementation. The first, at
+commit b8895d2, missed setup by 0.407 ns in the patch and clock slew
+through the write bus's placement (`runs/final_first.rst`); both causes
+were fixed, and the new misses have other causes. No target has yet been
+missed after three attempts, so the release waits for the next run, whose
+fixes `runs/release_second.rst` lists.
 
 The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
 the changes made since, each with its reason.
