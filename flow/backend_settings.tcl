@@ -76,6 +76,15 @@ set antenna_rounds       3
 # Repair on the extracted routed wires. New nets carry no parasitics until
 # the final extraction, so the margins stand in for their wires.
 set eco_setup_margin     0.05
+# In the final revision's clean run the second round's repair reached
+# +0.065 ns on the fit solver's worst path on its own estimate, and the
+# path came out at -0.214 ns once routed and extracted, since its wires of
+# up to 0.3 pF changed with the resized drivers. The final revision
+# therefore repairs to a margin beyond that gap. The base was signed off
+# at 0.05 ns and is rebuilt unchanged.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set eco_setup_margin 0.30
+}
 set eco_hold_margin      0.03
 set eco_slew_margin      10
 set eco_cap_margin       10
@@ -89,6 +98,20 @@ set eco_hold_setup_reserve 1.0
 # the histogram channel reached 245 ps of slew at the typical corner.
 set eco_clock_wire_length 500
 set eco_clock_round      5_3_eco
+
+# Buffers barred from the ECO rounds' repairs. New nets carry no wire
+# until the final extraction, so the resizer picks the smallest buffer for
+# them: in the final revision's clean run an sg13g2_buf_1 of the long
+# clock wire repair drove 360 um of a fit-bank leaf net (431 ps of slew at
+# typical, limit 150 ps), and in a repair from its routed database a
+# fanout sg13g2_buf_1 drove 0.27 pF (1.05 ns) on the fit solver's clock
+# gate enable. The base was signed off with every buffer allowed and is
+# rebuilt unchanged.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+} else {
+    set eco_dont_use {}
+}
 
 # ============================================================================
 # Finish

@@ -219,10 +219,14 @@ proc mend_hold {stage} {
 # ============================================================================
 # In the first round, clock wires longer than the limit get buffers of
 # their own, since a leaf net across a channel breaks the clock slew limit.
+# Every repair of the round leaves out the buffers in eco_dont_use.
 # Later rounds leave the tree alone: its new nets carry no parasitics, and
 # hold behind them would be judged on clocks that read too early. scan_en
 # is left free, so that shift paths get hold repair too.
 global_route -start_incremental
+if {[llength $eco_dont_use]} {
+    set_dont_use $eco_dont_use
+}
 if {$eco_out eq $eco_clock_round} {
     repair_clock_nets -max_wire_length $eco_clock_wire_length
 }
