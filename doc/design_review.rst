@@ -21,7 +21,8 @@ in it, before the patch was written. The run names below are the
 testbench runs (``+test=NAME``, on both revisions unless a revision is
 named) and the flow runs that cover each finding. DR-23 and DR-24 came
 from the first clean sign-off run of both revisions, DR-25 and DR-26 from
-the final revision's second implementation, DR-27 from its clean run.
+the final revision's second implementation, DR-27 and DR-28 from its
+clean run.
 
 2 Findings
 ==========
@@ -368,3 +369,19 @@ queue rules added.
        the synthesized netlist shows known after reset.
      - scripts/reset_xcheck on the final netlist (fails in the clean run
        of commit 790b4a2, runs/release_second.rst)
+   * - DR-28
+     - moderate
+     - In the ECO rounds new nets carry no wire until the final
+       extraction, so the resizer buffers them with sg13g2_buf_1. In the
+       final revision's clean run such a buffer drove 360 um of a
+       fit-bank leaf clock net (431 ps of slew at typical, limit 150 ps),
+       and in a rerun a fanout buffer drove 0.27 pF on the fit solver's
+       clock gate enable (setup -0.315 ns).
+     - The final revision's ECO rounds bar sg13g2_buf_1 and sg13g2_buf_2
+       from every repair and repair setup to a margin of 0.30 ns (flow
+       settings eco_dont_use and eco_setup_margin). The base is rebuilt
+       unchanged.
+     - Sign-off slack, clocks and electrical on the ECO rounds rerun from
+       the clean run's routed database (setup +0.104 ns, clock slew
+       135 ps; runs/release_second.rst, section 5); a clean run with the
+       setting is still to be made

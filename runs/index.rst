@@ -41,4 +41,6 @@ final, regions again     groute  -0.143    -0.143     +0.058     0              
 final, scan tree         groute  -0.102    -0.110     +0.079     0                              final_second.rst
 clean signoff 2, base    final   +0.337    0          +0.046     0         0      821,638       release_second.rst
 clean signoff 2, final   final   -0.0076   -0.0076    +0.046     0         0      892,313       release_second.rst
+final, ECO trial 1       eco     -0.315    -0.315                                               release_second.rst
+final, ECO trial 2       eco     +0.104    0          +0.046                                    release_second.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

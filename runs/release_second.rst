@@ -140,13 +140,51 @@ removed: the scan enable tree's nets now keep their buffers and the write
 bus stages stand beside their pins, and the check passes (sign-off failed
 the row as stale until it was removed).
 
-5 Next steps
+5 ECO trials on the routed database
+===================================
+
+Both ECO rounds and the finish step of the final revision were run again
+in the same checkout, from its routed database (5_2_route.odb), with ECO
+settings that apply to the final revision only; the base's settings are
+unchanged. Sign-off ran only slack, clocks and electrical on each result
+(``signoff run --only slack,clocks,electrical``).
+
+Trial 1 barred sg13g2_buf_1 and sg13g2_buf_2 from the long clock wire
+repair only, and raised the ECO's setup margin from 0.05 to 0.30 ns, since
+the second round's repair had reached +0.065 ns on its own estimate on the
+fit solver's path, which came out at -0.214 ns extracted. Clock slew then
+passed at every corner (no pin over 150 ps), and the fit solver's
+offset_sum paths improved from -0.214 to -0.134 ns on the flow's
+extraction. Setup at sign-off was -0.315 ns on a new path, the fit
+solver's clock gate enable, behind a fanout sg13g2_buf_1 (fanout20998)
+that the repair had put on a net of 0.27 pF (1.05 ns)::
+
+   fail setup/func/slow_1p08V_125C: -0.31502 ns, u_fit_solver.phase[7]$_DFF_PN0_/Q
+        to u_fit_solver.u_clock_gate.u_cell/GATE; 1 of 16258 endpoints miss
+
+Trial 2 bars the two smallest buffers from every repair of both ECO
+rounds (flow setting eco_dont_use) and keeps the margin of 0.30 ns:
+sign-off passed slack, clocks and electrical, with nothing left under
+the final revision's pending rows::
+
+   pass setup/func/slow_1p08V_125C: 0.10433 ns, u_fit_solver.product[0]$_DFF_PN0_/Q
+        to u_fit_solver.offset_sum[22]$_DFFE_PN0P_/D
+   pass hold/func/fast_1p32V_m40C: 0.046403 ns
+   pass slew/func/typ_1p20V_25C: 134.96 ps (at most 150), u_fit_bank.entry[229]$_DFF_PN0_/CLK
+   pass port_skew/func/slow_1p08V_125C/clk: 0.26863 ns (at most 0.5)
+
+The flow's own extraction read -0.100 ns for the same path. Trial 2's
+settings are those of the commit after this record's, and the stages
+before the ECO rounds do not read them, so a clean run of that commit
+rebuilds the same routed database and the same ECO rounds. The pending
+rows for setup and clock slew were removed with it. Only slack, clocks
+and electrical were run on trial 2's database; the rest of sign-off and
+the own checks were not, and the four-state reset check still fails on
+scan_out, which the ECO does not touch (DR-27).
+
+6 Next steps
 ============
 
 - Chain ends on flops known after reset (DR-27).
-- The long clock wire repair with a buffer that drives its wire, or fit
-  bank registers kept near their gate's cluster.
-- The fit solver's path: a third repair on the extracted routes, or its
-  registers kept together at placement.
-
-Each needs a new clean run of both revisions (about 2.5 hours).
+- A clean ``make signoff`` of both revisions with trial 2's ECO settings
+  and the chain-end fix (about 2.5 hours).

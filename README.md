@@ -54,9 +54,15 @@ equivalence, gate-level simulation, DRC, LVS, IR, power and hold pass.
 This is the final revision's second implementation. The first, at
 commit b8895d2, missed setup by 0.407 ns in the patch and clock slew
 through the write bus's placement (`runs/final_first.rst`); both causes
-were fixed, and the new misses have other causes. No target has yet been
-missed after three attempts, so the release waits for the next run, whose
-fixes `runs/release_second.rst` lists.
+were fixed, and the new misses have other causes. The ECO rounds now bar
+the two smallest buffers in the final revision, since the resizer sized
+buffers on new nets without their wires. Rerun from the clean run's routed
+database with that setting, sign-off's slack, clocks and electrical
+checks passed (setup +0.104 ns, hold +0.046 ns, clock slew 135 ps at
+typical; `runs/release_second.rst`, section 5), and the pending rows were
+removed; the rest of sign-off was not run on that database, and the
+four-state reset check still fails on scan_out. No target has been missed
+after three attempts, so the release waits for the next clean run.
 
 The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
 the changes made since, each with its reason.
