@@ -365,10 +365,13 @@ queue rules added.
        so the four-state reset check of the final netlist fails on
        scan_out. The base's chains end on registers that reset makes
        known, by the same stitching, not by rule.
-     - Open: end each chain on a flop that the four-state simulation of
-       the synthesized netlist shows known after reset.
-     - scripts/reset_xcheck on the final netlist (fails in the clean run
-       of commit 790b4a2, runs/release_second.rst)
+     - In the final revision an AND gate with scan_en drives each
+       scan_out port in place of the buffer, so that the ports hold 0 in
+       function mode as the RTL's tie cells did, whichever flop ends a
+       chain (flow setting scan_out_gate). The base is rebuilt unchanged.
+     - scripts/reset_xcheck on the final netlist (failed in the clean run
+       of commit 790b4a2, runs/release_second.rst), and
+       scripts/scan_shift_check for the shift through the gates
    * - DR-28
      - moderate
      - In the ECO rounds new nets carry no wire until the final

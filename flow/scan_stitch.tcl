@@ -138,7 +138,9 @@ lappend chains [list 7 pclk [end_on_reset [serpentine [dict get $flops pclk] $ba
 # Stitching
 # ============================================================================
 set scan_enable [$block findNet $scan_enable_port]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+# A port follows its chain through a buffer, or through an AND gate with
+# scan_en where scan_out_gate is set (settings.tcl).
+set buffer_master [[ord::get_db] findMaster [expr {$scan_out_gate ? "sg13g2_and2_2" : "sg13g2_buf_2"}]]
 set enables_connected 0
 set chain_lengths {}
 set rows {}
@@ -169,7 +171,7 @@ foreach entry $chains {
     }
 
     # The tie cell that held scan_out low in the RTL is removed, and a
-    # buffer beside the last flop drives the port instead.
+    # buffer or gate beside the last flop drives the port instead.
     set out_net [$scan_out getNet]
     foreach iterm [$out_net getITerms] {
         set driver [$iterm getInst]
@@ -178,8 +180,12 @@ foreach entry $chains {
         }
         odb::dbInst_destroy $driver
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out${chain}_buffer"]
+    set buffer [odb::dbInst_create $block $buffer_master \
+        [expr {$scan_out_gate ? "scan_out${chain}_gate" : "scan_out${chain}_buffer"}]]
     [$buffer findITerm A] connect $previous
+    if {$scan_out_gate} {
+        [$buffer findITerm B] connect $scan_enable
+    }
     [$buffer findITerm X] connect $out_net
     set last [lindex $order end]
     $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
