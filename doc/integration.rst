@@ -139,6 +139,12 @@ and scan_out pair to its scan controller as a separate chain or
 concatenates chains of the same clock. The macros are not scanned, and
 their content is undefined after a scan test.
 
+In function mode the base revision's scan_out ports follow the last flop
+of each chain, which reset makes known, and toggle with that register's
+data. The final revision gates each scan_out port with scan_en, so that
+it holds 0 in function mode (DR-27 in the design review). A chip that
+leaves scan_out unconnected in function mode sees no difference.
+
 6 Hand-off views
 ================
 

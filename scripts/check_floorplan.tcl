@@ -347,8 +347,9 @@ proc source_port {net} {
     return ""
 }
 
-# Forward through buffers and hold delay cells to the next scan input or
-# scan output
+# Forward through buffers, hold delay cells and the AND gates that hold
+# scan_out low outside shift (their other input from the scan enable port)
+# to the next scan input or scan output
 proc next_links {net} {
     set found {}
     set nets [list $net]
@@ -367,6 +368,9 @@ proc next_links {net} {
             } elseif {$mterm eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 lappend nets [[$inst findITerm X] getNet]
             } elseif {$mterm eq "A" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {$mterm eq "A" && [string match sg13g2_and2_* [[$inst getMaster] getName]]
+                      && [source_port [[$inst findITerm B] getNet]] eq $::scan_enable_port} {
                 lappend nets [[$inst findITerm X] getNet]
             }
         }
