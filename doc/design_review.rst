@@ -365,8 +365,8 @@ queue rules added.
        so the four-state reset check of the final netlist fails on
        scan_out. The base's chains end on registers that reset makes
        known, by the same stitching, not by rule.
-     - In the final revision an AND gate with scan_en drives each
-       scan_out port in place of the buffer, so that the ports hold 0 in
+     - In the final revision an AND gate with scan_en stands before each
+       scan_out port's buffer, so that the ports hold 0 in
        function mode as the RTL's tie cells did, whichever flop ends a
        chain (flow setting scan_out_gate). The base is rebuilt unchanged.
      - scripts/reset_xcheck on the final netlist (failed in the clean run

@@ -138,9 +138,10 @@ lappend chains [list 7 pclk [end_on_reset [serpentine [dict get $flops pclk] $ba
 # Stitching
 # ============================================================================
 set scan_enable [$block findNet $scan_enable_port]
-# A port follows its chain through a buffer, or through an AND gate with
-# scan_en where scan_out_gate is set (settings.tcl).
-set buffer_master [[ord::get_db] findMaster [expr {$scan_out_gate ? "sg13g2_and2_2" : "sg13g2_buf_2"}]]
+# A port follows its chain through a buffer, and where scan_out_gate is
+# set (settings.tcl) through an AND gate with scan_en before the buffer.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set gate_master   [[ord::get_db] findMaster sg13g2_and2_2]
 set enables_connected 0
 set chain_lengths {}
 set rows {}
@@ -171,7 +172,8 @@ foreach entry $chains {
     }
 
     # The tie cell that held scan_out low in the RTL is removed, and a
-    # buffer or gate beside the last flop drives the port instead.
+    # buffer beside the last flop drives the port instead, behind the gate
+    # where there is one.
     set out_net [$scan_out getNet]
     foreach iterm [$out_net getITerms] {
         set driver [$iterm getInst]
@@ -180,14 +182,19 @@ foreach entry $chains {
         }
         odb::dbInst_destroy $driver
     }
-    set buffer [odb::dbInst_create $block $buffer_master \
-        [expr {$scan_out_gate ? "scan_out${chain}_gate" : "scan_out${chain}_buffer"}]]
-    [$buffer findITerm A] connect $previous
-    if {$scan_out_gate} {
-        [$buffer findITerm B] connect $scan_enable
-    }
-    [$buffer findITerm X] connect $out_net
     set last [lindex $order end]
+    if {$scan_out_gate} {
+        set gate [odb::dbInst_create $block $gate_master "scan_out${chain}_gate"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_enable
+        set previous [odb::dbNet_create $block "scan_out${chain}_gated"]
+        [$gate findITerm X] connect $previous
+        $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+        $gate setPlacementStatus PLACED
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out${chain}_buffer"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out_net
     $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
     $buffer setPlacementStatus PLACED
     set wire [expr {$wire + [distance $point [centre [$scan_out getBBox]]]}]

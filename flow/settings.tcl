@@ -188,8 +188,8 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
 
 # Each scan chain's last flop drives its scan_out port in function mode
 # too. The RTL ties scan_out low, and the final revision keeps it so: an
-# AND gate with scan_en drives each port, which then holds 0 whenever
-# scan_en is low. The final revision's first clean run ended two chains on
+# AND gate with scan_en stands before each port's buffer, and the port
+# then holds 0 whenever scan_en is low. The final revision's first clean run ended two chains on
 # data registers that stay unknown after reset, and the four-state reset
 # check of its final netlist failed on scan_out. The base's chains end on
 # registers that reset makes known, its check passes, and it is rebuilt
