@@ -113,6 +113,19 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
     set eco_dont_use {}
 }
 
+# Buffer put beside the output of a gate that drives a net over its slew or
+# capacitance limit on the extracted wires and has no larger size. In the
+# final revision's clean run of commit 397d973 an sg13g2_nor3_2 of the fit
+# solver drove 777 um of wire to its load, and the net's slew of 2.54 ns
+# at the slow corner passed the limit of 2.507 ns after both rounds. An
+# empty setting leaves such a gate as it is, as in the base, which was
+# signed off so and is rebuilt unchanged.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set eco_output_buffer sg13g2_buf_8
+} else {
+    set eco_output_buffer {}
+}
+
 # ============================================================================
 # Finish
 # ============================================================================

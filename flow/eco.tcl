@@ -169,6 +169,23 @@ proc upsize_over_limits {stage} {
         if {$larger ne ""} {
             $inst swapMaster [[ord::get_db] findMaster $larger]
             puts $fp "upsized $name $master -> $larger"
+        } elseif {$::eco_output_buffer eq ""} {
+            continue
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            puts $fp "left $name $master, the largest of its family"
+        } else {
+            # Where eco_output_buffer is set, a gate at its largest size
+            # gets that buffer beside its output, which takes every load of
+            # the net.
+            set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+            set net [get_nets -of_objects $output]
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            lassign [[sta::sta_to_db_pin $output] getAvgXY] found x y
+            set um [[ord::get_db_tech] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $::eco_output_buffer -load_pins $loads \
+                -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
+                -buffer_name ${name}_output_buffer -net_name ${name}_output
+            puts $fp "buffered $name $master with $::eco_output_buffer beside its output"
         }
     }
     close $fp
