@@ -22,7 +22,7 @@ testbench runs (``+test=NAME``, on both revisions unless a revision is
 named) and the flow runs that cover each finding. DR-23 and DR-24 came
 from the first clean sign-off run of both revisions, DR-25 and DR-26 from
 the final revision's second implementation, DR-27 and DR-28 from its
-clean run.
+clean run, and DR-29 from the clean runs that followed.
 
 2 Findings
 ==========
@@ -386,5 +386,21 @@ queue rules added.
        unchanged.
      - Sign-off slack, clocks and electrical on the ECO rounds rerun from
        the clean run's routed database (setup +0.104 ns, clock slew
-       135 ps; runs/release_second.rst, section 5); a clean run with the
-       setting is still to be made
+       135 ps; runs/release_second.rst, section 5), and the final
+       revision's sign-off at commit 199ec2a (runs/release_third.rst)
+   * - DR-29
+     - moderate
+     - The ECO rounds give a driver over its slew or capacitance limit on
+       the extracted wires the next size of its family, and a gate at its
+       largest size kept its net. In the final revision's clean run of
+       commit 397d973 an sg13g2_nor3_2 of the fit solver drove 777 um of
+       u_fit_solver.mul_a[12] to one buffer, 2.54 ns of slew at the slow
+       corner against 2.507 ns, after both rounds. The same run's first
+       attempt at DR-27 had put the scan_out AND gates on the ports, where
+       sign-off wants a buffer on every port.
+     - In the final revision a gate at its largest size gets an
+       sg13g2_buf_8 beside its output that takes every load (flow setting
+       eco_output_buffer); the scan_out gates feed the port buffers. The
+       base is rebuilt unchanged.
+     - Sign-off electrical check of the final revision
+       (runs/release_third.rst)

@@ -374,8 +374,8 @@ floorplan, the supply feed and the four instances therefore do not change
 when the final revision replaces the base.
 
 The following table lists what differs between them. Figures come from the
-clean ``make signoff`` of commit 790b4a2 recorded in
-runs/release_second.rst.
+``make signoff`` of commit 199ec2a recorded in runs/release_third.rst,
+section 4.
 
 .. list-table::
    :header-rows: 1
@@ -395,19 +395,21 @@ runs/release_second.rst.
      - 32,714, 54.9%
    * - clk to evt_tvalid in the timing model, smallest load
      - 3.086, 1.920 and 1.278 ns (slow, typical, fast)
-     - 3.703, 2.290 and 1.509 ns
+     - 3.624, 2.244 and 1.481 ns
    * - clk insertion delay in the timing model, max, slow
      - 2.872 ns
-     - 3.035 ns
+     - 3.078 ns
    * - power on the workload
      - 54.07 mW
-     - 58.78 mW
+     - 58.64 mW
+   * - scan_out in function mode
+     - follows each chain's last flop
+     - held at 0
    * - sign-off
-     - signed off (commit 790b4a2)
-     - not signed off: setup -7.6 ps, clock slew 431 ps at typical, and
-       scan_out unknown in the four-state reset check
-       (runs/release_second.rst)
+     - SIGNOFF PASS (commit 199ec2a)
+     - SIGNOFF PASS (commit 199ec2a)
 
-The final revision's timing models, like all its views, come from a
-database that misses setup at the slow corner, so they are for floorplan
-and budget work only until it is signed off.
+Both revisions' views come from signed-off databases. The run that made
+them restarted from the ECO rounds rather than from an empty build folder
+(runs/release_third.rst), and the clean run that release 1.0 asks for is
+still to be made.

@@ -43,4 +43,8 @@ clean signoff 2, base    final   +0.337    0          +0.046     0         0    
 clean signoff 2, final   final   -0.0076   -0.0076    +0.046     0         0      892,313       release_second.rst
 final, ECO trial 1       eco     -0.315    -0.315                                               release_second.rst
 final, ECO trial 2       eco     +0.104    0          +0.046                                    release_second.rst
+clean signoff 3, final   final   +0.267    0          +0.056     0         0      887,369       release_third.rst
+clean 4, final, slew     final                                   0                              release_third.rst
+ECO at 199ec2a, base     final   +0.337    0          +0.046     0         0      821,638       release_third.rst
+ECO at 199ec2a, final    final   +0.162    0          +0.043     0         0      887,528       release_third.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

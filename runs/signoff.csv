@@ -20,16 +20,16 @@ ddc_channel_final,bench_cycles,36625
 ddc_channel_final,bench_latency_cycles,3096
 ddc_channel_final,bench_latency_spread_cycles,0
 ddc_channel_final,bench_pairs_per_cycle,1
-ddc_channel_final,cell_area_um2,892313
+ddc_channel_final,cell_area_um2,887528
 ddc_channel_final,core_area_um2,2.3507e+06
 ddc_channel_final,die_area_um2,2.41965e+06
-ddc_channel_final,excepted_endpoints,1166
+ddc_channel_final,excepted_endpoints,1162
 ddc_channel_final,exceptions,16
-ddc_channel_final,hold_slack_ns,0.046396
+ddc_channel_final,hold_slack_ns,0.043179
 ddc_channel_final,max_delays_ns,8.333
 ddc_channel_final,period_ns,8.333
-ddc_channel_final,power_mw,58.7828
-ddc_channel_final,setup_slack_ns,-0.007634
+ddc_channel_final,power_mw,58.6433
+ddc_channel_final,setup_slack_ns,0.162403
 ddc_channel_final,synth_cells,40452
-ddc_channel_final,timed_endpoints,40419
-ddc_channel_final,wire_length_um,3.22746e+06
+ddc_channel_final,timed_endpoints,40409
+ddc_channel_final,wire_length_um,3.19689e+06

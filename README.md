@@ -25,69 +25,50 @@ Metal3 red, Metal4 and Metal5 green) and the TopMetal1 supply straps.
 
 ## Status
 
-Release 1.0 is not reached: the final revision is not signed off, and
-`make signoff` of both revisions does not yet pass in one piece.
+Release 1.0 is not yet stated. Both revisions pass sign-off: at commit
+199ec2a, `make signoff` gave SIGNOFF PASS for the base and for the final
+revision, both modes at every corner, and every own check passed on both
+(floorplan, four-state reset and noise-table reset on the synthesized and
+the final netlist, scan shift, views against the DEF, and for the final
+revision the macro match; the sign-off frozen check holds its pins, pin
+order and outline to the base's). That run was not made from an empty
+build folder: it restarted from the ECO rounds in the checkout of the
+clean run of commit 397d973, since only the ECO rounds' inputs had
+changed, so synthesis to detailed routing are that clean run's. A clean
+`make signoff` of this commit from an empty build folder, which the
+release asks for, was not run (`runs/release_third.rst`).
 
-The base revision is signed off. The clean `make signoff` of commit
-790b4a2 built both revisions to GDS and their hand-off views, ran the
-project's own checks (floorplan, four-state reset and noise-table reset on
-the synthesized and the final netlist, scan shift, views against the DEF)
-and the whole `signoff run signoff/ddc_channel.toml` on the base, which
-gave SIGNOFF PASS, both modes at every corner, with the same figures as
-the signed-off builds of commits 97695a6 and 9123dee
-(`runs/release_second.rst`).
-
-The final revision was built in the same run, in the base's outline with
-the base's pins and macro placement (the sign-off frozen check and
-`scripts/check_macro_match.tcl` pass). Its four-state reset check on the
-final netlist fails, because two scan chains end on data registers whose
-scan_out stays unknown in function mode (DR-27 in
-`doc/design_review.rst`), so make stopped the final revision there; its
-remaining own checks and its `signoff run` were then run by hand on the
-same databases. Sign-off gave SIGNOFF FAIL: setup misses by 7.6 ps on one
-endpoint of the fit solver at the slow corner, and 18 fit-bank clock pins
-see up to 431 ps of slew at typical behind clock-wire buffers of the ECO;
-both stand in `signoff/pending` with their causes. The electrical check
-failed only on that file's stale row for the first run's misses, which
-are gone and whose row was then removed. Bench, coverage, mutants,
-equivalence, gate-level simulation, DRC, LVS, IR, power and hold pass.
-This is the final revision's second implementation. The first, at
-commit b8895d2, missed setup by 0.407 ns in the patch and clock slew
-through the write bus's placement (`runs/final_first.rst`); both causes
-were fixed, and the new misses have other causes. The ECO rounds now bar
-the two smallest buffers in the final revision, since the resizer sized
-buffers on new nets without their wires. Rerun from the clean run's routed
-database with that setting, sign-off's slack, clocks and electrical
-checks passed (setup +0.104 ns, hold +0.046 ns, clock slew 135 ps at
-typical; `runs/release_second.rst`, section 5), and the pending rows were
-removed; the rest of sign-off was not run on that database, and the
-four-state reset check still fails on scan_out. No target has been missed
-after three attempts, so the release waits for the next clean run.
+The final revision's last misses were fixed at their causes: its scan_out
+ports stayed unknown in function mode where a chain ended on a data
+register (DR-27; an AND gate with scan_en now stands before each port's
+buffer), and a fit-solver gate at its largest size drove 777 um of wire
+past the slew limit after the ECO rounds (DR-29; a buffer beside such a
+gate's output). The base is rebuilt unchanged, with the same figures as
+its signed-off builds of commits 97695a6, 9123dee and 790b4a2.
 
 The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
 the changes made since, each with its reason.
 
 The following table gives the targets of the statement of work against
-what was measured. Every figure comes from the clean `make signoff` of
-commit 790b4a2 (`runs/release_second.rst`); the final revision's sign-off
-run in it was started by hand, as above.
+what was measured. Every figure comes from the `make signoff` of commit
+199ec2a described above (`runs/release_third.rst`, section 4).
 
-| target | required | base (commit 790b4a2) | final (commit 790b4a2) | measured by |
+| target | required | base (commit 199ec2a) | final (commit 199ec2a) | measured by |
 |---|---|---|---|---|
 | pairs per cycle | 1.0, never stalled | 1.0 | 1.0 | bench `+test=workload` |
 | pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | 3,096, spread 0 | bench `+test=workload` |
 | cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24), final about 8% more | 29,918 without buffers, depth 21 | 32,714 (+9.3%) | sign-off size check |
-| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.337 ns | setup slack -0.0076 ns, 1 endpoint (pending) | sign-off slack check |
-| hold at the fast corner | 50 ps uncertainty | hold slack +0.046 ns | +0.046 ns | sign-off slack check |
-| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew 0.340 ns of 0.5 | met, port skew 0.265 ns | sign-off sdc, slack and clocks checks |
-| clock slew | 150 ps at typical (locked) | 129 ps | 431 ps on 18 pins (pending) | sign-off clocks check |
+| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.337 ns | setup slack +0.162 ns | sign-off slack check |
+| hold at the fast corner | 50 ps uncertainty | hold slack +0.046 ns | +0.043 ns | sign-off slack check |
+| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew 0.340 ns of 0.5 | met, port skew 0.185 ns | sign-off sdc, slack and clocks checks |
+| clock slew | 150 ps at typical (locked) | 129 ps | 127 ps | sign-off clocks check |
 | modes | func and shift, full scan, clock gating | both modes at three corners, 8 chains | both modes at three corners, 8 chains | sign-off, `scripts/scan_shift_check` |
-| reset | no control output unknown after reset | met on both netlists | met on the synthesized netlist; scan_out unknown on the final netlist (DR-27) | `scripts/reset_xcheck` |
+| reset | no control output unknown after reset | met on both netlists | met on both netlists | `scripts/reset_xcheck` |
 | outline | 3:2, 51% (base) and about 55% (final) utilization, never grows | 1,905.12 x 1,270.08 um, 51.0% | same outline, 54.9% | `scripts/check_floorplan.tcl` on the final database |
 | pins and macros | final equal to base | as planned | equal to the base | sign-off frozen check, `scripts/check_macro_match.tcl` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | sign-off routing and grid checks |
-| static IR drop | 3% per rail | 0.104% | 0.136% | sign-off ir check, assumed feed points |
-| power on the workload | measured | 54.07 mW | 58.78 mW | sign-off power check |
+| static IR drop | 3% per rail | 0.104% | 0.129% | sign-off ir check, assumed feed points |
+| power on the workload | measured | 54.07 mW | 58.64 mW | sign-off power check |
 | DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
 
 Not run, or resting on estimates: DRC ran without the density rules, since
@@ -132,9 +113,10 @@ reset on both netlists, scan shift, the views against the DEF, and for the
 final revision the macro match with its planted fault) and the whole
 `signoff run` of each; a failing own check stops its revision before
 its `signoff run`. It took 148 minutes from a clean checkout at commit
-b8895d2 (`runs/release_first.rst`) and 147 at commit 790b4a2, where
+b8895d2 (`runs/release_first.rst`), 147 at commit 790b4a2, where
 the final revision stopped at its four-state reset check
-(`runs/release_second.rst`). `make REVISION=final ...` builds any
+(`runs/release_second.rst`), and about 80 at commit 199ec2a restarted from the
+ECO rounds (`runs/release_third.rst`). `make REVISION=final ...` builds any
 stage of the final revision under `build/ddc_channel_final/`.
 
 ## Layout of the repository
