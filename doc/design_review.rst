@@ -388,6 +388,7 @@ queue rules added.
        the clean run's routed database (setup +0.104 ns, clock slew
        135 ps; runs/release_second.rst, section 5), and the final
        revision's sign-off at commit 199ec2a (runs/release_third.rst)
+       and in the clean run of commit ea79d32 (runs/release_fourth.rst)
    * - DR-29
      - moderate
      - The ECO rounds give a driver over its slew or capacitance limit on
@@ -403,4 +404,5 @@ queue rules added.
        eco_output_buffer); the scan_out gates feed the port buffers. The
        base is rebuilt unchanged.
      - Sign-off electrical check of the final revision
-       (runs/release_third.rst)
+       (runs/release_third.rst, and the clean run of commit ea79d32 in
+       runs/release_fourth.rst)

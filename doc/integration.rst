@@ -374,8 +374,8 @@ floorplan, the supply feed and the four instances therefore do not change
 when the final revision replaces the base.
 
 The following table lists what differs between them. Figures come from the
-``make signoff`` of commit 199ec2a recorded in runs/release_third.rst,
-section 4.
+clean ``make signoff`` of commit ea79d32 recorded in runs/release_fourth.rst,
+which is release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -406,10 +406,14 @@ section 4.
      - follows each chain's last flop
      - held at 0
    * - sign-off
-     - SIGNOFF PASS (commit 199ec2a)
-     - SIGNOFF PASS (commit 199ec2a)
+     - SIGNOFF PASS (commit ea79d32)
+     - SIGNOFF PASS (commit ea79d32)
 
-Both revisions' views come from signed-off databases. The run that made
-them restarted from the ECO rounds rather than from an empty build folder
-(runs/release_third.rst), and the clean run that release 1.0 asks for is
-still to be made.
+Both revisions' views come from the signed-off databases of that run.
+
+The following picture of the routed final revision was drawn from that
+run's database by ``make REVISION=final image-final``. Its macros and pins
+lie where the base's do, and its standard cells and wiring are its own.
+
+.. image:: images/ddc_channel_final_routed.png
+   :alt: Routed ddc_channel, final revision

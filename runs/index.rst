@@ -47,4 +47,6 @@ clean signoff 3, final   final   +0.267    0          +0.056     0         0    
 clean 4, final, slew     final                                   0                              release_third.rst
 ECO at 199ec2a, base     final   +0.337    0          +0.046     0         0      821,638       release_third.rst
 ECO at 199ec2a, final    final   +0.162    0          +0.043     0         0      887,528       release_third.rst
+release 1.0, base        final   +0.337    0          +0.046     0         0      821,638       release_fourth.rst
+release 1.0, final       final   +0.162    0          +0.043     0         0      887,528       release_fourth.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

@@ -162,5 +162,6 @@ signed-off builds of commits 97695a6, 9123dee and 790b4a2.
 5 Next step
 ===========
 
-A clean ``make signoff`` of commit 199ec2a or later from an empty build
-folder (about 2.5 hours), which is to rebuild these databases.
+A clean ``make signoff`` from an empty build folder was still to be made.
+It was made at commit ea79d32 and rebuilt the same databases
+(release_fourth.rst).

@@ -25,35 +25,24 @@ Metal3 red, Metal4 and Metal5 green) and the TopMetal1 supply straps.
 
 ## Status
 
-Release 1.0 is not yet stated. Both revisions pass sign-off: at commit
-199ec2a, `make signoff` gave SIGNOFF PASS for the base and for the final
-revision, both modes at every corner, and every own check passed on both
-(floorplan, four-state reset and noise-table reset on the synthesized and
-the final netlist, scan shift, views against the DEF, and for the final
-revision the macro match; the sign-off frozen check holds its pins, pin
-order and outline to the base's). That run was not made from an empty
-build folder: it restarted from the ECO rounds in the checkout of the
-clean run of commit 397d973, since only the ECO rounds' inputs had
-changed, so synthesis to detailed routing are that clean run's. A clean
-`make signoff` of this commit from an empty build folder, which the
-release asks for, was not run (`runs/release_third.rst`).
-
-The final revision's last misses were fixed at their causes: its scan_out
-ports stayed unknown in function mode where a chain ended on a data
-register (DR-27; an AND gate with scan_en now stands before each port's
-buffer), and a fit-solver gate at its largest size drove 777 um of wire
-past the slew limit after the ECO rounds (DR-29; a buffer beside such a
-gate's output). The base is rebuilt unchanged, with the same figures as
-its signed-off builds of commits 97695a6, 9123dee and 790b4a2.
+Release 1.0. A clean `make signoff` of commit ea79d32 from an empty build
+folder gave SIGNOFF PASS for the base and for the final revision, both
+modes at every corner, and every own check passed on both (floorplan,
+four-state reset and noise-table reset on the synthesized and the final
+netlist, scan shift, views against the DEF, and for the final revision the
+macro match). The sign-off frozen check holds the final revision's pins,
+pin order and outline to the base's. Both revisions' results of that run
+then passed `signoff run --release` as well. The run is recorded in
+`runs/release_fourth.rst`.
 
 The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
 the changes made since, each with its reason.
 
 The following table gives the targets of the statement of work against
-what was measured. Every figure comes from the `make signoff` of commit
-199ec2a described above (`runs/release_third.rst`, section 4).
+what was measured. Every figure comes from that `make signoff` of commit
+ea79d32.
 
-| target | required | base (commit 199ec2a) | final (commit 199ec2a) | measured by |
+| target | required | base (commit ea79d32) | final (commit ea79d32) | measured by |
 |---|---|---|---|---|
 | pairs per cycle | 1.0, never stalled | 1.0 | 1.0 | bench `+test=workload` |
 | pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | 3,096, spread 0 | bench `+test=workload` |
@@ -71,15 +60,16 @@ what was measured. Every figure comes from the `make signoff` of commit
 | power on the workload | measured | 54.07 mW | 58.64 mW | sign-off power check |
 | DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
 
-Not run, or resting on estimates: DRC ran without the density rules, since
-the chip adds the metal fill; the macros are black boxes in DRC and LVS;
-the IR drop rests on TopMetal2 straps every 100 um feeding the block's
-TopMetal1 (`doc/integration.rst`); the SRAMs are timed with the kit's
-Liberty views at each corner. The mutants check leaves two survivors that
-change no port, answered by assertions in their wrappers
+The following were not run, or rest on estimates. DRC ran without the
+density rules, since the chip adds the metal fill. The macros are black
+boxes in DRC and LVS. The IR drop assumes the chip's TopMetal2 straps
+every 100 um feeding the block's TopMetal1 (`doc/integration.rst`). The
+SRAMs are timed, and their power estimated, with the kit's Liberty views
+at each corner. The mutants check leaves two survivors that change no
+port, and assertions in their wrappers answer them
 (`runs/mutant_rules.rst`). The hold repairs behind the fit accumulator's
-clock gate were not removed at their cause: two fixes were tried and
-taken out again (`runs/cts_gate_locality.rst`).
+clock gate were not removed at their cause, since two fixes were tried
+and taken out again (`runs/cts_gate_locality.rst`).
 
 ## Tools
 
@@ -103,8 +93,8 @@ checks, the bench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database, the project's floorplan check and its
 planted fault, the four-state reset check, the noise-table reset check and
-the scan shift check. It took 25 minutes on this machine, beside a
-run of `make signoff`.
+the scan shift check. CI, which runs `.ci/run` from a clean clone with an
+empty home folder, took 15 minutes at commit ea79d32.
 
 `make signoff` builds both revisions side by side to GDS and their
 hand-off views (`make views`), then runs the project's own checks on each
@@ -112,11 +102,9 @@ final database and netlist (floorplan, four-state reset and noise-table
 reset on both netlists, scan shift, the views against the DEF, and for the
 final revision the macro match with its planted fault) and the whole
 `signoff run` of each; a failing own check stops its revision before
-its `signoff run`. It took 148 minutes from a clean checkout at commit
-b8895d2 (`runs/release_first.rst`), 147 at commit 790b4a2, where
-the final revision stopped at its four-state reset check
-(`runs/release_second.rst`), and about 80 at commit 199ec2a restarted from the
-ECO rounds (`runs/release_third.rst`). `make REVISION=final ...` builds any
+its `signoff run`. From a clean checkout it took 135 minutes at commit
+ea79d32 (`runs/release_fourth.rst`) and 148 at commit b8895d2
+(`runs/release_first.rst`). `make REVISION=final ...` builds any
 stage of the final revision under `build/ddc_channel_final/`.
 
 ## Layout of the repository
