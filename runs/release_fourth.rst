@@ -91,7 +91,7 @@ record check compares the figures with runs/signoff.csv. Both passed::
    SIGNOFF PASS ddc_channel_final: 31 passed; not applicable: rebuilt, levels, faults
 
 A release of over 10,000 cells leaves the kit's extra DRC rules out (590
-rules run against 862 in the run of section 2), so the run of section 2
+rules run against 862 in the run of section 1), so the run of section 1
 is the stricter DRC of the two. Both gave no marker.
 
 4 What was not checked
