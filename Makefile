@@ -81,7 +81,11 @@ $(BUILD_DIR)/3_pdn.odb: $(call sum,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flo
                         $(call settings,power)
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/views.tcl $(SDC)) \
+$(BUILD_DIR)/3_1_spares.odb: $(call sum,$(BUILD_DIR)/3_pdn.odb flow/spares.tcl flow/spare_plan.tcl flow/views.tcl) \
+                             $(call settings,spares)
+	$(call run,3_1_spares,$(OPENROAD) flow/spares.tcl)
+
+$(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_1_spares.odb flow/place.tcl flow/scan_stitch.tcl flow/views.tcl $(SDC)) \
                           $(call settings,placement)
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
@@ -104,6 +108,33 @@ check-floorplan-fault: $(BUILD_DIR)/4_place.odb
 	else \
 	    grep -i "noise_ram" $(BUILD_DIR)/fault/check_floorplan.log; \
 	fi
+
+# Spare islands on the final database, against the plan that placed them
+SPARE_DB ?= $(BUILD_DIR)/6_final.odb
+
+check-spares: $(SPARE_DB)
+	CHECK_DB=$< $(OPENROAD) scripts/check_spares.tcl
+
+# The same check on copies with one spare moved, lost or rewired must fail.
+SPARE_FAULTS := moved missing rewired
+
+check-spares-fault: $(SPARE_DB)
+	@mkdir -p $(BUILD_DIR)/fault
+	@for kind in $(SPARE_FAULTS); do \
+	    FAULT_KIND=$$kind FAULT_IN=$< FAULT_OUT=$(BUILD_DIR)/fault/spare_$$kind.odb \
+	        $(OPENROAD) tests/faults/spare_faults.tcl > $(BUILD_DIR)/fault/spare_$$kind.log 2>&1 || exit 1; \
+	    if CHECK_DB=$(BUILD_DIR)/fault/spare_$$kind.odb $(OPENROAD) scripts/check_spares.tcl \
+	            > $(BUILD_DIR)/fault/check_spares_$$kind.log 2>&1; then \
+	        echo "check_spares passed a $$kind spare"; exit 1; \
+	    fi; \
+	    case $$kind in \
+	        moved)   says="stands fixed where the plan" ;; \
+	        missing) says="is present with its cell" ;; \
+	        rewired) says="every spare input on its own tie" ;; \
+	    esac; \
+	    grep "^FAIL\|^      " $(BUILD_DIR)/fault/check_spares_$$kind.log; \
+	    grep -q "^FAIL.*$$says" $(BUILD_DIR)/fault/check_spares_$$kind.log || exit 1; \
+	done
 
 # Feed points of the IR analysis, where the chip's assumed TopMetal2 straps
 # cross the block's TopMetal1 pins; the file is committed.
@@ -134,6 +165,7 @@ $(REPORTS)/summary.txt: $(BUILD_DIR)/4_place.odb
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn:       $(BUILD_DIR)/3_pdn.odb
+spares:    $(BUILD_DIR)/3_1_spares.odb
 place:     $(BUILD_DIR)/4_place.odb
 image:     $(BUILD_DIR)/4_place.png
 summary:   $(REPORTS)/summary.txt
@@ -163,6 +195,7 @@ signoff-%:
 
 signoff-revision: views
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) check-spares check-spares-fault
 	scripts/reset_xcheck $(BUILD_DIR)/1_synth.v
 	scripts/reset_xcheck $(BUILD_DIR)/6_final.v
 	CHECK_NETLIST=$(BUILD_DIR)/1_synth.v sta -no_splash -exit scripts/table_reset_check.tcl
@@ -182,12 +215,13 @@ test-revision: $(RTL_FILES)
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-floorplan check-floorplan-fault check-reset check-table-reset check-scan
+	$(MAKE) check-spares check-spares-fault SPARE_DB=$(BUILD_DIR)/4_place.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
 .NOTINTERMEDIATE:
-.PHONY: FORCE synth floorplan pdn place image summary check-floorplan check-floorplan-fault \
-        check-scan check-reset check-table-reset power-sources signoff signoff-revision test test-revision clean views
+.PHONY: FORCE synth floorplan pdn spares place image summary check-floorplan check-floorplan-fault \
+        check-scan check-reset check-table-reset check-spares check-spares-fault power-sources signoff signoff-revision test test-revision clean views
 .DELETE_ON_ERROR:

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/views.tcl
 
-read_db $build_dir/3_pdn.odb
+read_db $build_dir/3_1_spares.odb
 apply_cell_settings
 read_sdc $sdc_func
 set block [ord::get_db_block]

@@ -42,6 +42,7 @@ set flops [dict create clk {} pclk {}]
 set scan_flops 0
 set plain_first_stages 0
 foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} continue
     set master [$inst getMaster]
     set first_stage [string match $scan_exclude [$inst getName]]
     if {[$master findMTerm SCD] eq "NULL"} {

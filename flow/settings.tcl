@@ -57,6 +57,10 @@ set dont_use_cells {
     sg13g2_antennanp
 }
 
+# Spare cells carry this prefix, and every flow step and check that walks
+# the flops or the scan chains leaves them out.
+set spare_pattern spare_*
+
 set sdc_func      $project_dir/constraints/ddc_channel_func.sdc
 set sdc_shift     $project_dir/constraints/ddc_channel_shift.sdc
 
@@ -148,6 +152,36 @@ set strap_spacing   6.0
 set macro_strap_width   5.0
 set macro_strap_pitch   40.0
 set macro_strap_spacing 15.0
+
+# ============================================================================
+# Spares
+# ============================================================================
+# One island of spare cells at each point of a grid of spare_pitch in both
+# directions. The grid's columns are counted from the core's middle, so one
+# runs up the write bus column. Each band between macro rows takes
+# round(height / pitch) lines of islands, at least one, evenly spread.
+set spare_pitch       120.0
+set spare_rows        2
+
+# Kind, cell and count of one island
+set spare_kinds {
+    inv   sg13g2_inv_2      2
+    buf   sg13g2_buf_2      1
+    bigbuf sg13g2_buf_8     1
+    nand  sg13g2_nand2_2    1
+    nor   sg13g2_nor2_2     1
+    aoi   sg13g2_a21oi_2    1
+    mux   sg13g2_mux2_2     1
+    xor   sg13g2_xor2_1     1
+    flop  sg13g2_sdfrbp_1   1
+}
+
+# Every input but the flop's clock is tied low, at most spare_tie_fanout
+# inputs on a tie cell. The flops hang on the pixel clock's tree, held in
+# reset and out of the scan chains.
+set spare_tie         {sg13g2_tielo L_LO}
+set spare_tie_fanout  7
+set spare_clock_port  clk
 
 # ============================================================================
 # Placement

@@ -51,9 +51,10 @@ check [expr {$inset >= $core_margin}] [format "core inset by at least %.2f um" $
 
 # The plan's figure counts the scan-inserted netlist, without the buffers,
 # delay cells and diodes that placement, repair and routing add. Fill cells
-# count in neither figure.
+# count in neither figure, and the spare islands are given apart.
 set cell_area 0.0
 set netlist_area 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -66,6 +67,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
+    if {[string match $spare_pattern [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        continue
+    }
     if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]
             && [$master getType] ne "CORE_ANTENNACELL"} {
         set netlist_area [expr {$netlist_area + $area}]
@@ -79,8 +84,9 @@ foreach inst $macros {
 set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
 set util [expr {$netlist_area / $free_area}]
 check [expr {$util <= $target_util + 0.005 && $util >= $target_util - 0.01}] \
-    [format "utilization %.1f%% of the netlist against %.0f%%, %.1f%% with placement buffers" \
-        [expr {100 * $util}] [expr {100 * $target_util}] [expr {100 * $cell_area / $free_area}]]
+    [format "utilization %.1f%% of the netlist against %.0f%%, %.1f%% with the spares, %.1f%% with placement buffers" \
+        [expr {100 * $util}] [expr {100 * $target_util}] [expr {100 * ($netlist_area + $spare_area) / $free_area}] \
+        [expr {100 * $cell_area / $free_area}]]
 
 # ============================================================================
 # Macro rows
@@ -383,7 +389,7 @@ set scan_flops {}
 set scan_enable_ok 1
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match sg13g2_*df* $master]} continue
+    if {![string match sg13g2_*df* $master] || [string match $spare_pattern [$inst getName]]} continue
     if {[$inst findITerm SCD] eq "NULL"} {
         if {![string match $scan_exclude [$inst getName]]} {
             lappend plain [$inst getName]

@@ -1,0 +1,257 @@
+# ============================================================================
+# spare_plan.tcl  Spare islands on the core grid
+# ============================================================================
+# Shared by spares.tcl, which inserts the islands, and by the spare check,
+# which recomputes them from the same floorplan and compares.
+
+# ============================================================================
+# Grid lines
+# ============================================================================
+# Bands are the stretches of height between the macro rows (halos included)
+# and the macro rows themselves, whose ends beside the macros and the write
+# bus column also hold logic.
+proc spare_bands {block} {
+    set core [$block getCoreArea]
+    set y0 [expr {[$core yMin] / 1e3}]
+    set y1 [expr {[$core yMax] / 1e3}]
+    set blocked {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend blocked [list [expr {max($y0, [$box yMin] / 1e3 - $::macro_halo)}] \
+                              [expr {min($y1, [$box yMax] / 1e3 + $::macro_halo)}]]
+    }
+    set merged {}
+    foreach span [lsort -real -index 0 $blocked] {
+        if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+        } else {
+            lappend merged $span
+        }
+    }
+    set bands {}
+    set bottom $y0
+    foreach span $merged {
+        lassign $span low high
+        if {$low > $bottom} {
+            lappend bands [list $bottom $low]
+        }
+        lappend bands [list [expr {max($bottom, $low)}] $high]
+        set bottom $high
+    }
+    if {$bottom < $y1} {
+        lappend bands [list $bottom $y1]
+    }
+    return $bands
+}
+
+proc spare_lines {block} {
+    set lines {}
+    foreach band [spare_bands $block] {
+        lassign $band low high
+        set count [expr {max(1, round(($high - $low) / $::spare_pitch))}]
+        for {set index 0} {$index < $count} {incr index} {
+            lappend lines [expr {$low + ($index + 0.5) * ($high - $low) / $count}]
+        }
+    }
+    return $lines
+}
+
+proc spare_columns {block} {
+    set core [$block getCoreArea]
+    set x0 [expr {[$core xMin] / 1e3}]
+    set x1 [expr {[$core xMax] / 1e3}]
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set first [expr {$middle - floor(($middle - $x0) / $::spare_pitch) * $::spare_pitch}]
+    set columns {}
+    for {set x $first} {$x < $x1} {set x [expr {$x + $::spare_pitch}]} {
+        lappend columns $x
+    }
+    return $columns
+}
+
+# ============================================================================
+# Island contents
+# ============================================================================
+# Cells of one island as {suffix master}, ties last
+proc spare_island_cells {tie_count} {
+    set cells {}
+    foreach {kind master count} $::spare_kinds {
+        for {set index 0} {$index < $count} {incr index} {
+            lappend cells [list $kind$index $master]
+        }
+    }
+    for {set index 0} {$index < $tie_count} {incr index} {
+        lappend cells [list tie$index [lindex $::spare_tie 0]]
+    }
+    return $cells
+}
+
+# Input pins that a tie cell drives: every signal input, the clock aside
+proc spare_tied_pins {master_name} {
+    set pins {}
+    set master [[ord::get_db] findMaster $master_name]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getName] eq "CLK"} continue
+        lappend pins [$mterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc spare_tie_count {} {
+    set inputs 0
+    foreach {kind master count} $::spare_kinds {
+        incr inputs [expr {$count * [llength [spare_tied_pins $master]]}]
+    }
+    return [expr {int(ceil($inputs / double($::spare_tie_fanout)))}]
+}
+
+# ============================================================================
+# Island sites
+# ============================================================================
+proc spare_rows_at {block y} {
+    set found {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y * 1e3 >= [$box yMin] && $y * 1e3 < [$box yMax]} {
+            lappend found $row
+        }
+    }
+    return $found
+}
+
+proc spare_row_above {block row step} {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + $step * [$box dy] + [$box dy] / 2) / 1e3}]
+    return [spare_rows_at $block $y]
+}
+
+proc spare_segment {rows x} {
+    foreach row $rows {
+        set box [$row getBBox]
+        if {$x * 1e3 >= [$box xMin] && $x * 1e3 <= [$box xMax]} {
+            return $row
+        }
+    }
+    return ""
+}
+
+# Cells packed into spare_rows rows, the widest first into the row with the
+# least width so far. Returns one list of {suffix master} for each row.
+proc spare_pack {cells} {
+    set widths [lrepeat $::spare_rows 0]
+    set rows [lrepeat $::spare_rows {}]
+    set sized [lmap cell $cells {
+        list {*}$cell [[[ord::get_db] findMaster [lindex $cell 1]] getWidth]
+    }]
+    foreach cell [lsort -integer -decreasing -index 2 $sized] {
+        set least 0
+        for {set index 1} {$index < $::spare_rows} {incr index} {
+            if {[lindex $widths $index] < [lindex $widths $least]} {
+                set least $index
+            }
+        }
+        lset widths $least [expr {[lindex $widths $least] + [lindex $cell 2]}]
+        lset rows $least [concat [lindex $rows $least] [list $cell]]
+    }
+    return [list $rows $widths]
+}
+
+# One island at the grid point, or nothing where the rows there cannot
+# hold it. The island takes the row under the point and the rows above
+# it, or the rows below where those above are cut by a macro halo.
+proc spare_island_at {block name x y cells} {
+    lassign [spare_pack $cells] packed widths
+    set width [tcl::mathfunc::max {*}$widths]
+    set first [spare_segment [spare_rows_at $block $y] $x]
+    if {$first eq ""} {
+        return {}
+    }
+    foreach direction {1 -1} {
+        set rows [list $first]
+        for {set step 1} {$step < $::spare_rows} {incr step} {
+            set row [spare_segment [spare_row_above $block $first [expr {$direction * $step}]] $x]
+            if {$row eq ""} break
+            lappend rows $row
+        }
+        if {[llength $rows] < $::spare_rows} continue
+
+        set low  [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMin}]]
+        set high [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMax}]]
+        if {$high - $low < $width} continue
+        set site [[$first getSite] getWidth]
+        set origin [lindex [$first getOrigin] 0]
+        set left [expr {round($x * 1e3) - $width / 2}]
+        set left [expr {max($low, min($high - $width, $left))}]
+        set left [expr {$origin + int(ceil(($left - $origin) / double($site))) * $site}]
+        if {$left + $width > $high} continue
+
+        set placed {}
+        set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+        foreach row $rows row_cells $packed {
+            set cell_x $left
+            foreach cell $row_cells {
+                lassign $cell suffix master cell_width
+                lappend placed [list ${name}_$suffix $master $cell_x [[$row getBBox] yMin] [$row getOrient]]
+                set cell_x [expr {$cell_x + $cell_width}]
+            }
+        }
+        return $placed
+    }
+    return {}
+}
+
+# ============================================================================
+# Plan
+# ============================================================================
+# Every island as {name cells ties}: cells as {instance master x y orient}
+# in database units, ties as {tie {instance pin ...}}.
+proc spare_islands {block} {
+    set tie_count [spare_tie_count]
+    set cells [spare_island_cells $tie_count]
+    set columns [spare_columns $block]
+    set islands {}
+    set line_index 0
+    foreach y [spare_lines $block] {
+        # A stretch of row that no grid column crosses gets one island at
+        # its middle, so that the strips beside the macros get theirs too.
+        set points {}
+        foreach row [spare_rows_at $block $y] {
+            set low  [expr {[[$row getBBox] xMin] / 1e3}]
+            set high [expr {[[$row getBBox] xMax] / 1e3}]
+            set inside [lmap x $columns {expr {$x >= $low && $x <= $high ? $x : [continue]}}]
+            if {[llength $inside]} {
+                lappend points {*}$inside
+            } else {
+                lappend points [expr {($low + $high) / 2.0}]
+            }
+        }
+
+        set island_index 0
+        foreach x [lsort -real $points] {
+            set name [format "spare_y%02d_x%02d" $line_index $island_index]
+            set placed [spare_island_at $block $name $x $y $cells]
+            if {![llength $placed]} continue
+            incr island_index
+
+            set pins {}
+            foreach cell $placed {
+                lassign $cell instance master
+                if {[string match *_tie* $instance]} continue
+                foreach pin [spare_tied_pins $master] {
+                    lappend pins $instance $pin
+                }
+            }
+            set ties {}
+            for {set index 0} {$index < $tie_count} {incr index} {
+                set first [expr {2 * $index * $::spare_tie_fanout}]
+                set last  [expr {$first + 2 * $::spare_tie_fanout - 1}]
+                lappend ties [list ${name}_tie$index [lrange $pins $first $last]]
+            }
+            lappend islands [list $name $placed $ties]
+        }
+        incr line_index
+    }
+    return $islands
+}
