@@ -165,21 +165,24 @@ set spare_rows        2
 
 # Kind, cell and count of one island
 set spare_kinds {
-    inv   sg13g2_inv_2      2
-    buf   sg13g2_buf_2      1
-    bigbuf sg13g2_buf_8     1
-    nand  sg13g2_nand2_2    1
-    nor   sg13g2_nor2_2     1
-    aoi   sg13g2_a21oi_2    1
-    mux   sg13g2_mux2_2     1
-    xor   sg13g2_xor2_1     1
-    flop  sg13g2_sdfrbp_1   1
+    inv    sg13g2_inv_2           2
+    buf    sg13g2_buf_2           1
+    bigbuf sg13g2_buf_8           1
+    nand   sg13g2_nand2_2         1
+    nor    sg13g2_nor2_2          1
+    aoi    sg13g2_a21oi_2         1
+    mux    sg13g2_mux2_2          1
+    xor    sg13g2_xor2_1          1
+    flop   sg13g2_sdfrbp_1        1
+    delay  sg13g2_dlygate4sd3_1   1
 }
 
 # Every input but the flop's clock is tied low, at most spare_tie_fanout
-# inputs on a tie cell. The flops hang on the pixel clock's tree, held in
-# reset and out of the scan chains.
+# inputs on a tie cell. One tie-high cell an island is left free for a
+# change that needs a constant 1. The flops hang on the pixel clock's
+# tree, held in reset and out of the scan chains.
 set spare_tie         {sg13g2_tielo L_LO}
+set spare_tie_high    {sg13g2_tiehi L_HI}
 set spare_tie_fanout  7
 set spare_clock_port  clk
 

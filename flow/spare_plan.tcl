@@ -45,13 +45,16 @@ proc spare_bands {block} {
     return $bands
 }
 
+# Each line as {y low high}, with the share of its band that it serves
 proc spare_lines {block} {
     set lines {}
     foreach band [spare_bands $block] {
         lassign $band low high
         set count [expr {max(1, round(($high - $low) / $::spare_pitch))}]
+        set share [expr {($high - $low) / $count}]
         for {set index 0} {$index < $count} {incr index} {
-            lappend lines [expr {$low + ($index + 0.5) * ($high - $low) / $count}]
+            set bottom [expr {$low + $index * $share}]
+            lappend lines [list [expr {$bottom + $share / 2}] $bottom [expr {$bottom + $share}]]
         }
     }
     return $lines
@@ -84,6 +87,7 @@ proc spare_island_cells {tie_count} {
     for {set index 0} {$index < $tie_count} {incr index} {
         lappend cells [list tie$index [lindex $::spare_tie 0]]
     }
+    lappend cells [list tiehigh0 [lindex $::spare_tie_high 0]]
     return $cells
 }
 
@@ -125,6 +129,48 @@ proc spare_row_above {block row step} {
     set box [$row getBBox]
     set y [expr {([$box yMin] + $step * [$box dy] + [$box dy] / 2) / 1e3}]
     return [spare_rows_at $block $y]
+}
+
+# The row of the line's share of its band nearest to y that is free at x,
+# or nothing where the macros fill that share there
+proc spare_free_y {block x y low high} {
+    set nearest ""
+    set distance 1e9
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2e3}]
+        if {$middle < $low || $middle > $high} continue
+        if {$x * 1e3 < [$box xMin] || $x * 1e3 > [$box xMax]} continue
+        if {abs($middle - $y) < $distance} {
+            set nearest $middle
+            set distance [expr {abs($middle - $y)}]
+        }
+    }
+    return $nearest
+}
+
+# An island's box in database units, and whether it comes within 10 um of
+# an island placed before
+proc spare_overlaps {placed boxes} {
+    set box {}
+    foreach cell $placed {
+        lassign $cell instance master x y
+        set size [[ord::get_db] findMaster $master]
+        set cell_box [list $x $y [expr {$x + [$size getWidth]}] [expr {$y + [$size getHeight]}]]
+        if {![llength $box]} {
+            set box $cell_box
+        }
+        set box [list [expr {min([lindex $box 0], [lindex $cell_box 0])}] [expr {min([lindex $box 1], [lindex $cell_box 1])}] \
+                      [expr {max([lindex $box 2], [lindex $cell_box 2])}] [expr {max([lindex $box 3], [lindex $cell_box 3])}]]
+    }
+    set clearance 10000
+    foreach other $boxes {
+        if {[lindex $box 0] < [lindex $other 2] + $clearance && [lindex $box 2] + $clearance > [lindex $other 0] &&
+            [lindex $box 1] < [lindex $other 3] + $clearance && [lindex $box 3] + $clearance > [lindex $other 1]} {
+            return [list 1 $box]
+        }
+    }
+    return [list 0 $box]
 }
 
 proc spare_segment {rows x} {
@@ -212,27 +258,39 @@ proc spare_islands {block} {
     set cells [spare_island_cells $tie_count]
     set columns [spare_columns $block]
     set islands {}
+    set boxes {}
     set line_index 0
-    foreach y [spare_lines $block] {
+    foreach line [spare_lines $block] {
+        lassign $line y low high
+
         # A stretch of row that no grid column crosses gets one island at
         # its middle, so that the strips beside the macros get theirs too.
+        # A grid point over a macro's halo moves along y to the nearest
+        # free row of its line's share of the band.
         set points {}
         foreach row [spare_rows_at $block $y] {
-            set low  [expr {[[$row getBBox] xMin] / 1e3}]
-            set high [expr {[[$row getBBox] xMax] / 1e3}]
-            set inside [lmap x $columns {expr {$x >= $low && $x <= $high ? $x : [continue]}}]
-            if {[llength $inside]} {
-                lappend points {*}$inside
-            } else {
-                lappend points [expr {($low + $high) / 2.0}]
+            set left  [expr {[[$row getBBox] xMin] / 1e3}]
+            set right [expr {[[$row getBBox] xMax] / 1e3}]
+            if {![llength [lmap x $columns {expr {$x >= $left && $x <= $right ? $x : [continue]}}]]} {
+                lappend points [list [expr {($left + $right) / 2.0}] $y]
+            }
+        }
+        foreach x $columns {
+            set free_y [spare_free_y $block $x $y $low $high]
+            if {$free_y ne ""} {
+                lappend points [list $x $free_y]
             }
         }
 
         set island_index 0
-        foreach x [lsort -real $points] {
+        foreach point [lsort -real -index 0 $points] {
+            lassign $point x point_y
             set name [format "spare_y%02d_x%02d" $line_index $island_index]
-            set placed [spare_island_at $block $name $x $y $cells]
+            set placed [spare_island_at $block $name $x $point_y $cells]
             if {![llength $placed]} continue
+            lassign [spare_overlaps $placed $boxes] overlaps box
+            if {$overlaps} continue
+            lappend boxes $box
             incr island_index
 
             set pins {}

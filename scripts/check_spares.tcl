@@ -104,8 +104,18 @@ check [expr {[llength $unplanned] == 0}] "no spare outside the plan"
 # ============================================================================
 set wrong {}
 dict for {instance inst} $found {
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            lappend wrong "$instance/[[$pin getMTerm] getName] has no supply"
+        }
+    }
     if {[string match *_tie* $instance]} {
-        set net [[$inst findITerm [lindex $spare_tie 1]] getNet]
+        set net "NULL"
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} {
+                set net [$pin getNet]
+            }
+        }
         set loads {}
         if {$net ne "NULL"} {
             foreach pin [$net getITerms] {
@@ -155,7 +165,7 @@ dict for {instance inst} $found {
 }
 foreach item $wrong { report $item }
 check [expr {[llength $wrong] == 0}] \
-    "every spare input on its own tie, every flop clock on the $spare_clock_port tree, every output open"
+    "every spare input on its own tie, every flop clock on the $spare_clock_port tree, every output open, supplies joined"
 
 # ============================================================================
 # Counts
@@ -192,6 +202,38 @@ dict for {instance inst} $found {
 puts [format "%-16s %9s %9s  %s" total "" "" \
     [join [lmap kind $kinds {format %6d [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}]}] " "]]
 puts [format "spares %d in %d islands, %.0f um2 without ties" $spares [llength $islands] $area]
+
+# Reach from the logic to the nearest island's middle, along x and y
+set middles {}
+foreach island $islands {
+    set xs {}
+    set ys {}
+    foreach cell [lindex $island 1] {
+        lappend xs [lindex $cell 2]
+        lappend ys [lindex $cell 3]
+    }
+    lappend middles [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2e3}] \
+                          [expr {[tcl::mathfunc::max {*}$ys] / 1e3}]]
+}
+set reach {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match $spare_pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2e3}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2e3}]
+    set nearest 1e9
+    foreach middle $middles {
+        set nearest [expr {min($nearest, abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1]))}]
+    }
+    lappend reach $nearest
+}
+if {[llength $middles] && [llength $reach]} {
+    set reach [lsort -real $reach]
+    set count [llength $reach]
+    puts [format "nearest island from %d logic cells: mean %.0f um, 95%% within %.0f um, at most %.0f um" \
+        $count [expr {[tcl::mathop::+ {*}$reach] / $count}] [lindex $reach [expr {int(0.95 * $count)}]] [lindex $reach end]]
+}
 puts ""
 
 # ============================================================================
