@@ -105,13 +105,11 @@ set eco_clock_round      5_3_eco
 # clock wire repair drove 360 um of a fit-bank leaf net (431 ps of slew at
 # typical, limit 150 ps), and in a repair from its routed database a
 # fanout sg13g2_buf_1 drove 0.27 pF (1.05 ns) on the fit solver's clock
-# gate enable. The base was signed off with every buffer allowed and is
-# rebuilt unchanged.
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
-    set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-} else {
-    set eco_dont_use {}
-}
+# gate enable. The base, placed again around the spare islands, met the
+# same fault in its first clean run with spares (409 ps at a fit-bank
+# register behind sg13g2_buf_1 clock-wire buffers), so both revisions bar
+# them.
+set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # Buffer put beside the output of a gate that drives a net over its slew or
 # capacitance limit on the extracted wires and has no larger size. In the
