@@ -136,6 +136,11 @@ check-spares-fault: $(SPARE_DB)
 	    grep -q "^FAIL.*$$says" $(BUILD_DIR)/fault/check_spares_$$kind.log || exit 1; \
 	done
 
+# Clock insertion delay and skew of each region of the tree, on the final
+# database and its extracted parasitics
+clock-tree-report: $(BUILD_DIR)/6_final.odb
+	$(OPENROAD) scripts/clock_tree_report.tcl
+
 # Feed points of the IR analysis, where the chip's assumed TopMetal2 straps
 # cross the block's TopMetal1 pins; the file is committed.
 power-sources: $(BUILD_DIR)/4_place.odb
@@ -201,6 +206,7 @@ signoff-revision: views
 	CHECK_NETLIST=$(BUILD_DIR)/1_synth.v sta -no_splash -exit scripts/table_reset_check.tcl
 	CHECK_NETLIST=$(BUILD_DIR)/6_final.v sta -no_splash -exit scripts/table_reset_check.tcl
 	scripts/scan_shift_check $(BUILD_DIR)/6_final.odb $(REPORTS)/scan_chains.txt
+	$(OPENROAD) scripts/clock_tree_report.tcl
 	$(if $(filter final,$(REVISION)),$(MAKE) check-macro-match check-macro-match-fault)
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
@@ -223,5 +229,5 @@ clean:
 FORCE:
 .NOTINTERMEDIATE:
 .PHONY: FORCE synth floorplan pdn spares place image summary check-floorplan check-floorplan-fault \
-        check-scan check-reset check-table-reset check-spares check-spares-fault power-sources signoff signoff-revision test test-revision clean views
+        check-scan check-reset check-table-reset check-spares check-spares-fault clock-tree-report power-sources signoff signoff-revision test test-revision clean views
 .DELETE_ON_ERROR:

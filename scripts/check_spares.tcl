@@ -63,6 +63,23 @@ foreach island $islands {
 }
 check [expr {[llength $islands] > 0}] "[llength $islands] islands planned on the floorplan"
 
+# Spare pins that a metal-only change file connects or cuts are taken as
+# the file says. Their islands must still stand as planned.
+set changed [dict create]
+if {[info exists ::env(CHECK_CHANGE)]} {
+    set fp [open $::env(CHECK_CHANGE)]
+    while {[gets $fp line] >= 0} {
+        regsub {#.*} $line "" line
+        foreach word $line {
+            if {[regexp {^(.+)/([^/]+)$} $word -> instance pin] && [string match $spare_pattern $instance]} {
+                dict set changed $instance/$pin 1
+            }
+        }
+    }
+    close $fp
+    puts "      [dict size $changed] spare pins taken from $::env(CHECK_CHANGE)"
+}
+
 # ============================================================================
 # Presence and place
 # ============================================================================
@@ -112,7 +129,7 @@ dict for {instance inst} $found {
     if {[string match *_tie* $instance]} {
         set net "NULL"
         foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal]} {
+            if {[$pin isOutputSignal] && ![dict exists $changed $instance/[[$pin getMTerm] getName]]} {
                 set net [$pin getNet]
             }
         }
@@ -138,6 +155,7 @@ dict for {instance inst} $found {
         set mterm [$pin getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set pin_name $instance/[$mterm getName]
+        if {[dict exists $changed $pin_name]} continue
         set net [$pin getNet]
         if {[$mterm getName] eq "CLK"} {
             if {[clock_source $net] ne $spare_clock_port} {
