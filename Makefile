@@ -91,6 +91,7 @@ $(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_1_spares.odb flow/place.tcl 
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/metal_eco.mk
 
 # ============================================================================
 # Checks and pictures
