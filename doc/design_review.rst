@@ -22,7 +22,9 @@ testbench runs (``+test=NAME``, on both revisions unless a revision is
 named) and the flow runs that cover each finding. DR-23 and DR-24 came
 from the first clean sign-off run of both revisions, DR-25 and DR-26 from
 the final revision's second implementation, DR-27 and DR-28 from its
-clean run, and DR-29 from the clean runs that followed.
+clean run, and DR-29 from the clean runs that followed. DR-30 to DR-39
+came from a review of the spare cells (the plan's section 14) by a
+reviewer who had no part in it, before the islands went to layout.
 
 2 Findings
 ==========
@@ -406,3 +408,111 @@ queue rules added.
      - Sign-off electrical check of the final revision
        (runs/release_third.rst, and the clean run of commit ea79d32 in
        runs/release_fourth.rst)
+   * - DR-30
+     - serious
+     - The islands are placed before global placement, and the scan
+       stitch links every scan cell it finds. A stitched spare flop would
+       take SCD from its chain and SCE from scan_en while RESET_B stays
+       on its tie, so the flop is held in reset and its chain shifts out
+       zeros from there on, and the clk chains' lengths drift apart.
+     - The scan stitch and the floorplan check's chain trace leave every
+       cell named spare_* out, and the plan's section 11 makes the unused
+       spare flops its one exception. The spare check fails on any spare
+       input that is not on its own tie, SCD and SCE included.
+     - Scan shift check and floorplan check of both revisions, and the
+       spare check with its rewired fault, in the clean run of release
+       1.1 (runs/release_fifth.rst)
+   * - DR-31
+     - moderate
+     - The plan gave 0.2 to 0.4 ns for a change that reaches the nearest
+       island. At the slow corner the kit's tables give, for legs of
+       187 um each way and the 5% derate, 0.51 ns through a spare
+       sg13g2_nand2_2, 0.69 ns through the sg13g2_mux2_2 and 0.86 ns
+       through the sg13g2_xor2_1, most of it in the source gate that
+       drives the leg to the island.
+     - The plan's section 14.6 gives these figures as the slack that a
+       change needs, and the sg13g2_buf_8 for its longest leg.
+     - Worked case from the kit's slow Liberty; the metal-only trial
+       measures one spare buffer on a routed net (runs/release_fifth.rst)
+   * - DR-32
+     - moderate
+     - A new register in front of a macro address or data pin must hold
+       its data 0.66 ns after its clock at the slow corner and 0.21 ns at
+       the fast corner (section 12.3). A spare flop with 70 um of wire
+       gives 0.30 ns and 0.13 ns after derate, and with the island's
+       buffer and both inverters still 0.44 ns and 0.19 ns.
+     - Every island holds an sg13g2_dlygate4sd3_1 (0.635 ns at the slow
+       corner, 0.279 ns at the fast), which meets both corners.
+     - Worked case from the kit's Liberty; no change of this class has
+       been built
+   * - DR-33
+     - moderate
+     - The row-4 band is as high as u_noise_ram and its halo, and its
+       one line ran inside u_line_ram's halo, so the rows above
+       u_line_ram (804 x 54 um at its north-facing pins) had no island
+       and a cell there was 186 um from the nearest one.
+     - A grid point over a macro or its halo moves along y to the
+       nearest free row of its line's share of the band, which puts 7
+       islands above u_line_ram.
+     - Island table of the spare check on both revisions' final
+       databases (runs/release_fifth.rst)
+   * - DR-34
+     - moderate
+     - The spare check refused a spare joined to anything but its ties,
+       which every spare flop's clock is, and it would refuse every
+       database that carries a metal-only change. The change stage must
+       also lift dont_touch on the spares and tie nets it edits.
+     - The check holds each flop clock to the clk tree, and takes the
+       spare pins that a change file names as the file connects them,
+       while their islands must still stand as planned (CHECK_CHANGE).
+       The metal-only stage clears dont_touch only on what the file
+       names.
+     - Spare check on both release databases, and on the metal-only
+       trial's database with its change file (runs/release_fifth.rst)
+   * - DR-35
+     - moderate
+     - Using a spare flop off the chains breaks full scan, linking it in
+       makes one clk chain two flops longer than another, the reset and
+       scan_en leaves already carry 8 loads, and every spare flop is a
+       clk sink while a change may need a pclk register.
+     - The plan's section 14.5 states the rule: a used spare flop joins
+       its region's chain by one cut link and the new length is
+       recorded, its new loads go on a leaf with room or behind the
+       island's sg13g2_buf_2, and a pclk register takes a pclk leaf and
+       joins chain 7.
+     - Rule only; no change of this class has been built
+   * - DR-36
+     - moderate
+     - A change that replaces a gate with a spare and cuts the old
+       gate's inputs leaves them floating, which draws current and
+       leaves a net without a driver, and the old cell cannot be removed
+       in a metal-only change.
+     - A freed cell keeps its inputs on driven nets and is recorded as a
+       new spare (section 14.6), and the metal-only stage refuses a
+       change that leaves an input pin open.
+     - Metal-only stage's own checks (runs/release_fifth.rst)
+   * - DR-37
+     - minor
+     - No island offered a constant 1, which a spare flop without reset
+       (such as a register at u_noise_ram's pins) or an AND-OR-invert
+       used as a NOR needs.
+     - Every island holds a free sg13g2_tiehi.
+     - Spare check counts of both release databases
+       (runs/release_fifth.rst)
+   * - DR-38
+     - minor
+     - global_connect skips a dont_touch cell (ODB-0383), so spares
+       marked dont_touch before their supplies were joined would have
+       stayed unpowered.
+     - The spare stage joins the supplies first, and the spare check
+       fails on a spare or tie with an open supply pin.
+     - Spare check on both release databases (runs/release_fifth.rst)
+   * - DR-39
+     - minor
+     - The plan's section 14 miscounted the strips' islands, gave the
+       base utilization as 51.0% where section 9.1 records 50.8%, called
+       drive 2 the middle of each family, and did not state the spares
+       as an exception to every cell serving the function.
+     - Corrected in the plan's section 14, which gives the floorplan
+       check's measured figures.
+     - Review of the plan's section 14

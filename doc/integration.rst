@@ -417,3 +417,74 @@ lie where the base's do, and its standard cells and wiring are its own.
 
 .. image:: images/ddc_channel_final_routed.png
    :alt: Routed ddc_channel, final revision
+
+8 Spare cells
+=============
+
+8.1 Islands
+-----------
+
+Both revisions carry 78 islands of spare cells in the same places, so a
+logic change found after the base layers are made can be built by a new
+set of metal and via masks. The islands stand on a 120 um grid over every
+region that holds logic, the write bus column and the strips beside the
+macro rows included, and never over a macro (*ddc_channel design
+specification*, section 14). The following table lists the cells of one
+island.
+
+=================================  =====  ===================================
+Cell                               Count  State
+=================================  =====  ===================================
+sg13g2_inv_2                       2      input tied low, output open
+sg13g2_buf_2, sg13g2_buf_8         1 + 1  input tied low, output open
+sg13g2_nand2_2, sg13g2_nor2_2      1 + 1  inputs tied low, output open
+sg13g2_a21oi_2                     1      inputs tied low, output open
+sg13g2_mux2_2                      1      inputs tied low, output open
+sg13g2_xor2_1                      1      inputs tied low, output open
+sg13g2_sdfrbp_1                    1      clock on the clk tree, held in reset
+sg13g2_dlygate4sd3_1               1      input tied low, output open
+sg13g2_tielo                       3      tie the inputs, at most 7 each
+sg13g2_tiehi                       1      output open, a constant 1
+=================================  =====  ===================================
+
+The block's 858 spares take 15,851 um2, and 18,115 um2 with their ties.
+They are named spare_yLL_xII_KINDn, where LL is the grid line counted from
+the south and II the island's place along it from the west, for example
+spare_y02_x06_mux0. The tie nets are named after their tie cells with the
+suffix _low. The spares are fixed, are on no scan chain, and take no part
+in the function or the scan test. Only the spare flops' clock pins load
+the clk tree. The spares add their leakage and the spare flops' clock
+power, which the sign-off power figures of each release include.
+
+8.2 Metal-only changes
+----------------------
+
+A change is written as a change file with one action a line, and # starts
+a comment.
+
+==========================  ==================================================
+Action                      Effect
+==========================  ==================================================
+cut INSTANCE/PIN            takes the pin off its net
+connect INSTANCE/PIN NET    puts the pin on NET, which is created if it is new
+==========================  ==================================================
+
+A spare's input leaves its tie when it is connected, and a spare's output
+must be open before it is connected. A logic cell's pin is cut before it
+is connected again, and no input may be left open. The stage never adds,
+moves or resizes a cell, and inserts no tie or fill cell.
+
+The stage is run on a routed, signed-off build by
+
+    make metal-eco ECO_CHANGE=FILE [ECO_BASE=build/ddc_channel]
+
+and writes its database, netlist, DEF, parasitics of every corner, GDS and
+a report of the touched and rerouted nets into
+build/ddc_channel_metal_eco. The result is signed off with
+signoff/ddc_channel_metal_eco.toml, whose frozen check holds the base
+layers, the pins, the pin order and the outline to the routed base, so
+that only metal and vias may differ. Its equivalence check compares the
+result with the base's synthesized netlist, which a change that alters the
+function replaces with the netlist of the changed RTL. The spare check
+takes the change file as CHECK_CHANGE and still holds every island to its
+plan.

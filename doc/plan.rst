@@ -825,8 +825,8 @@ at the workload's activity decides.
 
 Full scan has eight chains, seven on clk and one on pclk, with their ports
 scan_in[7:0] and scan_out[7:0] on the south edge. Chain 7 is the pclk
-chain. All flip-flops except the first stages of the synchronizers are on a
-chain, the macros are not. Scan cells replace the flip-flops before
+chain. All flip-flops except the first stages of the synchronizers and
+the unused spare flops of section 14 are on a chain, the macros are not. Scan cells replace the flip-flops before
 placement, and the chains are stitched by location after global placement,
 so that each chain runs through one region of the core and the lengths of
 the clk chains differ by at most one cell. In shift mode scan_mode bypasses
@@ -1075,3 +1075,198 @@ Commit     Change                                           Reason
 a1d1f1d    registers at u_noise_ram's pins without reset    review finding DR-15
 3444644    STATUS.SWATH_ACTIVE falls at the last pixel      failing test, +test=boundaries
 =========  ===============================================  =======================================
+
+14 Spare cells
+==============
+
+Both revisions carry spare cells, so that a logic change found after the
+base layers are made can be built by changing metal and vias only. The
+spares are the one exception to the rule that every cell serves the
+function, since they serve a later change. They stand in small islands,
+each a complete set of gates for a change of a few cells, on one grid over
+the whole core. The rule below was fixed before any change was known and
+is the same in both revisions, so the final revision's islands are those
+of the base.
+
+14.1 Island contents
+--------------------
+
+The following table lists the cells of one island. Gates come in drive 2,
+the XOR in drive 1 (its only size), and the buffer also in drive 8 for a
+long net or a fanout of eight.
+
+==========  ====================  =====  ==========  ===================================
+Kind        Cell                  Count  Area (um2)  Typical use
+==========  ====================  =====  ==========  ===================================
+inv         sg13g2_inv_2          2      7.26        invert, or repair a slow edge
+buf         sg13g2_buf_2          1      9.07        isolate a load, or a new leaf
+bigbuf      sg13g2_buf_8          1      23.59       drive a long or heavy net
+nand        sg13g2_nand2_2        1      10.89       two-input AND with an inverter
+nor         sg13g2_nor2_2         1      10.89       two-input OR with an inverter
+aoi         sg13g2_a21oi_2        1      14.52       AND-OR, enable into a select
+mux         sg13g2_mux2_2         1      19.96       select, hold a value with feedback
+xor         sg13g2_xor2_1         1      14.52       compare, invert under control
+flop        sg13g2_sdfrbp_1       1      68.95       add a register or a pipeline stage
+delay       sg13g2_dlygate4sd3_1  1      16.33       hold delay in front of a macro pin
+tie low     sg13g2_tielo          3      7.26        ties of the island's inputs
+tie high    sg13g2_tiehi          1      7.26        free, a constant 1 for a change
+==========  ====================  =====  ==========  ===================================
+
+An island holds 11 spares of 203.2 um2 and four tie cells of 29.0 um2, in
+two abutted rows of about 31 um.
+
+14.2 Count and area
+-------------------
+
+The grid gives 78 islands, which is 858 spares and 312 tie cells. The
+spares take 18,115 um2 with their ties, 1.34% of the free core area of
+section 9.1, and the outline stays as it is. The following table gives the
+count against each revision's logic cells.
+
+==============  ===========  ==============
+Revision        Logic cells  Spares / logic
+==============  ===========  ==============
+base            29,918       2.87%
+final           32,714       2.62%
+==============  ===========  ==============
+
+The floorplan check holds the utilization of the netlist without the
+spares to its target, 51% for the base and 55% for the final revision, and
+prints the figure with the spares beside it. Both figures of each release
+are given in the README.
+
+14.3 Placement
+--------------
+
+The islands stand on a grid of pitch P = 120 um in both directions, which
+gives about one island for every 17,000 um2 of free core area. Global
+placement spreads the logic at one target density over all channels, so
+one pitch follows the logic density everywhere. The grid's columns are
+counted from the core's centre line, so one column runs up the middle of
+the write bus column.
+
+The grid's lines follow the macro rows. The core is cut at the halo edges
+of the macro rows into bands, which are the channels and the macro rows
+themselves, and each band of height h gets n = max(1, round(h / P)) lines,
+each serving an equal share h / n of the band, with the line at the
+share's middle. On each line an island is placed at every grid column.
+A grid point over a macro or its halo moves along y to the nearest row of
+its share that is free at that column, and is dropped where the macros
+fill the share. A stretch of row on the line that no grid column crosses,
+such as the strips beside the delay macros, gets one island at its middle.
+Rows are cut away under the macros and their halos, so no island can
+stand over a macro. An island is moved inward along its rows where it
+would overhang their end, takes the row under its point and the row above,
+or the row below where the row above is cut, and is dropped where it would
+come within 10 um of another island.
+
+The following table lists the islands by region.
+
+=======================================  =====  =======
+Region                                   Lines  Islands
+=======================================  =====  =======
+row 4 band, beside and above the RAMs    1      13
+main channel                             2      30
+rows 2 and 3, strips and column          4      14
+histogram channel                        1      15
+row 1, strips and column                 2      6
+=======================================  =====  =======
+
+The write bus column holds 10 islands, one on every line, and the strips
+at the outer ends of the macro rows hold 15. The spare check also measures
+the distance along x and y from each logic cell to the middle of its
+nearest island, and the README gives it for each release.
+
+The islands are inserted by their own stage after the power grid, with
+their supplies joined, fixed, and the logic is placed around them by
+global placement. The same rule is computed again by the spare check
+(scripts/check_spares.tcl) on the final database. The check counts the
+spares by kind and island, and fails on a spare or tie that is missing,
+moved or resized, on an input that is not on its own island's tie, on a
+flop clock that is not on the clk tree, on an output that drives anything,
+and on a supply pin left open.
+
+14.4 Ties and protection
+------------------------
+
+Every spare input except the flop's clock is tied low by a tie cell of its
+own island, and a tie cell drives at most 7 inputs. The kit's fanout limit
+is 8, and 7 inputs with the island's wire come to about 43 fF against the
+tie's capacitance limit of 0.3 pF. A low input sets every gate's output to
+a defined level, so no spare draws cross-over current. Outputs are left
+open, and so is the tie-high cell's.
+
+The gates, the ties and the tie nets are marked dont_touch, so the sizer,
+the buffering steps, the tie repair and the ECO rounds leave them alone.
+All spares are fixed, so detailed placement and the ECO rounds'
+legalization do not move them. The flops are not marked dont_touch,
+because the clock tree builder stops on a dont_touch sink. They have
+nothing for the repair steps to do, since their only timed input is the
+clock.
+
+14.5 Spare flip-flops
+---------------------
+
+A spare flop's clock is on the clk tree, as a sink of its region. A
+register with its clock tied off would be unclocked, which the sign-off
+check of the constraints refuses. D, SCD, SCE and RESET_B are tied low,
+so the flop is held in reset and Q is 0 in every mode, from power-up on.
+The scan stitch leaves every spare out, so the spare flops are on no
+chain, which is the one exception to section 11's rule that every flop is
+on a chain. The chains, their lengths and the scan shift check are
+therefore unchanged, and the floorplan check's chain trace leaves spares
+out. Nothing reads a spare's output, so the four-state reset check of the
+netlist is unchanged as well.
+
+The 78 spare flops add about 1% to the 7,108 flops on the clk tree,
+spread over every region, and their clock pins add about 0.3 mW to the
+tree's power at the typical corner.
+
+A change that uses a spare flop moves RESET_B to the reset of its clock
+domain, or to the island's tie-high cell for a register without reset
+(such as the registers at u_noise_ram's pins), and SCE to scan_en. The
+flop then joins the chain of its region by one cut link, which makes that
+chain one flop longer, and the chain's new length is written in the
+change's record. A pclk register takes its CLK from a pclk leaf and joins
+chain 7. The reset, scan_en and clock leaves already carry up to 8 loads,
+so the new load either goes on a leaf with room or behind the island's
+sg13g2_buf_2 as a new leaf.
+
+14.6 Changes on spares
+----------------------
+
+A change is first made in the RTL and its netlist, and the difference is
+rewritten by hand in the islands' cells. Each new gate is taken from the
+nearest island to its loads. The change is then written as a change file
+of cuts and connections, which the metal-only ECO stage applies to the
+routed database (*ddc_channel integration notes*, section 8). The stage
+reconnects pins, removes the wires of the touched nets and routes them
+again on Metal1 to Metal5. It never adds, moves or resizes a cell. A cell
+that the change frees keeps its inputs on driven nets, since a floating
+input draws current and leaves a net without a driver, and it is recorded
+as a new spare.
+
+The result is judged by the sign-off command like any layout. Its frozen
+check compares the result with the pre-ECO database, keeping the base
+layers (the same cells in the same places, fill included), the pins, the
+pin order and the outline, so that only metal and vias may differ. Its
+equivalence check compares the result with the netlist of the changed RTL,
+or with the old netlist where the change leaves the function alone. Timing,
+electrical limits, antennas, DRC and LVS are judged as for any release.
+
+A new connection runs to the nearest island and back, about 140 um for a
+typical cell and up to 370 um. The wire itself costs little (187 um of
+Metal2 is about 96 ohm and 32 fF), but the gate that drives the leg to the
+island slows with its load. At the slow corner, with the 5% derate, the
+kit's tables give up to about 0.5 ns for a NAND, NOR or AND-OR-invert
+spare at the longest distance, 0.7 ns for the multiplexer and 0.85 ns for
+the XOR, and about 0.2 ns for a NAND at the typical distance. A change
+needs that much setup slack on its paths, or the sg13g2_buf_8 on its
+longest leg. A new register in front of a macro pin must also meet the
+macro's hold window of section 12.3, 0.66 ns after the register clock at
+the slow corner, which a spare flop with the island's delay cell meets
+and without it does not.
+
+A rewired net can break an antenna rule again, and since a diode is a
+cell, the metal-only stage can repair that only by routing, with a jump to
+a higher layer near the gate.

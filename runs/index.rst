@@ -49,4 +49,8 @@ ECO at 199ec2a, base     final   +0.337    0          +0.046     0         0    
 ECO at 199ec2a, final    final   +0.162    0          +0.043     0         0      887,528       release_third.rst
 release 1.0, base        final   +0.337    0          +0.046     0         0      821,638       release_fourth.rst
 release 1.0, final       final   +0.162    0          +0.043     0         0      887,528       release_fourth.rst
+spares, clean, base      final   +0.331    0          +0.046                                    release_fifth.rst
+spares, clean, final     final   +0.226    0          +0.053                                    release_fifth.rst
+spares, base, ECO fixed  final   +0.190    0          +0.043                                    release_fifth.rst
+metal-only trial, base   final   +0.125    0          +0.030               0                    release_fifth.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

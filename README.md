@@ -25,6 +25,25 @@ Metal3 red, Metal4 and Metal5 green) and the TopMetal1 supply straps.
 
 ## Status
 
+Both revisions now carry 78 islands of spare cells, 858 spares and their
+ties, for metal-only changes (the plan's section 14, `doc/integration.rst`
+section 8). Release 1.1, which adds them, is not stated yet. The clean
+`make signoff` of commit 83bc506 (`runs/release_fifth.rst`) passed every
+own check on both revisions. For the final revision every sign-off check
+that had finished when this was written passed, and its DRC deck was
+still running. The base failed one sign-off item, the clock slew at
+typical (409 ps at three fit-bank registers behind sg13g2_buf_1
+clock-wire buffers of the ECO rounds, limit 150 ps). Commit 8f73e51 bars
+those buffers from the base's ECO rounds as the final revision already
+did. The base's ECO rounds rerun with that fix from the same routed
+database then passed sign-off's slack, clocks and electrical checks
+(setup +0.190 ns, hold +0.043 ns), and its other checks were not run.
+Release 1.1 waits for one clean `make signoff` of both revisions at that
+commit or later.
+
+Release 1.0 is the current release, at commit ea79d32, and is rebuilt by
+`git checkout ea79d32 && make signoff`. Its statement follows.
+
 Release 1.0. A clean `make signoff` of commit ea79d32 from an empty build
 folder gave SIGNOFF PASS for the base and for the final revision, both
 modes at every corner, and every own check passed on both (floorplan,
@@ -60,6 +79,22 @@ ea79d32.
 | power on the workload | measured | 54.07 mW | 58.64 mW | sign-off power check |
 | DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
 
+The following table gives the spare cells and the main figures of both
+revisions with them, from the clean `make signoff` of commit 83bc506,
+which the spare check (`scripts/check_spares.tcl`), the floorplan check
+and sign-off measured.
+
+| figure | required | base (commit 83bc506) | final (commit 83bc506) |
+|---|---|---|---|
+| spare cells | about 2 to 3% of the logic cells | 858 in 78 islands, 2.87% | the same islands, 2.62% |
+| spare area with ties | | 18,115 um2 | 18,115 um2 |
+| utilization, netlist and with spares | 51% and about 55% | 51.0%, 52.3% | 54.9%, 56.2% |
+| nearest island from a logic cell | | mean 68 um, at most 172 um | mean 68 um, at most 172 um |
+| setup slack, slow | 0 | +0.331 ns, +0.190 ns with the fix | +0.226 ns |
+| hold slack, fast | 0 | +0.046 ns, +0.043 ns with the fix | +0.053 ns |
+| clock slew, typical | 150 ps | 409 ps, fails; met with the fix | met |
+| sign-off | SIGNOFF PASS | FAIL on clock slew | all finished checks passed, DRC still running |
+
 The following were not run, or rest on estimates. DRC ran without the
 density rules, since the chip adds the metal fill. The macros are black
 boxes in DRC and LVS. The IR drop assumes the chip's TopMetal2 straps
@@ -92,20 +127,30 @@ which `.ci/run` calls. For each revision in turn it runs the model's own
 checks, the bench, coverage and mutants through `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through placement, `signoff
 run --early` on the placed database, the project's floorplan check and its
-planted fault, the four-state reset check, the noise-table reset check and
-the scan shift check. CI, which runs `.ci/run` from a clean clone with an
-empty home folder, took 15 minutes at commit ea79d32.
+planted fault, the four-state reset check, the noise-table reset check,
+the scan shift check, and the spare check with its three planted faults
+on the placed database. CI, which runs `.ci/run` from a clean clone with an
+empty home folder, took 15 minutes at commit ea79d32, and 33 minutes at
+commit 104a133 on a machine busy with two flow runs.
 
 `make signoff` builds both revisions side by side to GDS and their
 hand-off views (`make views`), then runs the project's own checks on each
-final database and netlist (floorplan, four-state reset and noise-table
-reset on both netlists, scan shift, the views against the DEF, and for the
-final revision the macro match with its planted fault) and the whole
+final database and netlist (floorplan, spares with their planted faults,
+four-state reset and noise-table reset on both netlists, scan shift, the
+views against the DEF, the clock tree report by region, and for the final
+revision the macro match with its planted fault) and the whole
 `signoff run` of each; a failing own check stops its revision before
 its `signoff run`. From a clean checkout it took 135 minutes at commit
 ea79d32 (`runs/release_fourth.rst`) and 148 at commit b8895d2
 (`runs/release_first.rst`). `make REVISION=final ...` builds any
 stage of the final revision under `build/ddc_channel_final/`.
+
+`make metal-eco ECO_CHANGE=FILE` applies a change file of cuts and spare
+connections to the routed base, reroutes only the touched nets and writes
+its own database, netlist, parasitics and GDS under
+`build/ddc_channel_metal_eco/`, which `signoff/ddc_channel_metal_eco.toml`
+judges with a frozen check against the routed base
+(`doc/integration.rst`, section 8).
 
 ## Layout of the repository
 
