@@ -93,6 +93,7 @@ and sign-off measured.
 | setup slack, slow | 0 | +0.331 ns, +0.190 ns with the fix | +0.226 ns |
 | hold slack, fast | 0 | +0.046 ns, +0.043 ns with the fix | +0.053 ns |
 | clock slew, typical | 150 ps | 409 ps, fails; met with the fix | met |
+| power on the workload | measured | 54.25 mW (54.07 at release 1.0) | not read |
 | sign-off | SIGNOFF PASS | FAIL on clock slew | all finished checks passed, DRC still running |
 
 The following were not run, or rest on estimates. DRC ran without the
