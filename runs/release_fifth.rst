@@ -70,10 +70,14 @@ check and its three faults, the four-state reset check and the
 noise-table reset check on the synthesized and the final netlist, scan
 shift through 8 chains, the views against the DEF, and for the final
 revision the macro match, which then refused its planted fault.
-Sign-off failed the base on one item and passed every check of the final
-revision that had finished when this record was written. The final
-revision's DRC deck, with the kit's extra rules, was still running then,
-so its verdict line was not written. The base gave::
+Sign-off passed the final revision and failed the base on one item. The
+final revision gave::
+
+   PASS  drc          3 of 3 items passed, 4967 s
+   figures: ... cell_area_um2=9.0336e+05 wire_length_um=3.1152e+06 power_mw=59.162 period_ns=8.333 setup_slack_ns=0.22615 hold_slack_ns=0.053231 ...
+   SIGNOFF PASS ddc_channel_final: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The base gave::
 
    FAIL  clocks       14 of 16 items passed, 590 s
            fail slew/func/typ_1p20V_25C: 409.07 ps (at most 150), u_fit_bank.entry[552]$_DFF_PN0_/CLK; 3 of 7420 pins over
@@ -81,10 +85,7 @@ so its verdict line was not written. The base gave::
    figures: ... cell_area_um2=8.4242e+05 wire_length_um=2.9319e+06 power_mw=54.249 period_ns=8.333 setup_slack_ns=0.33147 hold_slack_ns=0.046103 ...
    SIGNOFF FAIL ddc_channel (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, record
 
-The final revision's finished checks were design, size, bench, coverage,
-mutants, gatesim, structure, equiv, rtl, crossings, frozen, placement,
-macros, grid, routing, antenna, power, ir, lvs, corners, parasitics,
-electrical, slack, clocks, constrained, exceptions and sdc.
+The make run therefore ended with exit status 2.
 
 Equivalence passed on both revisions with the spares in the final
 netlist, and so did structure, crossings and the constraints, with no
@@ -94,8 +95,8 @@ pins, pin order and outline unchanged.
 The following table compares the main figures with release 1.0
 (runs/release_fourth.rst). The slack comes from sign-off's timing
 reports of this run, since its figures are written only at the end.
-The base's power comes from its figures line. The final revision's power
-and both port skews were not read from this run. The hold delay cells are those that the two ECO rounds
+Power comes from each revision's figures line. Port skew was not read
+from this run. The hold delay cells are those that the two ECO rounds
 added, counted as the sg13g2_dlygate4sd* cells of the final database
 less those of the routed one. The clock skew is sign-off's clock_skew_ns
 at release 1.0 and the clock tree report's register skew at slow here.
@@ -107,7 +108,7 @@ spares, area with ties    none        858, 18,115 um2  none   858, 18,115 um2
 utilization, with spares  51.0%       51.0%, 52.3%  54.9%     54.9%, 56.2%
 setup slack, slow         +0.337 ns   +0.331 ns   +0.162 ns   +0.226 ns
 hold slack, fast          +0.046 ns   +0.046 ns   +0.043 ns   +0.053 ns
-power on the workload     54.07 mW    54.25 mW    58.64 mW    not read
+power on the workload     54.07 mW    54.25 mW    58.64 mW    59.16 mW
 ECO hold delay cells      44          31          not kept    38
 clock slew, typical       129 ps      409 ps      127 ps      met
 clock skew, clk, slow     0.787 ns    1.749 ns    1.157 ns    1.189 ns

@@ -29,9 +29,8 @@ Both revisions now carry 78 islands of spare cells, 858 spares and their
 ties, for metal-only changes (the plan's section 14, `doc/integration.rst`
 section 8). Release 1.1, which adds them, is not stated yet. The clean
 `make signoff` of commit 83bc506 (`runs/release_fifth.rst`) passed every
-own check on both revisions. For the final revision every sign-off check
-that had finished when this was written passed, and its DRC deck was
-still running. The base failed one sign-off item, the clock slew at
+own check on both revisions and gave SIGNOFF PASS for the final revision
+with spares. The base failed one sign-off item, the clock slew at
 typical (409 ps at three fit-bank registers behind sg13g2_buf_1
 clock-wire buffers of the ECO rounds, limit 150 ps). Commit 8f73e51 bars
 those buffers from the base's ECO rounds as the final revision already
@@ -93,8 +92,8 @@ and sign-off measured.
 | setup slack, slow | 0 | +0.331 ns, +0.190 ns with the fix | +0.226 ns |
 | hold slack, fast | 0 | +0.046 ns, +0.043 ns with the fix | +0.053 ns |
 | clock slew, typical | 150 ps | 409 ps, fails; met with the fix | met |
-| power on the workload | measured | 54.25 mW (54.07 at release 1.0) | not read |
-| sign-off | SIGNOFF PASS | FAIL on clock slew | all finished checks passed, DRC still running |
+| power on the workload | measured | 54.25 mW (54.07 at release 1.0) | 59.16 mW (58.64 at release 1.0) |
+| sign-off | SIGNOFF PASS | FAIL on clock slew | SIGNOFF PASS |
 
 The following were not run, or rest on estimates. DRC ran without the
 density rules, since the chip adds the metal fill. The macros are black
