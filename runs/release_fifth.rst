@@ -200,24 +200,26 @@ base (its 6_final.odb, netlist and parasitics), with
 eco/metal/spare_buffer_trial.eco. The change puts the spare buffer of
 island spare_y00_x11 between the pclk register of fit_count_floor bit 5
 and one of its two loads, a gate of the APB read mux 14 um away, so the
-function stays as it was. ``make metal-eco`` reported::
+function stays as it was. ``make metal-eco`` at commit cb85f64 reported::
 
    actions                                 4
    nets touched, routed again              3
    other nets the router changed           0
+   wire length before             2952963.18 um
+   wire length after              2952989.77 um
    router DRC markers                      0
    antenna violations                      0
    setup slack slow                    0.125 ns
    hold slack fast                     0.030 ns
-   detailed routing                     1162 s
-   stage run time                       1519 s
+   detailed routing                     1089 s
+   stage run time                       1188 s
 
-The rerouted nets are the register's net, the new buffered net and the
-tie net that lost the spare's input. The run time was taken on the busy
-machine of section 1, and almost all of it is the detailed router's pass
-over the whole block. The report gives no routed length for the
-register's net, whose name holds escaped brackets, so its length before
-and after was not compared.
+The rerouted nets are the register's net (64.87 to 75.71 um), the new
+buffered net (14.71 um) and the tie net that lost the spare's input
+(19.12 to 20.16 um). The buffered load keeps 17.200 ns of setup and
+0.499 ns of hold slack. The run time was taken on the busy machine of
+section 1, at 4 threads, and almost all of it is the detailed router's
+pass over the whole block. Three runs of the stage gave the same DEF.
 
 Sign-off on the result, with signoff/ddc_channel_metal_eco.toml, gave::
 
@@ -233,4 +235,5 @@ spare_y02_x06 in a copy, and the frozen check refused it::
          fail base_layers: 2 changes: spare_y02_x06_bigbuf0 (sg13g2_buf_8 gone from 816.96 362.88 MX), spare_y02_x06_bigbuf0 (sg13g2_buf_16 new at 816.96 362.88 MX)
 
 The scratch results are not released, and no other sign-off check was
-run on them.
+run on them. The trial's names come from the base of 83bc506, and a base
+rebuilt at a later commit needs them checked again.
