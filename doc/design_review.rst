@@ -384,13 +384,17 @@ queue rules added.
        clock gate enable (setup -0.315 ns).
      - The final revision's ECO rounds bar sg13g2_buf_1 and sg13g2_buf_2
        from every repair and repair setup to a margin of 0.30 ns (flow
-       settings eco_dont_use and eco_setup_margin). The base is rebuilt
-       unchanged.
+       settings eco_dont_use and eco_setup_margin). The base was at
+       first rebuilt unchanged, and its rounds bar both buffers too
+       since its clean run with spares gave 409 ps of clock slew behind
+       them (runs/release_fifth.rst, section 4).
      - Sign-off slack, clocks and electrical on the ECO rounds rerun from
        the clean run's routed database (setup +0.104 ns, clock slew
-       135 ps; runs/release_second.rst, section 5), and the final
+       135 ps; runs/release_second.rst, section 5), the final
        revision's sign-off at commit 199ec2a (runs/release_third.rst)
-       and in the clean run of commit ea79d32 (runs/release_fourth.rst)
+       and in the clean run of commit ea79d32 (runs/release_fourth.rst),
+       and both revisions' sign-off in the clean run of release 1.1
+       (runs/release_sixth.rst)
    * - DR-29
      - moderate
      - The ECO rounds give a driver over its slew or capacitance limit on
@@ -421,7 +425,7 @@ queue rules added.
        input that is not on its own tie, SCD and SCE included.
      - Scan shift check and floorplan check of both revisions, and the
        spare check with its rewired fault, in the clean run of release
-       1.1 (runs/release_fifth.rst)
+       1.1 (runs/release_sixth.rst)
    * - DR-31
      - moderate
      - The plan gave 0.2 to 0.4 ns for a change that reaches the nearest
@@ -433,7 +437,8 @@ queue rules added.
      - The plan's section 14.6 gives these figures as the slack that a
        change needs, and the sg13g2_buf_8 for its longest leg.
      - Worked case from the kit's slow Liberty; the metal-only trial
-       measures one spare buffer on a routed net (runs/release_fifth.rst)
+       measures one spare buffer on a routed net (runs/release_fifth.rst,
+       runs/release_sixth.rst)
    * - DR-32
      - moderate
      - A new register in front of a macro address or data pin must hold
@@ -455,7 +460,7 @@ queue rules added.
        nearest free row of its line's share of the band, which puts 7
        islands above u_line_ram.
      - Island table of the spare check on both revisions' final
-       databases (runs/release_fifth.rst)
+       databases of release 1.1 (runs/release_sixth.rst)
    * - DR-34
      - moderate
      - The spare check refused a spare joined to anything but its ties,
@@ -467,8 +472,9 @@ queue rules added.
        while their islands must still stand as planned (CHECK_CHANGE).
        The metal-only stage clears dont_touch only on what the file
        names.
-     - Spare check on both release databases, and on the metal-only
-       trial's database with its change file (runs/release_fifth.rst)
+     - Spare check on both release databases (runs/release_sixth.rst),
+       and on the metal-only trial's database with its change file
+       (runs/release_fifth.rst, runs/release_sixth.rst)
    * - DR-35
      - moderate
      - Using a spare flop off the chains breaks full scan, linking it in
@@ -498,7 +504,7 @@ queue rules added.
        used as a NOR needs.
      - Every island holds a free sg13g2_tiehi.
      - Spare check counts of both release databases
-       (runs/release_fifth.rst)
+       (runs/release_sixth.rst)
    * - DR-38
      - minor
      - global_connect skips a dont_touch cell (ODB-0383), so spares
@@ -506,7 +512,7 @@ queue rules added.
        stayed unpowered.
      - The spare stage joins the supplies first, and the spare check
        fails on a spare or tie with an open supply pin.
-     - Spare check on both release databases (runs/release_fifth.rst)
+     - Spare check on both release databases (runs/release_sixth.rst)
    * - DR-39
      - minor
      - The plan's section 14 miscounted the strips' islands, gave the

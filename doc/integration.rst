@@ -75,8 +75,8 @@ the block edge, and if every output feeds one register or buffer within
 about 40 um. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The Liberty models carry the block's
 clock insertion delay, so the chip's clock tree must balance against that
-insertion delay. The mean arrivals of the routed base revision are given in
-the following table.
+insertion delay. The mean arrivals of the routed base revision of release
+1.1 are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -87,13 +87,13 @@ the following table.
      - typical
      - fast
    * - clk
-     - 2.455 ns
-     - 1.533 ns
-     - 1.021 ns
+     - 2.468 ns
+     - 1.542 ns
+     - 1.028 ns
    * - pclk
-     - 0.924 ns
-     - 0.586 ns
-     - 0.389 ns
+     - 0.904 ns
+     - 0.574 ns
+     - 0.384 ns
 
 rst_n and presetn are asynchronous. The functional constraints bound them
 by one clk period (8.333 ns) to their synchronizers, without a hold check,
@@ -239,8 +239,8 @@ insertion delay as max_clock_tree_path and min_clock_tree_path. Shift mode
 is not modelled, so the scan_in arcs are those of functional mode, where
 the chains do not shift.
 
-The following table gives some arcs of the base revision's models, for
-the smallest load of the tables (1 fF).
+The following table gives some arcs of the base revision's models of
+release 1.1, for the smallest load of the tables (1 fF).
 
 .. list-table::
    :header-rows: 1
@@ -251,21 +251,21 @@ the smallest load of the tables (1 fF).
      - typical
      - fast
    * - clk to evt_tvalid (rise)
-     - 3.086 ns
-     - 1.920 ns
-     - 1.278 ns
+     - 3.188 ns
+     - 1.978 ns
+     - 1.308 ns
    * - clk insertion delay, max (rise)
-     - 2.872 ns
-     - 1.817 ns
-     - 1.229 ns
+     - 2.930 ns
+     - 1.893 ns
+     - 1.307 ns
    * - pix_valid setup to clk (rising data)
-     - -0.907 ns
-     - -0.595 ns
-     - -0.413 ns
+     - -0.908 ns
+     - -0.598 ns
+     - -0.419 ns
    * - pix_valid hold to clk (rising data)
-     - 1.027 ns
-     - 0.671 ns
-     - 0.467 ns
+     - 1.029 ns
+     - 0.673 ns
+     - 0.473 ns
 
 6.4 Constraints
 ---------------
@@ -280,7 +280,7 @@ case analysis, drivers, loads and exceptions are those of the committed
 file. The register is chosen with all three corners loaded, so that it
 lies near the mean at each. With the slow corner alone, the functional SDC
 of the base revision gives the same slack as the flow's final report
-(setup 0.082 ns, hold 0.175 ns).
+(setup 0.060 ns, hold 0.141 ns at release 1.1).
 
 6.5 Abstract
 ------------
@@ -374,8 +374,8 @@ floorplan, the supply feed and the four instances therefore do not change
 when the final revision replaces the base.
 
 The following table lists what differs between them. Figures come from the
-clean ``make signoff`` of commit ea79d32 recorded in runs/release_fourth.rst,
-which is release 1.0.
+clean ``make signoff`` of commit c77a2e9 recorded in runs/release_sixth.rst,
+which is release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -394,25 +394,26 @@ which is release 1.0.
      - 29,918, 51.0%
      - 32,714, 54.9%
    * - clk to evt_tvalid in the timing model, smallest load
-     - 3.086, 1.920 and 1.278 ns (slow, typical, fast)
-     - 3.624, 2.244 and 1.481 ns
+     - 3.188, 1.978 and 1.308 ns (slow, typical, fast)
+     - 3.541, 2.189 and 1.441 ns
    * - clk insertion delay in the timing model, max, slow
-     - 2.872 ns
-     - 3.078 ns
+     - 2.930 ns
+     - 3.123 ns
    * - power on the workload
-     - 54.07 mW
-     - 58.64 mW
+     - 54.25 mW
+     - 59.16 mW
    * - scan_out in function mode
      - follows each chain's last flop
      - held at 0
    * - sign-off
-     - SIGNOFF PASS (commit ea79d32)
-     - SIGNOFF PASS (commit ea79d32)
+     - SIGNOFF PASS (commit c77a2e9)
+     - SIGNOFF PASS (commit c77a2e9)
 
 Both revisions' views come from the signed-off databases of that run.
 
 The following picture of the routed final revision was drawn from that
-run's database by ``make REVISION=final image-final``. Its macros and pins
+run's database with flow/layout_image.py, as ``make REVISION=final
+image-final`` draws it. Its macros and pins
 lie where the base's do, and its standard cells and wiring are its own.
 
 .. image:: images/ddc_channel_final_routed.png

@@ -53,4 +53,7 @@ spares, clean, base      final   +0.331    0          +0.046                    
 spares, clean, final     final   +0.226    0          +0.053                                    release_fifth.rst
 spares, base, ECO fixed  final   +0.190    0          +0.043                                    release_fifth.rst
 metal-only trial, base   final   +0.125    0          +0.030               0                    release_fifth.rst
+release 1.1, base        final   +0.190    0          +0.043     0         0      842,430       release_sixth.rst
+release 1.1, final       final   +0.226    0          +0.053     0         0      903,360       release_sixth.rst
+metal-only trial, 1.1    final   +0.190    0          +0.043               0                    release_sixth.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

@@ -17,7 +17,7 @@ patch in `eco/`).
 
 ![Routed ddc_channel, base revision](doc/images/ddc_channel_routed.png)
 
-The picture shows the routed base revision: the four histogram macros in
+The picture shows the routed base revision of release 1.1: the four histogram macros in
 the two northern rows with the histogram channel between them, the delay
 ring below them, the line buffer and the noise model on the south edge, the
 write bus's column in the middle on Metal5, the signal wiring (Metal2 blue,
@@ -25,75 +25,74 @@ Metal3 red, Metal4 and Metal5 green) and the TopMetal1 supply straps.
 
 ## Status
 
-Both revisions now carry 78 islands of spare cells, 858 spares and their
-ties, for metal-only changes (the plan's section 14, `doc/integration.rst`
-section 8). Release 1.1, which adds them, is not stated yet. The clean
-`make signoff` of commit 83bc506 (`runs/release_fifth.rst`) passed every
-own check on both revisions and gave SIGNOFF PASS for the final revision
-with spares. The base failed one sign-off item, the clock slew at
-typical (409 ps at three fit-bank registers behind sg13g2_buf_1
-clock-wire buffers of the ECO rounds, limit 150 ps). Commit 8f73e51 bars
-those buffers from the base's ECO rounds as the final revision already
-did. The base's ECO rounds rerun with that fix from the same routed
-database then passed sign-off's slack, clocks and electrical checks
-(setup +0.190 ns, hold +0.043 ns), and its other checks were not run.
-Release 1.1 waits for one clean `make signoff` of both revisions at that
-commit or later.
-
-Release 1.0 is the current release, at commit ea79d32, and is rebuilt by
-`git checkout ea79d32 && make signoff`. Its statement follows.
-
-Release 1.0. A clean `make signoff` of commit ea79d32 from an empty build
+Release 1.1 is the current release, at commit c77a2e9. It adds 78 islands
+of spare cells to both revisions, 858 spares and their ties, for
+metal-only changes (the plan's section 14, `doc/integration.rst`
+section 8), and keeps the function, outline, pins and macro placement of
+release 1.0. A clean `make signoff` of commit c77a2e9 from an empty build
 folder gave SIGNOFF PASS for the base and for the final revision, both
 modes at every corner, and every own check passed on both (floorplan,
-four-state reset and noise-table reset on the synthesized and the final
-netlist, scan shift, views against the DEF, and for the final revision the
-macro match). The sign-off frozen check holds the final revision's pins,
-pin order and outline to the base's. Both revisions' results of that run
-then passed `signoff run --release` as well. The run is recorded in
-`runs/release_fourth.rst`.
+spares with their three planted faults, four-state reset and noise-table
+reset on the synthesized and the final netlist, scan shift, the views
+against the DEF, the clock tree report, and for the final revision the
+macro match with its planted fault). The sign-off frozen check holds the
+final revision's pins, pin order and outline to the base's. The
+run is recorded in `runs/release_sixth.rst`.
+
+Release 1.0, at commit ea79d32, has no spare cells and is rebuilt by
+`git checkout ea79d32 && make signoff` (`runs/release_fourth.rst`).
 
 The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
 the changes made since, each with its reason.
 
 The following table gives the targets of the statement of work against
 what was measured. Every figure comes from that `make signoff` of commit
-ea79d32.
+c77a2e9.
 
-| target | required | base (commit ea79d32) | final (commit ea79d32) | measured by |
+| target | required | base (commit c77a2e9) | final (commit c77a2e9) | measured by |
 |---|---|---|---|---|
 | pairs per cycle | 1.0, never stalled | 1.0 | 1.0 | bench `+test=workload` |
 | pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | 3,096, spread 0 | bench `+test=workload` |
 | cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24), final about 8% more | 29,918 without buffers, depth 21 | 32,714 (+9.3%) | sign-off size check |
-| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.337 ns | setup slack +0.162 ns | sign-off slack check |
-| hold at the fast corner | 50 ps uncertainty | hold slack +0.046 ns | +0.043 ns | sign-off slack check |
-| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew 0.340 ns of 0.5 | met, port skew 0.185 ns | sign-off sdc, slack and clocks checks |
-| clock slew | 150 ps at typical (locked) | 129 ps | 127 ps | sign-off clocks check |
+| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.190 ns | setup slack +0.226 ns | sign-off slack check |
+| hold at the fast corner | 50 ps uncertainty | hold slack +0.043 ns | +0.053 ns | sign-off slack check |
+| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew 0.180 ns of 0.5 | met, port skew 0.162 ns | sign-off sdc, slack and clocks checks |
+| clock slew | 150 ps at typical (locked) | 135 ps | 135 ps | sign-off clocks check |
 | modes | func and shift, full scan, clock gating | both modes at three corners, 8 chains | both modes at three corners, 8 chains | sign-off, `scripts/scan_shift_check` |
 | reset | no control output unknown after reset | met on both netlists | met on both netlists | `scripts/reset_xcheck` |
 | outline | 3:2, 51% (base) and about 55% (final) utilization, never grows | 1,905.12 x 1,270.08 um, 51.0% | same outline, 54.9% | `scripts/check_floorplan.tcl` on the final database |
 | pins and macros | final equal to base | as planned | equal to the base | sign-off frozen check, `scripts/check_macro_match.tcl` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | sign-off routing and grid checks |
-| static IR drop | 3% per rail | 0.104% | 0.129% | sign-off ir check, assumed feed points |
-| power on the workload | measured | 54.07 mW | 58.64 mW | sign-off power check |
+| static IR drop | 3% per rail | 0.110% | 0.134% | sign-off ir check, assumed feed points |
+| power on the workload | measured | 54.25 mW | 59.16 mW | sign-off power check |
 | DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
 
-The following table gives the spare cells and the main figures of both
-revisions with them, from the clean `make signoff` of commit 83bc506,
-which the spare check (`scripts/check_spares.tcl`), the floorplan check
-and sign-off measured.
+The following table gives the spare cells of release 1.1 and the figures
+that they changed against release 1.0, from the same run. The spare check
+(`scripts/check_spares.tcl`) counts the spares and measures the distance
+from every logic cell to its nearest island. The utilization with the
+spares comes from the floorplan check, and the clock skew is sign-off's
+figure across every register of the block, which the clock tree report
+splits by region (`runs/release_sixth.rst`, section 4).
 
-| figure | required | base (commit 83bc506) | final (commit 83bc506) |
-|---|---|---|---|
-| spare cells | about 2 to 3% of the logic cells | 858 in 78 islands, 2.87% | the same islands, 2.62% |
-| spare area with ties | | 18,115 um2 | 18,115 um2 |
-| utilization, netlist and with spares | 51% and about 55% | 51.0%, 52.3% | 54.9%, 56.2% |
-| nearest island from a logic cell | | mean 68 um, at most 172 um | mean 68 um, at most 172 um |
-| setup slack, slow | 0 | +0.331 ns, +0.190 ns with the fix | +0.226 ns |
-| hold slack, fast | 0 | +0.046 ns, +0.043 ns with the fix | +0.053 ns |
-| clock slew, typical | 150 ps | 409 ps, fails; met with the fix | met |
-| power on the workload | measured | 54.25 mW (54.07 at release 1.0) | 59.16 mW (58.64 at release 1.0) |
-| sign-off | SIGNOFF PASS | FAIL on clock slew | SIGNOFF PASS |
+| figure | required | base 1.0 | base 1.1 | final 1.0 | final 1.1 |
+|---|---|---|---|---|---|
+| spare cells | about 2 to 3% of the logic cells | none | 858 in 78 islands, 2.87% | none | the same islands, 2.62% |
+| spare area with ties | | | 18,115 um2 | | 18,115 um2 |
+| utilization with the spares | | | 52.3% | | 56.2% |
+| nearest island from a logic cell | | | mean 68 um, at most 172 um | | mean 68 um, at most 172 um |
+| setup slack, slow | 0 | +0.337 ns | +0.190 ns | +0.162 ns | +0.226 ns |
+| hold slack, fast | 0 | +0.046 ns | +0.043 ns | +0.043 ns | +0.053 ns |
+| ECO hold delay cells | | 44 | 16 | not kept | 38 |
+| clock skew, clk, slow | | 0.787 ns | 0.872 ns | 1.157 ns | 1.189 ns |
+| power on the workload | measured | 54.07 mW | 54.25 mW | 58.64 mW | 59.16 mW |
+
+A metal-only change is applied by `make metal-eco` and judged by its own
+sign-off configuration (see Test). It was tried on a scratch copy of this
+run's base with one spare buffer put into a slow APB read net: 3 nets were
+rerouted, and sign-off's frozen, equivalence, parasitics, slack, clocks and
+electrical checks passed on the result, while the frozen check refused a
+copy with one spare resized (`runs/release_sixth.rst`, section 5).
 
 The following were not run, or rest on estimates. DRC ran without the
 density rules, since the chip adds the metal fill. The macros are black
@@ -104,7 +103,12 @@ at each corner. The mutants check leaves two survivors that change no
 port, and assertions in their wrappers answer them
 (`runs/mutant_rules.rst`). The hold repairs behind the fit accumulator's
 clock gate were not removed at their cause, since two fixes were tried
-and taken out again (`runs/cts_gate_locality.rst`).
+and taken out again (`runs/cts_gate_locality.rst`). The registers behind
+that gate and a few others tapped on the trunk hold all of the clock skew
+of release 1.1. The metal-only trial's results are not released, and
+DRC, LVS and the other sign-off checks were not run on them. Release
+1.0's final revision was not rebuilt for the comparison, so its ECO hold
+delay cells were not counted and its clock skew was not split by region.
 
 ## Tools
 
@@ -141,8 +145,9 @@ views against the DEF, the clock tree report by region, and for the final
 revision the macro match with its planted fault) and the whole
 `signoff run` of each; a failing own check stops its revision before
 its `signoff run`. From a clean checkout it took 135 minutes at commit
-ea79d32 (`runs/release_fourth.rst`) and 148 at commit b8895d2
-(`runs/release_first.rst`). `make REVISION=final ...` builds any
+ea79d32 (`runs/release_fourth.rst`), 148 at commit b8895d2
+(`runs/release_first.rst`), and 234 at commit c77a2e9 on a machine shared
+with a second build (`runs/release_sixth.rst`). `make REVISION=final ...` builds any
 stage of the final revision under `build/ddc_channel_final/`.
 
 `make metal-eco ECO_CHANGE=FILE` applies a change file of cuts and spare
