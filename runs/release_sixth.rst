@@ -130,6 +130,17 @@ On the workload the base draws 0.18 mW and the final revision 0.52 mW
 more than at release 1.0. The base's setup slack fell by 0.147 ns and the
 final revision's rose by 0.064 ns, and both revisions meet every limit.
 
+After the run, ``signoff run signoff/NAME.toml -j 7 --release --out
+build/signoff_release/NAME`` judged each revision's results of that build
+folder again under the release bars, in which no item may be open and the
+record check compares the figures with runs/signoff.csv. Both passed::
+
+   SIGNOFF PASS ddc_channel: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS ddc_channel_final: 31 passed; not applicable: rebuilt, levels, faults
+
+That run's DRC leaves the kit's extra rules out, as at release 1.0, and
+gave no marker, like the 862 rules of the make run.
+
 4 Clock tree by region
 ======================
 
@@ -157,9 +168,28 @@ the slow corner::
      above the latest's mean          0.594  max - trunk mean
 
 The final revision's report equals that of runs/release_fifth.rst,
-section 5. The following table gives the split of the register skew at
-slow for both revisions and for the base of release 1.0, whose rebuilt
-database gave sign-off's 0.787 ns exactly.
+section 5. The base of release 1.0, rebuilt from commit ea79d32 and
+measured by the same script, gave::
+
+   group           sinks  gated spares     min    mean     max  spread
+   channel_0        4217   1496      0   2.249   2.447   2.738   0.489
+   channel_1        1056    435      0   2.309   2.575   2.859   0.550
+   strip_0_0         520     45      0   2.241   2.255   2.334   0.093
+   strip_0_1         149     42      0   2.462   2.521   2.643   0.181
+   strip_0_2         437    320      0   2.276   2.340   2.420   0.144
+   trunk             733    733      0   2.270   2.523   3.027   0.757
+   macros             12      0      0   1.948   2.018   2.104   0.156
+   span of region means               0.320  strip_0_0 2.255 to channel_1 2.575
+   macros ahead of register mean      0.437  from 0.351 to 0.507, planned 0.400 at slow
+   register skew, max - min           0.787  u_registration.wait_test[27]$_DFF_PN0_/CLK 2.241 to u_fit_accumulate.word_rt_4[11]$_DFF_PN0_/CLK 3.027
+     below the earliest's mean        0.014  strip_0_0 mean - min
+     between region means             0.268  trunk mean - strip_0_0 mean
+     above the latest's mean          0.505  max - trunk mean
+
+Its 0.787 ns equals the skew that sign-off gave at release 1.0, and its
+ECO rounds added the 44 hold delay cells of release 1.0 again. The
+following table gives the split of the register skew at slow for both
+revisions of release 1.1 and for the base of release 1.0.
 
 =================================  ============  ==========  ==========
 at slow, ns                        base 1.0      base 1.1    final 1.1

@@ -36,8 +36,9 @@ spares with their three planted faults, four-state reset and noise-table
 reset on the synthesized and the final netlist, scan shift, the views
 against the DEF, the clock tree report, and for the final revision the
 macro match with its planted fault). The sign-off frozen check holds the
-final revision's pins, pin order and outline to the base's. The
-run is recorded in `runs/release_sixth.rst`.
+final revision's pins, pin order and outline to the base's. Both
+revisions' results of that run then passed `signoff run --release` as
+well. The run is recorded in `runs/release_sixth.rst`.
 
 Release 1.0, at commit ea79d32, has no spare cells and is rebuilt by
 `git checkout ea79d32 && make signoff` (`runs/release_fourth.rst`).
