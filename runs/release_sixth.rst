@@ -138,8 +138,8 @@ record check compares the figures with runs/signoff.csv. Both passed::
    SIGNOFF PASS ddc_channel: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS ddc_channel_final: 31 passed; not applicable: rebuilt, levels, faults
 
-That run's DRC leaves the kit's extra rules out, as at release 1.0, and
-gave no marker, like the 862 rules of the make run.
+That run's DRC leaves the kit's extra rules out, as at release 1.0 (590
+rules against 862 in the make run), and neither gave a marker.
 
 4 Clock tree by region
 ======================
