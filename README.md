@@ -69,7 +69,9 @@ c77a2e9.
 | DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
 
 The following table gives the spare cells of release 1.1 and the figures
-that they changed against release 1.0, from the same run. The spare check
+that changed against release 1.0. Release 1.1's figures come from the
+same run, and release 1.0's from its record, with the base's ECO hold
+delay cells counted again on a rebuild of commit ea79d32. The spare check
 (`scripts/check_spares.tcl`) counts the spares and measures the distance
 from every logic cell to its nearest island. The utilization with the
 spares comes from the floorplan check, and the clock skew is sign-off's
@@ -89,8 +91,9 @@ splits by region (`runs/release_sixth.rst`, section 4).
 | power on the workload | measured | 54.07 mW | 54.25 mW | 58.64 mW | 59.16 mW |
 
 A metal-only change is applied by `make metal-eco` and judged by its own
-sign-off configuration (see Test). It was tried on a scratch copy of this
-run's base with one spare buffer put into a slow APB read net: 3 nets were
+sign-off configuration (see Test). It was tried on this run's base, in a
+build folder of its own, with one spare buffer put into an APB read net
+far from any critical path: 3 nets were
 rerouted, and sign-off's frozen, equivalence, parasitics, slack, clocks and
 electrical checks passed on the result, while the frozen check refused a
 copy with one spare resized (`runs/release_sixth.rst`, section 5).
