@@ -138,8 +138,9 @@ run --early` on the placed database, the project's floorplan check and its
 planted fault, the four-state reset check, the noise-table reset check,
 the scan shift check, and the spare check with its three planted faults
 on the placed database. CI, which runs `.ci/run` from a clean clone with an
-empty home folder, took 15 minutes at commit ea79d32, and 33 minutes at
-commit 104a133 on a machine busy with two flow runs.
+empty home folder, took 15 minutes at commit ea79d32, 33 minutes at
+commit 104a133 on a machine busy with two flow runs, and 32 minutes at
+commit 861ca66 beside two sign-off runs and a build.
 
 `make signoff` builds both revisions side by side to GDS and their
 hand-off views (`make views`), then runs the project's own checks on each
