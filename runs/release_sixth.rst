@@ -107,7 +107,7 @@ skew, clock skew and IR drop come from sign-off's reports of each run,
 and the utilization from the floorplan check. The hold delay cells
 are those that the two ECO rounds added, counted as the
 sg13g2_dlygate4sd* cells of the final database less those of the routed
-one, and for the base of release 1.0 on the rebuild of section 4.
+one, and for release 1.0 on the rebuild of section 4.
 
 ==========================  ==========  ==========  ==========  ==========
 figure                      base 1.0    base 1.1    final 1.0   final 1.1
@@ -118,7 +118,7 @@ utilization, with spares    51.0%       51.0%,      54.9%       54.9%,
 cell area, um2              821,638     842,430     887,528     903,360
 setup slack, slow           +0.337 ns   +0.190 ns   +0.162 ns   +0.226 ns
 hold slack, fast            +0.046 ns   +0.043 ns   +0.043 ns   +0.053 ns
-ECO hold delay cells        44          16          not kept    38
+ECO hold delay cells        44          16          37          38
 power on the workload       54.07 mW    54.25 mW    58.64 mW    59.16 mW
 clock slew, typical         129 ps      135 ps      127 ps      135 ps
 port skew, worst corner     0.340 ns    0.180 ns    0.185 ns    0.162 ns
@@ -188,23 +188,41 @@ measured by the same script, gave::
 
 Its 0.787 ns equals the skew that sign-off gave at release 1.0, and its
 ECO rounds added the 44 hold delay cells of release 1.0 again. The
-following table gives the split of the register skew at slow for both
-revisions of release 1.1 and for the base of release 1.0.
+rebuilt final revision of release 1.0 gave a register skew of 1.158 ns,
+against sign-off's 1.157 ns at release 1.0, and 37 hold delay cells::
 
-=================================  ============  ==========  ==========
-at slow, ns                        base 1.0      base 1.1    final 1.1
-=================================  ============  ==========  ==========
-register skew                      0.787         0.872       1.189
-earliest and latest group          strip_0_0,    trunk       trunk
+   group           sinks  gated spares     min    mean     max  spread
+   channel_0        4634   1447      0   2.464   2.626   2.876   0.413
+   channel_1        1019    438      0   2.417   2.650   3.013   0.596
+   strip_0_0         574     47      0   2.732   2.773   2.802   0.070
+   strip_0_1         188    112      0   2.495   2.645   2.749   0.254
+   strip_0_2         326    152      0   2.609   2.787   2.900   0.291
+   trunk             875    875      0   2.071   2.635   3.229   1.158
+   macros             12      0      0   2.125   2.202   2.266   0.141
+   span of region means               0.161  channel_0 2.626 to strip_0_2 2.787
+   macros ahead of register mean      0.447  from 0.383 to 0.524, planned 0.400 at slow
+   register skew, max - min           1.158  u_event_queue.g_entry[12].entry_value[51]$_DFF_PN0_/CLK 2.071 to u_fit_accumulate.word_rr_3[16]$_DFF_PN0_/CLK 3.229
+     below the earliest's mean        0.563  trunk mean - min
+     between region means             0.000  trunk mean - trunk mean
+     above the latest's mean          0.594  max - trunk mean
+
+The following table gives the split of the register skew at slow for
+both revisions of both releases.
+
+=================================  ============  ==========  ===========  ==========
+at slow, ns                        base 1.0      base 1.1    final 1.0    final 1.1
+=================================  ============  ==========  ===========  ==========
+register skew                      0.787         0.872       1.158        1.189
+earliest and latest group          strip_0_0,    trunk       trunk        trunk
                                    trunk
-below the earliest group's mean    0.014         0.279       0.556
-between the two groups' means      0.268         0           0
-above the latest group's mean      0.505         0.594       0.633
-span of the five regions' means    0.320         0.295       0.201
-largest spread inside a region     0.550         0.578       0.597
-                                   (channel_1)   (channel_1) (channel_1)
-macros ahead of register mean      0.437         0.423       0.418
-=================================  ============  ==========  ==========
+below the earliest group's mean    0.014         0.279       0.563        0.556
+between the two groups' means      0.268         0           0            0
+above the latest group's mean      0.505         0.594       0.594        0.633
+span of the five regions' means    0.320         0.295       0.161        0.201
+largest spread inside a region     0.550         0.578       0.596        0.597
+                                   (channel_1)   (channel_1) (channel_1)  (channel_1)
+macros ahead of register mean      0.437         0.423       0.447        0.418
+=================================  ============  ==========  ===========  ==========
 
 No offset between the five regions is planned: the tree balances them to
 one mean, and their means lie within 0.20 to 0.32 ns of each other. The
@@ -215,15 +233,13 @@ skew. In every database the largest part of the skew lies inside the
 solver's and a few fit-bank and event-queue entries' clock gates, which
 the tree taps above the regional roots. Release 1.0's base has a further
 0.268 ns between that group's mean and strip_0_0's, its earliest region.
-With the spares, the trunk group holds both the earliest and the latest
-register, so its own spread is the whole skew, 0.872 ns in the base and
-1.189 ns in the final revision. At the fast corner the register skew is
-0.338, 0.433 and 0.574 ns, and all of it lies inside that group.
-
-The rebuild of release 1.0's final revision ran at the lowest priority
-and had not finished its ECO rounds when this record was written, so its
-register skew of 1.157 ns is not split by region here and its ECO hold
-delay cells were not counted.
+In the other three databases the trunk group holds both the earliest and
+the latest register, so its own spread is the whole skew. Against
+release 1.0 the skew rose by 0.085 ns in the base and by 0.031 ns in the
+final revision.
+At the fast corner the register skew is 0.338, 0.433, 0.563 and
+0.574 ns in the order of the table, and all of it lies inside that
+group.
 
 5 Metal-only trial
 ==================
