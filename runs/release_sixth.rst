@@ -15,7 +15,10 @@ and then the whole ``signoff run`` of each. It took 234 minutes and
 ended with exit status 0.
 
 A rebuild of release 1.0 (commit ea79d32) ran beside it at the lowest
-scheduling priority, for the comparison of section 4. The following table
+scheduling priority, for the comparison of section 4. It ran ``make
+final`` for each revision from the stages that an earlier, stopped
+rebuild of that commit had left (the routed base and the final
+revision's global route), and built no views and no sign-off. The following table
 gives the stage times of the clean run, in seconds, at 8 threads a
 revision. They are longer than release 1.0's because the machine was shared
 with that rebuild, and its sign-off runs with the metal-only trial of
