@@ -463,8 +463,9 @@ the settings registers and accesses to addresses that are refused at once
 complete without wait states, with apb_pready at 1 in the first access
 cycle. Every other access is carried to the clk domain through a
 four-phase handshake and completes after at most 16 wait states. A settings
-write completes only after the clk-domain shadow has taken it. A refused
-access ends with apb_pslverr = 1 and read data 0, and changes nothing.
+write completes only after the clk-domain shadow has taken it, and a
+DROP_COUNT write only after the counter has been cleared. A refused access
+ends with apb_pslverr = 1 and read data 0, and changes nothing.
 
 6.2 Register map
 ----------------
@@ -513,7 +514,7 @@ reset, as described in section 7. Unused bits read 0 and ignore writes.
      - handshake
    * - 0x048
      - DROP_COUNT
-     - RO
+     - RO, write clears
      - 0
      - handshake
    * - 0x04C
@@ -537,8 +538,9 @@ reset, as described in section 7. Unused bits read 0 and ignore writes.
      - none
      - handshake
 
-Writes to the read-only counters complete with the usual wait states and
-without PSLVERR, and change nothing. The fields of each register are given
+Writes to the counters complete with the usual wait states and without
+PSLVERR. A write to DROP_COUNT clears it (section 6.4), and writes to the
+other counters change nothing. The fields of each register are given
 in the following table.
 
 .. list-table::
@@ -607,7 +609,7 @@ in the following table.
    * - DROP_COUNT
      - 15:0
      - COUNT
-     - events dropped since rst_n, saturating at 65,535
+     - events dropped since rst_n or the last write, saturating at 65,535
    * - IGNORED_STARTS
      - 15:0
      - COUNT
@@ -634,8 +636,9 @@ in the following table.
      - stored and read back, not used
 
 How a pixel selects its NOISE_TABLE entry is specified in the design
-specification, section 6.5. The counters and the sticky bits are cleared only by rst_n. STATUS
-is read as it stands in the clk domain when the access is carried out
+specification, section 6.5. DROP_COUNT is cleared by rst_n or a write, the
+other counters only by rst_n, and the sticky bits by rst_n or a write of 1.
+STATUS is read as it stands in the clk domain when the access is carried out
 there. The settings registers read back the value of the clk-domain shadow.
 
 6.3 Refusals
@@ -662,6 +665,36 @@ The following table lists every access that ends with apb_pslverr = 1.
    * - NOISE_TABLE read or write
      - the clk domain is in reset, ENABLE is 1, or BUSY is 1
      - none in reset, else handshake
+
+6.4 DROP_COUNT clear
+--------------------
+
+From release 1.2 a write of any value to DROP_COUNT sets the counter to 0.
+The write completes like any other counter access and changes no other
+register. The counter is cleared at edge c, the clk edge where the access
+is carried out in the clk domain, which lies between the write's setup
+phase and its last access cycle. From then on it counts only the drops
+after edge c. A drop at edge c itself is not counted, because the clear
+wins. The following table gives the counter after edge c + 1 for a single
+drop near edge c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Drop at edge
+     - DROP_COUNT after edge c + 1
+   * - c - 1
+     - 0
+   * - c
+     - 0
+   * - c + 1
+     - 1
+
+The dropped field of the swath-end record (section 4.2) counts every drop of
+its swath and is not cleared. A write while the clk domain is in reset is
+refused as in section 6.3. Releases 1.0 and 1.1 complete the write in the
+same way and leave the counter unchanged.
 
 7 Resets
 ========
@@ -762,6 +795,10 @@ address or resource, or states that the order is free.
      - lost, STATUS.RECORD_LOST set
    * - write of 1 to a sticky bit and the event that sets it at one clk edge
      - the bit stays set
+   * - DROP_COUNT write and a drop at the clk edge where the write is
+       carried out
+     - the drop is not counted and DROP_COUNT is 0 after that edge
+       (section 6.4)
    * - two pairs on the same histogram word within two cycles
      - the later pair takes the word in flight, so each pair is counted
        once

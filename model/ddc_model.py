@@ -473,10 +473,11 @@ class Channel:
 
     LATENCY = LATENCY
 
-    def __init__(self, queue_depth=DEFAULT_QUEUE_DEPTH, revision='base'):
+    def __init__(self, queue_depth=DEFAULT_QUEUE_DEPTH, revision='base', drop_clear=False):
         if revision not in REVISIONS:
             raise ValueError('revision must be one of %s' % ', '.join(REVISIONS))
         self.revision = revision
+        self.drop_clear = bool(drop_clear)
         self.queue = EventQueue(queue_depth)
         self.settings = Settings()
         self.table = [0] * 256
@@ -539,6 +540,9 @@ class Channel:
     # ------------------------------------------------------------------
     # Register side
     # ------------------------------------------------------------------
+    # A write passed in between edges n - 1 and n stands for the clk side
+    # taking it at edge n - 1. A settings value is used from edge n on, and
+    # the DROP_COUNT clear loses a drop of edge n - 1 and counts one of edge n.
     def write_settings(self, name, value):
         if name not in SETTING_ADDRESSES:
             raise KeyError(name)
@@ -574,6 +578,8 @@ class Channel:
             self.sticky &= ~(value & STATUS_STICKY)
             return True
         if address in COUNTER_ADDRESSES:
+            if address == ADDRESS_DROP_COUNT and self.drop_clear:
+                self.drop_count = 0
             return True
         return self.write_table((address - ADDRESS_TABLE_BASE) >> 2, value)
 

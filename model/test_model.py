@@ -37,8 +37,8 @@ NO_THRESHOLDS = (0, 0, 0, 0, 0, 0, 0)
 # ----------------------------------------------------------------------------
 class Bench:
 
-    def __init__(self, depth=16, limit=0x3232, revision='base'):
-        self.channel = Channel(depth, revision)
+    def __init__(self, depth=16, limit=0x3232, revision='base', drop_clear=False):
+        self.channel = Channel(depth, revision, drop_clear)
         self.tready = 1
         self.outputs = []
         for _ in range(3):
@@ -909,6 +909,157 @@ def test_counter_writes_change_nothing():
         assert bench.channel.write_register(address, 0xFFFFFFFF)
         assert bench.channel.write_register(address, 0)
     assert {address: bench.read(address) for address in COUNTERS} == before
+
+
+# ----------------------------------------------------------------------------
+# DROP_COUNT clear of release 1.2
+# ----------------------------------------------------------------------------
+def stalled_bench(revision='base', drop_clear=True):
+    bench = Bench(depth=8, revision=revision, drop_clear=drop_clear)
+    bench.tready = 0
+    return bench
+
+
+def drop_edges(bench):
+    return [offer.edge for offer in bench.channel.offers if offer.kind == 'event' and not offer.admitted]
+
+
+def run_through(bench, edge):
+    """Steps through the given edge, so that a write passed next stands for a take at that edge."""
+    bench.idle(edge + 1 - bench.now)
+
+
+def test_drop_clear_mid_count():
+    for revision in ('base', 'final'):
+        bench = stalled_bench(revision)
+        bench.swath(flat(100, 100, {(1, 4 * k): 200 for k in range(16)}), 8)
+        bench.drain()
+        drops = drop_edges(bench)
+        assert len(drops) == 10 and bench.read(ADDRESS_DROP_COUNT) == 10
+
+        # same swath again, cleared after its fifth drop
+        bench.swath(flat(100, 100, {(1, 4 * k): 200 for k in range(16)}), 8)
+        first = len(drop_edges(bench))
+        while len(drop_edges(bench)) < first + 5:
+            bench.idle(1)
+        assert bench.read(ADDRESS_DROP_COUNT) == 15
+        assert bench.channel.write_register(ADDRESS_DROP_COUNT, 0x12345678)
+        assert bench.read(ADDRESS_DROP_COUNT) == 0
+        bench.drain()
+        assert bench.read(ADDRESS_DROP_COUNT) == 11
+        assert bench.read(ADDRESS_EVENT_COUNT) == 6
+
+
+def test_drop_clear_write_value_does_not_matter():
+    for value in (0, 1, 0xFFFF, 0xFFFFFFFF):
+        bench = stalled_bench()
+        bench.swath(flat(100, 100, {(1, k): 200 for k in range(9)}), 8)
+        bench.drain()
+        assert bench.read(ADDRESS_DROP_COUNT) == 3
+        assert not bench.channel.access_error(ADDRESS_DROP_COUNT, True)
+        assert bench.channel.write_register(ADDRESS_DROP_COUNT, value)
+        assert bench.read(ADDRESS_DROP_COUNT) == 0
+
+
+def test_drop_clear_at_saturation():
+    bench = stalled_bench()
+    bench.swath(flat(100, 100, {(1, k): 200 for k in range(6)}), 8)
+    bench.drain()
+    assert bench.read(ADDRESS_DROP_COUNT) == 0
+
+    # start just below the top instead of driving 65,535 drops
+    bench.channel.drop_count = 0xFFFD
+    bench.swath(flat(100, 100, {(2, k): 200 for k in range(5)}), 8)
+    bench.drain()
+    assert bench.read(ADDRESS_DROP_COUNT) == 0xFFFF
+    assert bench.channel.write_register(ADDRESS_DROP_COUNT, 0xFFFFFFFF)
+    assert bench.read(ADDRESS_DROP_COUNT) == 0
+    bench.swath(flat(100, 100, {(3, k): 200 for k in range(2)}), 8)
+    bench.drain()
+    assert bench.read(ADDRESS_DROP_COUNT) == 2
+
+
+def test_drop_clear_edge_against_a_drop():
+    # take at the drop's edge, one before and one after it
+    spots = {(1, k): 200 for k in range(8)}
+    spots[(3, 40)] = 200
+    probe = stalled_bench()
+    probe.swath(flat(100, 100, spots), 8)
+    probe.drain()
+    drop = drop_edges(probe)[-1]
+    assert len(drop_edges(probe)) == 3 and drop_edges(probe)[-2] < drop - 100
+
+    expected = {-1: 1, 0: 0, 1: 0}
+    for offset, count in expected.items():
+        bench = stalled_bench()
+        bench.swath(flat(100, 100, spots), 8)
+        run_through(bench, drop + offset)
+        assert bench.channel.write_register(ADDRESS_DROP_COUNT, 0)
+        bench.drain()
+        assert drop_edges(bench)[-1] == drop
+        assert bench.read(ADDRESS_DROP_COUNT) == count, offset
+
+
+def test_drop_clear_same_edge_then_next():
+    spots = {(1, k): 200 for k in range(8)}
+    spots.update({(3, 40): 200, (3, 41): 200})
+    probe = stalled_bench()
+    probe.swath(flat(100, 100, spots), 8)
+    probe.drain()
+    first, second = drop_edges(probe)[-2:]
+    assert second == first + 1
+
+    bench = stalled_bench()
+    bench.swath(flat(100, 100, spots), 8)
+    run_through(bench, first)
+    bench.channel.write_register(ADDRESS_DROP_COUNT, 0)
+    bench.drain()
+    assert bench.read(ADDRESS_DROP_COUNT) == 1
+
+
+def test_drop_clear_leaves_other_counters_and_record():
+    bench = stalled_bench()
+    bench.swath(flat(100, 100, {(1, k): 200 for k in range(9)}), 8)
+    bench.step(1, 100, 100, 1, 1, 1)
+    bench.drain()
+    before = {address: bench.read(address) for address in COUNTERS}
+    assert before[ADDRESS_DROP_COUNT] == 3 and before[ADDRESS_IGNORED_STARTS] == 1
+    for address in COUNTERS:
+        if address != ADDRESS_DROP_COUNT:
+            assert bench.channel.write_register(address, 0xFFFFFFFF)
+    assert {address: bench.read(address) for address in COUNTERS} == before
+    assert bench.channel.write_register(ADDRESS_DROP_COUNT, 0)
+    assert {address: bench.read(address) for address in COUNTERS} == {**before, ADDRESS_DROP_COUNT: 0}
+
+    # the swath's own drop field is not cleared
+    bench.tready = 1
+    bench.idle(16)
+    record = [w for _, w, _, _ in bench.words() if w['kind'] == 'record'][-1]
+    assert (record['admitted'], record['dropped']) == (6, 3)
+
+
+def test_drop_clear_and_reset():
+    bench = stalled_bench()
+    bench.swath(flat(100, 100, {(1, k): 200 for k in range(9)}), 8)
+    bench.drain()
+    assert bench.read(ADDRESS_DROP_COUNT) == 3
+    bench.step(rst_n=0)
+    assert bench.channel.access_error(ADDRESS_DROP_COUNT, True)
+    assert not bench.channel.write_register(ADDRESS_DROP_COUNT, 0)
+    bench.idle(RESET_SYNC_EDGES)
+    assert bench.read(ADDRESS_DROP_COUNT) == 0
+    assert bench.channel.write_register(ADDRESS_DROP_COUNT, 0)
+    assert bench.read(ADDRESS_DROP_COUNT) == 0
+
+
+def test_drop_count_write_ignored_without_clear():
+    for revision in ('base', 'final'):
+        bench = stalled_bench(revision, drop_clear=False)
+        bench.swath(flat(100, 100, {(1, k): 200 for k in range(9)}), 8)
+        bench.drain()
+        assert bench.channel.write_register(ADDRESS_DROP_COUNT, 0xFFFFFFFF)
+        assert bench.channel.write_register(ADDRESS_DROP_COUNT, 0)
+        assert bench.read(ADDRESS_DROP_COUNT) == 3
 
 
 # ----------------------------------------------------------------------------

@@ -117,6 +117,7 @@ module ddc_channel_tb;
   // ==========================================================================
   string        test_name;
   string        revision;
+  string        change;
   real          period_ns;
   logic [31:0]  stimulus [STIM_DEPTH];
   logic [127:0] expected [EXPECT_DEPTH];
@@ -172,6 +173,8 @@ module ddc_channel_tb;
   initial begin : load
     string stem;
     string final_stem;
+    string change_stem;
+    string run_label;
     string stim_path;
     string expect_path;
     string apb_path;
@@ -190,6 +193,12 @@ module ddc_channel_tb;
       fail({"unknown revision ", revision});
       $finish;
     end
+    change = "";
+    if ($value$plusargs("change=%s", change) && change != "drop_clear") begin
+      fail({"unknown change ", change});
+      $finish;
+    end
+    run_label = (change == "") ? {revision, " revision"} : {revision, " revision, change ", change};
     stem = {"tests/cases/", test_name};
     measure_latency = (test_name == "workload");
 
@@ -207,6 +216,17 @@ module ddc_channel_tb;
         apb_path = {final_stem, ".apb"};
     end
 
+    // A change has its own files only where they differ from its revision's
+    if (change != "") begin
+      change_stem = {"tests/cases/", (revision == "final") ? "final_" : "", change, "/", test_name};
+      if (readable({change_stem, ".stim"}))
+        stim_path = {change_stem, ".stim"};
+      if (readable({change_stem, ".expect"}))
+        expect_path = {change_stem, ".expect"};
+      if (readable({change_stem, ".apb"}))
+        apb_path = {change_stem, ".apb"};
+    end
+
     for (int i = 0; i < STIM_DEPTH; i++)
       stimulus[i] = '0;
     for (int i = 0; i < EXPECT_DEPTH; i++)
@@ -215,7 +235,7 @@ module ddc_channel_tb;
       apb_ops[i] = '0;
 
     if (!readable(stim_path) || !readable(expect_path) || !readable(apb_path)) begin
-      fail({"case files missing for ", test_name, ", ", revision, " revision"});
+      fail({"case files missing for ", test_name, ", ", run_label});
       $finish;
     end
     $readmemh(stim_path, stimulus);
@@ -252,8 +272,12 @@ module ddc_channel_tb;
 
     if (failures != 0)
       $finish;
-    $display("%s, %s revision: %0d edges, %0d output words, %0d APB operations from %s, %s, %s", test_name,
-             revision, stim_edges, expect_count, apb_count, stim_path, expect_path, apb_path);
+    if (change == "")
+      $display("%s, %s revision: %0d edges, %0d output words, %0d APB operations from %s, %s, %s", test_name,
+               revision, stim_edges, expect_count, apb_count, stim_path, expect_path, apb_path);
+    else
+      $display("%s, %s revision, change %s: %0d edges, %0d output words, %0d APB operations from %s, %s, %s",
+               test_name, revision, change, stim_edges, expect_count, apb_count, stim_path, expect_path, apb_path);
     loaded = 1'b1;
   end
 
