@@ -18,6 +18,22 @@ REVISION_DIR := $(CURDIR)/build/$(DESIGN)
 RTL_FILES    ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 CONFIG       := signoff/$(DESIGN).toml
 endif
+
+# A metal-only change (flow/change.mk) is built beside its revision, from
+# that revision's routed database.
+CHANGE       ?=
+RELEASED_DIR := $(REVISION_DIR)
+ifneq ($(CHANGE),)
+REVISION_DIR  := $(REVISION_DIR)_$(CHANGE)
+CONFIG        := $(basename $(CONFIG))_$(CHANGE).toml
+ECO_BASE      := $(RELEASED_DIR)
+METAL_ECO_DIR := $(REVISION_DIR)
+ECO_CHANGE    := eco/metal/$(CHANGE)_$(REVISION).eco
+ifneq ($(origin RTL_FILES),command line)
+RTL_FILES      = $(CHANGE_RTL)
+endif
+endif
+
 ifneq ($(origin BUILD_DIR),command line)
 BUILD_DIR := $(REVISION_DIR)
 endif
@@ -33,6 +49,7 @@ REPORTS   := $(BUILD_DIR)/reports
 export BUILD_DIR REVISION
 
 include flow/final.mk
+include flow/change.mk
 
 # A stage depends on the checksums of its inputs, and a checksum file is only
 # rewritten when the content changes, so a touched but unchanged file, or a
@@ -89,9 +106,16 @@ $(BUILD_DIR)/4_place.odb: $(call sum,$(BUILD_DIR)/3_1_spares.odb flow/place.tcl 
                           $(call settings,placement)
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
+# A change takes its routed database from the metal-only stage, not from
+# the back-end stages.
+ifeq ($(CHANGE),)
 include flow/backend.mk
+else
+BACKEND_COMMON := flow/views.tcl $(SDC)
+endif
 include flow/handoff.mk
 include flow/metal_eco.mk
+include flow/layers.mk
 
 # ============================================================================
 # Checks and pictures
@@ -113,8 +137,11 @@ check-floorplan-fault: $(BUILD_DIR)/4_place.odb
 # Spare islands on the final database, against the plan that placed them
 SPARE_DB ?= $(BUILD_DIR)/6_final.odb
 
+# A change's spares are taken as its change file connects them.
+SPARE_CHANGE := $(if $(CHANGE),CHECK_CHANGE=$(ECO_CHANGE))
+
 check-spares: $(SPARE_DB)
-	CHECK_DB=$< $(OPENROAD) scripts/check_spares.tcl
+	CHECK_DB=$< $(SPARE_CHANGE) $(OPENROAD) scripts/check_spares.tcl
 
 # The same check on copies with one spare moved, lost or rewired must fail.
 SPARE_FAULTS := moved missing rewired
@@ -124,7 +151,7 @@ check-spares-fault: $(SPARE_DB)
 	@for kind in $(SPARE_FAULTS); do \
 	    FAULT_KIND=$$kind FAULT_IN=$< FAULT_OUT=$(BUILD_DIR)/fault/spare_$$kind.odb \
 	        $(OPENROAD) tests/faults/spare_faults.tcl > $(BUILD_DIR)/fault/spare_$$kind.log 2>&1 || exit 1; \
-	    if CHECK_DB=$(BUILD_DIR)/fault/spare_$$kind.odb $(OPENROAD) scripts/check_spares.tcl \
+	    if CHECK_DB=$(BUILD_DIR)/fault/spare_$$kind.odb $(SPARE_CHANGE) $(OPENROAD) scripts/check_spares.tcl \
 	            > $(BUILD_DIR)/fault/check_spares_$$kind.log 2>&1; then \
 	        echo "check_spares passed a $$kind spare"; exit 1; \
 	    fi; \
@@ -181,25 +208,28 @@ summary:   $(REPORTS)/summary.txt
 # ============================================================================
 SIGNOFF := signoff run $(CONFIG)
 
-# The whole sign-off of both revisions. Both are built side by side to GDS
-# and their views, then each gets the project's own checks on its final
-# database and netlist and the sign-off command. The final revision's
-# frozen and macro checks read the base's database, so the builds finish
-# first. SIGNOFF_FLAGS may add --record.
-SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 7
+# The whole sign-off of release 1.2. Both revisions are rebuilt side by
+# side to their routed database and GDS of release 1.1. Then the release's
+# metal-only change is applied to each, taken to GDS and its hand-off views,
+# and given the project's own checks and the sign-off command. The final
+# revision's macro check reads the base's database, so the released layers
+# are built first. SIGNOFF_FLAGS may add --record.
+RELEASE_CHANGE ?= drop_clear
+SIGNOFF_FLAGS  ?=
+SIGNOFF_CORES  ?= 7
 
 signoff:
-	$(MAKE) -j2 build-base build-final
+	$(MAKE) -j2 released-base released-final
 	$(MAKE) -j2 signoff-base signoff-final
 
-build-%:
-	$(MAKE) REVISION=$* views
+released-%:
+	$(MAKE) REVISION=$* gds
 
 signoff-%:
-	$(MAKE) REVISION=$* signoff-revision
+	$(MAKE) REVISION=$* CHANGE=$(RELEASE_CHANGE) signoff-revision
 
-signoff-revision: views
+# Own checks and sign-off of one revision, or of its change
+signoff-revision: views $(BUILD_DIR)/1_synth.v
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) check-spares check-spares-fault
 	scripts/reset_xcheck $(BUILD_DIR)/1_synth.v
@@ -209,16 +239,23 @@ signoff-revision: views
 	scripts/scan_shift_check $(BUILD_DIR)/6_final.odb $(REPORTS)/scan_chains.txt
 	$(OPENROAD) scripts/clock_tree_report.tcl
 	$(if $(filter final,$(REVISION)),$(MAKE) check-macro-match check-macro-match-fault)
+	$(if $(CHANGE),$(MAKE) check-layers check-layers-fault)
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 test:
 	python3 model/test_model.py
-	$(MAKE) REVISION=base test-revision
-	$(MAKE) REVISION=final test-revision
+	$(MAKE) REVISION=base CHANGE=$(RELEASE_CHANGE) test-function
+	$(MAKE) REVISION=final CHANGE=$(RELEASE_CHANGE) test-function
+	$(MAKE) REVISION=base test-layout
+	$(MAKE) REVISION=final test-layout
 
-# Function checks, then the flow through placement, of one revision
-test-revision: $(RTL_FILES)
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_$(REVISION)
+# Function checks of one revision's RTL, with the release's change
+test-function: $(RTL_FILES)
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_$(notdir $(BUILD_DIR))
+
+# The flow through placement of one revision, which a metal-only change
+# leaves as it is
+test-layout: $(RTL_FILES)
 	$(MAKE) place
 	$(SIGNOFF) --early $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-floorplan check-floorplan-fault check-reset check-table-reset check-scan
@@ -230,5 +267,5 @@ clean:
 FORCE:
 .NOTINTERMEDIATE:
 .PHONY: FORCE synth floorplan pdn spares place image summary check-floorplan check-floorplan-fault \
-        check-scan check-reset check-table-reset check-spares check-spares-fault clock-tree-report power-sources signoff signoff-revision test test-revision clean views
+        check-scan check-reset check-table-reset check-spares check-spares-fault clock-tree-report power-sources signoff signoff-revision test test-function test-layout clean views
 .DELETE_ON_ERROR:

@@ -32,20 +32,20 @@ final-rtl: $(FINAL_DIR)/rtl/.patched
 # Macro placement against the base
 # ============================================================================
 BASE_FINAL_DB     := $(CURDIR)/build/$(DESIGN)/6_final.odb
-FINAL_REVISION_DB := $(FINAL_DIR)/6_final.odb
+FINAL_REVISION_DB := $(BUILD_DIR)/6_final.odb
 
 check-macro-match:
 	BASE_DB=$(BASE_FINAL_DB) FINAL_DB=$(FINAL_REVISION_DB) $(OPENROAD) scripts/check_macro_match.tcl
 
 # The same check on a copy with one macro moved by one site must fail.
 check-macro-match-fault:
-	@mkdir -p $(FINAL_DIR)/fault
-	FAULT_IN=$(FINAL_REVISION_DB) FAULT_OUT=$(FINAL_DIR)/fault/6_final.odb $(OPENROAD) tests/faults/move_hist_ram.tcl
-	@if BASE_DB=$(BASE_FINAL_DB) FINAL_DB=$(FINAL_DIR)/fault/6_final.odb $(OPENROAD) scripts/check_macro_match.tcl \
-	        > $(FINAL_DIR)/fault/check_macro_match.log 2>&1; then \
+	@mkdir -p $(BUILD_DIR)/fault
+	FAULT_IN=$(FINAL_REVISION_DB) FAULT_OUT=$(BUILD_DIR)/fault/6_final.odb $(OPENROAD) tests/faults/move_hist_ram.tcl
+	@if BASE_DB=$(BASE_FINAL_DB) FINAL_DB=$(BUILD_DIR)/fault/6_final.odb $(OPENROAD) scripts/check_macro_match.tcl \
+	        > $(BUILD_DIR)/fault/check_macro_match.log 2>&1; then \
 	    echo "check_macro_match passed a moved u_hist_ram1"; exit 1; \
 	else \
-	    grep "MISMATCH\|FAIL" $(FINAL_DIR)/fault/check_macro_match.log; \
+	    grep "MISMATCH\|FAIL" $(BUILD_DIR)/fault/check_macro_match.log; \
 	fi
 
 .PHONY: check-macro-match check-macro-match-fault

@@ -5,7 +5,6 @@
 
 import os
 import re
-import sys
 
 import pya
 
@@ -45,7 +44,8 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"{def_file} holds no cell {design}")
+    print(f"{def_file} holds no cell {design}")
+    raise SystemExit(1)
 
 # ============================================================================
 # Cell and macro layouts
@@ -98,6 +98,7 @@ for metal in (8, 10, 30, 50, 67, 126):
         errors += 1
 
 if errors:
-    sys.exit(f"{errors} errors, no GDS written")
+    print(f"{errors} errors, no GDS written")
+    raise SystemExit(1)
 result.write(gds_file)
 print(f"wrote {gds_file}")
