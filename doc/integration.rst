@@ -475,17 +475,90 @@ must be open before it is connected. A logic cell's pin is cut before it
 is connected again, and no input may be left open. The stage never adds,
 moves or resizes a cell, and inserts no tie or fill cell.
 
-The stage is run on a routed, signed-off build by
+A release's change is built by make from committed files. Its RTL is
+each revision's RTL with a patch in eco/ applied to a copy, and its layout
+is that revision's routed database with its change file applied by the
+metal-only stage, in a build folder of its own::
 
-    make metal-eco ECO_CHANGE=FILE [ECO_BASE=build/ddc_channel]
+    make [REVISION=final] CHANGE=drop_clear views
 
-and writes its database, netlist, DEF, parasitics of every corner, GDS and
-a report of the touched and rerouted nets into
-build/ddc_channel_metal_eco. The result is signed off with
-signoff/ddc_channel_metal_eco.toml, whose frozen check holds the base
-layers, the pins, the pin order and the outline to the routed base, so
-that only metal and vias may differ. Its equivalence check compares the
-result with the base's synthesized netlist, which a change that alters the
-function replaces with the netlist of the changed RTL. The spare check
-takes the change file as CHECK_CHANGE and still holds every island to its
-plan.
+The stage writes the database, netlist, DEF, parasitics of every corner,
+GDS and a report of the touched and rerouted nets, and the hand-off views
+follow as in section 6. Each change has its own sign-off configuration,
+signoff/ddc_channel_drop_clear.toml for the base and
+signoff/ddc_channel_final_drop_clear.toml for the final revision. Its
+frozen check holds the base layers, the pins, the pin order and the
+outline to the revision's routed database, so that only metal and vias
+may differ, and its equivalence check compares the result with the
+synthesized netlist of the changed RTL. The spare check takes the change
+file as CHECK_CHANGE and still holds every island to its plan. The GDS
+layer check (scripts/check_gds_layers.py) compares the change's GDS with
+the released one layer by layer, lists the masks that differ and fails on
+any change outside Metal1 to Metal5 and Via1 to Via4.
+
+A change file that is not part of a release can be tried on the routed
+base by ``make metal-eco ECO_CHANGE=FILE``, which writes into
+build/ddc_channel_metal_eco and is judged by
+signoff/ddc_channel_metal_eco.toml.
+
+9 Release 1.2
+=============
+
+9.1 Register change
+-------------------
+
+Release 1.2 changes one register in both revisions. A write of any value
+to DROP_COUNT (0x048) clears the counter in the clk cycle in which the
+handshake carries the write out, and a drop in that cycle is not counted
+(*ddc_channel interface*, section 6.4). The write completes as before,
+with the handshake's wait states and without PSLVERR. The other counters
+still ignore writes, and the swath-end record's drop field is unchanged.
+Releases 1.0 and 1.1 complete such a write and leave the counter as it
+is.
+
+9.2 Masks
+---------
+
+Release 1.2 is built on release 1.1's base layers in both revisions. The
+GDS layer check of the release run found differences on the following
+layers only, which are the masks that the chip orders again.
+
+==========  ==========================================
+Revision    Layers that differ from release 1.1
+==========  ==========================================
+base        Metal1 to Metal5, Via1 to Via4 (9 masks)
+final       Metal1 to Metal5, Via1 to Via4 (9 masks)
+==========  ==========================================
+
+Every other layer, TopVia1, TopMetal1 and the pins included, equals
+release 1.1's.
+
+9.3 Spares used and left
+------------------------
+
+The change takes its gates from five islands in each revision (*ddc_channel
+design specification*, section 15). The following table gives the spares
+used and those left in those islands. The other 73 islands are untouched,
+with all of their 11 spares and their tie-high cell free.
+
+=========  ================  ===========================================  ==============================
+Revision   Island            Spares used                                  Spares left
+=========  ================  ===========================================  ==============================
+base       spare_y00_x09     nor, bigbuf, 2 inv, buf, mux, nand, xor,     flop, delay
+                             aoi, tie-high
+base       spare_y00_x10     mux, nand, 2 inv, nor, xor, aoi, tie-high    buf, bigbuf, flop, delay
+base       spare_y01_x09     bigbuf, mux, nand, 2 inv, nor, xor, aoi,     buf, flop, delay
+                             tie-high
+base       spare_y01_x08     mux, nand, 2 inv, nor, xor, aoi, tie-high    buf, bigbuf, flop, delay
+base       spare_y00_x11     mux                                          the other 10, tie-high
+final      spare_y00_x09     mux, bigbuf, 2 inv, buf, nand, xor, aoi,     nor, flop, delay
+                             tie-high
+final      spare_y00_x10     mux, nand, 2 inv, nor, xor, aoi, tie-high    buf, bigbuf, flop, delay
+final      spare_y01_x09     bigbuf, mux, nand, 2 inv, nor, xor, aoi,     buf, flop, delay
+                             tie-high
+final      spare_y01_x08     mux, nand, 2 inv, nor, xor, aoi, tie-high    buf, bigbuf, flop, delay
+final      spare_y00_x08     mux, nand, inv                               the other 8, tie-high
+=========  ================  ===========================================  ==============================
+
+The base uses 32 spares and 4 tie-high cells of its 858 spares and 78
+tie-high cells, and the final revision 33 spares and 4 tie-high cells.

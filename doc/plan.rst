@@ -1066,6 +1066,15 @@ pins and macro placement. It is the frozen RTL with one patch applied,
 final_interpolation.patch in eco/, which the build applies to a copy, so
 the base files stay as they are.
 
+Release 1.2 adds one more patch to both revisions, drop_clear.patch in eco/,
+which makes a write to DROP_COUNT clear the counter (section 15). The files
+in rtl/ and the final revision's patch stay as they were at release 1.1, so
+make rebuilds release 1.1's layers of both revisions from them unchanged.
+The build applies drop_clear.patch to a copy of each revision's RTL in the
+change's own build folder (flow/change.mk), and the copies are what the
+bench simulates and what the equivalence check of the changed layout is
+measured against.
+
 The following table lists the changes made to the frozen RTL and their
 reasons.
 
@@ -1270,3 +1279,169 @@ and without it does not.
 A rewired net can break an antenna rule again, and since a diode is a
 cell, the metal-only stage can repair that only by routing, with a jump to
 a higher layer near the gate.
+
+15 DROP_COUNT clear on spares
+=============================
+
+Release 1.2 lets software clear DROP_COUNT by a write of any value
+(*ddc_channel interface*, section 6.4). The clear is built into both
+revisions in metal only, on the spares of section 14, over release 1.1's
+base layers. The RTL carries it as eco/drop_clear.patch (section 13).
+
+15.1 Logic of the change
+------------------------
+
+The patch sets the DROP_COUNT counter to 0 in the clk cycle in which the
+handshake takes a write to word address 0x012. The clear has priority over
+the increment, so a drop in the same cycle is not counted. In gates this is
+one decode and one gate for each of the 16 bits, between the counter's
+increment logic and its flop::
+
+   clear       = take AND request_write AND (request_addr = 0x012)
+   next[k]     = increment[k] AND NOT clear        k = 0 to 15
+
+A synthesis of the changed RTL with the flow's own script gives 36,741
+cells for the base against 36,694 at release 1.1, and 40,475 for the final
+revision against 40,460. ABC maps the whole netlist afresh, so these
+figures are not a list of the change's gates, and the gates are instead
+written against the routed netlist. Both routed netlists already hold the
+two terms of the decode, since the settings' clock-gate enables use the
+first and the read multiplexer the second. The following table lists those
+nets.
+
+==========  =====================================  =============  =============
+Revision    Function                               Net            Driver
+==========  =====================================  =============  =============
+base        NOT (take AND request_write)           _28245_        _57277_
+base        NOT (request_addr = 0x012)             _19190_        _46579_
+final       NOT (take AND request_write)           _30971_        _63098_
+final       request_addr = 0x012                   _21220_        _51780_
+==========  =====================================  =============  =============
+
+The base joins them in a NOR. The final revision has the address match
+only in true form, so a multiplexer passes it while the NAND is low and its
+tied-low input otherwise. The clear goes to 12 gate inputs in the base
+and 11 in the final revision, spread over five islands. That is more than
+the kit's fanout limit of 8 allows on one net, so the decode drives two
+sg13g2_buf_8 spares, one for the islands of each row (drop_clear_south and
+drop_clear_north). Its inverse, for the NAND form below, goes through the
+decode island's sg13g2_buf_2 (drop_clear_n). Note that take already
+includes the pclk domain's reset state, so the decode needs no term of its
+own for a write that is refused in reset.
+
+Each bit ANDs its next state with the inverted clear in one of four forms,
+which together use every gate of an island but the buffers, the flop and
+the delay cell. An island thus gates four bits, and the island that holds
+the decode gates three (base) or two (final).
+
+=========  ==============================================  ==================
+Form       Gates                                           Spares
+=========  ==============================================  ==================
+mux        S = clear, A0 = next, A1 tied low               mux
+nand       NAND(next, NOT clear), then an inverter         nand, inv
+nor        inverter on next, then NOR with clear           inv, nor
+aoi        XOR with the tie-high inverts next, then        xor, aoi, tie-high
+           A21OI with both A inputs on it and B1 = clear
+=========  ==============================================  ==================
+
+15.2 Spares by island
+---------------------
+
+Each bit goes to the nearest island with a free form, and the bits with
+the least setup slack take the islands nearest to their flops. The
+following table gives the spares used and left for each revision. The
+decode island is spare_y00_x09, which lies 28 to 101 um from the decode's
+sources in both revisions.
+
+=========  ================  ===========================================  ========  ==============================
+Revision   Island            Spares used                                  Bits      Spares left
+=========  ================  ===========================================  ========  ==============================
+base       spare_y00_x09     nor, bigbuf, 2 inv, buf (decode); mux,       7 to 9    flop, delay
+                             nand, xor, aoi, tie-high
+base       spare_y00_x10     mux, nand, 2 inv, nor, xor, aoi, tie-high    10 to 13  buf, bigbuf, flop, delay
+base       spare_y01_x09     bigbuf (north clear); mux, nand, 2 inv,      0, 1,     buf, flop, delay
+                             nor, xor, aoi, tie-high                      14, 15
+base       spare_y01_x08     mux, nand, 2 inv, nor, xor, aoi, tie-high    2 to 5    buf, bigbuf, flop, delay
+base       spare_y00_x11     mux                                          6         all but the mux
+final      spare_y00_x09     mux, bigbuf, 2 inv, buf (decode); nand,      8, 9      nor, flop, delay
+                             xor, aoi, tie-high
+final      spare_y00_x10     mux, nand, 2 inv, nor, xor, aoi, tie-high    4 to 7    buf, bigbuf, flop, delay
+final      spare_y01_x09     bigbuf (north clear); mux, nand, 2 inv,      0 to 3    buf, flop, delay
+                             nor, xor, aoi, tie-high
+final      spare_y01_x08     mux, nand, 2 inv, nor, xor, aoi, tie-high    12 to 15  buf, bigbuf, flop, delay
+final      spare_y00_x08     mux, nand, inv                               10, 11    all but those three
+=========  ================  ===========================================  ========  ==============================
+
+The base uses 32 spares and four tie-high cells, the final revision 33
+spares and four tie-high cells. No cell is added, moved or resized. The
+inputs of a used spare that the change leaves alone stay on their tie cell
+(the multiplexer's A1 is the constant 0 of the mux form), and a tie cell
+that loses all its loads is left driving an unloaded net.
+
+15.3 Distances and timing
+-------------------------
+
+The following tables give, for each bit, the form, the distance (sum of the
+x and y offsets between cell centres) from the bit's flop and from its
+increment logic to the spare that gates it, and the setup and hold slack
+at the flop's D pin before the change. The slack is the flow's own timing
+of release 1.1's routed database with its extracted parasitics and the 5%
+derates, setup at the slow corner and hold at the worse corner. Section
+14.6 estimates up to 0.7 ns for a multiplexer at the longest distance and
+0.5 ns for the other gates, so every bit keeps at least 0.6 ns of setup
+slack. A bit's new path is only longer than the old one, and the decode's
+path runs through at least five gates, so no hold repair was expected.
+
+The following table is for the base.
+
+===  ==============  =====  ======  =======  ============  ===========
+Bit  Spare           Form   Flop    Logic    Setup before  Hold before
+===  ==============  =====  ======  =======  ============  ===========
+0    spare_y01_x09   nand   110 um  128 um   3.013 ns      0.288 ns
+1    spare_y01_x09   nor    111 um  120 um   3.046 ns      0.280 ns
+2    spare_y01_x08   nor    154 um  143 um   2.755 ns      0.297 ns
+3    spare_y01_x08   mux    168 um  175 um   2.673 ns      0.267 ns
+4    spare_y01_x08   aoi    175 um  165 um   2.773 ns      0.270 ns
+5    spare_y01_x08   nand   178 um  179 um   2.706 ns      0.268 ns
+6    spare_y00_x11   mux    178 um  186 um   2.845 ns      0.270 ns
+7    spare_y00_x09   aoi    85 um   75 um    2.739 ns      0.260 ns
+8    spare_y00_x09   nand   70 um   61 um    2.464 ns      0.262 ns
+9    spare_y00_x09   mux    83 um   73 um    2.294 ns      0.273 ns
+10   spare_y00_x10   aoi    58 um   59 um    2.125 ns      0.301 ns
+11   spare_y00_x10   nor    70 um   65 um    1.953 ns      0.253 ns
+12   spare_y00_x10   nand   61 um   66 um    1.737 ns      0.259 ns
+13   spare_y00_x10   mux    44 um   55 um    1.604 ns      0.255 ns
+14   spare_y01_x09   mux    81 um   90 um    2.993 ns      0.272 ns
+15   spare_y01_x09   aoi    88 um   99 um    3.159 ns      0.279 ns
+===  ==============  =====  ======  =======  ============  ===========
+
+The following table is for the final revision.
+
+===  ==============  =====  ======  =======  ============  ===========
+Bit  Spare           Form   Flop    Logic    Setup before  Hold before
+===  ==============  =====  ======  =======  ============  ===========
+0    spare_y01_x09   aoi    104 um  114 um   2.718 ns      0.264 ns
+1    spare_y01_x09   nor    106 um  116 um   2.418 ns      0.264 ns
+2    spare_y01_x09   nand   100 um  110 um   2.203 ns      0.260 ns
+3    spare_y01_x09   mux    100 um  94 um    1.996 ns      0.249 ns
+4    spare_y00_x10   aoi    90 um   84 um    2.456 ns      0.248 ns
+5    spare_y00_x10   nor    84 um   93 um    2.396 ns      0.248 ns
+6    spare_y00_x10   nand   73 um   78 um    2.453 ns      0.274 ns
+7    spare_y00_x10   mux    58 um   69 um    2.494 ns      0.275 ns
+8    spare_y00_x09   aoi    78 um   80 um    2.233 ns      0.254 ns
+9    spare_y00_x09   nand   81 um   80 um    2.002 ns      0.256 ns
+10   spare_y00_x08   nand   213 um  207 um   1.938 ns      0.199 ns
+11   spare_y00_x08   mux    236 um  229 um   1.712 ns      0.242 ns
+12   spare_y01_x08   nand   132 um  139 um   1.436 ns      0.288 ns
+13   spare_y01_x08   mux    156 um  145 um   1.318 ns      0.261 ns
+14   spare_y01_x08   aoi    121 um  122 um   1.753 ns      0.213 ns
+15   spare_y01_x08   nor    130 um  115 um   1.668 ns      0.245 ns
+===  ==============  =====  ======  =======  ============  ===========
+
+Each bit's new connection is a leg from its increment logic to the island
+and one back to the flop, each about as long as the distances above, on
+Metal2 to Metal4. The decoded clear runs from spare_y00_x09 to both
+buffers, about 270 um, the south clear about 270 um and the north one about
+150 um, and the inverse about 400 um (base) and 500 um (final). The
+decode's two inputs gain a leg of 30 to 100 um each. The measured lengths
+and slack of every touched net are in the records of the release 1.2 runs.

@@ -129,49 +129,63 @@ The test command is
 
     make test
 
-which `.ci/run` calls. For each revision in turn it runs the model's own
-checks, the bench, coverage and mutants through `signoff run --only
-lock,design,bench,coverage,mutants`, the flow through placement, `signoff
-run --early` on the placed database, the project's floorplan check and its
-planted fault, the four-state reset check, the noise-table reset check,
-the scan shift check, and the spare check with its three planted faults
-on the placed database. CI, which runs `.ci/run` from a clean clone with an
-empty home folder, took 15 minutes at commit ea79d32, 33 minutes at
-commit 104a133 on a machine busy with two flow runs, and 32 minutes at
-commit 861ca66 beside two sign-off runs and a build.
+which `.ci/run` calls. It runs the model's own checks, then for each
+revision the bench, coverage and mutants on the RTL of release 1.2 (the
+revision's RTL with `eco/drop_clear.patch`) through `signoff run --only
+lock,design,bench,coverage,mutants`, and then for each revision the flow
+through placement, which the metal-only change leaves as it is, `signoff
+run --early` on the placed database, the project's floorplan check and
+its planted fault, the four-state reset check, the noise-table reset
+check, the scan shift check, and the spare check with its three planted
+faults on the placed database. The bench of release 1.1's RTL is run by
+`signoff run signoff/ddc_channel.toml --only bench` and its final
+counterpart, and is not part of `make test`. CI, which runs `.ci/run` from
+a clean clone with an empty home folder, took 15 minutes at commit ea79d32,
+33 minutes at commit 104a133 on a machine busy with two flow runs, and 32
+minutes at commit 861ca66 beside two sign-off runs and a build.
 
-`make signoff` builds both revisions side by side to GDS and their
-hand-off views (`make views`), then runs the project's own checks on each
-final database and netlist (floorplan, spares with their planted faults,
-four-state reset and noise-table reset on both netlists, scan shift, the
-views against the DEF, the clock tree report by region, and for the final
-revision the macro match with its planted fault) and the whole
-`signoff run` of each; a failing own check stops its revision before
-its `signoff run`. From a clean checkout it took 135 minutes at commit
+`make signoff` rebuilds release 1.1's routed databases and GDS of both
+revisions side by side (`make gds`), then applies release 1.2's
+metal-only change to each (`make CHANGE=drop_clear views`), which takes it
+to GDS, parasitics and hand-off views, runs the project's own checks on
+the changed database and netlists (floorplan, spares with the change file
+and their planted faults, four-state reset and noise-table reset on the
+changed RTL's synthesized netlist and on the final netlist, scan shift,
+the views against the DEF, the clock tree report by region, for the final
+revision the macro match with its planted fault, and the GDS layer check
+with its planted fault) and the whole `signoff run` of the change's
+configuration. A failing own check stops its revision before its
+`signoff run`. From a clean checkout it took 135 minutes at commit
 ea79d32 (`runs/release_fourth.rst`), 148 at commit b8895d2
 (`runs/release_first.rst`), and 234 at commit c77a2e9 on a machine shared
-with a second build (`runs/release_sixth.rst`). `make REVISION=final ...` builds any
-stage of the final revision under `build/ddc_channel_final/`.
+with a second build (`runs/release_sixth.rst`). `make REVISION=final ...`
+builds any stage of the final revision under `build/ddc_channel_final/`.
 
-`make metal-eco ECO_CHANGE=FILE` applies a change file of cuts and spare
-connections to the routed base, reroutes only the touched nets and writes
-its own database, netlist, parasitics and GDS under
-`build/ddc_channel_metal_eco/`, which `signoff/ddc_channel_metal_eco.toml`
-judges with a frozen check against the routed base
-(`doc/integration.rst`, section 8).
+A metal-only change is built with `make [REVISION=final] CHANGE=NAME`
+followed by a target (`change-rtl`, `synth`, `metal-eco`, `views`,
+`signoff-revision`). Its RTL is the revision's RTL with `eco/NAME.patch`
+applied to a copy, and its layout is the revision's routed database with
+`eco/metal/NAME_REVISION.eco` applied by the metal-only stage, which
+reconnects pins, reroutes only the touched nets and never adds, moves or
+resizes a cell. Everything goes under `build/ddc_channel[_final]_NAME/`,
+and `signoff/ddc_channel[_final]_NAME.toml` judges it with a frozen check
+of the base layers, pins, pin order and outline against the revision's
+routed database (`doc/integration.rst`, section 8). `make metal-eco
+ECO_CHANGE=FILE` still applies any change file to the routed base under
+`build/ddc_channel_metal_eco/`, as the trial of release 1.1 did.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file; `ddc_channel.sv` is the top |
-| `eco/` | the final revision as a patch to `rtl/`, applied by make to a copy under `build/` |
+| `eco/` | the final revision as a patch to `rtl/`, release 1.2's DROP_COUNT clear as a patch to either revision's RTL, both applied by make to copies under `build/`, and the metal-only change files in `eco/metal/` |
 | `model/` | bit-exact, cycle-exact reference model at the ports, for both revisions, with its checks |
-| `tb/`, `tests/cases/` | self-checking bench and the cases that `tests/cases/generate.py` writes from the model (`tests/cases/final/` for the final revision) |
+| `tb/`, `tests/cases/` | self-checking bench and the cases that `tests/cases/generate.py` writes from the model (`tests/cases/final/` for the final revision, `drop_clear/` and `final_drop_clear/` where release 1.2's clear changes them) |
 | `tests/reset/`, `tests/scan/`, `tests/faults/` | benches of the reset and scan checks, and planted faults |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | one Tcl script per stage, settings by stage, the hand-off views |
-| `scripts/` | the project's own checks: floorplan, reset, noise-table reset, scan, views, macro match |
+| `scripts/` | the project's own checks: floorplan, reset, noise-table reset, scan, views, macro match, spares, clock tree, GDS layers |
 | `signoff/` | sign-off configuration of each revision, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records, the run table and the sign-off figures |
