@@ -6,6 +6,7 @@
 # folder of its own. Its RTL is the revision's RTL with eco/CHANGE.patch
 # applied, and its layout is the revision's routed database with
 # eco/metal/CHANGE_REVISION.eco applied by the metal-only stage.
+ifneq ($(CHANGE),)
 CHANGE_PATCH  := $(CURDIR)/eco/$(CHANGE).patch
 CHANGE_SOURCE := $(if $(filter final,$(REVISION)),$(FINAL_DIR)/rtl,$(CURDIR)/rtl)
 CHANGE_NAMES  := $(notdir $(if $(filter final,$(REVISION)),$(FINAL_RTL),$(wildcard $(CURDIR)/rtl/*.sv))) \
@@ -38,3 +39,4 @@ LAYERS_RELEASED := $(RELEASED_DIR)/6_final.gds
 LAYERS_CHANGED  := $(BUILD_DIR)/6_final.gds
 
 .PHONY: change-rtl
+endif
