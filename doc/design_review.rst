@@ -24,7 +24,17 @@ from the first clean sign-off run of both revisions, DR-25 and DR-26 from
 the final revision's second implementation, DR-27 and DR-28 from its
 clean run, and DR-29 from the clean runs that followed. DR-30 to DR-39
 came from a review of the spare cells (the plan's section 14) by a
-reviewer who had no part in it, before the islands went to layout.
+reviewer who had no part in it, before the islands went to layout. DR-40
+came from the trial of release 1.2's change files on release 1.1's
+layouts (runs/drop_clear_trial.rst). DR-41 and DR-42 came from a review
+of release 1.2's DROP_COUNT clear, its specification (interface sections
+6.4, 7.2 and 8) and its mapping onto spares (the plan's section 15), by a
+reviewer who had no part in them. That review worked through the clear
+against a drop at the edges around the take, the handshake's timing of the
+taken write, rst_n and presetn, scan shift through the counter's flops,
+four-state reset of the new gates, the tie cells that spares leave, the
+antenna check on the rewired nets and the equivalence of each rewired D
+pin with the changed RTL, and found these sound apart from DR-41.
 
 2 Findings
 ==========
@@ -522,3 +532,43 @@ queue rules added.
      - Corrected in the plan's section 14, which gives the floorplan
        check's measured figures.
      - Review of the plan's section 14
+   * - DR-40
+     - serious
+     - The first change files drove the clear to 12 gate inputs (11 in
+       the final revision) from one sg13g2_buf_8, over the kit's fanout
+       limit of 8. The metal-only stage checks no fanout, and sign-off's
+       electrical check failed in both modes at every corner.
+     - The decoded clear drives one sg13g2_buf_8 for each row of islands,
+       at most 6 loads each (plan section 15.1).
+     - Sign-off electrical check of the trial's second mapping
+       (runs/drop_clear_trial.rst) and of the release run
+       (runs/release_seventh.rst)
+   * - DR-41
+     - moderate
+     - presetn resets request_write and request_addr at once, and the
+       clear is decoded from them. If presetn falls in the clk cycle in
+       which a DROP_COUNT write is carried out, the clear falls within
+       the cycle and reaches the 16 D pins at different times (0.34 ns
+       apart in the base, 0.46 ns in the final revision). With the clk
+       edge between them, DROP_COUNT 0x04FF becomes 0x0496, neither the
+       old count nor 0, and section 7.2 said counters are not affected
+       by presetn.
+     - The specification now gives the outcome (interface sections 7.2
+       and 8): each bit is 0 or as without the write, until the next
+       DROP_COUNT write or rst_n. A clear registered in the decode
+       island's spare flop would make the outcome all or nothing, but
+       moves the clear one edge later, and is not part of release 1.2.
+     - Not covered by a run. The RTL bench cannot show a partial clear,
+       and no gate-level simulation with delays sweeps presetn across the
+       take cycle.
+   * - DR-42
+     - minor
+     - The plan's section 15.3 bounded each bit's loss by section 14.6's
+       one-gate figures (0.7 ns for the multiplexer, 0.5 ns otherwise),
+       but three forms have two gates. The trial measured up to 1.05 ns
+       (final bit 11, 1.712 to 0.659 ns), and the stated floor of 0.6 ns
+       held by 59 ps.
+     - Section 15.3 gives the two-gate loss of up to about 1.1 ns and the
+       measured slack of every bit before and after the change.
+     - Metal-only stage reports of the trial (runs/drop_clear_trial.rst)
+       and of the release run (runs/release_seventh.rst)

@@ -742,6 +742,14 @@ are ignored and counted. A swath that is active continues with its working
 settings, and its events and record are sent as usual. Counters, status,
 the queue and the write bus are not affected.
 
+A DROP_COUNT write that presetn cuts short is the one exception. The clear
+is decoded from the request's address and write flag, which presetn
+resets at once, so if presetn falls in the clk cycle in which the write is
+carried out (edge c of section 6.4), each bit of DROP_COUNT is afterwards
+either 0 or the value it would have had without the write. Software that
+resets the APB domain during a DROP_COUNT write must write DROP_COUNT
+again to know its value.
+
 A transfer whose setup phase is in the first pclk cycle after presetn rises
 completes normally, with wait states until the pclk domain is running.
 
@@ -799,6 +807,10 @@ address or resource, or states that the order is free.
        carried out
      - the drop is not counted and DROP_COUNT is 0 after that edge
        (section 6.4)
+   * - DROP_COUNT write and presetn falling in the clk cycle where the
+       write is carried out
+     - each bit of DROP_COUNT is 0 or as it would be without the write,
+       until the next DROP_COUNT write or rst_n (section 7.2)
    * - two pairs on the same histogram word within two cycles
      - the later pair takes the word in flight, so each pair is counted
        once

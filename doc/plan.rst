@@ -1384,59 +1384,66 @@ that loses all its loads is left driving an unloaded net.
 The following tables give, for each bit, the form, the distance (sum of the
 x and y offsets between cell centres) from the bit's flop and from its
 increment logic to the spare that gates it, and the setup and hold slack
-at the flop's D pin before the change. The slack is the flow's own timing
-of release 1.1's routed database with its extracted parasitics and the 5%
-derates, setup at the slow corner and hold at the worse corner. Section
-14.6 estimates up to 0.7 ns for a multiplexer at the longest distance and
-0.5 ns for the other gates, so every bit keeps at least 0.6 ns of setup
-slack. A bit's new path is only longer than the old one, and the decode's
-path runs through at least five gates, so no hold repair was expected.
+at the flop's D pin before the change and after it. The slack is the
+flow's own timing with extracted parasitics and the 5% derates, setup at
+the slow corner and hold at the worse corner, before the change on
+release 1.1's routed database and after it in the trial of the change files
+(runs/drop_clear_trial.rst). Section 14.6 gives up to 0.7 ns for a
+multiplexer at the longest distance and 0.5 ns for one of the other gates.
+The nand, nor and aoi forms put a second gate on the path, the aoi form an
+XOR of up to 0.85 ns, and the increment logic now also drives the leg to
+the island, so a bit can lose up to about 1.1 ns. The least slack before
+the change, 1.318 ns, leaves room for that. The trial measured losses of
+0.35 to 1.05 ns, the largest at the final revision's bit 11, whose
+multiplexer is 236 um from its flop, which keeps 0.659 ns. A bit's new
+path is only longer than the old one, and the decode's path runs through
+at least five gates, so no hold repair was expected, and none was needed.
 
 The following table is for the base.
 
-===  ==============  =====  ======  =======  ============  ===========
-Bit  Spare           Form   Flop    Logic    Setup before  Hold before
-===  ==============  =====  ======  =======  ============  ===========
-0    spare_y01_x09   nand   110 um  128 um   3.013 ns      0.288 ns
-1    spare_y01_x09   nor    111 um  120 um   3.046 ns      0.280 ns
-2    spare_y01_x08   nor    154 um  143 um   2.755 ns      0.297 ns
-3    spare_y01_x08   mux    168 um  175 um   2.673 ns      0.267 ns
-4    spare_y01_x08   aoi    175 um  165 um   2.773 ns      0.270 ns
-5    spare_y01_x08   nand   178 um  179 um   2.706 ns      0.268 ns
-6    spare_y00_x11   mux    178 um  186 um   2.845 ns      0.270 ns
-7    spare_y00_x09   aoi    85 um   75 um    2.739 ns      0.260 ns
-8    spare_y00_x09   nand   70 um   61 um    2.464 ns      0.262 ns
-9    spare_y00_x09   mux    83 um   73 um    2.294 ns      0.273 ns
-10   spare_y00_x10   aoi    58 um   59 um    2.125 ns      0.301 ns
-11   spare_y00_x10   nor    70 um   65 um    1.953 ns      0.253 ns
-12   spare_y00_x10   nand   61 um   66 um    1.737 ns      0.259 ns
-13   spare_y00_x10   mux    44 um   55 um    1.604 ns      0.255 ns
-14   spare_y01_x09   mux    81 um   90 um    2.993 ns      0.272 ns
-15   spare_y01_x09   aoi    88 um   99 um    3.159 ns      0.279 ns
-===  ==============  =====  ======  =======  ============  ===========
+===  ==============  =====  ======  =======  ============  ===========  ===========  ===========
+Bit  Spare           Form   Flop    Logic    Setup before  Hold before  Setup after  Hold after
+===  ==============  =====  ======  =======  ============  ===========  ===========  ===========
+0    spare_y01_x09   nand   110 um  128 um   3.013 ns      0.288 ns     2.630 ns     0.389 ns
+1    spare_y01_x09   nor    111 um  120 um   3.046 ns      0.280 ns     2.558 ns     0.394 ns
+2    spare_y01_x08   nor    154 um  143 um   2.755 ns      0.297 ns     2.174 ns     0.424 ns
+3    spare_y01_x08   mux    168 um  175 um   2.673 ns      0.267 ns     2.185 ns     0.403 ns
+4    spare_y01_x08   aoi    175 um  165 um   2.773 ns      0.270 ns     1.944 ns     0.483 ns
+5    spare_y01_x08   nand   178 um  179 um   2.706 ns      0.268 ns     2.211 ns     0.357 ns
+6    spare_y00_x11   mux    178 um  186 um   2.845 ns      0.270 ns     1.942 ns     0.497 ns
+7    spare_y00_x09   aoi    85 um   75 um    2.739 ns      0.260 ns     2.069 ns     0.445 ns
+8    spare_y00_x09   nand   70 um   61 um    2.464 ns      0.262 ns     2.101 ns     0.347 ns
+9    spare_y00_x09   mux    83 um   73 um    2.294 ns      0.273 ns     1.906 ns     0.396 ns
+10   spare_y00_x10   aoi    58 um   59 um    2.125 ns      0.301 ns     1.490 ns     0.474 ns
+11   spare_y00_x10   nor    70 um   65 um    1.953 ns      0.253 ns     1.565 ns     0.344 ns
+12   spare_y00_x10   nand   61 um   66 um    1.737 ns      0.259 ns     1.413 ns     0.334 ns
+13   spare_y00_x10   mux    44 um   55 um    1.604 ns      0.255 ns     1.250 ns     0.369 ns
+14   spare_y01_x09   mux    81 um   90 um    2.993 ns      0.272 ns     2.583 ns     0.388 ns
+15   spare_y01_x09   aoi    88 um   99 um    3.159 ns      0.279 ns     2.426 ns     0.462 ns
+===  ==============  =====  ======  =======  ============  ===========  ===========  ===========
 
 The following table is for the final revision.
 
-===  ==============  =====  ======  =======  ============  ===========
-Bit  Spare           Form   Flop    Logic    Setup before  Hold before
-===  ==============  =====  ======  =======  ============  ===========
-0    spare_y01_x09   aoi    104 um  114 um   2.718 ns      0.264 ns
-1    spare_y01_x09   nor    106 um  116 um   2.418 ns      0.264 ns
-2    spare_y01_x09   nand   100 um  110 um   2.203 ns      0.260 ns
-3    spare_y01_x09   mux    100 um  94 um    1.996 ns      0.249 ns
-4    spare_y00_x10   aoi    90 um   84 um    2.456 ns      0.248 ns
-5    spare_y00_x10   nor    84 um   93 um    2.396 ns      0.248 ns
-6    spare_y00_x10   nand   73 um   78 um    2.453 ns      0.274 ns
-7    spare_y00_x10   mux    58 um   69 um    2.494 ns      0.275 ns
-8    spare_y00_x09   aoi    78 um   80 um    2.233 ns      0.254 ns
-9    spare_y00_x09   nand   81 um   80 um    2.002 ns      0.256 ns
-10   spare_y00_x08   nand   213 um  207 um   1.938 ns      0.199 ns
-11   spare_y00_x08   mux    236 um  229 um   1.712 ns      0.242 ns
-12   spare_y01_x08   nand   132 um  139 um   1.436 ns      0.288 ns
-13   spare_y01_x08   mux    156 um  145 um   1.318 ns      0.261 ns
-14   spare_y01_x08   aoi    121 um  122 um   1.753 ns      0.213 ns
-15   spare_y01_x08   nor    130 um  115 um   1.668 ns      0.245 ns
-===  ==============  =====  ======  =======  ============  ===========
+===  ==============  =====  ======  =======  ============  ===========  ===========  ===========
+Bit  Spare           Form   Flop    Logic    Setup before  Hold before  Setup after  Hold after
+===  ==============  =====  ======  =======  ============  ===========  ===========  ===========
+0    spare_y01_x09   aoi    104 um  114 um   2.718 ns      0.264 ns     2.006 ns     0.449 ns
+1    spare_y01_x09   nor    106 um  116 um   2.418 ns      0.264 ns     1.943 ns     0.360 ns
+2    spare_y01_x09   nand   100 um  110 um   2.203 ns      0.260 ns     1.847 ns     0.350 ns
+3    spare_y01_x09   mux    100 um  94 um    1.996 ns      0.249 ns     1.559 ns     0.377 ns
+4    spare_y00_x10   aoi    90 um   84 um    2.456 ns      0.248 ns     1.732 ns     0.443 ns
+5    spare_y00_x10   nor    84 um   93 um    2.396 ns      0.248 ns     1.885 ns     0.329 ns
+6    spare_y00_x10   nand   73 um   78 um    2.453 ns      0.274 ns     2.036 ns     0.375 ns
+7    spare_y00_x10   mux    58 um   69 um    2.494 ns      0.275 ns     2.093 ns     0.399 ns
+8    spare_y00_x09   aoi    78 um   80 um    2.233 ns      0.254 ns     1.615 ns     0.421 ns
+9    spare_y00_x09   nand   81 um   80 um    2.002 ns      0.256 ns     1.624 ns     0.343 ns
+10   spare_y00_x08   nand   213 um  207 um   1.938 ns      0.199 ns     1.363 ns     0.343 ns
+11   spare_y00_x08   mux    236 um  229 um   1.712 ns      0.242 ns     0.659 ns     0.482 ns
+12   spare_y01_x08   nand   132 um  139 um   1.436 ns      0.288 ns     0.973 ns     0.402 ns
+13   spare_y01_x08   mux    156 um  145 um   1.318 ns      0.261 ns     0.745 ns     0.426 ns
+14   spare_y01_x08   aoi    121 um  122 um   1.753 ns      0.213 ns     0.971 ns     0.415 ns
+15   spare_y01_x08   nor    130 um  115 um   1.668 ns      0.245 ns     1.266 ns     0.353 ns
+===  ==============  =====  ======  =======  ============  ===========  ===========  ===========
 
 Each bit's new connection is a leg from its increment logic to the island
 and one back to the flop, each about as long as the distances above, on
