@@ -228,7 +228,10 @@ released-%:
 signoff-%:
 	$(MAKE) REVISION=$* CHANGE=$(RELEASE_CHANGE) signoff-revision
 
-# Own checks and sign-off of one revision, or of its change
+# Own checks and sign-off of one revision, or of its change. A change keeps
+# the scan chains that its revision's placement stitched and recorded.
+SCAN_CHAINS := $(if $(CHANGE),$(RELEASED_DIR)/reports,$(REPORTS))/scan_chains.txt
+
 signoff-revision: views $(BUILD_DIR)/1_synth.v
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 	$(MAKE) check-spares check-spares-fault
@@ -236,7 +239,7 @@ signoff-revision: views $(BUILD_DIR)/1_synth.v
 	scripts/reset_xcheck $(BUILD_DIR)/6_final.v
 	CHECK_NETLIST=$(BUILD_DIR)/1_synth.v sta -no_splash -exit scripts/table_reset_check.tcl
 	CHECK_NETLIST=$(BUILD_DIR)/6_final.v sta -no_splash -exit scripts/table_reset_check.tcl
-	scripts/scan_shift_check $(BUILD_DIR)/6_final.odb $(REPORTS)/scan_chains.txt
+	scripts/scan_shift_check $(BUILD_DIR)/6_final.odb $(SCAN_CHAINS)
 	$(OPENROAD) scripts/clock_tree_report.tcl
 	$(if $(filter final,$(REVISION)),$(MAKE) check-macro-match check-macro-match-fault)
 	$(if $(CHANGE),$(MAKE) check-layers check-layers-fault)
