@@ -1,6 +1,6 @@
-===============================================
+================================================
 DROP_COUNT clear: trial on release 1.1's layouts
-===============================================
+================================================
 
 1 Run
 =====
@@ -109,9 +109,55 @@ fail sign-off's slack check. Hold is also more pessimistic in the flow,
 which read +0.033 ns at the fast corner where sign-off read +0.043 ns on
 release 1.1's base.
 
-5 Not run
+5 Sign-off of the second mapping
+================================
+
+The whole ``signoff run`` of each change's configuration, at four jobs
+beside the first part of the release run, passed every check but one::
+
+   PASS  frozen       4 of 4 items passed, 356 s
+   PASS  electrical   19 of 19 items passed, 213 s
+   PASS  drc          3 of 3 items passed, 3546 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ddc_channel_drop_clear: run once with --record, and commit it
+   SIGNOFF FAIL ddc_channel_drop_clear (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The final revision gave the same, with 30 checks passed. The record check
+needs each configuration's row in runs/signoff.csv, which only a run with
+``--record`` writes, and the release run does so. The own checks of
+``make signoff-revision`` were run on the same databases: the floorplan
+check, the spare check with the change file and its three planted faults,
+the four-state and the noise-table reset checks on both netlists, the
+clock tree report, the GDS layer check and its fault, and for the final
+revision the macro match and its fault all passed. The scan shift check
+first found no chain list in the change's folder, and passed on all 8
+chains once given its revision's list (section 1 of
+runs/release_seventh.rst gives the fix).
+
+The following table gives sign-off's figures of the trial against release
+1.1 (runs/release_sixth.rst).
+
+==========================  ==========  ==========  ==========  ==========
+figure                      base 1.1    base trial  final 1.1   final trial
+==========================  ==========  ==========  ==========  ==========
+setup slack, slow           +0.190 ns   +0.190 ns   +0.226 ns   +0.226 ns
+hold slack, fast            +0.043 ns   +0.043 ns   +0.053 ns   +0.053 ns
+power on the workload       54.25 mW    54.25 mW    59.16 mW    59.17 mW
+IR drop, worst rail         0.110%      0.110%      0.134%      0.134%
+clock slew, typical         135 ps      135 ps      135 ps      135 ps
+port skew                   0.180 ns    0.180 ns    0.162 ns    0.162 ns
+DRC markers                 0           0           0           0
+nets rerouted (frozen)                  72                      80
+==========================  ==========  ==========  ==========  ==========
+
+The frozen check's figures count 4 cells as added in each revision. They
+are the four tie-high cells that the change connects, which had no
+connection at all in release 1.1 and are written as ``sg13g2_tiehi
+spare_y00_x09_tiehigh0 ();`` in its netlist. Their master and place are
+unchanged, as the base_layers item shows.
+
+6 Not run
 =========
 
-The trial's sign-off runs and their figures are given in section 6. The
-trial results are not released, and release 1.2 is judged on its own
+The trial results are not released, and release 1.2 is judged on its own
 clean run (runs/release_seventh.rst).
