@@ -58,4 +58,6 @@ release 1.1, final       final   +0.226    0          +0.053     0         0    
 metal-only trial, 1.1    final   +0.190    0          +0.043               0                    release_sixth.rst
 DROP_COUNT trial, base   final   +0.190    0          +0.043               0      842,433       drop_clear_trial.rst
 DROP_COUNT trial, final  final   +0.226    0          +0.053               0      903,364       drop_clear_trial.rst
+release 1.2, base        final   +0.190    0          +0.043     0         0      842,433       release_seventh.rst
+release 1.2, final       final   +0.226    0          +0.053     0         0      903,364       release_seventh.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

@@ -16,6 +16,23 @@ ddc_channel,setup_slack_ns,0.190076
 ddc_channel,synth_cells,36686
 ddc_channel,timed_endpoints,37879
 ddc_channel,wire_length_um,2.93158e+06
+ddc_channel_drop_clear,bench_cycles,36625
+ddc_channel_drop_clear,bench_latency_cycles,3096
+ddc_channel_drop_clear,bench_latency_spread_cycles,0
+ddc_channel_drop_clear,bench_pairs_per_cycle,1
+ddc_channel_drop_clear,cell_area_um2,842433
+ddc_channel_drop_clear,core_area_um2,2.3507e+06
+ddc_channel_drop_clear,die_area_um2,2.41965e+06
+ddc_channel_drop_clear,excepted_endpoints,1226
+ddc_channel_drop_clear,exceptions,16
+ddc_channel_drop_clear,hold_slack_ns,0.043457
+ddc_channel_drop_clear,max_delays_ns,8.333
+ddc_channel_drop_clear,period_ns,8.333
+ddc_channel_drop_clear,power_mw,54.2535
+ddc_channel_drop_clear,setup_slack_ns,0.190076
+ddc_channel_drop_clear,synth_cells,36733
+ddc_channel_drop_clear,timed_endpoints,37879
+ddc_channel_drop_clear,wire_length_um,2.93621e+06
 ddc_channel_final,bench_cycles,36625
 ddc_channel_final,bench_latency_cycles,3096
 ddc_channel_final,bench_latency_spread_cycles,0
@@ -33,3 +50,20 @@ ddc_channel_final,setup_slack_ns,0.226147
 ddc_channel_final,synth_cells,40452
 ddc_channel_final,timed_endpoints,40401
 ddc_channel_final,wire_length_um,3.11515e+06
+ddc_channel_final_drop_clear,bench_cycles,36625
+ddc_channel_final_drop_clear,bench_latency_cycles,3096
+ddc_channel_final_drop_clear,bench_latency_spread_cycles,0
+ddc_channel_final_drop_clear,bench_pairs_per_cycle,1
+ddc_channel_final_drop_clear,cell_area_um2,903364
+ddc_channel_final_drop_clear,core_area_um2,2.3507e+06
+ddc_channel_final_drop_clear,die_area_um2,2.41965e+06
+ddc_channel_final_drop_clear,excepted_endpoints,1226
+ddc_channel_final_drop_clear,exceptions,16
+ddc_channel_final_drop_clear,hold_slack_ns,0.053231
+ddc_channel_final_drop_clear,max_delays_ns,8.333
+ddc_channel_final_drop_clear,period_ns,8.333
+ddc_channel_final_drop_clear,power_mw,59.1665
+ddc_channel_final_drop_clear,setup_slack_ns,0.225721
+ddc_channel_final_drop_clear,synth_cells,40467
+ddc_channel_final_drop_clear,timed_endpoints,40401
+ddc_channel_final_drop_clear,wire_length_um,3.12024e+06

@@ -17,7 +17,7 @@ patch in `eco/`).
 
 ![Routed ddc_channel, base revision](doc/images/ddc_channel_routed.png)
 
-The picture shows the routed base revision of release 1.1: the four histogram macros in
+The picture shows the routed base revision of release 1.1, whose layout release 1.2 changes only by the wires of section 3 of `runs/release_seventh.rst`: the four histogram macros in
 the two northern rows with the histogram channel between them, the delay
 ring below them, the line buffer and the noise model on the south edge, the
 write bus's column in the middle on Metal5, the signal wiring (Metal2 blue,
@@ -25,36 +25,57 @@ Metal3 red, Metal4 and Metal5 green) and the TopMetal1 supply straps.
 
 ## Status
 
-Release 1.1 is the current release, at commit c77a2e9. It adds 78 islands
-of spare cells to both revisions, 858 spares and their ties, for
-metal-only changes (the plan's section 14, `doc/integration.rst`
-section 8), and keeps the function, outline, pins and macro placement of
-release 1.0. A clean `make signoff` of commit c77a2e9 from an empty build
-folder gave SIGNOFF PASS for the base and for the final revision, both
-modes at every corner, and every own check passed on both (floorplan,
-spares with their three planted faults, four-state reset and noise-table
-reset on the synthesized and the final netlist, scan shift, the views
-against the DEF, the clock tree report, and for the final revision the
-macro match with its planted fault). The sign-off frozen check holds the
-final revision's pins, pin order and outline to the base's. Both
-revisions' results of that run then passed `signoff run --release` as
-well. The run is recorded in `runs/release_sixth.rst`.
+Release 1.2 is the current release, at commit 435c3e9. It lets software
+clear DROP_COUNT by a write of any value (`doc/interface.rst`, section
+6.4) in both revisions, as a metal-only change on release 1.1's base
+layers: the change files in `eco/metal/` rewire 32 spares and 4 tie-high
+cells of five islands in the base and 33 spares and 4 tie-high cells in
+the final revision (the plan's section 15), and no cell is added, moved
+or resized. A clean `make signoff` of commit 435c3e9 from an empty build
+folder rebuilt release 1.1's layers of both revisions, applied both
+changes and gave SIGNOFF PASS for both changed revisions, both modes at
+every corner, with the frozen check finding no change to the base
+layers, pins, pin order or outline against release 1.1. Every own check
+passed on both (floorplan, spares with the change file and their three
+planted faults, four-state reset and noise-table reset on the changed
+RTL's synthesized netlist and on the final netlist, scan shift, the views
+against the DEF, the clock tree report, for the final revision the macro
+match with its planted fault, and the GDS layer check with its planted
+fault). Both results then passed `signoff run --release`. The run took
+114 minutes and is recorded in `runs/release_seventh.rst`.
 
-Release 1.0, at commit ea79d32, has no spare cells and is rebuilt by
-`git checkout ea79d32 && make signoff` (`runs/release_fourth.rst`).
+The masks that release 1.2 changes against release 1.1 are the same in
+both revisions, as the GDS layer check found them: Metal1 to Metal5 and
+Via1 to Via4, nine masks. Every base layer, TopVia1 and TopMetal1 are
+release 1.1's (`doc/integration.rst`, section 9).
+
+| release | commit | rebuilt by | record |
+|---|---|---|---|
+| 1.2 | 435c3e9 | `git checkout 435c3e9 && make signoff` | `runs/release_seventh.rst` |
+| 1.1 | c77a2e9 | `git checkout c77a2e9 && make signoff` | `runs/release_sixth.rst` |
+| 1.0 | ea79d32 | `git checkout ea79d32 && make signoff` | `runs/release_fourth.rst` |
+
+Release 1.1 added 78 islands of spare cells to both revisions, 858
+spares and their ties, for metal-only changes (the plan's section 14),
+and kept the function, outline, pins and macro placement of release 1.0,
+which has no spare cells. Release 1.2's `make signoff` rebuilds release
+1.1's layers with release 1.1's figures (`runs/release_seventh.rst`,
+section 2), but commits c77a2e9 and ea79d32 were not rebuilt themselves
+in the session of release 1.2.
 
 The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
 the changes made since, each with its reason.
 
 The following table gives the targets of the statement of work against
 what was measured. Every figure comes from that `make signoff` of commit
-c77a2e9.
+435c3e9.
 
-| target | required | base (commit c77a2e9) | final (commit c77a2e9) | measured by |
+| target | required | base, release 1.2 | final, release 1.2 | measured by |
 |---|---|---|---|---|
 | pairs per cycle | 1.0, never stalled | 1.0 | 1.0 | bench `+test=workload` |
 | pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | 3,096, spread 0 | bench `+test=workload` |
-| cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24), final about 8% more | 29,918 without buffers, depth 21 | 32,714 (+9.3%) | sign-off size check |
+| cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24), final about 8% more | 29,926 without buffers, depth 21 | 32,654 (+9.1%) | sign-off size check |
+| DROP_COUNT clear | a write of any value clears it, the clear wins over a drop in the same cycle | 12 bench runs pass on the changed RTL | 12 bench runs pass | bench `+change=drop_clear`, sign-off equiv |
 | pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.190 ns | setup slack +0.226 ns | sign-off slack check |
 | hold at the fast corner | 50 ps uncertainty | hold slack +0.043 ns | +0.053 ns | sign-off slack check |
 | port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew 0.180 ns of 0.5 | met, port skew 0.162 ns | sign-off sdc, slack and clocks checks |
@@ -62,15 +83,15 @@ c77a2e9.
 | modes | func and shift, full scan, clock gating | both modes at three corners, 8 chains | both modes at three corners, 8 chains | sign-off, `scripts/scan_shift_check` |
 | reset | no control output unknown after reset | met on both netlists | met on both netlists | `scripts/reset_xcheck` |
 | outline | 3:2, 51% (base) and about 55% (final) utilization, never grows | 1,905.12 x 1,270.08 um, 51.0% | same outline, 54.9% | `scripts/check_floorplan.tcl` on the final database |
-| pins and macros | final equal to base | as planned | equal to the base | sign-off frozen check, `scripts/check_macro_match.tcl` |
+| pins, macros, base layers | final equal to base, change in metal only | equal to release 1.1 | equal to release 1.1 and the base | sign-off frozen check, `scripts/check_macro_match.tcl`, `scripts/check_gds_layers.py` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | sign-off routing and grid checks |
 | static IR drop | 3% per rail | 0.110% | 0.134% | sign-off ir check, assumed feed points |
-| power on the workload | measured | 54.25 mW | 59.16 mW | sign-off power check |
+| power on the workload | measured | 54.25 mW | 59.17 mW | sign-off power check |
 | DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
 
 The following table gives the spare cells of release 1.1 and the figures
-that changed against release 1.0. Release 1.1's figures come from the
-same run, and release 1.0's from its record, with the ECO hold delay
+that changed against release 1.0. Release 1.1's figures come from its
+clean `make signoff` (`runs/release_sixth.rst`), and release 1.0's from its record, with the ECO hold delay
 cells counted on a rebuild of commit ea79d32. The spare check
 (`scripts/check_spares.tcl`) counts the spares and measures the distance
 from every logic cell to its nearest island. The utilization with the
@@ -90,27 +111,43 @@ splits by region (`runs/release_sixth.rst`, section 4).
 | clock skew, clk, slow | | 0.787 ns | 0.872 ns | 1.157 ns | 1.189 ns |
 | power on the workload | measured | 54.07 mW | 54.25 mW | 58.64 mW | 59.16 mW |
 
-A metal-only change is applied by `make metal-eco` and judged by its own
-sign-off configuration (see Test). It was tried on this run's base, in a
-build folder of its own, with one spare buffer put into an APB read net
-far from any critical path: 3 nets were
-rerouted, and sign-off's frozen, equivalence, parasitics, slack, clocks and
-electrical checks passed on the result, while the frozen check refused a
-copy with one spare resized (`runs/release_sixth.rst`, section 5).
+The following table gives release 1.2's change in each revision, from
+the metal-only stage's report and sign-off of the run of commit 435c3e9
+(`runs/release_seventh.rst`, sections 3 and 5). The change's setup and
+hold are the worst of the touched nets in the stage's own timing, which
+reads the block 0.13 ns more pessimistically than sign-off, since it
+reads a later revision of the kit's cell Liberty
+(`runs/drop_clear_trial.rst`, section 4).
+
+| figure | base 1.2 | final 1.2 |
+|---|---|---|
+| spares used | 32 and 4 tie-high cells in 5 islands | 33 and 4 tie-high cells in 5 islands |
+| logic pins cut | 16 | 16 |
+| nets routed again, wire | 67, 605 um before, 5,234 um after | 69, 654 um before, 5,730 um after |
+| setup of the changed paths, slow | +1.250 ns at least | +0.659 ns at least |
+| hold of the changed paths | +0.334 ns at least | +0.329 ns at least |
+| block setup and hold, sign-off | +0.190 ns, +0.043 ns, as release 1.1 | +0.226 ns, +0.053 ns, as release 1.1 |
+| power, IR drop | 54.25 mW, 0.110% | 59.17 mW, 0.134% |
+| DRC markers, antennas | 0, 0 | 0, 0 |
+| metal-only stage | 539 s | 590 s |
 
 The following were not run, or rest on estimates. DRC ran without the
 density rules, since the chip adds the metal fill. The macros are black
 boxes in DRC and LVS. The IR drop assumes the chip's TopMetal2 straps
 every 100 um feeding the block's TopMetal1 (`doc/integration.rst`). The
 SRAMs are timed, and their power estimated, with the kit's Liberty views
-at each corner. The mutants check leaves two survivors that change no
+at each corner. The mutants check leaves two survivors of release 1.1 that change no
 port, and assertions in their wrappers answer them
-(`runs/mutant_rules.rst`). The hold repairs behind the fit accumulator's
+(`runs/mutant_rules.rst`). Its control draw leaves the request
+synchronizer's missing reset alive in both revisions of release 1.2. The hold repairs behind the fit accumulator's
 clock gate were not removed at their cause, since two fixes were tried
 and taken out again (`runs/cts_gate_locality.rst`). The registers behind
 that gate and a few others tapped on the trunk hold all of the clock skew
-of release 1.1. The metal-only trial's results are not released, and
-DRC, LVS and the other sign-off checks were not run on them.
+of release 1.1 and 1.2. A pclk reset in the cycle of a taken DROP_COUNT
+write leaves a partial clear (review finding DR-41), which the interface
+gives as the outcome and which no bench run or gate-level simulation
+covers. Commits c77a2e9 and ea79d32 were not rebuilt in the session of
+release 1.2.
 
 ## Tools
 
@@ -158,7 +195,8 @@ configuration. A failing own check stops its revision before its
 `signoff run`. From a clean checkout it took 135 minutes at commit
 ea79d32 (`runs/release_fourth.rst`), 148 at commit b8895d2
 (`runs/release_first.rst`), and 234 at commit c77a2e9 on a machine shared
-with a second build (`runs/release_sixth.rst`). `make REVISION=final ...`
+with a second build (`runs/release_sixth.rst`), and 114 at commit 435c3e9
+alone on the machine (`runs/release_seventh.rst`). `make REVISION=final ...`
 builds any stage of the final revision under `build/ddc_channel_final/`.
 
 A metal-only change is built with `make [REVISION=final] CHANGE=NAME`
