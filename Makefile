@@ -184,6 +184,27 @@ check-reset: $(BUILD_DIR)/1_synth.v
 check-table-reset: $(BUILD_DIR)/1_synth.v
 	CHECK_NETLIST=$< sta -no_splash -exit scripts/table_reset_check.tcl
 
+# APB writes cut by presetn at swept times, on the revision's RTL
+PRESETN_RTL := $(dir $(firstword $(RTL_FILES)))
+
+check-presetn: $(RTL_FILES)
+	scripts/presetn_sweep $(PRESETN_RTL)
+
+# The same sweep on a copy whose request bundle presetn resets again must
+# fail, and name a write lost although presetn fell after its capture.
+PRESETN_FAULT := $(BUILD_DIR)/fault/presetn
+
+check-presetn-fault: $(RTL_FILES)
+	@rm -rf $(PRESETN_FAULT)
+	@mkdir -p $(PRESETN_FAULT)/rtl
+	cp $(PRESETN_RTL)*.sv $(PRESETN_FAULT)/rtl/
+	patch -p1 --no-backup-if-mismatch -s -d $(PRESETN_FAULT) < tests/faults/bundle_reset.patch
+	@if scripts/presetn_sweep $(PRESETN_FAULT)/rtl > $(PRESETN_FAULT)/presetn_sweep.log 2>&1; then \
+	    echo "presetn_sweep passed a request bundle reset by presetn"; exit 1; \
+	fi
+	grep "^VIOLATION\|^PRESETN SWEEP" $(PRESETN_FAULT)/presetn_sweep.log
+	grep -q "^VIOLATION .*: not carried out, fall after clk edge c - 1" $(PRESETN_FAULT)/presetn_sweep.log
+
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/layout_image.py
 	$(KLAYOUT) -zz -r flow/layout_image.py \
 	    -rd def_file=$(BUILD_DIR)/4_place.def -rd png_file=$@
@@ -208,28 +229,41 @@ summary:   $(REPORTS)/summary.txt
 # ============================================================================
 SIGNOFF := signoff run $(CONFIG)
 
-# The whole sign-off of release 1.2. Both revisions are rebuilt side by
-# side to their routed database and GDS of release 1.1. Then the release's
-# metal-only change is applied to each, taken to GDS and its hand-off views,
-# and given the project's own checks and the sign-off command. The final
-# revision's macro check reads the base's database, so the released layers
-# are built first. SIGNOFF_FLAGS may add --record.
-RELEASE_CHANGE ?= drop_clear
+# The whole sign-off of release 1.3. Release 1.2's floorplans, which hold
+# the pins, pin order and outline that release 1.3 keeps, are built from
+# that release's commit for the frozen check. Both revisions are then built
+# side by side to GDS and their hand-off views, and each is given the
+# project's own checks and the sign-off command. The final revision's macro
+# check reads the base's database, so both are built first. SIGNOFF_FLAGS
+# may add --record.
+RELEASE_CHANGE ?=
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CORES  ?= 7
 
+PREVIOUS_RELEASE := 435c3e9
+PREVIOUS_DIR     := $(CURDIR)/build/release_1.2
+
 signoff:
+	$(MAKE) previous-floorplans
 	$(MAKE) -j2 released-base released-final
 	$(MAKE) -j2 signoff-base signoff-final
 
+previous-floorplans:
+	rm -rf $(PREVIOUS_DIR)
+	mkdir -p $(PREVIOUS_DIR)
+	git archive $(PREVIOUS_RELEASE) | tar -x -C $(PREVIOUS_DIR)
+	$(MAKE) -C $(PREVIOUS_DIR) REVISION=base floorplan
+	$(MAKE) -C $(PREVIOUS_DIR) REVISION=final floorplan
+
 released-%:
-	$(MAKE) REVISION=$* gds
+	$(MAKE) REVISION=$* views
 
 signoff-%:
 	$(MAKE) REVISION=$* CHANGE=$(RELEASE_CHANGE) signoff-revision
 
-# Own checks and sign-off of one revision, or of its change. A change keeps
-# the scan chains that its revision's placement stitched and recorded.
+# Own checks and sign-off of one revision, or of a metal-only change of it.
+# A change keeps the scan chains that its revision's placement stitched and
+# recorded.
 SCAN_CHAINS := $(if $(CHANGE),$(RELEASED_DIR)/reports,$(REPORTS))/scan_chains.txt
 
 signoff-revision: views $(BUILD_DIR)/1_synth.v
@@ -241,6 +275,7 @@ signoff-revision: views $(BUILD_DIR)/1_synth.v
 	CHECK_NETLIST=$(BUILD_DIR)/6_final.v sta -no_splash -exit scripts/table_reset_check.tcl
 	scripts/scan_shift_check $(BUILD_DIR)/6_final.odb $(SCAN_CHAINS)
 	$(OPENROAD) scripts/clock_tree_report.tcl
+	$(MAKE) check-presetn check-presetn-fault
 	$(if $(filter final,$(REVISION)),$(MAKE) check-macro-match check-macro-match-fault)
 	$(if $(CHANGE),$(MAKE) check-layers check-layers-fault)
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -255,6 +290,7 @@ test:
 # Function checks of one revision's RTL, with the release's change
 test-function: $(RTL_FILES)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_$(notdir $(BUILD_DIR))
+	$(MAKE) check-presetn check-presetn-fault
 
 # The flow through placement of one revision, which a metal-only change
 # leaves as it is
@@ -269,6 +305,6 @@ clean:
 
 FORCE:
 .NOTINTERMEDIATE:
-.PHONY: FORCE synth floorplan pdn spares place image summary check-floorplan check-floorplan-fault \
-        check-scan check-reset check-table-reset check-spares check-spares-fault clock-tree-report power-sources signoff signoff-revision test test-function test-layout clean views
+.PHONY: FORCE previous-floorplans synth floorplan pdn spares place image summary check-floorplan check-floorplan-fault \
+        check-scan check-reset check-table-reset check-presetn check-presetn-fault check-spares check-spares-fault clock-tree-report power-sources signoff signoff-revision test test-function test-layout clean views
 .DELETE_ON_ERROR:

@@ -36,18 +36,18 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=forwarding",
-      "+test=registration",
-      "+test=settings",
-      "+test=table_drain",
-      "+test=framing",
-      "+test=late_fit",
-      "+test=backpressure",
-      "+test=resets",
-      "+test=apb",
-      "+test=boundaries",
-      "+test=interpolation"
+      "+test=workload +change=drop_clear",
+      "+test=forwarding +change=drop_clear",
+      "+test=registration +change=drop_clear",
+      "+test=settings +change=drop_clear",
+      "+test=table_drain +change=drop_clear",
+      "+test=framing +change=drop_clear",
+      "+test=late_fit +change=drop_clear",
+      "+test=backpressure +change=drop_clear",
+      "+test=resets +change=drop_clear",
+      "+test=apb +change=drop_clear",
+      "+test=boundaries +change=drop_clear",
+      "+test=interpolation +change=drop_clear"
     ]
   },
   "spec": "doc/plan.rst",

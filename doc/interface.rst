@@ -739,16 +739,43 @@ completes, and the settings registers return to 0. The clk domain holds
 its shadow settings at 0 from at most 4 clk cycles after presetn falls
 until the pclk domain runs again. ENABLE is therefore 0 and swath starts
 are ignored and counted. A swath that is active continues with its working
-settings, and its events and record are sent as usual. Counters, status,
-the queue and the write bus are not affected.
+settings, and its events and record are sent as usual. presetn itself does
+not change the counters, status, the noise model, the queue or the write
+bus.
 
-A DROP_COUNT write that presetn cuts short is the one exception. The clear
-is decoded from the request's address and write flag, which presetn
-resets at once, so if presetn falls in the clk cycle in which the write is
-carried out (edge c of section 6.4), each bit of DROP_COUNT is afterwards
-either 0 or the value it would have had without the write. Software that
-resets the APB domain during a DROP_COUNT write must write DROP_COUNT
-again to know its value.
+An access that is carried to the clk domain (section 6.1) keeps its
+direction, address and write data in pclk registers that presetn does not
+reset. presetn clears only the request and the other pclk-side state, so an
+access that presetn cuts short is carried out in the clk domain either
+whole or not at all. The following table gives the outcome by the time at
+which presetn falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - presetn falls
+     - Outcome of the access
+   * - before the clk domain's request synchronizer has captured the
+       request
+     - not carried out, and its target is unchanged
+   * - after the synchronizer has captured the request, up to and
+       including the clk cycle that ends at edge c (section 6.4)
+     - carried out whole at edge c, with the written data
+   * - after edge c, while a NOISE_TABLE write is in progress
+     - the entry is written whole with the written data
+
+A captured request is carried out no later than the third clk edge after
+presetn falls. A write that is carried out in this way acts as in section
+6, so a DROP_COUNT write clears the counter, a STATUS write clears the
+sticky bits written with 1, and a NOISE_TABLE write stores the whole word.
+A settings write reaches the shadow, which is then held at 0 as above. The
+access that presetn cuts short gets no response, and its reply is never
+returned to a later access. The pclk domain starts its next request only
+after the clk domain has reported the reset with its acknowledge low, so
+the cut access has ended in the clk domain before the next one is carried
+out there. Software cannot tell from the bus whether a cut write was
+carried out, and must read its target back or write it again.
 
 A transfer whose setup phase is in the first pclk cycle after presetn rises
 completes normally, with wait states until the pclk domain is running.
@@ -807,10 +834,11 @@ address or resource, or states that the order is free.
        carried out
      - the drop is not counted and DROP_COUNT is 0 after that edge
        (section 6.4)
-   * - DROP_COUNT write and presetn falling in the clk cycle where the
-       write is carried out
-     - each bit of DROP_COUNT is 0 or as it would be without the write,
-       until the next DROP_COUNT write or rst_n (section 7.2)
+   * - write carried to the clk domain and presetn falling, also during a
+       NOISE_TABLE write
+     - the write is carried out whole if the clk domain's request
+       synchronizer has captured the request, and not at all otherwise
+       (section 7.2)
    * - two pairs on the same histogram word within two cycles
      - the later pair takes the word in flight, so each pair is counted
        once

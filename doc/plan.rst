@@ -1054,6 +1054,55 @@ clock latency, and their hold checks are removed. The reset inputs are
 bounded in the same way at the first stages of their synchronizers. There
 are no other exceptions.
 
+12.5 Request bundle and presetn
+-------------------------------
+
+An APB access reaches the clk domain as a request flag and a bundle of
+direction, address and write data (request_write, request_addr and
+request_wdata). The bundle is loaded at the pclk edge where the request
+rises and at no other edge. Its paths into the clk domain are bounded by
+the 8.333 ns of section 12.4, counted from that edge. The request passes
+the two flops of its ddc_sync, so the earliest clk edge that acts on it,
+the take, is the third after the request rises, at least 2 x 8.333 =
+16.7 ns later. The bundle has therefore settled at least one clk period
+before it is read. The noise table's side port registers the direction,
+index and data at the edge after the take and works from its own
+registers after that.
+
+The bundle loads again only as the next request rises, which needs the
+acknowledge low on the pclk side. In normal operation the clk side lowers
+its acknowledge only after it has seen the request low, once the take and
+any table write are done, so the bundle stands unchanged from request
+rising until acknowledge falls.
+
+presetn clears the request at once and leaves the bundle as it is. The
+following table gives the clk edge after presetn falls at which each step
+of the clk side happens, as the RTL counts them. A synchronizer first
+stage that resolves late adds one clk edge to each.
+
+=============================================================  ==================  ==========
+Event                                                          clk edge            Latest
+=============================================================  ==================  ==========
+last take, while the request synchronizer still shows 1        2                   16.7 ns
+last side-port capture of a table write, one edge later        3                   25.0 ns
+pclk_in_reset high, the clk side refuses new takes             2                   16.7 ns
+pclk_reset_seen high, the reset reported back                  3                   25.0 ns
+=============================================================  ==================  ==========
+
+On the pclk side the reset synchronizer releases at the second pclk edge
+after presetn rises, and the synchronizer of pclk_reset_seen samples from
+the third edge on, more than 40 ns after presetn fell. The clk side has
+reported the reset by then, at its fourth edge (33.3 ns) at the latest with
+a late synchronizer. It raises the report only at an edge where it already
+refuses takes, so the last take and the last side-port capture have
+happened before the pclk side can see the report. pclk_alive rises two
+pclk edges after the report is sampled, and the next request and bundle
+load at the edge after, at the earliest the sixth pclk edge after presetn
+rises and more than 100 ns later. A write that the clk side has taken is
+therefore carried out whole, and a request that presetn clears before the
+first synchronizer stage has captured it is never taken (*ddc_channel
+interface*, section 7.2).
+
 13 RTL freeze
 =============
 
@@ -1066,24 +1115,30 @@ pins and macro placement. It is the frozen RTL with one patch applied,
 final_interpolation.patch in eco/, which the build applies to a copy, so
 the base files stay as they are.
 
-Release 1.2 adds one more patch to both revisions, drop_clear.patch in eco/,
-which makes a write to DROP_COUNT clear the counter (section 15). The files
-in rtl/ and the final revision's patch stay as they were at release 1.1, so
-make rebuilds release 1.1's layers of both revisions from them unchanged.
-The build applies drop_clear.patch to a copy of each revision's RTL in the
-change's own build folder (flow/change.mk), and the copies are what the
-bench simulates and what the equivalence check of the changed layout is
-measured against.
+Release 1.2 built the DROP_COUNT clear (section 15) as a patch to both
+revisions, drop_clear.patch in eco/, and kept rtl/ and the final
+revision's patch as they were at release 1.1, so that the clear could be
+made in metal only on release 1.1's layers. Release 1.3 is a full-layer
+revision. Its rtl/ carries the clear itself, and final_interpolation.patch
+applies to it unchanged, so both revisions keep release 1.2's function.
 
 The following table lists the changes made to the frozen RTL and their
-reasons.
+reasons. The rows of release 1.3 are named by the release, whose commit the
+README gives.
 
-=========  ===============================================  =======================================
-Commit     Change                                           Reason
-=========  ===============================================  =======================================
-a1d1f1d    registers at u_noise_ram's pins without reset    review finding DR-15
-3444644    STATUS.SWATH_ACTIVE falls at the last pixel      failing test, +test=boundaries
-=========  ===============================================  =======================================
+===============  ===============================================  ==========================================
+Commit           Change                                           Reason
+===============  ===============================================  ==========================================
+a1d1f1d          registers at u_noise_ram's pins without reset    review finding DR-15
+3444644          STATUS.SWATH_ACTIVE falls at the last pixel      failing test, +test=boundaries
+release 1.3      DROP_COUNT clear of drop_clear.patch folded      release 1.2's function in a full-layer
+                 into ddc_handshake                               revision (*ddc_channel interface*,
+                                                                  section 6.4)
+release 1.3      request bundle in ddc_apb_regs without reset,    review finding DR-41, a presetn in the
+                 loaded only as the request rises (section        take cycle lost or corrupted the write
+                 12.5)                                            (*ddc_channel interface*, sections 7.2
+                                                                  and 8)
+===============  ===============================================  ==========================================
 
 14 Spare cells
 ==============

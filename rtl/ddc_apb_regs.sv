@@ -240,13 +240,13 @@ module ddc_apb_regs (
     end
   end
 
-  // Request bundle, held while the request is high
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      request_write <= 1'b0;
-      request_addr  <= '0;
-      request_wdata <= '0;
-    end else if (start) begin
+  // Request bundle
+  // No reset, because the clk side may still take the bundle, or write it to
+  // the noise table, after presetn has dropped the request. It loads only as
+  // the request rises, which the reset hand-over holds off until the clk
+  // side is done with the old bundle.
+  always_ff @(posedge pclk) begin
+    if (start_request) begin
       request_write <= apb_pwrite;
       request_addr  <= word_addr;
       request_wdata <= apb_pwdata;

@@ -16,6 +16,16 @@ odb   = "build/ddc_channel/$stage.odb"
 gds   = "build/ddc_channel/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen against release 1.2
+# ----------------------------------------------------------------------------
+# Release 1.2's floorplan, built from its commit by make previous-floorplans,
+# holds the pins and outline that its routed database kept.
+[frozen]
+start  = "build/release_1.2/build/ddc_channel/2_floorplan.odb"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 1.3 re-implements the base revision at every layer inside release 1.2's outline and must keep every pin's shape, edge and order for the chip"
+
+# ----------------------------------------------------------------------------
 # Faults planted for the project's own checks
 # ----------------------------------------------------------------------------
 [[fault]]

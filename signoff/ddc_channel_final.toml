@@ -16,9 +16,11 @@ odb   = "build/ddc_channel_final/$stage.odb"
 gds   = "build/ddc_channel_final/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen against the base revision
+# Frozen against release 1.2
 # ----------------------------------------------------------------------------
+# Release 1.2's floorplan, built from its commit by make previous-floorplans,
+# holds the pins and outline that its routed database kept.
 [frozen]
-start  = "build/ddc_channel/6_final.odb"
+start  = "build/release_1.2/build/ddc_channel_final/2_floorplan.odb"
 keep   = ["pins", "pin_order", "outline"]
-reason = "the final revision is re-implemented inside the base's outline and must keep every pin's shape, edge and order for the chip; macro placement is held by scripts/check_macro_match.tcl"
+reason = "release 1.3 re-implements the final revision inside release 1.2's outline and must keep every pin's shape, edge and order for the chip; macro placement against the base is held by scripts/check_macro_match.tcl"

@@ -100,10 +100,11 @@ def flipped(value, step=80):
 class Operation:
 
     def __init__(self, kind, address, data, start, deadline, mask=0xFFFFFFFF, nowait=False,
-                 at_once=False, cut=False, take=None):
+                 at_once=False, cut=False, take=None, reset_edge=None):
         self.kind = kind
         self.cut = cut
         self.take = take
+        self.reset_edge = reset_edge
         self.address = address
         self.data = data
         self.mask = mask
@@ -213,7 +214,11 @@ class Case:
         channel = self.channel
         where = '%s: %s, edge %d' % (self.name, operation.describe(), number)
         if operation.cut:
-            if operation.start + 5 < number and not channel.in_reset:
+            if operation.reset_edge is None:
+                late = operation.start + 5 < number
+            else:
+                late = number == operation.reset_edge + 1
+            if late and not channel.in_reset:
                 raise AssertionError(where + ': rst_n has not fallen under the access')
             return
         if operation.kind == APB_PRESET:
@@ -330,6 +335,11 @@ class Case:
         take = bench_take_edge(begin) if pinned else None
         return self._schedule(Operation(APB_WRITE, address, value, begin, begin + ACCESS_EDGES, cut=cut,
                                         take=take))
+
+    def cut_write(self, name_or_address, value, start, reset_edge):
+        address = ADDRESS.get(name_or_address, name_or_address)
+        return self._schedule(Operation(APB_WRITE, address, value, start, reset_edge + CUT_EDGES, cut=True,
+                                        reset_edge=reset_edge))
 
     def read(self, name_or_address, start=None, mask=0xFFFFFFFF, nowait=None):
         address = ADDRESS.get(name_or_address, name_or_address)
@@ -486,7 +496,7 @@ class Case:
                 operation = pending.pop(0)
                 if operation.kind == APB_PRESET:
                     channel.set_pclk_reset(operation.data == 0)
-                elif operation.kind == APB_WRITE:
+                elif operation.kind == APB_WRITE and not operation.cut:
                     channel.write_register(operation.address, operation.data)
             if number in hooks:
                 hooks[number](channel)
@@ -1621,9 +1631,57 @@ def run_resets(revision):
 
     for name in ('STATUS', 'EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT'):
         case.read(name)
+    cut_handshakes(case)
     case.finish()
     case.expect_difference(ShadowFitChannel(queue_depth=QUEUE_DEPTH, revision=revision),
                            'fitting with the settings reset by presetn')
+
+
+# rst_n under a settings write in the handshake, each time followed by the
+# same write at the first start that the interface allows after the release
+CUT_WRITES    = (('SHIFT', 0xA7, 0x3C, 'request'), ('FIT', 0x00310205, 0x00280104, 'acknowledge'))
+CUT_LOW_EDGES = 4
+
+# A cut write must end within 16 clk edges of rst_n falling: the pclk side
+# sees the reset within 4 pclk cycles and refuses in the next, 100 ns or 12
+# edges, rounded up.
+CUT_EDGES     = 16
+
+
+def cut_handshakes(case):
+    channel = case.channel
+    for name, value, again, phase in CUT_WRITES:
+        case.wait_apb(RESET_GUARD)
+
+        # Before the acknowledge, rst_n falls a quarter period after take edge
+        # T - 1, where the request has just passed both flops of the clk
+        # side's synchronizer. After it, rst_n falls a quarter period after
+        # T, at a take edge chosen so that no pclk edge comes within 1 ns of
+        # the 2.083 ns acknowledge pulse, which the pclk side then never sees.
+        start = case.now
+        while True:
+            take, gap = bench_take(start)
+            if gap >= TAKE_GAP_PS and (phase == 'request' or ack_clearance(take) >= TAKE_GAP_PS):
+                break
+            start += 1
+        low = take if phase == 'request' else take + 1
+        operation = case.cut_write(name, value, start, low)
+        case.idle_until(low)
+        case.set_reset(0)
+        case.idle(CUT_LOW_EDGES)
+        case.set_reset(1)
+
+        # setup phase at the 16th pclk edge after the rise
+        first, lag = first_start_after_release(case.now, 16)
+        case.write(name, again, start=first)
+        for other in ('SHIFT', 'FIT'):
+            case.read(other)
+        case.read('STATUS')
+        case.wait_apb()
+        if channel.settings.values[name] != again & model.SETTING_MASKS[name] or not operation.error:
+            raise AssertionError('%s: write after the cut %s not taken' % (case.name, phase))
+        print('  %s write cut after its %s: start %d, take %d, rst_n low at %d, next write at %d '
+              '(%.2f ns after the rise)' % (name, phase, start, take, low, first, lag))
 
 
 # ----------------------------------------------------------------------------
@@ -1772,6 +1830,18 @@ def bench_take(start):
     request = setup + 2 * period
     sampled = (request - half) // (2 * half) + 1
     return sampled + 2, min(setup - after, half * (2 * sampled + 1) - request)
+
+
+def ack_clearance(take):
+    """Distance in ps from an acknowledge raised at take edge T and reset a quarter period later to the
+    nearest pclk rising edge."""
+    half = round(1000 * BENCH_CLK_HALF_NS)
+    rise = round(1000 * BENCH_PCLK_RISE_NS)
+    period = round(1000 * BENCH_PCLK_PERIOD_NS)
+    begin = half * (2 * take + 1)
+    end = begin + round(1000 * BENCH_CLK_QUARTER_NS)
+    before = rise + period * ((begin - rise) // period)
+    return min(begin - before, before + period - end)
 
 
 def bench_take_edge(start):
