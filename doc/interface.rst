@@ -765,17 +765,19 @@ which presetn falls.
    * - after edge c, while a NOISE_TABLE write is in progress
      - the entry is written whole with the written data
 
-A captured request is carried out no later than the third clk edge after
-presetn falls. A write that is carried out in this way acts as in section
-6, so a DROP_COUNT write clears the counter, a STATUS write clears the
-sticky bits written with 1, and a NOISE_TABLE write stores the whole word.
-A settings write reaches the shadow, which is then held at 0 as above. The
-access that presetn cuts short gets no response, and its reply is never
-returned to a later access. The pclk domain starts its next request only
-after the clk domain has reported the reset with its acknowledge low, so
-the cut access has ended in the clk domain before the next one is carried
-out there. Software cannot tell from the bus whether a cut write was
-carried out, and must read its target back or write it again.
+Edge c is the clk edge at which the clk domain carries out the access, as
+section 6.4 defines it for DROP_COUNT. It follows from the request's timing
+alone, not from the address. A captured request is carried out no later
+than the third clk edge after presetn falls. A write that is carried out in
+this way acts as in section 6, so a DROP_COUNT write clears the counter, a
+STATUS write clears the sticky bits written with 1, and a NOISE_TABLE write
+stores the whole word. A settings write reaches the shadow, which is then
+held at 0 as above. The access that presetn cuts short gets no response,
+and its reply is never returned to a later access. The pclk domain starts
+its next request only after the clk domain has reported the reset with its
+acknowledge low, so the cut access has ended in the clk domain before the
+next one is carried out there. Software cannot tell from the bus whether a
+cut write was carried out, and must read its target back or write it again.
 
 A transfer whose setup phase is in the first pclk cycle after presetn rises
 completes normally, with wait states until the pclk domain is running.
