@@ -34,11 +34,29 @@ set cts_delay_step       0.10
 # one buffer each, whose delay with its wire is first guessed in ns. A wire
 # from a tap costs the slope in ns per um, and a distant tap is charged as
 # if it missed its target by the charge in ns per um.
-set macro_clock_offset   0.40
+set macro_clock_offset   1.00
 set macro_clock_buffer   sg13g2_buf_8
 set macro_tap_delay      0.20
 set tap_slope            0.0002
 set tap_charge           0.0001
+
+# A clock gate is cloned for each square of this span, in um, that holds
+# its registers, and each gate is tapped within the reach, so that its
+# clock wire stays as local as its registers. A macro's buffer moves to its
+# tap, and may take one anywhere in its region.
+set cts_gate_span        300.0
+set gate_tap_reach       150.0
+set macro_tap_reach      1e9
+
+# Each gate has a buffer of its own at its tap, whose delay with its wire
+# is first guessed in ns.
+set gate_clock_buffer    sg13g2_buf_4
+set gate_tap_delay       0.15
+
+# The write bus's input stage is clocked this far ahead of the register
+# mean, in ns at the slow corner, against its input hold at the port.
+set early_gates          {u_write_bus_pipe.u_south_gate.u_cell*}
+set early_gate_lead      0.25
 
 # ============================================================================
 # Routing
@@ -64,6 +82,11 @@ set route_setup_margin   0.20
 set route_hold_margin    0.10
 set route_slew_margin    20
 set route_cap_margin     20
+
+# Release 1.2 gave 662 of its 819 delay cells on shift paths only for the
+# function margin above, and those paths would have passed by up to 0.1 ns
+# without them. Shift paths are repaired to the tree step's margin.
+set route_shift_hold_margin 0.05
 
 set antenna_cell         sg13g2_antennanp
 set antenna_iterations   5

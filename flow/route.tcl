@@ -63,8 +63,15 @@ proc repair_on_routes {} {
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100
+
+    # Function paths are repaired to the full margin with scan_en held low,
+    # and the shift paths then to a small one, since their short wires
+    # change little in detailed routing.
     unset_dont_use $::hold_cells
+    set_case_analysis 0 [get_ports $::scan_enable_port]
     repair_timing -hold -hold_margin $::route_hold_margin
+    unset_case_analysis [get_ports $::scan_enable_port]
+    repair_timing -hold -hold_margin $::route_shift_hold_margin
     set_dont_use $::hold_cells
     global_route -start_incremental
     detailed_placement

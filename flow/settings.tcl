@@ -94,6 +94,9 @@ set abc_load_pf    0.010
 set tie_high       {sg13g2_tiehi L_HI}
 set tie_low        {sg13g2_tielo L_LO}
 
+# Smallest group of registers on one enable that gets a clock gate
+set clock_gate_min_flops 8
+
 # ============================================================================
 # Floorplan
 # ============================================================================
