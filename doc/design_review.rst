@@ -35,6 +35,13 @@ taken write, rst_n and presetn, scan shift through the counter's flops,
 four-state reset of the new gates, the tie cells that spares leave, the
 antenna check on the rewired nets and the equivalence of each rewired D
 pin with the changed RTL, and found these sound apart from DR-41.
+DR-43 to DR-50 came from a review of release 1.3's changes (plan sections
+12.3, 12.5, 13 and 16, interface sections 7.2 and 8) by a reviewer who
+had no part in them. It worked the presetn argument of section 12.5 in
+clk and pclk edges, including late synchronizer stages and a second
+presetn, the write bus's input stage clocked 0.25 ns early against its
+port budgets and skew, and scan shift, reset and four-state behaviour
+through the gates that synthesis adds, and found these sound.
 
 2 Findings
 ==========
@@ -553,14 +560,16 @@ queue rules added.
        edge between them, DROP_COUNT 0x04FF becomes 0x0496, neither the
        old count nor 0, and section 7.2 said counters are not affected
        by presetn.
-     - The specification now gives the outcome (interface sections 7.2
-       and 8): each bit is 0 or as without the write, until the next
-       DROP_COUNT write or rst_n. A clear registered in the decode
-       island's spare flop would make the outcome all or nothing, but
-       moves the clear one edge later, and is not part of release 1.2.
-     - Not covered by a run. The RTL bench cannot show a partial clear,
-       and no gate-level simulation with delays sweeps presetn across the
-       take cycle.
+     - Release 1.2's interface gave the partial outcome. Release 1.3
+       fixes it at its cause: the request bundle has no presetn reset
+       and loads only as the request rises, so every write carried into
+       the clk domain is carried out whole or not at all (interface
+       section 7.2, plan section 12.5).
+     - scripts/presetn_sweep (make check-presetn, in make test and make
+       signoff): 5,824 writes cut by presetn on the RTL of each
+       revision, and its planted fault tests/faults/bundle_reset.patch,
+       which fails with 336 violations. The locked bench cannot drop
+       presetn inside an access (signoff/pending, presetn_in_access).
    * - DR-42
      - minor
      - The plan's section 15.3 bounded each bit's loss by section 14.6's
@@ -572,3 +581,69 @@ queue rules added.
        measured slack of every bit before and after the change.
      - Metal-only stage reports of the trial (runs/drop_clear_trial.rst)
        and of the release run (runs/release_seventh.rst)
+   * - DR-43
+     - moderate
+     - A macro clock lead of 0.8 ns leaves 35 ps (slow) and 83 ps (fast)
+       of hold at an SRAM data pin for a launching register at the
+       register mean. A staging register clocked 50 ps early misses by
+       16 ps at slow, and one 0.25 ns early by 0.215 ns.
+     - The lead is 1.0 ns at slow (about 0.46 ns at fast), which leaves
+       about 0.23 and 0.17 ns for early launching registers (plan section
+       12.3).
+     - Hold repair's delay cells on macro inputs in the trial of release
+       1.3 (runs/release13_trial.rst)
+   * - DR-44
+     - minor
+     - Sections 12.1 and 14.6 still counted the read paths, the
+       histogram loop and a spare flop's hold window with the 0.4 ns lead.
+     - Restated for 1.0 ns: 9.08 ns for the read paths, 7.91 ns for the
+       histogram loop, and a window that ends 0.06 ns after the register
+       clock.
+     - Sign-off slack check of release 1.3
+   * - DR-45
+     - moderate
+     - 2,353 registers sit behind clock gates that synthesis adds and
+       that the RTL does not contain, so a comparison register by register
+       sees the gate's enable at 0 with D and Q different.
+     - The gates stand in the netlist only, for shared enables on the
+       free clock. Sign-off's equivalence checks prove clock gates as
+       enables, against the synthesized netlist and against the RTL. The
+       RTL's own gates stay behind ddc_clock_gate.
+     - Sign-off equiv and rtl checks of release 1.3
+   * - DR-46
+     - moderate
+     - Release 1.2's metal-only change applies to release 1.1's RTL and
+       nets, which release 1.3's rtl/ and scripts no longer build.
+     - Release 1.2 is rebuilt from its commit (435c3e9), and HEAD's make
+       signoff builds only release 1.3 and release 1.2's floorplans for
+       the frozen check (plan section 13, README).
+     - None at HEAD. Release 1.2's commit was rebuilt
+       (runs/release12_reference_liberty.rst)
+   * - DR-47
+     - minor
+     - Section 13's row for the folded-in clear gave none of the reasons
+       that the freeze allows.
+     - The row cites the failing test, the apb run under
+       +change=drop_clear on rtl/ without the clear.
+     - Bench apb run of release 1.2 (runs/release_seventh.rst)
+   * - DR-48
+     - minor
+     - 48.8 and 53.2 mW are not 10% below the reference-Liberty figures
+       of release 1.2 (49.1 and 53.6 mW), and the low end of the saving
+       leaves the final revision above its target.
+     - Section 16.3 states that the targets are 10% below release 1.2's
+       signed-off figures, the stricter basis, and the shortfall at the
+       low end.
+     - Sign-off power check of release 1.3
+   * - DR-49
+     - minor
+     - Shift paths repaired to 0.03 ns on global routes could end below
+       the hold bar of +0.031 ns that section 16.1 sets.
+     - The shift paths are repaired to 0.05 ns, the tree step's margin.
+     - Sign-off slack check, shift mode, of release 1.3
+   * - DR-50
+     - minor
+     - A tap net with 8 loads that takes a gate's buffer gets 9.
+     - Not a fault of the script: a tap is taken only while it has fewer
+       than 8 loads, so it ends with 8 at most.
+     - Sign-off electrical check, fanout items, of release 1.3

@@ -875,20 +875,20 @@ derate applied.
      - Slack
    * - two-port macro read to its capture register (6.62 x 1.05 + 0.25)
      - 7.20 ns
-     - 8.48 ns
-     - 1.28 ns
+     - 9.08 ns
+     - 1.88 ns
    * - 512x64 macro read to its capture register (6.48 x 1.05 + 0.25)
      - 7.05 ns
-     - 8.48 ns
-     - 1.43 ns
+     - 9.08 ns
+     - 2.03 ns
    * - 64x64 and 256x32 macro read (5.20 x 1.05 + 0.25)
      - 5.71 ns
-     - 8.48 ns
-     - 2.77 ns
+     - 9.08 ns
+     - 3.37 ns
    * - histogram loop into port B (captured word, select, increment)
      - 3.36 ns
-     - 8.51 ns
-     - 5.15 ns
+     - 7.91 ns
+     - 4.55 ns
    * - write bus, south to north register (1,200 um, four buf_4 repeaters)
      - 1.75 ns
      - 8.08 ns
@@ -916,9 +916,10 @@ derate applied.
 
 The estimates for port paths count a pin buffer, up to 300 um of wire and
 the register's clock to output or setup, and for evt_tready the pop logic
-of the queue. The read paths gain the macros' clock offset of 0.4 ns (section 12.3). The
-histogram loop loses that offset at port B but gains the negative data
-setup of the macro (-0.83 ns), so it has 8.083 - 0.4 + 0.83 = 8.51 ns.
+of the queue. The read paths gain the macros' clock offset of 1.0 ns
+(section 12.3, 0.4 ns up to release 1.2). The histogram loop loses that
+offset at port B but gains the negative data setup of the macro
+(-0.83 ns), so it has 8.083 - 1.0 + 0.83 = 7.91 ns.
 The port budgets are the clock period less the input or output delay and
 the uncertainty. They count from the mean clock arrival at the port
 registers, so the insertion delay neither adds to nor takes from them, and
@@ -1005,7 +1006,7 @@ asynchronous and are bounded only at their synchronizers.
 12.3 Macro clock offset
 -----------------------
 
-The macros' clock pins are built to arrive 0.4 ns (at the slow corner)
+The macros' clock pins are built to arrive 1.0 ns (at the slow corner)
 before the mean of the register tree. The following table lists the macro
 figures that set this offset, at a clock transition near 0.2 ns and a data
 transition near 0.1 ns.
@@ -1028,21 +1029,30 @@ output later, at least 0.30 ns at the slow corner and 0.14 ns at the fast
 one after the 5% early derate. The hold windows with their 50 ps of
 uncertainty end 1.06 ns and 0.43 ns after the macro clock, which leaves
 deficits of 0.76 ns and 0.29 ns at a macro whose clock is balanced with the
-registers.
-An early macro clock removes its offset from these deficits at all macro
-inputs, and it adds the same amount to the read paths, whose clock to output
-is the longest delay in the design.
+registers. An early macro clock removes its offset from these deficits at
+all macro inputs, and it adds the same amount to the read paths, whose
+clock to output is the longest delay in the design.
 
 The offset is built from clock buffers, so it shrinks with the corner to
-about 0.22 ns at the fast corner. At 0.4 ns it covers most of the fast
-deficit and over half of the slow one. The remainder is repaired with
-delay cells on the address and data pins, whose setup times are negative,
-so the repair costs no setup. A larger offset would be taken from the
-setup of the enable pins, whose setup is positive, and from the control
-paths behind them. The capture registers behind the macro outputs set an upper
-bound far above this. At the fast corner the shortest clock to output
-(1.91 ns, 1.81 ns after derate) must exceed the offset by the register's
-hold and 50 ps, which allows an offset of about 1.7 ns.
+about 0.46 ns at the fast corner. At 1.0 ns it covers both deficits and
+leaves about 0.23 ns (slow) and 0.17 ns (fast) for a launching register
+clocked ahead of the register mean, so the address and data pins need no
+delay cells. Releases 1.0 to 1.2 used 0.4 ns, which covered most of the
+fast deficit but left about 0.36 ns at the slow corner, and release 1.2's
+base carried 252 delay cells on macro inputs for it (*Breakdown of release
+1.2*). An offset of 0.8 ns would cover the deficits of a register at the
+mean with only 35 ps to spare at slow, which the clock gates' balancing
+tolerance of 50 ps can use up.
+
+The larger offset is taken from the setup of the enable pins, whose setup
+is positive, and from the paths behind every macro input. With release
+1.3's clock tree at 0.8 ns, at placement estimates, the least setup slack
+at the slow corner was 4.5 ns on an enable pin and 2.1 ns on a data pin
+(the histogram's write data), so 0.2 ns more costs no path that binds. The
+capture registers behind the macro outputs set an upper bound far above
+this. At the fast corner the shortest clock to output (1.91 ns, 1.81 ns
+after derate) must exceed the offset by the register's hold and 50 ps,
+which allows an offset of about 1.7 ns.
 
 12.4 Clock-domain crossings
 ---------------------------
@@ -1121,6 +1131,9 @@ revision's patch as they were at release 1.1, so that the clear could be
 made in metal only on release 1.1's layers. Release 1.3 is a full-layer
 revision. Its rtl/ carries the clear itself, and final_interpolation.patch
 applies to it unchanged, so both revisions keep release 1.2's function.
+Release 1.2's metal-only change no longer applies to this rtl/, and it is
+rebuilt from its own commit (435c3e9), whose make signoff builds release
+1.1's layers and the change.
 
 The following table lists the changes made to the frozen RTL and their
 reasons. The rows of release 1.3 are named by the release, whose commit the
@@ -1131,9 +1144,9 @@ Commit           Change                                           Reason
 ===============  ===============================================  ==========================================
 a1d1f1d          registers at u_noise_ram's pins without reset    review finding DR-15
 3444644          STATUS.SWATH_ACTIVE falls at the last pixel      failing test, +test=boundaries
-release 1.3      DROP_COUNT clear of drop_clear.patch folded      release 1.2's function in a full-layer
-                 into ddc_handshake                               revision (*ddc_channel interface*,
-                                                                  section 6.4)
+release 1.3      DROP_COUNT clear of drop_clear.patch folded      failing test, +test=apb +change=drop_clear
+                 into ddc_handshake                               on rtl/ without it (*ddc_channel
+                                                                  interface*, section 6.4)
 release 1.3      request bundle in ddc_apb_regs without reset,    review finding DR-41, a presetn in the
                  loaded only as the request rises (section        take cycle lost or corrupted the write
                  12.5)                                            (*ddc_channel interface*, sections 7.2
@@ -1327,9 +1340,11 @@ spare at the longest distance, 0.7 ns for the multiplexer and 0.85 ns for
 the XOR, and about 0.2 ns for a NAND at the typical distance. A change
 needs that much setup slack on its paths, or the sg13g2_buf_8 on its
 longest leg. A new register in front of a macro pin must also meet the
-macro's hold window of section 12.3, 0.66 ns after the register clock at
-the slow corner, which a spare flop with the island's delay cell meets
-and without it does not.
+macro's hold window of section 12.3. With release 1.2's offset of 0.4 ns
+the window ended 0.66 ns after the register clock at the slow corner,
+which a spare flop met only with the island's delay cell. With release
+1.3's 1.0 ns it ends 0.06 ns after the register clock, which a spare
+flop's own clock to output covers.
 
 A rewired net can break an antenna rule again, and since a diode is a
 cell, the metal-only stage can repair that only by routing, with a jump to
@@ -1507,3 +1522,123 @@ buffers, about 270 um, the south clear about 270 um and the north one about
 150 um, and the inverse about 400 um (base) and 500 um (final). The
 decode's two inputs gain a leg of 30 to 100 um each. The measured lengths
 and slack of every touched net are in the records of the release 1.2 runs.
+
+16 Release 1.3
+==============
+
+Release 1.3 rebuilds both revisions at every layer in release 1.2's
+outline, pins, pin order and macro placement. It keeps release 1.2's
+function, the DROP_COUNT clear included, adds the fix of review finding
+DR-41 (section 12.5), and recovers clock skew, hold delay cells and power
+at their causes. This section gives the figures of release 1.2 that
+decided the work, the fix for each, and the figure expected.
+
+16.1 Library set
+----------------
+
+The flow and sign-off read one library set at every corner: the kit's
+reference Liberty in libs.ref, cell library revision 0.1.4, and the SRAM
+macros' Liberty beside it. Each sign-off configuration names these files
+in its corner and macro entries. Up to release 1.2, sign-off read the
+OpenROAD flow scripts' platform copy of the cells and of two macros,
+revision 0.1.3, which reads setup 0.13 ns and hold 10 ps kinder on the
+same layout. On the reference Liberty release 1.2 has +0.060 ns (base)
+and +0.063 ns (final) of setup at slow and +0.033 and +0.031 ns of hold
+at fast, and its base misses the 64 fF capacitance limit of the noise
+model's output bit 7 by 0.19 fF (*Release 1.2 timed on the kit's
+reference Liberty*). Release 1.3 is held to those slacks.
+
+16.2 Release 1.2 by class
+-------------------------
+
+Power on sign-off's workload (typical corner, function mode) is 54.59 mW
+(base) and 59.55 mW (final) on the reference Liberty. The clock network
+takes 70% of it, and the register clock pins alone 42%. The following
+table gives the base's groups (*Breakdown of release 1.2*).
+
+=====================================  ==========  =======
+Group                                  Power       Share
+=====================================  ==========  =======
+register clock pins                    23.04 mW    42.2%
+clock tree buffers and inverters       11.58 mW    21.2%
+clock wire                             3.66 mW     6.7%
+clock gates                            0.19 mW     0.3%
+SRAM macros, eight                     11.19 mW    20.5%
+registers, clock pins aside            2.20 mW     4.0%
+combinational logic                    2.39 mW     4.4%
+hold delay cells                       0.33 mW     0.6%
+=====================================  ==========  =======
+
+Of the 7,342 functional registers, 4,041 are clocked in every cycle, and
+3,247 of those changed their output in fewer than 1% of the workload's
+cycles. 1,745 of these hold through an enable, as multiplexers around
+their own output: the line-start queue's entries (704), the copies of the
+class thresholds, count floor and minimum count, the histogram's forwarded
+words and the RAM read and write staging. The rest follow data that the
+workload holds still, such as the high bits of positions.
+
+The routed base holds 1,366 hold delay cells (1,234 in the final
+revision), besides the 77 delay cells of the spare islands. By the
+paths they serve: 819 on scan shift paths, of which 662 served only the
+0.10 ns margin of the repair on global routes and would pass by up to
+0.1 ns without them; 252 on SRAM inputs, most on the line buffer's and the
+delay ring's data, where the macro clock's 0.4 ns lead left the slow
+corner short (section 12.3); 185 on port paths, 128 of them on the write
+bus's inputs, whose registers were clocked 0.36 ns after the register
+mean; and 110 between functional registers, behind clock offsets of 0.4
+to 0.57 ns. The register skew at slow, 0.872 ns, lies in the 799 gated
+registers that were tapped above the regional roots, and the fit bank's
+entries' register leaves ran up to 879 um.
+
+16.3 Fixes
+----------
+
+Each class is fixed at its cause, as the following list gives, with the
+figure expected at sign-off.
+
+* Enabled registers that hold. Synthesis gives every group of at least
+  eight registers that share one enable a clock gate (sg13g2_slgcp_1, the
+  cell of the RTL's own gates) in place of their hold multiplexers, with
+  its test enable on scan_en. On release 1.3's RTL this moves 2,353
+  registers behind 67 new gates and removes 4.7% of the netlist's area.
+  The register clock pins and the tree below those gates then switch only
+  when the enable is set. About 1,745 clock pins at some 3.1 uW and their
+  share of the tree are expected to save 6 to 8 mW, which brings the base
+  to about 47 mW and the final revision to about 52 mW. The targets are
+  10% below release 1.2's signed-off figures, 48.8 and 53.2 mW, which are
+  stricter than 10% below its figures on the reference Liberty (49.1 and
+  53.6 mW). At the low end of the estimate the final revision would miss
+  its target by about 0.4 mW.
+* Macro inputs. The macro clock leads the register mean by 1.0 ns at slow
+  instead of 0.4 ns, which covers the hold deficit of the address and data
+  pins at both corners with room for launching registers clocked early
+  (section 12.3). Almost no delay cell is expected on SRAM inputs.
+* Shift paths. The repair on global routes keeps its 0.10 ns margin for
+  function paths, with scan_en held low, and then repairs the shift paths
+  to 0.05 ns, the tree step's margin. Their wires are the short ones that
+  the stitch by location gives, and change little in detailed routing.
+  The chain order stays as it is: the shift cells came from the margin and
+  from the gated registers' clock offsets, not from the order.
+* Write bus inputs. Its input stage's gate is balanced to 0.25 ns ahead
+  of the register mean, inside the port skew limit of 0.5 ns, so that its
+  input hold at the port, whose earliest delay is zero, needs no cell.
+* Clock skew. A gate whose registers lie in more than one region, or
+  further apart than 300 um, is cloned for each 300 um square of its
+  registers in a region. Each gate gets a buffer of its own, which stands
+  at its tap and drives the wire to the gate, so that the tap carries one
+  small pin and the registers below the tap keep the arrival that the tree
+  builder balanced. Taps are sought within 150 um first. After the taps, a
+  gate whose registers still miss their target by more than 50 ps is
+  tapped again anywhere in its region if late, or given delay buffers at
+  its clock pin if early, in three rounds. The register skew at slow is
+  expected at about 0.5 ns, and no register leaf over about 300 um.
+* Hold repair on global routes. With the gates cloned and tapped directly
+  on the tree, the repair on global routes once stalled in the router's
+  incremental update (*Clock gates near their registers*, section 2). It
+  is kept where it was and watched for the stall.
+
+Delay cells are expected at under half of release 1.2's. The enables of
+the new gates are timed to the gates' clock pins, about 0.4 ns ahead of
+their registers', so their paths lose that much setup against the
+multiplexers that they replace. Setup and hold are held to release 1.2's
+figures on the reference Liberty (section 16.1).
