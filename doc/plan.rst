@@ -1039,10 +1039,10 @@ leaves about 0.23 ns (slow) and 0.17 ns (fast) for a launching register
 clocked ahead of the register mean, so the address and data pins need no
 delay cells. Releases 1.0 to 1.2 used 0.4 ns, which covered most of the
 fast deficit but left about 0.36 ns at the slow corner, and release 1.2's
-base carried 252 delay cells on macro inputs for it (*Breakdown of release
-1.2*). An offset of 0.8 ns would cover the deficits of a register at the
-mean with only 35 ps to spare at slow, which the clock gates' balancing
-tolerance of 50 ps can use up.
+base carried 252 delay cells on macro inputs for it (*Release 1.2: power,
+hold delay cells and clock skew by group*). An offset of 0.8 ns would cover
+the deficits of a register at the mean with only 35 ps to spare at slow,
+which the clock gates' balancing tolerance of 50 ps can use up.
 
 The larger offset is taken from the setup of the enable pins, whose setup
 is positive, and from the paths behind every macro input. With release
@@ -1553,8 +1553,9 @@ reference Liberty*). Release 1.3 is held to those slacks.
 
 Power on sign-off's workload (typical corner, function mode) is 54.59 mW
 (base) and 59.55 mW (final) on the reference Liberty. The clock network
-takes 70% of it, and the register clock pins alone 42%. The following
-table gives the base's groups (*Breakdown of release 1.2*).
+takes 70% of it, and the register clock pins alone 42%. The following table
+gives the base's groups (*Release 1.2: power, hold delay cells and clock
+skew by group*).
 
 =====================================  ==========  =======
 Group                                  Power       Share
