@@ -602,7 +602,7 @@ queue rules added.
      - Sign-off slack check of release 1.3
    * - DR-45
      - moderate
-     - 2,353 registers sit behind clock gates that synthesis adds and
+     - 1,898 registers sit behind clock gates that synthesis adds and
        that the RTL does not contain, so a comparison register by register
        sees the gate's enable at 0 with D and Q different.
      - The gates stand in the netlist only, for shared enables on the

@@ -1600,8 +1600,9 @@ figure expected at sign-off.
 * Enabled registers that hold. Synthesis gives every group of at least
   eight registers that share one enable a clock gate (sg13g2_slgcp_1, the
   cell of the RTL's own gates) in place of their hold multiplexers, with
-  its test enable on scan_en. On release 1.3's RTL this moves 2,353
-  registers behind 67 new gates and removes 4.7% of the netlist's area.
+  its test enable on scan_en. On release 1.3's RTL this moves 1,898
+  registers behind 51 new gates and lowers the utilization of the frozen
+  outline from 51.0% to 48.6% (base) and from 54.9% to 52.6% (final).
   The register clock pins and the tree below those gates then switch only
   when the enable is set. About 1,745 clock pins at some 3.1 uW and their
   share of the tree are expected to save 6 to 8 mW, which brings the base

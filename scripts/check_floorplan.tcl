@@ -30,7 +30,7 @@ proc box_um {box} {
 set tolerance 0.5
 
 # The outline is frozen, and release 1.3's clock gates took the hold muxes
-# of 2,353 enabled registers out of the netlist that set it, so the
+# of 1,898 enabled registers out of the netlist that set it, so the
 # netlist may fill this much less of it than the target.
 set util_recovered 0.04
 
