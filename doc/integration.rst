@@ -76,7 +76,12 @@ about 40 um. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The Liberty models carry the block's
 clock insertion delay, so the chip's clock tree must balance against that
 insertion delay. The mean arrivals of the routed base revision of release
-1.1 are given in the following table.
+1.1 are given in the following table. Release 1.2 keeps release 1.1's
+clock tree in both revisions, and the clock tree report of its rebuilt base
+gives the same slow and fast means (*Release 1.2: power, hold delay cells
+and clock skew by group*, section 4).
+Release 1.3 rebuilds the tree, and its arrivals are given here once it is
+released.
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +525,9 @@ is.
 ---------
 
 Release 1.2 is built on release 1.1's base layers in both revisions. The
-GDS layer check of the release run found differences on the following
-layers only, which are the masks that the chip orders again.
+GDS layer check of the release run of commit 435c3e9 (runs/release_seventh.rst,
+section 3) found differences on the following layers only, which are the
+masks that the chip orders again.
 
 ==========  ==========================================
 Revision    Layers that differ from release 1.1
