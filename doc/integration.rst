@@ -525,9 +525,9 @@ is.
 ---------
 
 Release 1.2 is built on release 1.1's base layers in both revisions. The
-GDS layer check of the release run of commit 435c3e9 (runs/release_seventh.rst,
-section 3) found differences on the following layers only, which are the
-masks that the chip orders again.
+GDS layer check of the release run of commit 435c3e9 (*Release 1.2: clean
+make signoff of 435c3e9*, section 3) found differences on the following
+layers only, which are the masks that the chip orders again.
 
 ==========  ==========================================
 Revision    Layers that differ from release 1.1
