@@ -60,4 +60,9 @@ DROP_COUNT trial, base   final   +0.190    0          +0.043               0    
 DROP_COUNT trial, final  final   +0.226    0          +0.053               0      903,364       drop_clear_trial.rst
 release 1.2, base        final   +0.190    0          +0.043     0         0      842,433       release_seventh.rst
 release 1.2, final       final   +0.226    0          +0.053     0         0      903,364       release_seventh.rst
+sign-off 1.2 lib, base   final   +0.060    0          +0.033                                    release12_reference_liberty.rst
+sign-off 1.2 lib, final  final   +0.063    0          +0.031                                    release12_reference_liberty.rst
+1.3 trial H, base        cts     +0.042    0          +0.044                                    release13_trial.rst
+1.3 trial H, final       cts     -0.641    -3.157     -0.025                                    release13_trial.rst
+1.3 trial H, base        groute  +0.103    0          -0.003     0                              release13_trial.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

@@ -25,6 +25,27 @@ Metal3 red, Metal4 and Metal5 green) and the TopMetal1 supply straps.
 
 ## Status
 
+Release 1.3, a full-layer revision of both revisions, is in work and not
+released. Its RTL carries release 1.2's function with the DROP_COUNT clear
+built in, and fixes review finding DR-41: a presetn reset during an APB
+write now leaves every clk-domain register written whole or unchanged
+(`doc/interface.rst`, section 7.2). Its flow and sign-off read one library
+set, the kit's reference Liberty (libs.ref), and recover clock skew, hold
+delay cells and power at their causes (`doc/plan.rst`, section 16). No
+clean `make signoff` of release 1.3 has been run yet. `runs/release13_trial.rst`
+records the layout runs so far. The following table gives release 1.3's
+targets, both revisions on sign-off's workload and the reference Liberty,
+against release 1.2 on that Liberty and the best figure of release 1.3 so
+far. Every one of them is open.
+
+| target | required | release 1.2, base / final | release 1.3 so far, base / final | measured by |
+|---|---|---|---|---|
+| register skew, slow | at most 0.50 ns | 0.872 / 1.189 ns | 0.630 / 0.730 ns after the tree, placement estimates | `scripts/clock_tree_report.tcl` |
+| hold delay cells | at most half of release 1.2's | 1,366 / 1,234 | 1,687 / not yet after global routing | cell count, spares aside |
+| power on the workload | at least 10% lower: 48.8 / 53.2 mW | 54.59 / 59.55 mW | not measured | sign-off power check |
+| setup at slow, both modes | not below release 1.2's | +0.060 / +0.063 ns (func) | not routed yet | sign-off slack check |
+| hold at fast, both modes | not below release 1.2's | +0.033 / +0.031 ns | not routed yet | sign-off slack check |
+
 Release 1.2 is the current release, at commit 435c3e9. It lets software
 clear DROP_COUNT by a write of any value (`doc/interface.rst`, section
 6.4) in both revisions, as a metal-only change on release 1.1's base
@@ -54,6 +75,17 @@ release 1.1's (`doc/integration.rst`, section 9).
 | 1.2 | 435c3e9 | `git checkout 435c3e9 && make signoff` | `runs/release_seventh.rst` |
 | 1.1 | c77a2e9 | `git checkout c77a2e9 && make signoff` | `runs/release_sixth.rst` |
 | 1.0 | ea79d32 | `git checkout ea79d32 && make signoff` | `runs/release_fourth.rst` |
+
+Release 1.2 was signed off with sign-off reading the OpenROAD flow
+scripts' platform copy of the cell Liberty (revision 0.1.3), while the
+flow read the kit's reference Liberty (revision 0.1.4). Timed again on the
+reference Liberty (`runs/release12_reference_liberty.rst`), its setup at
+slow falls to +0.060 ns (base) and +0.063 ns (final) and its hold at fast
+to +0.033 and +0.031 ns, still met in both modes at every corner. Its base
+then fails sign-off's electrical check on one pin: the noise model's
+output u_noise_ram A_DOUT[7] drives 64.19 fF against the macro's limit of
+64 fF. This is a weakness of release 1.2's base. The final revision
+passes.
 
 Release 1.1 added 78 islands of spare cells to both revisions, 858
 spares and their ties, for metal-only changes (the plan's section 14),
@@ -167,39 +199,43 @@ The test command is
     make test
 
 which `.ci/run` calls. It runs the model's own checks, then for each
-revision the bench, coverage and mutants on the RTL of release 1.2 (the
-revision's RTL with `eco/drop_clear.patch`) through `signoff run --only
-lock,design,bench,coverage,mutants`, and then for each revision the flow
-through placement, which the metal-only change leaves as it is, `signoff
-run --early` on the placed database, the project's floorplan check and
-its planted fault, the four-state reset check, the noise-table reset
-check, the scan shift check, and the spare check with its three planted
-faults on the placed database. The bench of release 1.1's RTL is run by
-`signoff run signoff/ddc_channel.toml --only bench` and its final
-counterpart, and is not part of `make test`. CI, which runs `.ci/run` from
-a clean clone with an empty home folder, took 15 minutes at commit ea79d32,
-33 minutes at commit 104a133 on a machine busy with two flow runs, and 32
-minutes at commit 861ca66 beside two sign-off runs and a build.
+revision the bench, coverage and mutants on release 1.3's RTL through
+`signoff run --only lock,design,bench,coverage,mutants`, and the presetn
+sweep (`scripts/presetn_sweep`) with its planted fault. Then for each
+revision it runs the flow through placement, `signoff run --early` on the
+placed database, the project's floorplan check and its planted fault, the
+four-state reset check, the noise-table reset check, the scan shift
+check, and the spare check with its three planted faults on the placed
+database. The locked bench cannot drop presetn inside an APB access, so
+the presetn sweep stands in for that test (signoff/pending,
+presetn_in_access). CI, which runs `.ci/run` from a clean clone with an
+empty home folder, took 15 minutes at commit ea79d32, 33 minutes at
+commit 104a133 on a machine busy with two flow runs, and 32 minutes at
+commit 861ca66 beside two sign-off runs and a build. `make test` took
+about 20 minutes at commit ce652f5 beside two flow runs.
 
-`make signoff` rebuilds release 1.1's routed databases and GDS of both
-revisions side by side (`make gds`), then applies release 1.2's
-metal-only change to each (`make CHANGE=drop_clear views`), which takes it
-to GDS, parasitics and hand-off views, runs the project's own checks on
-the changed database and netlists (floorplan, spares with the change file
-and their planted faults, four-state reset and noise-table reset on the
-changed RTL's synthesized netlist and on the final netlist, scan shift,
-the views against the DEF, the clock tree report by region, for the final
-revision the macro match with its planted fault, and the GDS layer check
-with its planted fault) and the whole `signoff run` of the change's
+`make signoff` first builds release 1.2's floorplans from its commit
+(`make previous-floorplans`, which needs the git history), since the
+frozen check holds release 1.3's pins, pin order and outline to them.
+It then builds both revisions side by side to GDS and their hand-off
+views (`make views`), runs the project's own checks on each database and
+netlist (floorplan, spares and their planted faults, four-state reset and
+noise-table reset on the synthesized and the final netlist, scan shift,
+the presetn sweep and its fault, the views against the DEF, the clock
+tree report by region, and for the final revision the macro match with
+its planted fault) and the whole `signoff run` of each revision's
 configuration. A failing own check stops its revision before its
-`signoff run`. From a clean checkout it took 135 minutes at commit
-ea79d32 (`runs/release_fourth.rst`), 148 at commit b8895d2
-(`runs/release_first.rst`), and 234 at commit c77a2e9 on a machine shared
+`signoff run`. At release 1.2 it took 135 minutes at commit ea79d32
+(`runs/release_fourth.rst`), 148 at commit b8895d2
+(`runs/release_first.rst`), 234 at commit c77a2e9 on a machine shared
 with a second build (`runs/release_sixth.rst`), and 114 at commit 435c3e9
-alone on the machine (`runs/release_seventh.rst`). `make REVISION=final ...`
-builds any stage of the final revision under `build/ddc_channel_final/`.
+alone on the machine (`runs/release_seventh.rst`). It has not been run
+for release 1.3. `make REVISION=final ...` builds any stage of the final
+revision under `build/ddc_channel_final/`.
 
-A metal-only change is built with `make [REVISION=final] CHANGE=NAME`
+Release 1.2's metal-only change is rebuilt from its own commit. A
+metal-only change of a later release is built with
+`make [REVISION=final] CHANGE=NAME`
 followed by a target (`change-rtl`, `synth`, `metal-eco`, `views`,
 `signoff-revision`). Its RTL is the revision's RTL with `eco/NAME.patch`
 applied to a copy, and its layout is the revision's routed database with
