@@ -480,18 +480,19 @@ must be open before it is connected. A logic cell's pin is cut before it
 is connected again, and no input may be left open. The stage never adds,
 moves or resizes a cell, and inserts no tie or fill cell.
 
-A release's change is built by make from committed files. Its RTL is
+A release's metal-only change is built by make from committed files, at
+its release's commit for release 1.2 (CHANGE=drop_clear). Its RTL is
 each revision's RTL with a patch in eco/ applied to a copy, and its layout
 is that revision's routed database with its change file applied by the
 metal-only stage, in a build folder of its own::
 
-    make [REVISION=final] CHANGE=drop_clear views
+    make [REVISION=final] CHANGE=NAME views
 
 The stage writes the database, netlist, DEF, parasitics of every corner,
 GDS and a report of the touched and rerouted nets, and the hand-off views
-follow as in section 6. Each change has its own sign-off configuration,
-signoff/ddc_channel_drop_clear.toml for the base and
-signoff/ddc_channel_final_drop_clear.toml for the final revision. Its
+follow as in section 6. Each change has its own sign-off configuration
+(release 1.2's were signoff/ddc_channel_drop_clear.toml and
+signoff/ddc_channel_final_drop_clear.toml, at commit 435c3e9). Its
 frozen check holds the base layers, the pins, the pin order and the
 outline to the revision's routed database, so that only metal and vias
 may differ, and its equivalence check compares the result with the

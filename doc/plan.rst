@@ -1356,7 +1356,8 @@ a higher layer near the gate.
 Release 1.2 lets software clear DROP_COUNT by a write of any value
 (*ddc_channel interface*, section 6.4). The clear is built into both
 revisions in metal only, on the spares of section 14, over release 1.1's
-base layers. The RTL carries it as eco/drop_clear.patch (section 13).
+base layers. Release 1.2's RTL carried it as eco/drop_clear.patch, and
+release 1.3's rtl/ carries it itself (section 13).
 
 15.1 Logic of the change
 ------------------------

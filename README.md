@@ -252,14 +252,14 @@ ECO_CHANGE=FILE` still applies any change file to the routed base under
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of the base revision, one module per file; `ddc_channel.sv` is the top |
-| `eco/` | the final revision as a patch to `rtl/`, release 1.2's DROP_COUNT clear as a patch to either revision's RTL, both applied by make to copies under `build/`, and the metal-only change files in `eco/metal/` |
+| `rtl/` | SystemVerilog of the base revision with the DROP_COUNT clear, one module per file; `ddc_channel.sv` is the top |
+| `eco/` | the final revision as a patch to `rtl/`, applied by make to a copy under `build/`, and a metal-only change file of the release 1.1 trial in `eco/metal/` (release 1.2's change files stand at its commit) |
 | `model/` | bit-exact, cycle-exact reference model at the ports, for both revisions, with its checks |
 | `tb/`, `tests/cases/` | self-checking bench and the cases that `tests/cases/generate.py` writes from the model (`tests/cases/final/` for the final revision, `drop_clear/` and `final_drop_clear/` where release 1.2's clear changes them) |
 | `tests/reset/`, `tests/scan/`, `tests/faults/` | benches of the reset and scan checks, and planted faults |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | one Tcl script per stage, settings by stage, the hand-off views |
-| `scripts/` | the project's own checks: floorplan, reset, noise-table reset, scan, views, macro match, spares, clock tree, GDS layers |
+| `scripts/` | the project's own checks: floorplan, reset, noise-table reset, presetn sweep, scan, views, macro match, spares, clock tree, GDS layers, and the power and delay-cell breakdowns |
 | `signoff/` | sign-off configuration of each revision, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run records, the run table and the sign-off figures |
