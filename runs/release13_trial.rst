@@ -97,7 +97,8 @@ hold TNS before repair, fast        -3.88       -13.0       -5.8
 delay cells after the tree step     409         623         555
 setup at slow after the tree step   +0.127      +0.042      -0.641
 global route: hold endpoints        447         1,208       1,175
-global route: delay cells added     442         1,141
+global route: delay cells added     442         1,141       about 1,000
+global route, overflow              0           0           stopped
 ==================================  ==========  ==========  ==========
 
 The incremental global route that stalled in hold repair once gates were
@@ -113,3 +114,18 @@ place, so the repair on global routes gave 1,141 delay cells at its
 of the new gates lose the gates' lead over their registers: the final
 revision's tree step ended at -0.641 ns on a synthesized gate's enable
 (_46325_/GATE), which the repair on global routes resized to +0.094 ns.
+
+The final revision's global routing itself had no overflow (Metal3 at
+60% of its resource), and its hold repair added about 1,000 delay cells,
+0.9% of the area by the resizer's count. The first antenna round then
+placed 156 diodes, and the incremental global route that follows stopped::
+
+   [INFO GRT-0015] Inserted 156 diodes.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: route.tcl, 193 GRT-0232
+
+Run H's final revision therefore ends at global routing. Its next attempt
+needs the hold repair on global routes to add far fewer cells: the tree
+step's margin of 0.05 ns for every path, or the scan flops' SCD hold
+checks taken out of the margin repair by disabling their timing arcs,
+rather than scan_en held low.

@@ -41,7 +41,7 @@ far. Every one of them is open.
 | target | required | release 1.2, base / final | release 1.3 so far, base / final | measured by |
 |---|---|---|---|---|
 | register skew, slow | at most 0.50 ns | 0.872 / 1.189 ns | 0.630 / 0.730 ns after the tree, placement estimates | `scripts/clock_tree_report.tcl` |
-| hold delay cells | at most half of release 1.2's | 1,366 / 1,234 | 1,687 / not yet after global routing | cell count, spares aside |
+| hold delay cells | at most half of release 1.2's | 1,366 / 1,234 | 1,687 after global routing / stopped there on congestion | cell count, spares aside |
 | power on the workload | at least 10% lower: 48.8 / 53.2 mW | 54.59 / 59.55 mW | not measured | sign-off power check |
 | setup at slow, both modes | not below release 1.2's | +0.060 / +0.063 ns (func) | not routed yet | sign-off slack check |
 | hold at fast, both modes | not below release 1.2's | +0.033 / +0.031 ns | not routed yet | sign-off slack check |
