@@ -66,4 +66,5 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.3 trial H, final       cts     -0.641    -3.157     -0.025                                    release13_trial.rst
 1.3 trial H, base        groute  +0.103    0          -0.003     0                              release13_trial.rst
 1.3 trial H, final       groute                                   stopped                        release13_trial.rst
+1.3 trial H, base        final   -0.039    -0.039     +0.033     0                              release13_trial.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

@@ -129,3 +129,76 @@ needs the hold repair on global routes to add far fewer cells: the tree
 step's margin of 0.05 ns for every path, or the scan flops' SCD hold
 checks taken out of the margin repair by disabling their timing arcs,
 rather than scan_en held low.
+
+5 Run H's base, routed and judged
+=================================
+
+The base went on through detailed routing, both ECO rounds and the finish
+stage to GDS. After detailed routing it read -0.718 ns of setup at slow,
+on an event-queue entry's clock gate enable, and the first ECO round
+brought it to -0.010 ns. Sign-off's slack, clocks, electrical and power
+checks were then run on the finished database, with the reference
+Liberty::
+
+   PASS  electrical   19 of 19 items passed, 60 s
+   FAIL  slack        35 of 36 items passed, 60 s
+           fail setup/func/slow_1p08V_125C: -0.039115 ns (at least 0), u_fit_solver.phase[20]$_DFF_PN0_/Q to u_fit_solver.u_clock_gate.u_cell_channel_1/GATE; 1 of 15467 endpoints miss, by 0.03911 ns in all
+   PASS  power        4 of 4 items passed, 113 s
+   PASS  clocks       16 of 16 items passed, 148 s
+   figures: power_mw=51.854 period_ns=8.333 setup_slack_ns=-0.039115 hold_slack_ns=0.033042
+
+The following table gives the base against release 1.2 on the same
+Liberty. Power comes from scripts/power_breakdown.tcl on the power check's
+folder, and the skew from the clock tree report with the extracted
+parasitics.
+
+=====================================  =============  =============
+figure                                 release 1.2    run H
+=====================================  =============  =============
+power on the workload                  54.59 mW       51.85 mW
+register clock pins                    23.04 mW       13.88 mW
+clock tree buffers and inverters       11.58 mW       14.92 mW
+clock wire                             3.66 mW        6.57 mW
+clock gates                            0.19 mW        0.67 mW
+SRAM macros                            11.19 mW       11.19 mW
+registers, logic and delay cells       4.92 mW        4.62 mW
+register skew, slow                    0.872 ns       0.736 ns
+hold delay cells, spares aside         1,366          1,714
+setup at slow, func                    +0.060 ns      -0.039 ns
+hold at fast                           +0.0331 ns     +0.0330 ns
+electrical                             fail           pass
+=====================================  =============  =============
+
+The clock gates did what the breakdown promised at the registers: their
+clock pins drew 9.2 mW less. The tree gave 6.7 mW of that back. It now
+carries 324 gates, each with a buffer of its own and a wire from its tap,
+and its early gates are delayed by sg13g2_buf_8 cells, the trunk's
+buffer, one for every 0.1 ns. The net saving is 2.7 mW, or 5.0%, against
+the 10% asked for. The setup miss is a gate enable: an RTL gate's enable
+is timed to the clone's clock pin, which stands 0.4 ns or more ahead of
+its registers. The skew lies in channel_0, where a gate of the correction
+unit came 0.48 ns early and the noise model's unreset read registers
+0.26 ns late.
+
+6 Open
+======
+
+Run H meets none of release 1.3's layout targets yet: skew 0.736 ns
+against 0.50, 1,714 delay cells against at most 683, 51.85 mW against
+48.8 mW, setup 0.039 ns short, and hold at fast 0.07 ps under release
+1.2's +0.0331 ns. Its final revision stopped at global
+routing. The next attempt, from these figures:
+
+* delay buffers for early gates of a small cell, and fewer gate clones
+  where a gate's registers stand within one region, since the tree's own
+  power rose by 6.7 mW;
+* the hold repair on global routes at one margin of 0.05 ns, or with the
+  SCD checks out of the margin repair, against the 1,141 cells of run H;
+* the gates balanced again on global routes, as the regions are for the
+  final revision;
+* the enables of gates with a large lead restructured or their gates
+  tapped later, against the setup miss.
+
+Not run: the final revision past global routing, every sign-off check but
+slack, clocks, electrical and power on the base, and the own checks on
+the routed base.

@@ -36,15 +36,16 @@ clean `make signoff` of release 1.3 has been run yet. `runs/release13_trial.rst`
 records the layout runs so far. The following table gives release 1.3's
 targets, both revisions on sign-off's workload and the reference Liberty,
 against release 1.2 on that Liberty and the best figure of release 1.3 so
-far. Every one of them is open.
+far, from the trial's run H, whose base was routed and judged by sign-off's
+slack, clocks, electrical and power checks only. Every one of them is open.
 
 | target | required | release 1.2, base / final | release 1.3 so far, base / final | measured by |
 |---|---|---|---|---|
-| register skew, slow | at most 0.50 ns | 0.872 / 1.189 ns | 0.630 / 0.730 ns after the tree, placement estimates | `scripts/clock_tree_report.tcl` |
-| hold delay cells | at most half of release 1.2's | 1,366 / 1,234 | 1,687 after global routing / stopped there on congestion | cell count, spares aside |
-| power on the workload | at least 10% lower: 48.8 / 53.2 mW | 54.59 / 59.55 mW | not measured | sign-off power check |
-| setup at slow, both modes | not below release 1.2's | +0.060 / +0.063 ns (func) | not routed yet | sign-off slack check |
-| hold at fast, both modes | not below release 1.2's | +0.033 / +0.031 ns | not routed yet | sign-off slack check |
+| register skew, slow | at most 0.50 ns | 0.872 / 1.189 ns | 0.736 ns routed / 0.730 ns after the tree, placement estimates | `scripts/clock_tree_report.tcl` |
+| hold delay cells | at most half of release 1.2's | 1,366 / 1,234 | 1,714 routed / stopped at global routing on congestion | cell count, spares aside |
+| power on the workload | at least 10% lower: 48.8 / 53.2 mW | 54.59 / 59.55 mW | 51.85 mW (5.0% lower) / not reached | sign-off power check |
+| setup at slow, both modes | not below release 1.2's | +0.060 / +0.063 ns (func) | -0.039 ns on one clock gate enable / not reached | sign-off slack check |
+| hold at fast, both modes | not below release 1.2's | +0.0331 / +0.0312 ns | +0.0330 ns, 0.07 ps under / not reached | sign-off slack check |
 
 Release 1.2 is the current release, at commit 435c3e9. It lets software
 clear DROP_COUNT by a write of any value (`doc/interface.rst`, section
