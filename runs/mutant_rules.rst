@@ -69,3 +69,26 @@ until the first edge of reset. An assertion placed in a procedural block
 renumbered the cells that the mutants check reads and turned an earlier
 proved control mutant into an undecided survivor, so both checks are
 written as concurrent or deferred assertions outside any process.
+
+5 Request synchronizer without reset
+====================================
+
+From release 1.2 the control draw leaves one survivor in both revisions:
+the output flop of u_handshake.u_request_sync loses its reset. On release
+1.3's RTL the mutants check gave 28 of 30 overall and 19 of 20 in control
+logic in the base, with the same three survivors. A case was added to the
+resets run that asserts rst_n twice in mid-handshake, once with the
+request just through both synchronizer flops and once after the
+acknowledge, each followed by an access in the first cycle that the
+interface allows. It passes on rtl/, and it passes on a hand-made copy
+with the mutant too, so it does not kill it.
+
+Worked through, the mutant changes no output. While rst_n is low the
+flop loads the first stage, which is held at 0, at every clk edge, so it
+can stay stale only when rst_n is shorter than a clk period. At the first
+edge after such a reset every reader of it is still held: take needs
+clk_alive, which rises only after 16 edges, the state machine was reset to
+IDLE, and clk_alive's own set condition needs the hold-off count. The
+flop reloads from the first stage at that same edge. The check's proof
+did not finish on the whole design, so the mutant stays a survivor, and
+no test can catch it.
