@@ -49,9 +49,12 @@ set gate_tap_reach       150.0
 set macro_tap_reach      1e9
 
 # Each gate has a buffer of its own at its tap, whose delay with its wire
-# is first guessed in ns.
+# is first guessed in ns. An early gate is delayed by a chain of small
+# buffers at its clock pin: each drives only the next one, and the trunk's
+# sg13g2_buf_8 drew 1.5 mW in 144 such places in the base's trial.
 set gate_clock_buffer    sg13g2_buf_4
 set gate_tap_delay       0.15
+set gate_delay_buffer    sg13g2_buf_2
 
 # The write bus's input stage is clocked this far ahead of the register
 # mean, in ns at the slow corner, against its input hold at the port.
@@ -61,11 +64,10 @@ set early_gate_lead      0.25
 # ============================================================================
 # Routing
 # ============================================================================
-# The final revision balances the regional clock trees again on global
-# routes, where its western strip's registers came out 0.55 ns ahead of the
-# histogram channel's, in steps of one trunk buffer (ns). The base revision
-# was signed off without the step and is rebuilt unchanged.
-set route_region_balance [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"}]
+# The regional clock trees and then the gates are balanced again on global
+# routes, where the final revision's western strip's registers came out
+# 0.55 ns ahead of the histogram channel's, in steps of one delay buffer
+# (ns).
 set route_delay_step     0.10
 
 # Global routing capacity held back on each layer, from the congestion map
@@ -98,16 +100,14 @@ set antenna_rounds       3
 # ============================================================================
 # Repair on the extracted routed wires. New nets carry no parasitics until
 # the final extraction, so the margins stand in for their wires.
-set eco_setup_margin     0.05
-# In the final revision's clean run the second round's repair reached
-# +0.065 ns on the fit solver's worst path on its own estimate, and the
-# path came out at -0.214 ns once routed and extracted, since its wires of
-# up to 0.3 pF changed with the resized drivers. The final revision
-# therefore repairs to a margin beyond that gap. The base was signed off
-# at 0.05 ns and is rebuilt unchanged.
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
-    set eco_setup_margin 0.30
-}
+# In the final revision's clean run of release 1.0 the second round's
+# repair reached +0.065 ns on the fit solver's worst path on its own
+# estimate, and the path came out at -0.214 ns once routed and extracted,
+# since its wires of up to 0.3 pF changed with the resized drivers. The
+# base's trial of release 1.3 met the same gap on a clock gate's enable
+# (-0.010 ns on the estimate after the rounds, -0.039 ns at sign-off).
+# Both revisions therefore repair to a margin beyond that gap.
+set eco_setup_margin     0.30
 set eco_hold_margin      0.03
 set eco_slew_margin      10
 set eco_cap_margin       10

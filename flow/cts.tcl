@@ -465,6 +465,7 @@ proc gate_target {gate} {
 }
 
 set gate_cell [[ord::get_db] findMaster $gate_clock_buffer]
+set gate_delay_cell [[ord::get_db] findMaster $gate_delay_buffer]
 set gate_entries {}
 foreach entry $gates {
     lassign $entry gate region
@@ -499,7 +500,7 @@ proc delay_gate {gate count} {
     for {set index 1} {$index <= $count} {incr index} {
         while {[$block findInst "[$gate getName]_delay_[incr number]_buffer"] ne "NULL"} {}
         set name "[$gate getName]_delay_$number"
-        set buffer [odb::dbInst_create $block $::trunk_cell ${name}_buffer]
+        set buffer [odb::dbInst_create $block $::gate_delay_cell ${name}_buffer]
         [$buffer findITerm A] connect $source
         set source [clock_net_named $name]
         [$buffer findITerm X] connect $source
