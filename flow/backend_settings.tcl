@@ -108,7 +108,11 @@ set antenna_rounds       3
 # (-0.010 ns on the estimate after the rounds, -0.039 ns at sign-off).
 # Both revisions therefore repair to a margin beyond that gap.
 set eco_setup_margin     0.30
-set eco_hold_margin      0.03
+# Release 1.2 read +0.0331 ns (base) and +0.0312 ns (final) of hold at
+# sign-off after repair to 0.03 ns, and run H's base +0.0330 ns. Release
+# 1.3's hold may not fall below release 1.2's, so the margin stands clear
+# of that figure.
+set eco_hold_margin      0.045
 set eco_slew_margin      10
 set eco_cap_margin       10
 
