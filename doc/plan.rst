@@ -1645,3 +1645,77 @@ the new gates are timed to the gates' clock pins, about 0.4 ns ahead of
 their registers', so their paths lose that much setup against the
 multiplexers that they replace. Setup and hold are held to release 1.2's
 figures on the reference Liberty (section 16.1).
+
+16.4 Second attempt
+-------------------
+
+The first whole run of these fixes (*Release 1.3: clock tree and power
+trial*, run H) showed four faults in them, and the release run carries a
+fix for each.
+
+* The shift paths took the function margin after all. Holding scan_en
+  low leaves the scan flops' hold checks at SCD in place, so the repair
+  on global routes gave them the 0.10 ns margin: 1,141 delay cells in the
+  base, and about 1,000 in the final revision, whose global routing then
+  stopped on congestion. The function-margin repair now runs with a hold
+  false path to every SCD pin, which is removed before the shift paths'
+  repair to 0.05 ns. On run H's final tree this repair gave 140 delay
+  cells and the shift repair none, and global routing ended without
+  overflow.
+* The tree's power rose by 6.7 mW, 1.5 mW of it in 144 sg13g2_buf_8
+  cells that delay early gates. Those chains are now built of
+  sg13g2_buf_2, each driving only the next. The gates' own sg13g2_buf_4 buffers (4.3 mW with their wires)
+  stay, since without them the gates loaded the tree's taps and moved the
+  registers below them by up to 0.37 ns.
+* The gates were balanced on placement estimates only, and on global
+  routes some came out early by up to 0.73 ns. Both revisions now balance
+  the regions and then each gate again on global routes: an early gate
+  gets delay buffers at its clock pin, in a short and a full round. A
+  late gate is reported and left. On run H's final tree, the 367 gates
+  then lay between 0.05 ns early and 0.30 ns late.
+* In the base, a clock gate's enable read -0.718 ns after detailed
+  routing, and the ECO rounds, which repaired setup to 0.05 ns on their
+  estimate, left the worst enable at -0.039 ns at sign-off. Both revisions' rounds now
+  repair setup to 0.30 ns, as the final revision's did since release 1.0
+  for the same gap, and hold to 0.045 ns in place of 0.03, since release
+  1.2's hold of +0.0331 and +0.0312 ns came from 0.03 and release 1.3 may
+  not fall below it.
+
+The register skew is expected at about 0.6 ns, the delay cells at about
+700 in each revision, and the power at about 50 mW in the base.
+
+16.5 Third attempt
+------------------
+
+The second attempt's run (*Release 1.3: clock tree and power trial*,
+section 8) missed setup in the base on the same clock gate enable as run
+H, and the final revision's first ECO round did not finish routing inside
+its session. The trials beside it (section 9 there) decide three changes
+for the next run.
+
+* Leaf buffers sized to their load. The tree builder gives every leaf an
+  sg13g2_buf_8. A leaf whose loads are at most eight registers within
+  120 um gets sg13g2_buf_4 before the regions and gates are balanced. On
+  run H's placement this changed 237 leaves, and the base came out at
+  50.37 mW against the second attempt's 53.24 mW, with 415 delay cells
+  after the tree step against 672 and a register skew of 0.749 ns.
+* Slow outputs on setup misses. The ECO rounds resize drivers on a
+  failing path, and a resized driver's nets lose their extracted
+  parasitics, so the resizer then reads the path as met. Before any
+  repair, each round now takes every gate on a path that misses setup on
+  the extracted wires whose output slew is over 0.80 ns, and gives it
+  its next size, or an sg13g2_buf_8 beside its output where it has
+  none. On the second attempt's routed base this buffered the fit
+  solver's enable gate and turned -0.115 ns into +0.309 ns.
+* Macro inputs held to a margin. The driver of an SRAM input whose slew
+  is over 0.50 ns, against the macros' limit of about 0.6 ns, gets its
+  next size in each ECO round, since sign-off read one input at
+  0.646 ns where the last round had not looked again.
+
+The gates' balance on global routes stays, since run L took 351 delay
+buffers for it where the second attempt took 650. Two causes are left
+open for the run after: the 57 gates that stand on the trunk, whose
+registers the regions' delay buffers do not move, and the capture
+registers that an ECO round moves beside a macro pin, which lengthen
+their scan neighbours' nets (noise_wdata[4] then drove A_DIN[4] at
+0.646 ns in run L).

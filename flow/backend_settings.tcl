@@ -24,6 +24,14 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 
+# The tree builder gives its leaves sg13g2_buf_8. A leaf whose loads are at
+# most a cluster of registers within this span, in um, gets the smaller
+# buffer, which switches in every cycle: on run H's placement, 237 leaves
+# and 2.9 mW of the base's power.
+set cts_leaf_from        sg13g2_buf_8
+set cts_leaf_buffer      sg13g2_buf_4
+set cts_leaf_span        120.0
+
 # The trunk from the clock pin to each region's root, with a buffer every
 # 150 um. Regions are balanced in steps of one trunk buffer, in ns.
 set cts_trunk_buffer     sg13g2_buf_8
@@ -120,6 +128,19 @@ set eco_cap_margin       10
 # setup slack in ns that such an endpoint must keep.
 set eco_hold_cell        sg13g2_dlygate4sd1_1
 set eco_hold_setup_reserve 1.0
+
+# A gate at its largest size on a path that misses setup on the extracted
+# wires, whose output slew is over this figure in ns at slow, gets the
+# buffer beside its output (and a gate with a larger size gets that size).
+# The second attempt's base missed by 0.115 ns behind an sg13g2_nand4_1
+# at 1.96 ns of slew.
+set eco_slow_output_buffer sg13g2_buf_8
+set eco_slow_output_slew 0.80
+
+# Slew in ns above which the driver of an SRAM input is sized up in every
+# round. The macros' limit is about 0.6 ns at slow, and sign-off read
+# 0.646 ns on a pin that the last round had not seen.
+set eco_macro_input_slew 0.50
 
 # Longest clock wire without a buffer, in um. A leaf net of 1,400 um across
 # the histogram channel reached 245 ps of slew at the typical corner.

@@ -321,6 +321,44 @@ proc split_wide_clock_nets {} {
 }
 split_wide_clock_nets
 
+# The tree builder gives the leaves sg13g2_buf_8, which drive at most
+# eight registers close together. A leaf whose loads are all registers
+# within a small span is given the smaller buffer, which switches in every
+# cycle with less internal power, before the regions and gates
+# are balanced on the tree as it then stands.
+proc size_leaf_buffers {} {
+    set block [ord::get_db_block]
+    set small [[ord::get_db] findMaster $::cts_leaf_buffer]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::cts_leaf_from} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set loads [loads_of $net]
+        if {[llength $loads] == 0 || [llength $loads] > $::cts_cluster_size} continue
+        set registers_only 1
+        set xs {}
+        set ys {}
+        foreach pin [concat $loads [list [$inst findITerm X]]] {
+            set master [[$pin getInst] getMaster]
+            if {$pin ne [$inst findITerm X] && (![$master isSequential] || [$master isBlock] || [$master getName] eq $::gate_master)} {
+                set registers_only 0
+                break
+            }
+            lassign [pin_location $pin] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$registers_only} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > $::cts_leaf_span} continue
+        $inst swapMaster $small
+        incr count
+    }
+    puts "leaf buffers sized down: $count"
+}
+size_leaf_buffers
+
 # The tree's buffers are made legal before the arrivals are measured, since
 # the legalizer moves some of them by over 100 um.
 detailed_placement

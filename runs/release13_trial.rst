@@ -202,3 +202,159 @@ routing. The next attempt, from these figures:
 Not run: the final revision past global routing, every sign-off check but
 slack, clocks, electrical and power on the base, and the own checks on
 the routed base.
+
+7 Second attempt, global routing of run H's final tree
+======================================================
+
+Before the release run, the second attempt's global routing step (commit
+9d21c98, flow/route.tcl) was run once on run H's final revision's tree
+database, at 8 threads, to see the fixes of the plan's section 16.4 where
+run H had stopped. The regions were balanced again in two rounds (ten
+delay buffers), and then the gates: 234 of the 367 gates were early by
+more than half a step, the worst by 0.763 ns, and took 514 sg13g2_buf_2
+delay buffers in the two rounds. After them every gate's registers lay
+between 0.049 ns early and 0.303 ns late against their target. Those
+buffers switch in every cycle, ahead of their gates, and cost power that
+the release run will show. The repair gave::
+
+   [INFO RSZ-0046] Found 150 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 140 hold buffers.
+   [INFO RSZ-0046] Found 93 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The first repair is the function margin with the SCD checks taken out,
+the second the shift paths to 0.05 ns, which inserted nothing and left 93
+shift endpoints between +0.037 and +0.05 ns on the estimate. Antenna
+repair then placed 134, 40, 26, 9 and 9 diodes in its five rounds, and
+global routing ended without overflow, where run H had stopped after the
+first 156. The step ended at -0.791 ns of setup at slow, on a path from
+u_pixel_input.hold_count[0] to u_pixel_input.idle_count[1] whose
+sg13g2_nor2_1 drives 59 fF at a slew of 0.80 ns, against +0.145 ns after
+the setup repair: the legalization around the repair moved a cell by up
+to 242 um, as in run H. The ECO rounds are left to mend that path. The
+step took about 15 minutes beside other runs.
+
+8 Second attempt: make signoff of e68481a
+=========================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was started on commit e68481a at
+22:04 from an empty build folder, with the fixes of the plan's section
+16.4. Two starts before it were stopped within five minutes: the first
+on 9d21c98, since the ECO rounds' hold margin was then raised to 0.045 ns
+(e68481a), and the second because it lacked ``--record``, without which
+sign-off's record check compares release 1.3 with release 1.2's figures.
+The base reached GDS and its hand-off views at about 00:25, in 2 hours
+21 minutes. Its stage times, in seconds: tree 2,130, global routing 2,154,
+detailed routing 1,470, ECO rounds 1,094 and 765, finish and GDS 145.
+
+The final revision's detailed routing took 3,697 s and read -1.759 ns of
+setup at slow on the extracted wires (TNS -75 ns), on paths from
+swath_active into u_pixel_input, whose weak gates (sg13g2_nand4_1 at
+1.27 ns of slew) drive wires between the channel and the western strip.
+The first ECO round repaired to +0.120 ns on its own estimate, rerouted
+788 nets, and its detailed routing then ran above 4,000 markers in its
+fourth pass, about ten minutes a pass. The run was stopped there, before
+either revision's own checks and whole ``signoff run``, since it could
+not end inside the session.
+
+Sign-off's slack, clocks, electrical and power checks were run on the
+base's finished database, with its own output folder::
+
+   FAIL  electrical   17 of 19 items passed, 134 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_noise_ram.u_macro/A_DOUT[13] 67.73 fF (at most 64)
+   PASS  power        4 of 4 items passed, 134 s
+   FAIL  slack        35 of 36 items passed, 134 s
+           fail setup/func/slow_1p08V_125C: -0.11538 ns (at least 0), u_fit_solver.phase[20]$_DFF_PN0_/Q to u_fit_solver.u_clock_gate.u_cell_channel_0/GATE; 1 of 15469 endpoints miss, by 0.1154 ns in all
+   PASS  clocks       16 of 16 items passed, 224 s
+   figures: power_mw=53.238 period_ns=8.333 setup_slack_ns=-0.11538 hold_slack_ns=0.044135
+
+The following table gives the base against run H and release 1.2 on the
+same Liberty. Power by group comes from scripts/power_breakdown.tcl, the
+skew from the clock tree report and the delay cells from
+scripts/delay_cell_report.tcl, spares aside.
+
+=====================================  =============  =============  =============
+figure                                 release 1.2    run H          e68481a
+=====================================  =============  =============  =============
+power on the workload                  54.59 mW       51.85 mW       53.24 mW
+clock tree buffers and inverters       11.58 mW       14.92 mW       15.73 mW
+register clock pins                    23.04 mW       13.88 mW       13.88 mW
+clock wire                             3.66 mW        6.57 mW        6.82 mW
+register skew, slow                    0.872 ns       0.736 ns       0.901 ns
+hold delay cells                       1,366          1,714          1,301
+setup at slow, func                    +0.060 ns      -0.039 ns      -0.115 ns
+hold at fast                           +0.0331 ns     +0.0330 ns     +0.0441 ns
+electrical                             fail           pass           fail
+=====================================  =============  =============  =============
+
+Three of the fixes worked as meant. The SCD false path kept the shift
+paths out of the function margin: global routing added 169 delay cells
+in the base (19 and 150) against run H's 1,141. The sg13g2_buf_2 chains
+of early gates drew 0.50 mW against the buf_8 chains' 1.50 mW. The ECO
+rounds' hold margin left +0.044 ns at fast, above release 1.2's.
+
+The balance of gates on global routes did not. 223 of the base's gates
+were early by 0.10 to 0.86 ns (median 0.24 ns) on global routes and took
+650 sg13g2_buf_2, which switch in every cycle ahead of their gates and
+drew 2.30 mW, more than the chains saved. The skew rose to 0.901 ns, and
+its ends are gates: 57 gates stand on the trunk, above the regional
+roots, where the late-gate rule had tapped them and where the regions'
+delay buffers on global routes do not reach them (their registers span
+0.83 ns, to u_delay_line.mark_queue[402] at 3.177 ns), and the strip with the fewest registers, strip_0_2, whose mean
+came out 0.32 ns ahead of the register mean after the ECO rounds.
+
+The setup miss is run H's path again. u_fit_solver's RTL gate stands as 11
+gates in four regions and on the trunk, and its enable, from phase[20] through
+an sg13g2_nand4_1, drives their GATE pins over the whole block: the nand
+drove 109 fF at 1.96 ns of slew. The ECO rounds resized drivers on the
+path, and a resized driver's nets lose their extracted parasitics, so the
+resizer read the path as met and stopped. Of the 1,301 delay cells, the
+report finds 160 whose paths fail hold without them; the rest serve the
+margins of the tree step (0.05 ns), global routing (0.10 and 0.05 ns) and
+the ECO rounds (0.045 ns). By class: scan shift 769, register to register
+321, port paths 145 (119 on dmw_in_data, whose registers came out
+0.44 ns after the register mean at slow against the 0.25 ns lead that
+the tree gave them), macro inputs 66.
+
+9 Trials after the second attempt
+=================================
+
+Three trials were run beside it on copies of the flow, the base revision
+only.
+
+Leaf buffers sized to their load (run L). Run H's placement was taken
+through the second attempt's flow with one change in the tree step: a
+leaf buffer of the tree builder (sg13g2_buf_8) whose loads are at most
+eight registers within 120 um gets sg13g2_buf_4, before the regions and
+gates are balanced. 237 leaves changed. The run used 4 threads at the
+lowest priority. Its tree step ended with 415 delay cells (spares
+included) against the second attempt's 672, and global routing added 266
+(216 and 50), with 351 gate delay buffers in place of 650. Sign-off's
+checks on its finished database::
+
+   FAIL  electrical   17 of 19 items passed, 129 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_noise_ram.u_macro/A_DIN[4] 0.6462 ns (at most 0.5952)
+   PASS  slack        36 of 36 items passed, 129 s
+   PASS  power        4 of 4 items passed, 136 s
+   PASS  clocks       16 of 16 items passed, 228 s
+   figures: power_mw=50.373 period_ns=8.333 setup_slack_ns=0.33736 hold_slack_ns=0.0439
+
+Power fell by 2.87 mW against the second attempt, to 7.7% below release
+1.2's 54.59 mW, and the register skew was 0.749 ns. Its electrical miss is
+again a noise-model pin, this time an input's slew.
+
+Slow outputs on setup misses (on the second attempt's routed base). A
+third ECO round was run on the database of the second, with one step
+added before the repairs: every gate on a path that misses setup on the
+extracted wires, whose output slew is over 0.80 ns, gets its next size,
+or an sg13g2_buf_8 beside its output where it has none. It buffered the
+sg13g2_nand4_1 of the enable path (1.956 ns of slew), and the flow's
+timing on the round's extracted database read +0.309 ns of setup at slow
+and +0.045 ns of hold at fast, from -0.115 ns. The round also moved the
+capture register of A_DOUT[13] beside its pin, and the pin still read
+0.07 pF afterwards: the wire that loads it lies on the macro's side.
+
+A first script to remove the delay cells that hold no longer needs, one
+at a time on the extracted wires, read -8.09 ns of setup after removing
+757 of them in 3 s, so its netlist edits had left the timing graph
+inconsistent. It was not used.
