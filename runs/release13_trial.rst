@@ -252,10 +252,10 @@ setup at slow on the extracted wires (TNS -75 ns), on paths from
 swath_active into u_pixel_input, whose weak gates (sg13g2_nand4_1 at
 1.27 ns of slew) drive wires between the channel and the western strip.
 The first ECO round repaired to +0.120 ns on its own estimate, rerouted
-788 nets, and its detailed routing then ran above 4,000 markers in its
-fourth pass, about ten minutes a pass. The run was stopped there, before
-either revision's own checks and whole ``signoff run``, since it could
-not end inside the session.
+788 nets, and its detailed routing still held 3,883 markers in its
+fourth pass, at about ten minutes a pass. The run was stopped there at
+01:15, before either revision's own checks and whole ``signoff run``,
+since it could not end inside the session.
 
 Sign-off's slack, clocks, electrical and power checks were run on the
 base's finished database, with its own output folder::
@@ -340,7 +340,10 @@ checks on its finished database::
    figures: power_mw=50.373 period_ns=8.333 setup_slack_ns=0.33736 hold_slack_ns=0.0439
 
 Power fell by 2.87 mW against the second attempt, to 7.7% below release
-1.2's 54.59 mW, and the register skew was 0.749 ns. Its electrical miss is
+1.2's 54.59 mW, and the register skew was 0.749 ns. Its routed database
+holds 740 delay cells, spares aside: scan shift 408, register to register
+301, port paths 22 and macro inputs 9, against the second attempt's 1,301
+and a target of at most 683. Its electrical miss is
 again a noise-model pin, this time an input's slew.
 
 Slow outputs on setup misses (on the second attempt's routed base). A

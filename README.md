@@ -31,21 +31,42 @@ built in, and fixes review finding DR-41: a presetn reset during an APB
 write now leaves every clk-domain register written whole or unchanged
 (`doc/interface.rst`, section 7.2). Its flow and sign-off read one library
 set, the kit's reference Liberty (libs.ref), and recover clock skew, hold
-delay cells and power at their causes (`doc/plan.rst`, section 16). No
-clean `make signoff` of release 1.3 has been run yet. `runs/release13_trial.rst`
-records the layout runs so far. The following table gives release 1.3's
-targets, both revisions on sign-off's workload and the reference Liberty,
-against release 1.2 on that Liberty and the best figure of release 1.3 so
-far, from the trial's run H, whose base was routed and judged by sign-off's
-slack, clocks, electrical and power checks only. Every one of them is open.
+delay cells and power at their causes (`doc/plan.rst`, sections 16.3 to
+16.5). No `make signoff` of release 1.3 has passed. The second attempt,
+`make signoff SIGNOFF_FLAGS=--record` of commit e68481a from an empty
+build folder, took the base to GDS, where sign-off's slack and
+electrical checks failed (setup -0.115 ns on a clock gate enable, one
+SRAM output 3.7 fF over its limit), and was stopped in the final
+revision's first ECO round, whose routing did not converge inside the
+session. `runs/release13_trial.rst` records every layout run of release
+1.3 (sections 4 to 9), and the fixes of the next attempt are in the flow
+at HEAD (plan section 16.5), not yet run through.
 
-| target | required | release 1.2, base / final | release 1.3 so far, base / final | measured by |
-|---|---|---|---|---|
-| register skew, slow | at most 0.50 ns | 0.872 / 1.189 ns | 0.736 ns routed / 0.730 ns after the tree, placement estimates | `scripts/clock_tree_report.tcl` |
-| hold delay cells | at most half of release 1.2's | 1,366 / 1,234 | 1,714 routed / stopped at global routing on congestion | cell count, spares aside |
-| power on the workload | at least 10% lower: 48.8 / 53.2 mW | 54.59 / 59.55 mW | 51.85 mW (5.0% lower) / not reached | sign-off power check |
-| setup at slow, both modes | not below release 1.2's | +0.060 / +0.063 ns (func) | -0.039 ns on one clock gate enable / not reached | sign-off slack check |
-| hold at fast, both modes | not below release 1.2's | +0.0331 / +0.0312 ns | +0.0330 ns, 0.07 ps under / not reached | sign-off slack check |
+The following table gives release 1.3's targets, both revisions on
+sign-off's workload and the reference Liberty, against release 1.2 on
+that Liberty and the best figure of release 1.3 so far with the run that
+gave it. Run H and the second attempt are whole-flow runs of the base;
+run L is the second attempt's flow with the tree's leaves sized to their
+load, on run H's placement, judged by sign-off's slack, clocks,
+electrical and power checks only. The final revision has no routed
+figure of release 1.3 yet. Every target is open. Power, skew and delay
+cells have each been missed by run H, the second attempt and run L, and
+stand in `signoff/pending` with their best figures and what limits them;
+the flow at HEAD is a further attempt at each.
+
+| target | required | release 1.2, base / final | release 1.3 best so far, base | run | measured by |
+|---|---|---|---|---|---|
+| register skew, slow | at most 0.50 ns | 0.872 / 1.189 ns | 0.736 ns | run H | `scripts/clock_tree_report.tcl` |
+| hold delay cells | at most half of release 1.2's (683 / 617) | 1,366 / 1,234 | 740 | run L | `scripts/delay_cell_report.tcl`, spares aside |
+| power on the workload | at least 10% lower: 48.8 / 53.2 mW | 54.59 / 59.55 mW | 50.37 mW (7.7% lower) | run L | sign-off power check |
+| setup at slow, both modes | not below release 1.2's | +0.060 / +0.063 ns (func) | +0.337 ns | run L | sign-off slack check |
+| hold at fast, both modes | not below release 1.2's | +0.0331 / +0.0312 ns | +0.0441 ns | second attempt | sign-off slack check |
+
+Run L failed sign-off's electrical check on one SRAM input (0.646 ns of
+slew against 0.595 ns), and the second attempt's base on one SRAM output
+(67.73 fF against 64 fF) and on setup. The final revision's detailed
+routing in the second attempt read -1.759 ns of setup on paths from the
+channel into the western strip before its ECO rounds.
 
 Release 1.2 is the current release, at commit 435c3e9. It lets software
 clear DROP_COUNT by a write of any value (`doc/interface.rst`, section
@@ -93,8 +114,9 @@ spares and their ties, for metal-only changes (the plan's section 14),
 and kept the function, outline, pins and macro placement of release 1.0,
 which has no spare cells. Release 1.2's `make signoff` rebuilds release
 1.1's layers with release 1.1's figures (`runs/release_seventh.rst`,
-section 2), but commits c77a2e9 and ea79d32 were not rebuilt themselves
-in the session of release 1.2.
+section 2). Commits c77a2e9 and ea79d32 were rebuilt in release 1.3's
+work through placement of both revisions (`make place` from `git
+archive` of each, all four passed), and not to GDS.
 
 The base RTL is frozen at commit 69fbb3b, and the plan's section 13 lists
 the changes made since, each with its reason.
@@ -179,8 +201,8 @@ that gate and a few others tapped on the trunk hold all of the clock skew
 of release 1.1 and 1.2. A pclk reset in the cycle of a taken DROP_COUNT
 write leaves a partial clear (review finding DR-41), which the interface
 gives as the outcome and which no bench run or gate-level simulation
-covers. Commits c77a2e9 and ea79d32 were not rebuilt in the session of
-release 1.2.
+covers. Commits c77a2e9 and ea79d32 were rebuilt through placement only
+(see above).
 
 ## Tools
 
@@ -230,8 +252,11 @@ configuration. A failing own check stops its revision before its
 (`runs/release_fourth.rst`), 148 at commit b8895d2
 (`runs/release_first.rst`), 234 at commit c77a2e9 on a machine shared
 with a second build (`runs/release_sixth.rst`), and 114 at commit 435c3e9
-alone on the machine (`runs/release_seventh.rst`). It has not been run
-for release 1.3. `make REVISION=final ...` builds any stage of the final
+alone on the machine (`runs/release_seventh.rst`). For release 1.3 no
+run has ended: the second attempt (commit e68481a) built release 1.2's
+floorplans and the base's GDS and views in 2 hours 21 minutes, and was
+stopped after 3 hours 12 minutes in the final revision's first ECO round
+(`runs/release13_trial.rst`, section 8). `make REVISION=final ...` builds any stage of the final
 revision under `build/ddc_channel_final/`.
 
 Release 1.2's metal-only change is rebuilt from its own commit. A
