@@ -1699,14 +1699,17 @@ for the next run.
   run H's placement this changed 237 leaves, and the base came out at
   50.37 mW against the second attempt's 53.24 mW, with 415 delay cells
   after the tree step against 672 and a register skew of 0.749 ns.
-* Slow outputs on setup misses. The ECO rounds resize drivers on a
+* Slow outputs near setup misses. The ECO rounds resize drivers on a
   failing path, and a resized driver's nets lose their extracted
   parasitics, so the resizer then reads the path as met. Before any
-  repair, each round now takes every gate on a path that misses setup on
-  the extracted wires whose output slew is over 0.80 ns, and gives it
-  its next size, or an sg13g2_buf_8 beside its output where it has
-  none. On the second attempt's routed base this buffered the fit
-  solver's enable gate and turned -0.115 ns into +0.309 ns.
+  repair, each round now takes every gate on a path within 1.0 ns of
+  setup slack on the extracted wires whose output slew is over 0.80 ns,
+  and gives it its next size, or an sg13g2_buf_8 beside its output where
+  it has none. On the second attempt's routed base this buffered the fit
+  solver's enable gate and turned -0.115 ns into +0.309 ns. A path that
+  still meets setup is taken too, since a round on run L's routed base
+  began at +0.337 ns and ended at -0.030 ns behind the same gate; most of
+  the gates that the window takes drive clock gate enables.
 * Macro inputs held to a margin. The driver of an SRAM input whose slew
   is over 0.50 ns, against the macros' limit of about 0.6 ns, gets its
   next size in each ECO round, since sign-off read one input at

@@ -129,13 +129,15 @@ set eco_cap_margin       10
 set eco_hold_cell        sg13g2_dlygate4sd1_1
 set eco_hold_setup_reserve 1.0
 
-# A gate at its largest size on a path that misses setup on the extracted
-# wires, whose output slew is over this figure in ns at slow, gets the
-# buffer beside its output (and a gate with a larger size gets that size).
-# The second attempt's base missed by 0.115 ns behind an sg13g2_nand4_1
-# at 1.96 ns of slew.
+# A gate at its largest size on a path with less setup slack than the
+# window on the extracted wires, whose output slew is over this figure in
+# ns at slow, gets the buffer beside its output (and a gate with a larger
+# size gets that size). The second attempt's base missed by 0.115 ns
+# behind an sg13g2_nand4_1 at 1.96 ns of slew, and run L lost 0.37 ns in
+# one round behind the same gate.
 set eco_slow_output_buffer sg13g2_buf_8
-set eco_slow_output_slew 0.80
+set eco_slow_output_slew   0.80
+set eco_slow_output_window 1.00
 
 # Slew in ns above which the driver of an SRAM input is sized up in every
 # round. The macros' limit is about 0.6 ns at slow, and sign-off read

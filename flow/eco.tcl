@@ -279,15 +279,18 @@ proc mend_hold {stage} {
     return $count
 }
 
-# A gate on a path that misses setup on the extracted wires, whose output
-# slew is over the limit, gets its next size, or the output buffer beside
-# its output, which takes every load of its net, where it has none. This
-# runs before the resizer, which drops the extracted parasitics of every
-# net that it touches and then reads such a path as met.
+# A gate on a path within the window of setup slack on the extracted
+# wires, whose output slew is over the limit, gets its next size, or the
+# output buffer beside its output, which takes every load of its net,
+# where it has none. This runs before the resizer, which drops the
+# extracted parasitics of every net that it touches and then reads such a
+# path as met. Paths that still meet setup are taken too: in run L a third
+# round began at +0.337 ns and ended at -0.030 ns behind the same gate.
 proc buffer_slow_outputs {stage} {
     # The paths are read first and the netlist changed afterwards.
     set found [dict create]
-    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                     -slack_max $::eco_slow_output_window] {
         foreach pin [[$end path] pins] {
             if {[get_property $pin direction] ne "output"} continue
             set slew [get_property $pin slew_max]

@@ -357,6 +357,19 @@ and +0.045 ns of hold at fast, from -0.115 ns. The round also moved the
 capture register of A_DOUT[13] beside its pin, and the pin still read
 0.07 pF afterwards: the wire that loads it lies on the macro's side.
 
+The same round was then run on run L's routed base, whose sign-off had
+read one SRAM input over its slew limit, with a second step added: the
+driver of an SRAM input whose slew on the extracted wires is over
+0.50 ns gets its next size. With the slow-output step on missing paths
+only, the round found no such path at its start (+0.337 ns), sized nine
+macro input drivers, among them noise_wdata[4] for A_DIN[4], and ended
+at -0.030 ns behind the fit solver's sg13g2_nand4_1 (1.938 ns of slew)
+on the next extraction. With the step taking every path within 1.0 ns of
+setup slack, it sized or buffered 18 gates, 17 of them on clock gate
+enables, and the next extraction read +0.337 ns of setup at slow,
++0.043 ns of hold at fast and no slew, capacitance or fanout miss in the
+flow's own check.
+
 A first script to remove the delay cells that hold no longer needs, one
 at a time on the extracted wires, read -8.09 ns of setup after removing
 757 of them in 3 s, so its netlist edits had left the timing graph
