@@ -39,8 +39,9 @@ electrical checks failed (setup -0.115 ns on a clock gate enable, one
 SRAM output 3.7 fF over its limit), and was stopped in the final
 revision's first ECO round, whose routing did not converge inside the
 session. `runs/release13_trial.rst` records every layout run of release
-1.3 (sections 4 to 9), and the fixes of the next attempt are in the flow
-at HEAD (plan section 16.5), not yet run through.
+1.3 (sections 4 to 9). The fixes of the next attempt are in the flow at
+HEAD (plan section 16.5); each was tried on a database of an earlier run,
+and none has been through a whole run.
 
 The following table gives release 1.3's targets, both revisions on
 sign-off's workload and the reference Liberty, against release 1.2 on
@@ -49,7 +50,7 @@ gave it. Run H and the second attempt are whole-flow runs of the base;
 run L is the second attempt's flow with the tree's leaves sized to their
 load, on run H's placement, judged by sign-off's slack, clocks,
 electrical and power checks only. The final revision has no routed
-figure of release 1.3 yet. Every target is open. Power, skew and delay
+figure of release 1.3 yet. No target is met by a release run yet. Power, skew and delay
 cells have each been missed by run H, the second attempt and run L, and
 stand in `signoff/pending` with their best figures and what limits them;
 the flow at HEAD is a further attempt at each.
