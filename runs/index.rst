@@ -72,4 +72,5 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.3 run L, base          final   +0.337    0          +0.044     0                              release13_trial.rst
 1.3 slow outputs, base   eco     +0.309    0          +0.045                                    release13_trial.rst
 1.3 run L, third round   eco     +0.337    0          +0.043                                    release13_trial.rst
+1.3 666ff5e, final       groute  -0.464    -3.857     +0.020     0                              release13_trial.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

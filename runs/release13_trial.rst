@@ -370,6 +370,17 @@ enables, and the next extraction read +0.337 ns of setup at slow,
 +0.043 ns of hold at fast and no slew, capacitance or fanout miss in the
 flow's own check.
 
+The flow at commit 666ff5e was last run through the tree step and global
+routing of the final revision, from the second attempt's placement, at 8
+threads. The leaf rule changed 341 leaves. The tree step ended at
+-0.117 ns of setup at slow (the second attempt: -0.762 ns) with 407
+delay cells, spares included (572). Global routing balanced the gates
+with 573 delay buffers, to between 0.091 ns early and 0.274 ns late,
+added 301 and 66 delay cells in its two hold repairs (140 and 92), placed
+155, 51, 14, 2 and 2 antenna diodes and ended without overflow, at
+-0.464 ns of setup (-0.399 ns) and +0.020 ns of hold. Its detailed
+routing was not run.
+
 A first script to remove the delay cells that hold no longer needs, one
 at a time on the extracted wires, read -8.09 ns of setup after removing
 757 of them in 3 s, so its netlist edits had left the timing graph
