@@ -387,10 +387,17 @@ queue rules added.
      - In the final revision an AND gate with scan_en stands before each
        scan_out port's buffer, so that the ports hold 0 in
        function mode as the RTL's tie cells did, whichever flop ends a
-       chain (flow setting scan_out_gate). The base is rebuilt unchanged.
+       chain (flow setting scan_out_gate). The base was rebuilt
+       unchanged up to release 1.2. Release 1.3's base met the fault in
+       its third attempt (chain 0 ended on
+       u_registration.current_left[6]), and from then on both revisions
+       have the gates.
      - scripts/reset_xcheck on the final netlist (failed in the clean run
-       of commit 790b4a2, runs/release_second.rst), and
-       scripts/scan_shift_check for the shift through the gates
+       of commit 790b4a2, runs/release_second.rst), and on the base's
+       final netlist of release 1.3's third attempt (failed) and its
+       placed netlist with the gates (passed), runs/release13_trial.rst,
+       section 10; scripts/scan_shift_check for the shift through the
+       gates
    * - DR-28
      - moderate
      - In the ECO rounds new nets carry no wire until the final

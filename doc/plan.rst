@@ -1722,3 +1722,41 @@ registers the regions' delay buffers do not move, and the capture
 registers that an ECO round moves beside a macro pin, which lengthen
 their scan neighbours' nets (noise_wdata[4] then drove A_DIN[4] at
 0.646 ns in run L).
+
+16.6 Fourth attempt
+-------------------
+
+The third attempt's run (*Release 1.3: clock tree and power trial*,
+section 10) took both revisions to GDS. The base stopped at its own
+four-state reset check, and the final revision failed sign-off's setup
+check by 0.347 ns, with every other check passing. Its trials decide the
+changes for the next run.
+
+* scan_out gated in both revisions. The base's chain 0 ended on a pixel
+  path register, and scan_out[0] stayed unknown in the four-state reset
+  check of the final netlist (DR-27). The AND gates with scan_en before
+  the scan_out buffers, which the final revision has had since release
+  1.0, now stand in the base too, so that scan_out holds 0 in function
+  mode as the RTL's tie cells say. On the base's placement of the same
+  RTL the check passed with the same chains.
+* Scan neighbours of a moved register. Where an ECO round moves a capture
+  register beside a macro pin, the driver of each of its input nets that
+  also drives an SRAM input gets its next size in the same round. The
+  base trial then sized noise_wdata[4] with the move of noise_rdata[14]
+  and passed sign-off, electrical check included.
+* Slow outputs sized to the limit. A gate on a path within the ECO
+  window whose output slew is over 0.80 ns takes larger sizes until its
+  slew on the extracted wire is under that figure, and the buffer beside
+  its output where its largest size leaves it over. In the final trial
+  this read -0.333 ns after the second round, against -0.347 ns.
+
+The trial's split of nets over the fanout limit after antenna repair is
+not taken: sign-off's fanout check leaves antenna diode pins out, and
+passed the final revision's electrical check with 12 and 9 on two such
+nets, while the split cost every round a second routing pass.
+
+The final revision's setup miss is the gap between placement estimates
+and the routed wires: after its first round, the extracted wires read
+-0.704 ns and placement estimates of the same database +0.377 ns, on
+weak gates that drive long wires of the western strip and the cloned
+gates' enables. Each ECO round closes part of it.

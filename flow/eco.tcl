@@ -211,6 +211,37 @@ proc upsize_over_limits {stage} {
     foreach register $moved {
         puts $fp "moved [$register getName] beside its macro pin"
     }
+    # A moved register's inputs now reach further. Where such a net also
+    # drives an SRAM input, as a scan neighbour's output does, its driver
+    # gets the next size in this round, since no later round may see it:
+    # in the base's third attempt the last round moved noise_rdata[14],
+    # and the net of noise_wdata[4] then gave A_DIN[4] 0.62 ns of slew.
+    set neighbours [dict create]
+    foreach register $moved {
+        foreach iterm [$register getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "SIGNAL"} continue
+            set feeds_macro 0
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[[[$pin getInst] getMaster] isBlock] && [$pin isInputSignal]} {
+                    set feeds_macro 1
+                } elseif {[$pin isOutputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {!$feeds_macro || $driver eq ""} continue
+            if {[dict exists $drivers [$driver getName]] || [dict exists $neighbours [$driver getName]]} continue
+            dict set neighbours [$driver getName] 1
+            set master [[$driver getMaster] getName]
+            set larger [next_size $master]
+            if {$larger ne ""} {
+                $driver swapMaster [[ord::get_db] findMaster $larger]
+                puts $fp "upsized [$driver getName] $master -> $larger, which drives an SRAM input and [$register getName]"
+            }
+        }
+    }
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
         set larger [next_size $master]
@@ -280,12 +311,15 @@ proc mend_hold {stage} {
 }
 
 # A gate on a path within the window of setup slack on the extracted
-# wires, whose output slew is over the limit, gets its next size, or the
-# output buffer beside its output, which takes every load of its net,
-# where it has none. This runs before the resizer, which drops the
-# extracted parasitics of every net that it touches and then reads such a
-# path as met. Paths that still meet setup are taken too: in run L a third
-# round began at +0.337 ns and ended at -0.030 ns behind the same gate.
+# wires, whose output slew is over the limit, takes larger sizes until
+# its slew is under the limit, and the output buffer beside its output,
+# which takes every load of its net, where its largest size leaves it
+# over (in the third attempt's final revision one size left an
+# sg13g2_nor3 at 1.05 ns of slew). This runs before the resizer, which
+# drops the extracted parasitics of every net that it touches and then
+# reads such a path as met. Paths that still meet setup are taken too: in
+# run L a third round began at +0.337 ns and ended at -0.030 ns behind
+# the same gate.
 proc buffer_slow_outputs {stage} {
     # The paths are read first and the netlist changed afterwards.
     set found [dict create]
@@ -310,22 +344,35 @@ proc buffer_slow_outputs {stage} {
         lassign $item pin_name slew end_name
         set inst [$::block findInst $name]
         set master [[$inst getMaster] getName]
+        # The extracted wire stays with the net when its driver changes
+        # size, so the slew is read again after each size.
+        set sized $slew
         set larger [next_size $master]
-        if {$larger ne ""} {
+        while {$sized >= $::eco_slow_output_slew && $larger ne ""} {
             $inst swapMaster [[ord::get_db] findMaster $larger]
-            puts $fp [format "upsized %s %s -> %s, output slew %.3f ns, on the path to %s" $name $master $larger $slew $end_name]
+            set sized [get_property [pin_named $pin_name] slew_max]
+            set larger [next_size $larger]
+        }
+        set now [[$inst getMaster] getName]
+        if {$now ne $master} {
+            puts $fp [format "upsized %s %s -> %s, output slew %.3f -> %.3f ns, on the path to %s" \
+                          $name $master $now $slew $sized $end_name]
             incr count
-        } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        }
+        if {$sized < $::eco_slow_output_slew} {
+            continue
+        }
+        if {![string match sg13g2_buf_* $now] && ![string match sg13g2_inv_* $now]} {
             set pin [pin_named $pin_name]
             set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_xy x y
             insert_buffer -buffer_cell $::eco_slow_output_buffer -load_pins $loads \
                 -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
                 -buffer_name slow_output_${stage}_$count -net_name slow_output_${stage}_${count}_net
-            puts $fp [format "buffered %s %s, output slew %.3f ns, on the path to %s" $name $master $slew $end_name]
+            puts $fp [format "buffered %s %s, output slew %.3f ns, on the path to %s" $name $now $sized $end_name]
             incr count
         } else {
-            puts $fp [format "left %s %s, the largest of its family, output slew %.3f ns" $name $master $slew]
+            puts $fp [format "left %s %s, the largest of its family, output slew %.3f ns" $name $now $sized]
         }
     }
     close $fp

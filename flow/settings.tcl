@@ -226,12 +226,13 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
     set scan_tree_buffers {sg13g2_buf_4}
 }
 
-# Each scan chain's last flop drives its scan_out port in function mode
-# too. The RTL ties scan_out low, and the final revision keeps it so: an
+# Each scan chain's last flop would drive its scan_out port in function
+# mode too. The RTL ties scan_out low, and both revisions keep it so: an
 # AND gate with scan_en stands before each port's buffer, and the port
-# then holds 0 whenever scan_en is low. The final revision's first clean run ended two chains on
-# data registers that stay unknown after reset, and the four-state reset
-# check of its final netlist failed on scan_out. The base's chains end on
-# registers that reset makes known, its check passes, and it is rebuilt
-# unchanged with a buffer on each port.
-set scan_out_gate [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"}]
+# then holds 0 whenever scan_en is low. The final revision's first clean
+# run ended two chains on data registers that stay unknown after reset,
+# and the four-state reset check of its final netlist failed on scan_out.
+# The base of release 1.3's third attempt met the same fault (chain 0
+# ended on u_registration.current_left[6]), so the gate no longer depends
+# on the revision.
+set scan_out_gate 1

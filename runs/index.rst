@@ -73,4 +73,8 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.3 slow outputs, base   eco     +0.309    0          +0.045                                    release13_trial.rst
 1.3 run L, third round   eco     +0.337    0          +0.043                                    release13_trial.rst
 1.3 666ff5e, final       groute  -0.464    -3.857     +0.020     0                              release13_trial.rst
+1.3 third, base          final   +0.374    0          +0.044     0                              release13_trial.rst
+1.3 third, final         final   -0.347    -3.423     +0.044     0         0      918,720       release13_trial.rst
+1.3 third, base trial    final   +0.374    0          +0.044     0         0      840,020       release13_trial.rst
+1.3 third, final ECO 2   eco     -0.333    -3.589     +0.044                                    release13_trial.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

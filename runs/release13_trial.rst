@@ -385,3 +385,122 @@ A first script to remove the delay cells that hold no longer needs, one
 at a time on the extracted wires, read -8.09 ns of setup after removing
 757 of them in 3 s, so its netlist edits had left the timing graph
 inconsistent. It was not used.
+
+10 Third attempt: make signoff of b8b3f3d
+==========================================
+
+``make signoff SIGNOFF_FLAGS=--record`` was started on commit b8b3f3d
+at 02:55 from an empty build folder, alone on the machine, with the
+flow of the plan's section 16.5 at 8 threads a revision. It ended at
+about 06:50 with make's error status, and neither revision was signed
+off. The following table gives the stage times in seconds.
+
+=======================  ======  ======
+stage                    base    final
+=======================  ======  ======
+placement                112     138
+clock tree               1,894   2,093
+global route             442     866
+detailed route           1,938   2,653
+ECO round 1              910     3,333
+ECO round 2              833     3,059
+finish, GDS and views    242     352
+=======================  ======  ======
+
+The base reached its views at 04:40. Its own checks stopped at the
+four-state reset check of its final netlist::
+
+   RESET XCHECK FAIL: control outputs unknown in 1200 of 1200 clk cycles
+
+on scan_out[0]. Chain 0 ended on u_registration.current_left[6], a
+register of the pixel path with a reset, which takes its unknown data
+inputs once reset is released. The same check passed on the
+synthesized netlist. DR-27 had named this weakness for the base, whose
+chains had ended on registers that stay known by the placement, not by
+rule. The make run then left the base's ``signoff run`` out. The flow's
+own final report read setup +0.374 ns at slow and hold +0.044 ns at
+fast, and two limits: A_DIN[4] of the noise RAM at 0.62 ns of slew
+against 0.60 ns, and fanout17579 at a fanout of 9 against 8. The second
+ECO round had moved noise_rdata[14] beside A_DOUT[14] for its load of
+0.07 pF, and the scan net from noise_wdata[4], which also drives
+A_DIN[4], then reached the moved register (run L's miss again). The
+fanout buffer drives five of the fit solver's cloned clock gates and the
+four antenna diodes on their pins.
+
+The final revision's tree and global routing repeated the trial of
+section 9 (-0.117 and -0.464 ns). Its detailed routing read -1.351 ns
+of setup at slow (TNS -50.2 ns) on the extracted wires, and its ECO
+rounds brought that to -0.704 and -0.347 ns. The first round routed 827
+nets again to 0 markers, where the second attempt had
+stopped at 3,883. Every own check passed: floorplan (53.4% of the
+netlist, 54.7% with the spares), spares with their planted faults, the
+four-state and noise-table reset checks on both netlists, scan shift
+through 8 chains, the views against the DEF, the clock tree report, the
+presetn sweep with its planted fault, and the macro match with its
+planted fault. Sign-off gave::
+
+   FAIL  slack        35 of 36 items passed, 107 s
+           fail setup/func/slow_1p08V_125C: -0.3468 ns (at least 0), u_pixel_input.hold_count[0]$_DFFE_PN0P_/Q to u_pixel_input.mark_delay[272]$_DFF_PN0_/D; 20 of 16518 endpoints miss, by 3.423 ns in all
+   figures: ... power_mw=58.176 period_ns=8.333 setup_slack_ns=-0.3468 hold_slack_ns=0.044311 ...
+   SIGNOFF FAIL ddc_channel_final (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+
+Its electrical check passed, although the flow's report counted 12 and
+9 loads on two fanout buffers whose nets carry antenna diodes: sign-off's
+fanout leaves the diodes' pins out. The worst paths run through weak
+gates on long wires of the western strip and the cloned gates' enables:
+an sg13g2_nor3_1 on the worst path drove 0.105 pF at 2.04 ns of slew
+after the detailed route. On the database after the first round, the
+extracted wires read -0.704 ns and placement estimates of the same
+wires +0.377 ns.
+
+The base trial. The run's routed base (5_2_route.odb) was taken through
+both ECO rounds again in a copy of the flow with two changes: each
+register that a round moves beside a macro pin has the driver of each
+of its input nets sized up where that net also drives an SRAM input,
+and a net over the fanout limit, antenna diodes counted, is split after
+the round's antenna repair and routed again. The second round sized
+noise_wdata[4] to sg13g2_sdfrbpq_2 with the move of noise_rdata[14],
+and the flow's final report had no limit miss. Sign-off's whole run on
+it, with its own output folder, gave::
+
+   figures: ... power_mw=50.388 period_ns=8.333 setup_slack_ns=0.37372 hold_slack_ns=0.044021 ...
+   SIGNOFF PASS ddc_channel: 31 passed; not applicable: rebuilt, levels, record
+
+Its own four-state reset check of the final netlist failed as in the
+run, since its chains are the run's. With the scan_out gates of the
+final revision in the base too (flow/settings.tcl), the base's placement
+of the same RTL stitched the same chains and its netlist passed the
+four-state reset check.
+
+The final trials. The run's final database after the first round was
+taken through the second round again with one change: a gate on the
+slow-output list takes larger sizes while its slew on the extracted wire
+stays over 0.80 ns, and the output buffer where its largest size leaves
+it over. Its next extraction read -0.333 ns (the run: -0.347 ns), with
+the same ends.
+
+The following table gives the third attempt against release 1.2 on the
+reference Liberty. Power comes from scripts/power_breakdown.tcl on
+sign-off's power folder, the skew from the clock tree report, and the
+delay cells are the sg13g2_dlygate4sd* cells outside the spare islands.
+
+=====================================  ===========  ===========  ===========  ===========
+figure                                 1.2 base     base trial   1.2 final    final run
+=====================================  ===========  ===========  ===========  ===========
+power on the workload                  54.59 mW     50.39 mW     59.55 mW     58.18 mW
+clock tree buffers and inverters       11.58 mW     13.76 mW     12.94 mW     16.10 mW
+clock gates                            0.19 mW      0.67 mW      0.20 mW      0.75 mW
+register clock pins                    23.04 mW     13.82 mW     25.59 mW     16.35 mW
+clock wire                             3.66 mW      6.39 mW      4.01 mW      8.22 mW
+register skew, slow                    0.872 ns     0.776 ns     1.189 ns     1.316 ns
+hold delay cells                       1,366        744          1,234        865
+setup at slow                          +0.060 ns    +0.374 ns    +0.063 ns    -0.347 ns
+hold at fast                           +0.0331 ns   +0.0440 ns   +0.0312 ns   +0.0443 ns
+=====================================  ===========  ===========  ===========  ===========
+
+The register clock pins draw 9.2 mW less in each revision, and the tree,
+the gates and the clock wire give 4.8 mW (base) and 8.4 mW (final) of it
+back. The final revision's skew is the trunk's: its 422 gated registers
+tapped on the trunk spread by 0.979 ns, to u_delay_line.mark_queue[662]
+at 3.641 ns. In the base the trunk's 595 gated registers spread by
+0.776 ns, which is the whole skew.

@@ -32,16 +32,26 @@ write now leaves every clk-domain register written whole or unchanged
 (`doc/interface.rst`, section 7.2). Its flow and sign-off read one library
 set, the kit's reference Liberty (libs.ref), and recover clock skew, hold
 delay cells and power at their causes (`doc/plan.rst`, sections 16.3 to
-16.5). No `make signoff` of release 1.3 has passed. The second attempt,
-`make signoff SIGNOFF_FLAGS=--record` of commit e68481a from an empty
-build folder, took the base to GDS, where sign-off's slack and
-electrical checks failed (setup -0.115 ns on a clock gate enable, one
-SRAM output 3.7 fF over its limit), and was stopped in the final
-revision's first ECO round, whose routing did not converge inside the
-session. `runs/release13_trial.rst` records every layout run of release
-1.3 (sections 4 to 9). The fixes of the next attempt are in the flow at
-HEAD (plan section 16.5); each was tried on a database of an earlier run,
-and none has been through a whole run.
+16.6). No `make signoff` of release 1.3 has passed. The third attempt,
+`make signoff SIGNOFF_FLAGS=--record` of commit b8b3f3d from an empty
+build folder, took both revisions to GDS and views in about four hours.
+The base stopped at its own four-state reset check of the final netlist
+(scan_out[0] unknown, since scan chain 0 ended on a pixel path register),
+and its flow report showed one SRAM input over its slew limit. The final
+revision passed every own check and every sign-off check but setup, which
+it missed by 0.347 ns on weak gates driving long wires. The base's ECO
+rounds, run again from that run's routed base with the scan neighbours of
+moved registers sized up, gave SIGNOFF PASS in a whole `signoff run` with
+its own output folder (50.39 mW, setup +0.374 ns, hold +0.044 ns).
+`runs/release13_trial.rst` records every layout run of release 1.3
+(sections 4 to 10). The fixes for the next attempt are in the flow at
+HEAD (plan section 16.6): scan_out gated in both revisions, the scan
+neighbours of moved registers sized up, and slow gates sized until their
+slew is under the limit. Of these, the first was tried through placement
+and the four-state reset check only, and the base has not been taken
+through a whole run with all three. The final revision's setup miss is
+open: placement estimates read the paths 1 ns better than the routed
+wires, and two ECO rounds close only part of it.
 
 The following table gives release 1.3's targets, both revisions on
 sign-off's workload and the reference Liberty, against release 1.2 on
@@ -49,25 +59,27 @@ that Liberty and the best figure of release 1.3 so far with the run that
 gave it. Run H and the second attempt are whole-flow runs of the base;
 run L is the second attempt's flow with the tree's leaves sized to their
 load, on run H's placement, judged by sign-off's slack, clocks,
-electrical and power checks only. The final revision has no routed
-figure of release 1.3 yet. No target is met by a release run yet. Power, skew and delay
-cells have each been missed by run H, the second attempt and run L, and
-stand in `signoff/pending` with their best figures and what limits them;
-the flow at HEAD is a further attempt at each.
+electrical and power checks only. The base trial is the third attempt's
+routed base taken through the ECO rounds again and a whole `signoff
+run`. The final revision's figures come from the third attempt's run. No
+target is met by a release run yet. Power, skew and delay cells have
+each been missed by every attempt, and stand in `signoff/pending` with
+their best figures and what limits them; the flow at HEAD is a further
+attempt at each.
 
-| target | required | release 1.2, base / final | release 1.3 best so far, base | run | measured by |
-|---|---|---|---|---|---|
-| register skew, slow | at most 0.50 ns | 0.872 / 1.189 ns | 0.736 ns | run H | `scripts/clock_tree_report.tcl` |
-| hold delay cells | at most half of release 1.2's (683 / 617) | 1,366 / 1,234 | 740 | run L | `scripts/delay_cell_report.tcl`, spares aside |
-| power on the workload | at least 10% lower: 48.8 / 53.2 mW | 54.59 / 59.55 mW | 50.37 mW (7.7% lower) | run L | sign-off power check |
-| setup at slow, both modes | not below release 1.2's | +0.060 / +0.063 ns (func) | +0.337 ns | run L | sign-off slack check |
-| hold at fast, both modes | not below release 1.2's | +0.0331 / +0.0312 ns | +0.0441 ns | second attempt | sign-off slack check |
+| target | required | release 1.2, base / final | release 1.3 best so far, base | run | release 1.3 final, third attempt | measured by |
+|---|---|---|---|---|---|---|
+| register skew, slow | at most 0.50 ns | 0.872 / 1.189 ns | 0.736 ns | run H | 1.316 ns | `scripts/clock_tree_report.tcl` |
+| hold delay cells | at most half of release 1.2's (683 / 617) | 1,366 / 1,234 | 740 | run L | 865 | `scripts/delay_cell_report.tcl` (run L), delay cells outside the spare islands (third attempt) |
+| power on the workload | at least 10% lower: 48.8 / 53.2 mW | 54.59 / 59.55 mW | 50.37 mW (7.7% lower) | run L | 58.18 mW (2.3% lower) | sign-off power check |
+| setup at slow, both modes | not below release 1.2's | +0.060 / +0.063 ns (func) | +0.374 ns | base trial | -0.347 ns | sign-off slack check |
+| hold at fast, both modes | not below release 1.2's | +0.0331 / +0.0312 ns | +0.0441 ns | second attempt | +0.0443 ns | sign-off slack check |
 
 Run L failed sign-off's electrical check on one SRAM input (0.646 ns of
 slew against 0.595 ns), and the second attempt's base on one SRAM output
-(67.73 fF against 64 fF) and on setup. The final revision's detailed
-routing in the second attempt read -1.759 ns of setup on paths from the
-channel into the western strip before its ECO rounds.
+(67.73 fF against 64 fF) and on setup. The base trial passed every
+sign-off check, and its own four-state reset check failed as the run's
+did.
 
 Release 1.2 is the current release, at commit 435c3e9. It lets software
 clear DROP_COUNT by a write of any value (`doc/interface.rst`, section
@@ -254,10 +266,11 @@ configuration. A failing own check stops its revision before its
 (`runs/release_first.rst`), 234 at commit c77a2e9 on a machine shared
 with a second build (`runs/release_sixth.rst`), and 114 at commit 435c3e9
 alone on the machine (`runs/release_seventh.rst`). For release 1.3 no
-run has ended: the second attempt (commit e68481a) built release 1.2's
-floorplans and the base's GDS and views in 2 hours 21 minutes, and was
-stopped after 3 hours 12 minutes in the final revision's first ECO round
-(`runs/release13_trial.rst`, section 8). `make REVISION=final ...` builds any stage of the final
+run has passed: the third attempt (commit b8b3f3d) took 3 hours
+58 minutes alone on the machine, of which the final revision's ECO
+rounds took 107 minutes, and ended with the base's failed reset check
+and the final revision's setup miss (`runs/release13_trial.rst`,
+section 10). `make REVISION=final ...` builds any stage of the final
 revision under `build/ddc_channel_final/`.
 
 Release 1.2's metal-only change is rebuilt from its own commit. A
