@@ -1759,4 +1759,8 @@ The final revision's setup miss is the gap between placement estimates
 and the routed wires: after its first round, the extracted wires read
 -0.704 ns and placement estimates of the same database +0.377 ns, on
 weak gates that drive long wires of the western strip and the cloned
-gates' enables. Each ECO round closes part of it.
+gates' enables. Two ECO rounds closed part of it (-1.351, -0.704 and
+-0.347 ns), and a third round in the trial lost 0.19 ns and left a
+short, so the cause has to be met before routing: the final revision's
+wire length grew to 3.59 m against release 1.2's 3.12 m, and its clock
+wire draws 8.22 mW against 4.01 mW.

@@ -77,4 +77,5 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.3 third, final         final   -0.347    -3.423     +0.044     0         0      918,720       release13_trial.rst
 1.3 third, base trial    final   +0.374    0          +0.044     0         0      840,020       release13_trial.rst
 1.3 third, final ECO 2   eco     -0.333    -3.589     +0.044                                    release13_trial.rst
+1.3 third, final ECO 3   eco     -0.520    -3.941     +0.045               1                    release13_trial.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

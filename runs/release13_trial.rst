@@ -477,7 +477,12 @@ taken through the second round again with one change: a gate on the
 slow-output list takes larger sizes while its slew on the extracted wire
 stays over 0.80 ns, and the output buffer where its largest size leaves
 it over. Its next extraction read -0.333 ns (the run: -0.347 ns), with
-the same ends.
+the same ends. A third round on that database, with the same flow,
+repaired to +0.238 ns on its own estimate, routed 108 nets again, ended
+its detailed routing with one short on Metal4 after 20 passes, and read
+-0.520 ns on its next extraction (TNS -3.94 ns), now on
+u_pixel_input.idle_count[0]. More rounds do not converge while the
+resizer's estimate of a changed net stays so far from its routed wire.
 
 The following table gives the third attempt against release 1.2 on the
 reference Liberty. Power comes from scripts/power_breakdown.tcl on

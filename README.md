@@ -51,7 +51,8 @@ slew is under the limit. Of these, the first was tried through placement
 and the four-state reset check only, and the base has not been taken
 through a whole run with all three. The final revision's setup miss is
 open: placement estimates read the paths 1 ns better than the routed
-wires, and two ECO rounds close only part of it.
+wires, two ECO rounds close only part of it, and a third round in a
+trial made it worse (-0.520 ns).
 
 The following table gives release 1.3's targets, both revisions on
 sign-off's workload and the reference Liberty, against release 1.2 on
