@@ -41,8 +41,10 @@ and its flow report showed one SRAM input over its slew limit. The final
 revision passed every own check and every sign-off check but setup, which
 it missed by 0.347 ns on weak gates driving long wires. The base's ECO
 rounds, run again from that run's routed base with the scan neighbours of
-moved registers sized up, gave SIGNOFF PASS in a whole `signoff run` with
-its own output folder (50.39 mW, setup +0.374 ns, hold +0.044 ns).
+moved registers sized up (and a split of nets over the fanout limit,
+which the flow then left out), gave SIGNOFF PASS in a whole `signoff
+run` with its own output folder (50.39 mW, setup +0.374 ns, hold
++0.044 ns).
 `runs/release13_trial.rst` records every layout run of release 1.3
 (sections 4 to 10). The fixes for the next attempt are in the flow at
 HEAD (plan section 16.6): scan_out gated in both revisions, the scan
