@@ -1761,6 +1761,12 @@ and the routed wires: after its first round, the extracted wires read
 weak gates that drive long wires of the western strip and the cloned
 gates' enables. Two ECO rounds closed part of it (-1.351, -0.704 and
 -0.347 ns), and a third round in the trial lost 0.19 ns and left a
-short, so the cause has to be met before routing: the final revision's
-wire length grew to 3.59 m against release 1.2's 3.12 m, and its clock
-wire draws 8.22 mW against 4.01 mW.
+short. The ECO rounds time a net that they change by the Liberty's wire
+load model alone (EST-0027), and the flow's wire RC reads the routed wires' capacitance
+about 1.3 times low on the worst paths (*Release 1.3: clock tree and
+power trial*, section 10), so the repairs before routing and in the
+rounds both leave the final revision's long nets short of drive. The
+final revision's wire length also grew to 3.59 m against release 1.2's
+3.12 m, and its clock wire draws 8.22 mW against 4.01 mW. The next run
+needs wire estimates that follow the routed wires, in the stages before
+routing and for the nets that an ECO round changes.

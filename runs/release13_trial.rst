@@ -484,6 +484,20 @@ its detailed routing with one short on Metal4 after 20 passes, and read
 u_pixel_input.idle_count[0]. More rounds do not converge while the
 resizer's estimate of a changed net stays so far from its routed wire.
 
+Two measurements on the final revision's database after the first round
+locate the gap. The ECO rounds read the extracted wires, and the resizer
+warns that it has no estimated parasitics (EST-0027), so a net that it
+changes is timed from the Liberty's wire load alone, with no routed
+wire. Placement estimates of the same database (estimate_parasitics
+-placement with the flow's wire RC) read the block at +0.377 ns against
+-0.704 ns extracted, and on the 1,912 nets of the 200 worst setup paths
+the extracted wire capacitance was a median 1.29 times the estimate
+(1.25 for nets under 10 fF, 1.31 for those over 60 fF; net18879 0.441
+against 0.364 pF). A round that first set placement estimates and then
+read the extracted wires over them, so that changed nets would get an
+estimate, was refused by the tool (EST-0104, inconsistent parasitics
+state) before its first repair.
+
 The following table gives the third attempt against release 1.2 on the
 reference Liberty. Power comes from scripts/power_breakdown.tcl on
 sign-off's power folder, the skew from the clock tree report, and the
