@@ -107,12 +107,12 @@ and the timing models show that bound as a setup arc.
 3 Clocks and resets
 ===================
 
-clk is the tap's pixel clock at 120 MHz and pclk the APB clock at 50 MHz.
-The two are asynchronous, and the block synchronizes every crossing inside.
-rst_n and presetn are active low and may be asserted at any time,
-independently of each other and of the clocks. Each is synchronized inside
-the block, so the chip can drive them from any reset source without a
-timing relation to the clocks. What each reset alone does is specified in
+clk is the tap's pixel clock, at most 120 MHz, and pclk the APB clock, at
+most 50 MHz. The two are asynchronous, and the block synchronizes every
+crossing inside. rst_n and presetn are active low and may be asserted at any
+time, for at least 1 ns, independently of each other and of the clocks. Each
+is synchronized inside the block, so the chip can drive them from any reset
+source without a timing relation to the clocks. What each reset alone does is specified in
 the interface document, section 7.
 
 4 Supply

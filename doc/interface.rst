@@ -37,7 +37,7 @@ The following table lists every port of ddc_channel.
      - in
      - 1
      -
-     - pixel clock, 120 MHz
+     - pixel clock, up to 120 MHz
    * - rst_n
      - in
      - 1
@@ -47,7 +47,7 @@ The following table lists every port of ddc_channel.
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to clk
+     - APB clock, up to 50 MHz, asynchronous to clk
    * - presetn
      - in
      - 1
@@ -184,6 +184,10 @@ The following table lists every port of ddc_channel.
      - clk, pclk
      - scan chain outputs, chain 7 on pclk
 
+clk may run at any rate up to 120 MHz and pclk at any rate up to 50 MHz,
+with no relation between the two. The bound of 16 wait states in section
+6.1 and the pclk-cycle figures of section 7.1 hold at 120 and 50 MHz.
+
 3 Pixel input
 =============
 
@@ -235,6 +239,7 @@ a framing error of that swath (section 3.3).
 The histogram pairs alternate from band to band, across swath boundaries
 and across abandoned bands. The following table gives the edges at which a
 clear or read-back is pending or running. STATUS.READY is 1 when none is.
+A read carried out at edge c shows READY as of edge c or edge c + 1.
 
 =====================================  =========================================================
 Cause                                  Edges
@@ -425,7 +430,7 @@ evt_tready = 0 that keeps every record.
      - 4,095 cycles
    * - all end normally
      - at most EVENT_QUEUE_DEPTH - 3
-     - 6,143 cycles
+     - 4,096 cycles
    * - some end with a framing error
      - at most EVENT_QUEUE_DEPTH - 2
      - 524 cycles
@@ -435,9 +440,9 @@ admitted during an earlier stall is still waiting. It holds at most
 EVENT_QUEUE_DEPTH - 3 entries after three cycles with evt_tready = 1 in
 which no record was offered. In the first row the first record of the stall
 can arrive at its first edge and the third record 4,096 cycles later, so an
-entry must leave at an earlier edge. In the second row the first record of
-the stall does not reach the last two entries, and a fourth record is
-needed to find the queue full.
+entry must leave at an earlier edge. In the second row an event can take
+entry EVENT_QUEUE_DEPTH - 2 at the first edge, so the third record, offered
+4,097 cycles later, finds the queue full.
 
 5 Die-memory write bus
 ======================
@@ -465,7 +470,8 @@ cycle. Every other access is carried to the clk domain through a
 four-phase handshake and completes after at most 16 wait states. A settings
 write completes only after the clk-domain shadow has taken it, and a
 DROP_COUNT write only after the counter has been cleared. A refused access
-ends with apb_pslverr = 1 and read data 0, and changes nothing.
+ends with apb_pslverr = 1 and read data 0, and changes nothing. pclk may
+stop while no transfer is in progress, and the clk domain runs on.
 
 6.2 Register map
 ----------------
@@ -658,13 +664,13 @@ The following table lists every access that ends with apb_pslverr = 1.
      - none
    * - write to a settings register
      - the clk domain is in reset
-     - none
+     - two
    * - STATUS or counter access
      - the clk domain is in reset
-     - none
+     - two
    * - NOISE_TABLE read or write
      - the clk domain is in reset, ENABLE is 1, or BUSY is 1
-     - none in reset, else handshake
+     - two in reset, else handshake
 
 6.4 DROP_COUNT clear
 --------------------
@@ -724,11 +730,15 @@ to be written again first.
 On APB, the pclk domain sees the clk domain in reset at most 4 pclk cycles
 after rst_n falls and sees it running again at most 16 pclk cycles after
 rst_n rises. In between, accesses that need the clk domain end with
-PSLVERR without wait states, and settings registers read 0. An access
-that is waiting on the clk domain when rst_n falls ends with PSLVERR. An
-access started 16 or more pclk cycles after rst_n rises completes normally,
-and an access started earlier either completes normally or ends with
-PSLVERR. Software can poll STATUS until it answers without PSLVERR.
+PSLVERR after two wait states, and settings registers read 0. An access
+that is waiting on the clk domain when rst_n falls ends with PSLVERR, or,
+if its reply was already on its way to pclk, completes normally with that
+reply within 4 pclk cycles of the fall. An access started 16 or more pclk
+cycles after rst_n rises completes normally, and an access started earlier
+either completes normally or ends with PSLVERR. A settings write in progress
+while rst_n is low, or within 16 pclk cycles after it rises, leaves its
+register at 0 or at the written value, even when it completes normally.
+Software can poll STATUS until it answers without PSLVERR.
 
 7.2 presetn alone
 -----------------
@@ -780,7 +790,7 @@ next one is carried out there. Software cannot tell from the bus whether a
 cut write was carried out, and must read its target back or write it again.
 
 A transfer whose setup phase is in the first pclk cycle after presetn rises
-completes normally, with wait states until the pclk domain is running.
+completes normally within 16 wait states.
 
 8 Requests that meet
 ====================
