@@ -229,8 +229,8 @@ summary:   $(REPORTS)/summary.txt
 # ============================================================================
 SIGNOFF := signoff run $(CONFIG)
 
-# The whole sign-off of release 1.3. Release 1.2's floorplans, which hold
-# the pins, pin order and outline that release 1.3 keeps, are built from
+# The whole sign-off of release 1.2.1. Release 1.2's floorplans, which hold
+# the pins, pin order and outline that release 1.2.1 keeps, are built from
 # that release's commit for the frozen check. Both revisions are then built
 # side by side to GDS and their hand-off views, and each is given the
 # project's own checks and the sign-off command. The final revision's macro

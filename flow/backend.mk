@@ -19,7 +19,7 @@ BACKEND_COMMON := flow/views.tcl constraints/$(DESIGN)_func.sdc constraints/$(DE
 # ============================================================================
 # Stages
 # ============================================================================
-$(BUILD_DIR)/5_cts.odb: $(call sum,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clock_regions.tcl flow/hold_classes.tcl $(BACKEND_COMMON)) \
+$(BUILD_DIR)/5_cts.odb: $(call sum,$(BUILD_DIR)/4_place.odb flow/cts.tcl flow/clock_regions.tcl $(BACKEND_COMMON)) \
                         $(call settings,placement) $(call backend_settings,clock)
 	$(call run,5_cts,$(OPENROAD) flow/cts.tcl)
 

@@ -24,14 +24,6 @@ set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
 
-# The tree builder gives its leaves sg13g2_buf_8. A leaf whose loads are at
-# most a cluster of registers within this span, in um, gets the smaller
-# buffer, which switches in every cycle: on run H's placement, 237 leaves
-# and 2.9 mW of the base's power.
-set cts_leaf_from        sg13g2_buf_8
-set cts_leaf_buffer      sg13g2_buf_4
-set cts_leaf_span        120.0
-
 # The trunk from the clock pin to each region's root, with a buffer every
 # 150 um. Regions are balanced in steps of one trunk buffer, in ns.
 set cts_trunk_buffer     sg13g2_buf_8
@@ -42,40 +34,20 @@ set cts_delay_step       0.10
 # one buffer each, whose delay with its wire is first guessed in ns. A wire
 # from a tap costs the slope in ns per um, and a distant tap is charged as
 # if it missed its target by the charge in ns per um.
-set macro_clock_offset   1.00
+set macro_clock_offset   0.40
 set macro_clock_buffer   sg13g2_buf_8
 set macro_tap_delay      0.20
 set tap_slope            0.0002
 set tap_charge           0.0001
 
-# A clock gate is cloned for each square of this span, in um, that holds
-# its registers, and each gate is tapped within the reach, so that its
-# clock wire stays as local as its registers. A macro's buffer moves to its
-# tap, and may take one anywhere in its region.
-set cts_gate_span        300.0
-set gate_tap_reach       150.0
-set macro_tap_reach      1e9
-
-# Each gate has a buffer of its own at its tap, whose delay with its wire
-# is first guessed in ns. An early gate is delayed by a chain of small
-# buffers at its clock pin: each drives only the next one, and the trunk's
-# sg13g2_buf_8 drew 1.5 mW in 144 such places in the base's trial.
-set gate_clock_buffer    sg13g2_buf_4
-set gate_tap_delay       0.15
-set gate_delay_buffer    sg13g2_buf_2
-
-# The write bus's input stage is clocked this far ahead of the register
-# mean, in ns at the slow corner, against its input hold at the port.
-set early_gates          {u_write_bus_pipe.u_south_gate.u_cell*}
-set early_gate_lead      0.25
-
 # ============================================================================
 # Routing
 # ============================================================================
-# The regional clock trees and then the gates are balanced again on global
-# routes, where the final revision's western strip's registers came out
-# 0.55 ns ahead of the histogram channel's, in steps of one delay buffer
-# (ns).
+# The final revision balances the regional clock trees again on global
+# routes, where its western strip's registers came out 0.55 ns ahead of the
+# histogram channel's, in steps of one trunk buffer (ns). The base revision
+# was signed off without the step and is rebuilt unchanged.
+set route_region_balance [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"}]
 set route_delay_step     0.10
 
 # Global routing capacity held back on each layer, from the congestion map
@@ -93,11 +65,6 @@ set route_hold_margin    0.10
 set route_slew_margin    20
 set route_cap_margin     20
 
-# Release 1.2 gave 662 of its 819 delay cells on shift paths only for the
-# function margin above, and those paths would have passed by up to 0.1 ns
-# without them. Shift paths are repaired to the tree step's margin.
-set route_shift_hold_margin 0.05
-
 set antenna_cell         sg13g2_antennanp
 set antenna_iterations   5
 set antenna_margin       10
@@ -108,19 +75,17 @@ set antenna_rounds       3
 # ============================================================================
 # Repair on the extracted routed wires. New nets carry no parasitics until
 # the final extraction, so the margins stand in for their wires.
-# In the final revision's clean run of release 1.0 the second round's
-# repair reached +0.065 ns on the fit solver's worst path on its own
-# estimate, and the path came out at -0.214 ns once routed and extracted,
-# since its wires of up to 0.3 pF changed with the resized drivers. The
-# base's trial of release 1.3 met the same gap on a clock gate's enable
-# (-0.010 ns on the estimate after the rounds, -0.039 ns at sign-off).
-# Both revisions therefore repair to a margin beyond that gap.
-set eco_setup_margin     0.30
-# Release 1.2 read +0.0331 ns (base) and +0.0312 ns (final) of hold at
-# sign-off after repair to 0.03 ns, and run H's base +0.0330 ns. Release
-# 1.3's hold may not fall below release 1.2's, so the margin stands clear
-# of that figure.
-set eco_hold_margin      0.045
+set eco_setup_margin     0.05
+# In the final revision's clean run the second round's repair reached
+# +0.065 ns on the fit solver's worst path on its own estimate, and the
+# path came out at -0.214 ns once routed and extracted, since its wires of
+# up to 0.3 pF changed with the resized drivers. The final revision
+# therefore repairs to a margin beyond that gap. The base was signed off
+# at 0.05 ns and is rebuilt unchanged.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set eco_setup_margin 0.30
+}
+set eco_hold_margin      0.03
 set eco_slew_margin      10
 set eco_cap_margin       10
 
@@ -128,21 +93,6 @@ set eco_cap_margin       10
 # setup slack in ns that such an endpoint must keep.
 set eco_hold_cell        sg13g2_dlygate4sd1_1
 set eco_hold_setup_reserve 1.0
-
-# A gate at its largest size on a path with less setup slack than the
-# window on the extracted wires, whose output slew is over this figure in
-# ns at slow, gets the buffer beside its output (and a gate with a larger
-# size gets that size). The second attempt's base missed by 0.115 ns
-# behind an sg13g2_nand4_1 at 1.96 ns of slew, and run L lost 0.37 ns in
-# one round behind the same gate.
-set eco_slow_output_buffer sg13g2_buf_8
-set eco_slow_output_slew   0.80
-set eco_slow_output_window 1.00
-
-# Slew in ns above which the driver of an SRAM input is sized up in every
-# round. The macros' limit is about 0.6 ns at slow, and sign-off read
-# 0.646 ns on a pin that the last round had not seen.
-set eco_macro_input_slew 0.50
 
 # Longest clock wire without a buffer, in um. A leaf net of 1,400 um across
 # the histogram channel reached 245 ps of slew at the typical corner.

@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/backend_settings.tcl
 source $flow_dir/views.tcl
 source $flow_dir/clock_regions.tcl
-source $flow_dir/hold_classes.tcl
 
 read_db $build_dir/4_place.odb
 apply_cell_settings
@@ -141,12 +140,10 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Clock gates by region and place
+# Clock gates by region
 # ============================================================================
-# A gate whose registers lie in several regions, or spread wider than the
-# gate span, is cloned, one gate for each square of the span that holds
-# registers of one region. Every gate stands among its own registers, so no
-# gated leaf runs along a channel.
+# A gate whose registers lie in several regions is cloned, one gate for the
+# registers of each region, and every gate stands among its own registers.
 proc regions_of_loads {net} {
     set groups [dict create]
     foreach pin [loads_of $net] {
@@ -156,43 +153,25 @@ proc regions_of_loads {net} {
     return $groups
 }
 
-proc local_groups_of_loads {net} {
-    set groups [dict create]
-    dict for {region group} [regions_of_loads $net] {
-        set x0 [tcl::mathfunc::min {*}[lmap load $group {lindex $load 1}]]
-        set y0 [tcl::mathfunc::min {*}[lmap load $group {lindex $load 2}]]
-        foreach load $group {
-            lassign $load pin x y
-            set column [expr {int(($x - $x0) / $::cts_gate_span)}]
-            set row [expr {int(($y - $y0) / $::cts_gate_span)}]
-            set key [expr {$column || $row ? "${region}_${column}_$row" : $region}]
-            dict lappend groups $key $load
-            dict set ::group_region $key $region
-        }
-    }
-    return $groups
-}
-
 set gates {}
-set group_region [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $gate_master} continue
     if {[[$inst findITerm CLK] getNet] ne $clock_net} continue
     set gated_net [[$inst findITerm GCLK] getNet]
-    set groups [local_groups_of_loads $gated_net]
+    set groups [regions_of_loads $gated_net]
     set order [lsort -decreasing -command {apply {{a b} {
         expr {[llength [dict get $::groups $a]] - [llength [dict get $::groups $b]]}
     }}} [dict keys $groups]]
-    foreach key $order {
-        set group [dict get $groups $key]
-        if {$key eq [lindex $order 0]} {
+    foreach region $order {
+        set group [dict get $groups $region]
+        if {$region eq [lindex $order 0]} {
             set gate $inst
         } else {
-            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$key"]
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
             foreach term {GATE SCE CLK} {
                 [$gate findITerm $term] connect [[$inst findITerm $term] getNet]
             }
-            set branch [clock_net_named "[$gated_net getName]_$key"]
+            set branch [clock_net_named "[$gated_net getName]_$region"]
             [$gate findITerm GCLK] connect $branch
             foreach load $group {
                 set pin [lindex $load 0]
@@ -201,10 +180,9 @@ foreach inst [$block getInsts] {
             }
         }
         place_at $gate {*}[centroid [lmap load $group {lrange $load 1 2}]]
-        lappend gates [list $gate [dict get $group_region $key]]
+        lappend gates [list $gate $region]
     }
 }
-puts "[llength $gates] clock gates after cloning"
 
 # ============================================================================
 # Regional roots and trunk
@@ -321,44 +299,6 @@ proc split_wide_clock_nets {} {
 }
 split_wide_clock_nets
 
-# The tree builder gives the leaves sg13g2_buf_8, which drive at most
-# eight registers close together. A leaf whose loads are all registers
-# within a small span is given the smaller buffer, which switches in every
-# cycle with less internal power, before the regions and gates
-# are balanced on the tree as it then stands.
-proc size_leaf_buffers {} {
-    set block [ord::get_db_block]
-    set small [[ord::get_db] findMaster $::cts_leaf_buffer]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::cts_leaf_from} continue
-        set net [[$inst findITerm X] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set loads [loads_of $net]
-        if {[llength $loads] == 0 || [llength $loads] > $::cts_cluster_size} continue
-        set registers_only 1
-        set xs {}
-        set ys {}
-        foreach pin [concat $loads [list [$inst findITerm X]]] {
-            set master [[$pin getInst] getMaster]
-            if {$pin ne [$inst findITerm X] && (![$master isSequential] || [$master isBlock] || [$master getName] eq $::gate_master)} {
-                set registers_only 0
-                break
-            }
-            lassign [pin_location $pin] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        if {!$registers_only} continue
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$span > $::cts_leaf_span} continue
-        $inst swapMaster $small
-        incr count
-    }
-    puts "leaf buffers sized down: $count"
-}
-size_leaf_buffers
-
 # The tree's buffers are made legal before the arrivals are measured, since
 # the legalizer moves some of them by over 100 um.
 detailed_placement
@@ -418,27 +358,20 @@ proc tree_taps {root} {
     return $taps
 }
 
-proc best_tap {target delay x y region reach} {
+proc best_tap {target delay x y region} {
     set best ""
     set best_cost 1e9
-    set nearest ""
-    set nearest_length 1e9
     dict for {net tap} $::taps {
         lassign $tap output loads tap_x tap_y arrival tap_region
         if {$loads >= $::cts_cluster_size || $tap_region ne $region} continue
         set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$length < $nearest_length} {
-            set nearest $net
-            set nearest_length $length
-        }
-        if {$length > $reach} continue
         set cost [expr {abs($arrival + $delay + $::tap_slope * $length - $target) + $::tap_charge * $length}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
         }
     }
-    return [expr {$best ne "" ? $best : $nearest}]
+    return $best
 }
 
 proc hang {pin net} {
@@ -471,13 +404,13 @@ proc hang_all {entries} {
             measure_taps
         }
         foreach entry $entries {
-            lassign $entry tapped timed target delay x y buffer region reach
+            lassign $entry tapped timed target delay x y buffer region
             if {$pass eq "measured"} {
                 set tap [dict get $::taps [$tapped getNet]]
                 set length [expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}]
                 set delay [expr {[arrival_ns $timed] - [lindex $tap 4] - $::tap_slope * $length}]
             }
-            set net [best_tap $target $delay $x $y $region $reach]
+            set net [best_tap $target $delay $x $y $region]
             hang $tapped $net
             if {$buffer ne ""} {
                 place_at $buffer {*}[lrange [dict get $::taps $net] 2 3]
@@ -487,100 +420,16 @@ proc hang_all {entries} {
     }
 }
 
-# Each gate is driven by a buffer of its own, which stands at its tap and
-# drives the wire to the gate. The tap then carries one small pin, and the
-# registers below it keep the arrival that the tree builder balanced.
-#
-# The write bus's input registers are clocked ahead of the register mean by
-# the lead, so that the bus's input hold at the port, whose earliest delay
-# is zero, is met without delay cells. The lead stays inside the port skew
-# limit.
-proc gate_target {gate} {
-    if {[string match $::early_gates [$gate getName]]} {
-        return [expr {$::register_mean - $::early_gate_lead}]
-    }
-    return $::register_mean
-}
-
-set gate_cell [[ord::get_db] findMaster $gate_clock_buffer]
-set gate_delay_cell [[ord::get_db] findMaster $gate_delay_buffer]
 set gate_entries {}
 foreach entry $gates {
     lassign $entry gate region
     set clock_pin [$gate findITerm CLK]
     set registers [registers_below [[$gate findITerm GCLK] getNet]]
     set subtree [expr {[mean_arrival $registers] - [arrival_ns $clock_pin]}]
-    set name "[$gate getName]_clock"
-    set buffer [odb::dbInst_create $block $gate_cell ${name}_buffer]
-    [$buffer findITerm A] connect [$clock_pin getNet]
-    $clock_pin disconnect
-    set net [clock_net_named $name]
-    [$buffer findITerm X] connect $net
-    $clock_pin connect $net
-    place_at $buffer {*}[pin_location $clock_pin]
-    lappend gate_entries [list [$buffer findITerm A] $clock_pin [expr {[gate_target $gate] - $subtree}] \
-        $gate_tap_delay {*}[pin_location $clock_pin] $buffer $region $gate_tap_reach]
+    lappend gate_entries [list $clock_pin $clock_pin [expr {$register_mean - $subtree}] 0.0 \
+        {*}[pin_location $clock_pin] "" $region]
 }
 hang_all $gate_entries
-
-# A gate whose registers still miss the register mean by more than half a
-# delay step is tapped again: a late one on the earliest tap that reaches
-# the target anywhere in its region, an early one behind delay buffers at
-# its clock pin. A clone with few registers far from the others otherwise
-# keeps the nearest tap, whatever its arrival.
-proc delay_gate {gate count} {
-    set block [ord::get_db_block]
-    set input [$gate findITerm CLK]
-    set source [$input getNet]
-    $input disconnect
-    lassign [pin_location $input] x y
-    set number 0
-    for {set index 1} {$index <= $count} {incr index} {
-        while {[$block findInst "[$gate getName]_delay_[incr number]_buffer"] ne "NULL"} {}
-        set name "[$gate getName]_delay_$number"
-        set buffer [odb::dbInst_create $block $::gate_delay_cell ${name}_buffer]
-        [$buffer findITerm A] connect $source
-        set source [clock_net_named $name]
-        [$buffer findITerm X] connect $source
-        place_at $buffer $x $y
-    }
-    $input connect $source
-}
-
-set fp [open $report_dir/5_cts_gates.txt w]
-foreach round {1 2 3} {
-    measure_taps
-    foreach entry $gate_entries {
-        lassign $entry clock_pin timed target delay x y buffer region reach
-        set gate [$timed getInst]
-        set registers [registers_below [[$gate findITerm GCLK] getNet]]
-        set miss [expr {[mean_arrival $registers] - [gate_target $gate]}]
-        if {abs($miss) < $cts_delay_step / 2} continue
-        if {$miss > 0} {
-            if {![dict exists $taps [$clock_pin getNet]]} continue
-            set tap [dict get $taps [$clock_pin getNet]]
-            set subtree [expr {[mean_arrival $registers] - [lindex $tap 4]}]
-            set net [best_tap [expr {[gate_target $gate] - $subtree}] 0.0 $x $y $region 1e9]
-            hang $clock_pin $net
-            place_at $buffer {*}[lrange [dict get $taps $net] 2 3]
-            puts $fp [format "round %s %-60s %6.3f ns late, tapped again" $round [$gate getName] $miss]
-        } else {
-            set count [expr {int(round(-$miss / $cts_delay_step))}]
-            if {$count < 1} continue
-            delay_gate $gate $count
-            puts $fp [format "round %s %-60s %6.3f ns early, %d delay buffers" $round [$gate getName] [expr {-$miss}] $count]
-        }
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
-foreach entry $gate_entries {
-    set gate [[lindex $entry 1] getInst]
-    set registers [registers_below [[$gate findITerm GCLK] getNet]]
-    puts $fp [format "after   %-60s %4d registers %6.3f ns" [$gate getName] [llength $registers] \
-        [expr {[mean_arrival $registers] - [gate_target $gate]}]]
-}
-close $fp
 
 # The macros are timed against the mean of every register, gated ones
 # included, as the port budgets are.
@@ -600,7 +449,7 @@ dict for {inst pins} $macro_clock_pins {
     set box [$inst getBBox]
     set outside [expr {$y - [um [$box yMin]] < [um [$box yMax]] - $y ? $y - 2 * $macro_halo : $y + 2 * $macro_halo}]
     lappend macro_entries [list [$buffer findITerm A] $first $macro_target $macro_tap_delay \
-        $x $y $buffer [region_of $x $outside] $macro_tap_reach]
+        $x $y $buffer [region_of $x $outside]]
 }
 hang_all $macro_entries
 set hung [concat $gate_entries $macro_entries]
@@ -625,9 +474,6 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
-file mkdir $report_dir
-report_hold_classes $report_dir/5_cts_hold_before.txt $hold_margin
-
 # ============================================================================
 # Timing repair
 # ============================================================================
@@ -641,14 +487,6 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect
-report_hold_classes $report_dir/5_cts_hold_after.txt 0.0
-set delay_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[lsearch $hold_cells [[$inst getMaster] getName]] >= 0} {
-        incr delay_cells
-    }
-}
-puts "delay cells after repair: $delay_cells"
 
 # ============================================================================
 # Reports

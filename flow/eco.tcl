@@ -124,54 +124,6 @@ proc beside_pin {iterm} {
     return [list $x [expr {[$box yMin] - 3 * $gap}]]
 }
 
-# A round that moves a capture register beside a macro pin lengthens the
-# nets of the register's scan neighbours, and no later round looks at them
-# again: sign-off read an SRAM input at 0.646 ns of slew against its limit
-# of 0.595 ns. The driver of a macro input whose slew is over the margin
-# gets its next size, or a buffer beside the pin where it has none.
-proc size_macro_input_drivers {stage} {
-    set fp [open $::report_dir/${stage}_macro_inputs.txt w]
-    set found [dict create]
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
-            set pin [pin_named "[$inst getName]/[[$iterm getMTerm] getName]"]
-            if {$pin eq ""} continue
-            set slew [get_property $pin slew_max]
-            if {$slew eq "" || $slew <= $::eco_macro_input_slew} continue
-            foreach driver [[$iterm getNet] getITerms] {
-                if {[$driver isOutputSignal]} {
-                    dict set found [[$driver getInst] getName] [list [get_full_name $pin] $slew]
-                }
-            }
-        }
-    }
-    set count 0
-    set um [[ord::get_db_tech] getDbUnitsPerMicron]
-    dict for {name item} $found {
-        lassign $item pin_name slew
-        set inst [$::block findInst $name]
-        set master [[$inst getMaster] getName]
-        set larger [next_size $master]
-        if {$larger ne ""} {
-            $inst swapMaster [[ord::get_db] findMaster $larger]
-            puts $fp [format "upsized %s %s -> %s for %s at %.3f ns" $name $master $larger $pin_name $slew]
-        } else {
-            set pin [pin_named $pin_name]
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_xy x y
-            insert_buffer -buffer_cell $::eco_slow_output_buffer -load_pins $pin \
-                -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
-                -buffer_name macro_input_${stage}_$count -net_name macro_input_${stage}_${count}_net
-            puts $fp [format "buffered %s at the pin, its driver %s %s at its largest, %.3f ns" $pin_name $name $master $slew]
-        }
-        incr count
-    }
-    close $fp
-    return $count
-}
-
 proc upsize_over_limits {stage} {
     set report $::report_dir/${stage}_upsized.txt
     report_check_types -max_slew -max_capacitance -violators > $report
@@ -210,37 +162,6 @@ proc upsize_over_limits {stage} {
     set fp [open $report a]
     foreach register $moved {
         puts $fp "moved [$register getName] beside its macro pin"
-    }
-    # A moved register's inputs now reach further. Where such a net also
-    # drives an SRAM input, as a scan neighbour's output does, its driver
-    # gets the next size in this round, since no later round may see it:
-    # in the base's third attempt the last round moved noise_rdata[14],
-    # and the net of noise_wdata[4] then gave A_DIN[4] 0.62 ns of slew.
-    set neighbours [dict create]
-    foreach register $moved {
-        foreach iterm [$register getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set net [$iterm getNet]
-            if {[$net getSigType] ne "SIGNAL"} continue
-            set feeds_macro 0
-            set driver ""
-            foreach pin [$net getITerms] {
-                if {[[[$pin getInst] getMaster] isBlock] && [$pin isInputSignal]} {
-                    set feeds_macro 1
-                } elseif {[$pin isOutputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
-                    set driver [$pin getInst]
-                }
-            }
-            if {!$feeds_macro || $driver eq ""} continue
-            if {[dict exists $drivers [$driver getName]] || [dict exists $neighbours [$driver getName]]} continue
-            dict set neighbours [$driver getName] 1
-            set master [[$driver getMaster] getName]
-            set larger [next_size $master]
-            if {$larger ne ""} {
-                $driver swapMaster [[ord::get_db] findMaster $larger]
-                puts $fp "upsized [$driver getName] $master -> $larger, which drives an SRAM input and [$register getName]"
-            }
-        }
     }
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
@@ -310,75 +231,6 @@ proc mend_hold {stage} {
     return $count
 }
 
-# A gate on a path within the window of setup slack on the extracted
-# wires, whose output slew is over the limit, takes larger sizes until
-# its slew is under the limit, and the output buffer beside its output,
-# which takes every load of its net, where its largest size leaves it
-# over (in the third attempt's final revision one size left an
-# sg13g2_nor3 at 1.05 ns of slew). This runs before the resizer, which
-# drops the extracted parasitics of every net that it touches and then
-# reads such a path as met. Paths that still meet setup are taken too: in
-# run L a third round began at +0.337 ns and ended at -0.030 ns behind
-# the same gate.
-proc buffer_slow_outputs {stage} {
-    # The paths are read first and the netlist changed afterwards.
-    set found [dict create]
-    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-                     -slack_max $::eco_slow_output_window] {
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin direction] ne "output"} continue
-            set slew [get_property $pin slew_max]
-            if {$slew < $::eco_slow_output_slew} continue
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-            set name [$inst getName]
-            if {![dict exists $found $name]} {
-                dict set found $name [list [get_full_name $pin] $slew [get_full_name [$end pin]]]
-            }
-        }
-    }
-    set fp [open $::report_dir/${stage}_slow_outputs.txt w]
-    set um [[ord::get_db_tech] getDbUnitsPerMicron]
-    set count 0
-    dict for {name item} $found {
-        lassign $item pin_name slew end_name
-        set inst [$::block findInst $name]
-        set master [[$inst getMaster] getName]
-        # The extracted wire stays with the net when its driver changes
-        # size, so the slew is read again after each size.
-        set sized $slew
-        set larger [next_size $master]
-        while {$sized >= $::eco_slow_output_slew && $larger ne ""} {
-            $inst swapMaster [[ord::get_db] findMaster $larger]
-            set sized [get_property [pin_named $pin_name] slew_max]
-            set larger [next_size $larger]
-        }
-        set now [[$inst getMaster] getName]
-        if {$now ne $master} {
-            puts $fp [format "upsized %s %s -> %s, output slew %.3f -> %.3f ns, on the path to %s" \
-                          $name $master $now $slew $sized $end_name]
-            incr count
-        }
-        if {$sized < $::eco_slow_output_slew} {
-            continue
-        }
-        if {![string match sg13g2_buf_* $now] && ![string match sg13g2_inv_* $now]} {
-            set pin [pin_named $pin_name]
-            set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_xy x y
-            insert_buffer -buffer_cell $::eco_slow_output_buffer -load_pins $loads \
-                -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
-                -buffer_name slow_output_${stage}_$count -net_name slow_output_${stage}_${count}_net
-            puts $fp [format "buffered %s %s, output slew %.3f ns, on the path to %s" $name $now $sized $end_name]
-            incr count
-        } else {
-            puts $fp [format "left %s %s, the largest of its family, output slew %.3f ns" $name $now $sized]
-        }
-    }
-    close $fp
-    return $count
-}
-
 # ============================================================================
 # Repair
 # ============================================================================
@@ -396,8 +248,6 @@ if {$eco_out eq $eco_clock_round} {
     repair_clock_nets -max_wire_length $eco_clock_wire_length
 }
 set moved [upsize_over_limits ${eco_out}]
-puts "$eco_out: [buffer_slow_outputs $eco_out] slow outputs on setup misses sized up or buffered"
-puts "$eco_out: [size_macro_input_drivers $eco_out] macro input drivers sized up or buffered"
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 puts "$eco_out: [mend_hold $eco_out] delay cells in front of hold endpoints"

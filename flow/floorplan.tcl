@@ -30,22 +30,15 @@ set_dont_touch $keep_plain
 scan_replace
 unset_dont_touch $keep_plain
 
-# The clock gates that synthesis added for shared enables get the scan
-# enable too, so that their registers shift.
 set scan_enable [$block findNet $scan_enable_port]
 set scan_flops 0
-set gates_joined 0
 foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
-    if {$pin eq "NULL" || [$pin getNet] eq $scan_enable} continue
+    if {$pin eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
     $pin connect $scan_enable
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        incr gates_joined
-    } else {
-        incr scan_flops
-    }
+    incr scan_flops
 }
-puts "scan flops: $scan_flops, kept plain: [llength $keep_plain], clock gates joined to scan_en: $gates_joined"
+puts "scan flops: $scan_flops, kept plain: [llength $keep_plain]"
 
 # One tie cell for each load, so that the area below counts them
 repair_tie_fanout -separation 5 [join $tie_high /]

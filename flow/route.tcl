@@ -63,23 +63,8 @@ proc repair_on_routes {} {
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $::route_setup_margin -repair_tns 100
-
-    # Function paths are repaired to the full margin, and the shift paths
-    # then to a small one, since their short wires change little in
-    # detailed routing. Holding scan_en low does not remove the scan flops'
-    # hold checks at SCD, so for the first repair those checks are taken out
-    # by a hold false path, which the second repair no longer has.
     unset_dont_use $::hold_cells
-    set scan_data_pins [get_pins -hierarchical */SCD]
-    if {[llength $scan_data_pins] == 0} {
-        error "no scan data pins (SCD) in the database"
-    }
-    set_case_analysis 0 [get_ports $::scan_enable_port]
-    set_false_path -hold -to $scan_data_pins
     repair_timing -hold -hold_margin $::route_hold_margin
-    unset_path_exceptions -hold -to $scan_data_pins
-    unset_case_analysis [get_ports $::scan_enable_port]
-    repair_timing -hold -hold_margin $::route_shift_hold_margin
     set_dont_use $::hold_cells
     global_route -start_incremental
     detailed_placement
@@ -147,75 +132,6 @@ proc balance_regions_on_routes {} {
     puts [read [open $::report_dir/5_1_groute_regions.txt]]
 }
 
-# The tree step balanced each gate's registers to the register mean on
-# placement estimates. On global routes a gate's registers can come out
-# early against the regions' latest mean, and such a gate gets delay
-# buffers at its clock pin, in a short and a full round like the regions'.
-# A late gate is reported and left, since an earlier tap means new clock
-# wire.
-proc gate_target_on_routes {gate latest} {
-    if {[string match $::early_gates [$gate getName]]} {
-        return [expr {$latest - $::early_gate_lead}]
-    }
-    return $latest
-}
-
-proc on_clk {pin} {
-    sta::worst_slack_cmd max
-    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    set vertex [lindex [[get_pins $name] vertices] 0]
-    return [dict exists [::clock_arrival::at_vertex $vertex rise 1] clk]
-}
-
-proc balance_gates_on_routes {} {
-    set roots [dict create]
-    set gates {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^clock_root_(.+)$} [$inst getName] -> region]} {
-            dict set roots $region $inst
-        } elseif {[[$inst getMaster] getName] eq $::gate_master && [on_clk [$inst findITerm CLK]]} {
-            lappend gates $inst
-        }
-    }
-    if {[dict size $roots] == 0 || [llength $gates] == 0} {
-        error "no regional clock roots or no clock gates in the database"
-    }
-    set latest [tcl::mathfunc::max {*}[dict values [region_means $roots 1]]]
-    set block [ord::get_db_block]
-    set number 0
-    set fp [open $::report_dir/5_1_groute_gates.txt w]
-    foreach round {short full} {
-        global_route -start_incremental
-        foreach gate $gates {
-            set registers [registers_below [[$gate findITerm GCLK] getNet] 1]
-            if {[llength $registers] == 0} continue
-            set miss [expr {[mean_arrival $registers] - [gate_target_on_routes $gate $latest]}]
-            set missing [expr {-$miss / $::route_delay_step}]
-            set count [expr {max(0, int($round eq "short" ? floor($missing) : round($missing)))}]
-            if {$count == 0} continue
-            puts $fp [format "%-6s %-60s %6.3f ns early, %d delay buffers" $round [$gate getName] [expr {-$miss}] $count]
-            lassign [pin_location [$gate findITerm CLK]] x y
-            for {set index 0} {$index < $count} {incr index} {
-                while {[$block findInst "gate_route_delay_[incr number]_buffer"] ne "NULL"} {}
-                insert_buffer -buffer_cell $::gate_delay_buffer \
-                    -load_pins [get_pins "[$gate getName]/CLK"] -location [list $x $y] \
-                    -buffer_name gate_route_delay_${number}_buffer -net_name gate_route_delay_$number
-                [[$gate findITerm CLK] getNet] setSigType CLOCK
-            }
-        }
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-    }
-    foreach gate $gates {
-        set registers [registers_below [[$gate findITerm GCLK] getNet] 1]
-        if {[llength $registers] == 0} continue
-        puts $fp [format "after  %-60s %4d registers %6.3f ns" [$gate getName] [llength $registers] \
-            [expr {[mean_arrival $registers] - [gate_target_on_routes $gate $latest]}]]
-    }
-    close $fp
-}
-
 proc route_in_detail {} {
     detailed_route \
         -droute_end_iter $::route_iterations \
@@ -232,8 +148,9 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_stage 5_1_groute_unrepaired
 
-    balance_regions_on_routes
-    balance_gates_on_routes
+    if {$route_region_balance} {
+        balance_regions_on_routes
+    }
 
     # ========================================================================
     # Repair on routed wires

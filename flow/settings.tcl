@@ -94,9 +94,6 @@ set abc_load_pf    0.010
 set tie_high       {sg13g2_tiehi L_HI}
 set tie_low        {sg13g2_tielo L_LO}
 
-# Smallest group of registers on one enable that gets a clock gate
-set clock_gate_min_flops 8
-
 # ============================================================================
 # Floorplan
 # ============================================================================
@@ -227,12 +224,9 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
 }
 
 # Each scan chain's last flop would drive its scan_out port in function
-# mode too. The RTL ties scan_out low, and both revisions keep it so: an
-# AND gate with scan_en stands before each port's buffer, and the port
-# then holds 0 whenever scan_en is low. The final revision's first clean
-# run ended two chains on data registers that stay unknown after reset,
-# and the four-state reset check of its final netlist failed on scan_out.
-# The base of release 1.3's third attempt met the same fault (chain 0
-# ended on u_registration.current_left[6]), so the gate no longer depends
-# on the revision.
+# mode too. The RTL ties scan_out low, and the layout keeps it so: an AND
+# gate with scan_en stands before each port's buffer, and the port then
+# holds 0 whenever scan_en is low. Without it a chain that ends on a data
+# register left unknown by reset fails the four-state reset check of the
+# final netlist on scan_out.
 set scan_out_gate 1

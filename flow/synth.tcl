@@ -54,18 +54,6 @@ foreach cell $dont_use_cells {
     lappend dont_use -dont_use $cell
 }
 
-# Registers on the free clock that share an enable take a clock gate in
-# place of their hold multiplexers. In the workload most of them hold
-# their value in nearly every cycle, and register clock pins were the
-# largest part of the power. The gate's test enable is joined to scan_en
-# at the floorplan.
-#
-# Registers behind an RTL gate already stop with it, and a second gate in
-# series would sit below the tree's balancing, so their enables become
-# multiplexers first.
-dffunmap -ce-only t:\$_DFFE_* w:clk %co1 %d
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
-
 dfflibmap -liberty $cell_lib(slow) {*}$dont_use
 opt
 setundef -zero

@@ -29,11 +29,6 @@ proc box_um {box} {
 
 set tolerance 0.5
 
-# The outline is frozen, and release 1.3's clock gates took the hold muxes
-# of 1,898 enabled registers out of the netlist that set it, so the
-# netlist may fill this much less of it than the target.
-set util_recovered 0.04
-
 # The outline is sized for the base netlist at target_util. The final
 # revision adds about 8% of cells in the same outline, which the plan
 # budgets at 55%.
@@ -88,7 +83,7 @@ foreach inst $macros {
 }
 set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area}]
 set util [expr {$netlist_area / $free_area}]
-check [expr {$util <= $target_util + 0.005 && $util >= $target_util - 0.01 - $util_recovered}] \
+check [expr {$util <= $target_util + 0.005 && $util >= $target_util - 0.01}] \
     [format "utilization %.1f%% of the netlist against %.0f%%, %.1f%% with the spares, %.1f%% with placement buffers" \
         [expr {100 * $util}] [expr {100 * $target_util}] [expr {100 * ($netlist_area + $spare_area) / $free_area}] \
         [expr {100 * $cell_area / $free_area}]]

@@ -23,7 +23,7 @@ gds   = "build/ddc_channel/6_final.gds"
 [frozen]
 start  = "build/release_1.2/build/ddc_channel/2_floorplan.odb"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.3 re-implements the base revision at every layer inside release 1.2's outline and must keep every pin's shape, edge and order for the chip"
+reason = "release 1.2.1 re-implements the base revision at every layer inside release 1.2's outline and must keep every pin's shape, edge and order for the chip"
 
 # ----------------------------------------------------------------------------
 # Faults planted for the project's own checks

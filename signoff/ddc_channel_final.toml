@@ -23,4 +23,4 @@ gds   = "build/ddc_channel_final/6_final.gds"
 [frozen]
 start  = "build/release_1.2/build/ddc_channel_final/2_floorplan.odb"
 keep   = ["pins", "pin_order", "outline"]
-reason = "release 1.3 re-implements the final revision inside release 1.2's outline and must keep every pin's shape, edge and order for the chip; macro placement against the base is held by scripts/check_macro_match.tcl"
+reason = "release 1.2.1 re-implements the final revision inside release 1.2's outline and must keep every pin's shape, edge and order for the chip; macro placement against the base is held by scripts/check_macro_match.tcl"
