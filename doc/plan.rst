@@ -512,6 +512,19 @@ the write sets. An entry matches a band only if it is valid and holds the
 band's tag, so the first band after a reset, which has sequence number 0,
 never matches an entry left by the reset.
 
+An abandoned band gets no fit (*ddc_channel interface*, section 3.3). At
+the edge after its framing error, n_err + 1, every entry that holds its
+tag is made invalid. Only the band's own bank can hold an entry with that
+tag, left by a band a multiple of 256 sequence numbers earlier, so the
+abandoned band matches no entry however many bands were abandoned before
+it. The complete band before it in the same bank, whose pairs are still
+corrected, has another tag and keeps its entries. With 16 idle cycles
+between its lines, the band's last pixel is sampled at edge 7 x 272 + 255
+= 2,159 of its timeline (section 4), so its framing error is detected at
+edge 2,160 at the latest. Its first pair presents its read address at edge
+3,081 (final revision) or 3,085, so the clear comes at least 920 cycles
+before any pair of the band reads the bank.
+
 6.4 Delay ring and line-start queue
 -----------------------------------
 
@@ -538,8 +551,10 @@ starts only after that mark has left the queue.
 ------------------------------------
 
 A pixel of a queued line is corrected only if the fit-bank entry of its
-window, in bank band_seq[0], holds the tag of its band. Otherwise it gives
-no event. With gain g, offset o and class k from that entry,
+window, in bank band_seq[0], is valid and holds the tag of its band
+(section 6.3). Otherwise it gives no event, which is the case for every
+pixel of an abandoned band. With gain g, offset o and class k from that
+entry,
 
    C = clamp((4 g R + 1,024 o + 2,048) >> 12, 0, 255),
 
@@ -569,12 +584,13 @@ Place p     Neighbour window    Weight a (64ths)
 
 The weight is 0 where the neighbour lies outside windows 0 to 7, so the
 outer halves of windows 0 and 7 use their own fit alone. It is also 0 where
-the neighbour's fit-bank entry, in bank band_seq[0], does not hold the tag
-of the pixel's band. A degenerate neighbour (section 6.3) takes part with
-its gain of 1.0 and its offset like any other fit. The neighbour's entry
-is read from the same bank and at the same edge as the pixel's own
-(section 3.3). The pixel is still corrected only if its own window's entry
-holds the band's tag, and the class k always comes from its own window.
+the neighbour's fit-bank entry, in bank band_seq[0], is not valid or does
+not hold the tag of the pixel's band. A degenerate neighbour (section 6.3)
+takes part with its gain of 1.0 and its offset like any other fit. The
+neighbour's entry is read from the same bank and at the same edge as the
+pixel's own (section 3.3). The pixel is still corrected only if its own
+window's entry is valid and holds the band's tag, and the class k always
+comes from its own window.
 
 With own fit (g, o) and neighbour fit (gn, on), the interpolated gain G and
 offset O keep the six extra fraction bits of the weight, and the corrected
@@ -1151,6 +1167,9 @@ release 1.3      request bundle in ddc_apb_regs without reset,    review finding
                  loaded only as the request rises (section        take cycle lost or corrupted the write
                  12.5)                                            (*ddc_channel interface*, sections 7.2
                                                                   and 8)
+release 1.3      abandon of a band clears the fit-bank entries    an abandoned band matched the entries of
+                 that hold its tag (section 6.3)                  the band 256 sequence numbers earlier
+                                                                  (*ddc_channel interface*, section 3.3)
 ===============  ===============================================  ==========================================
 
 14 Spare cells

@@ -17,9 +17,9 @@
    logic         fb_write;
    logic [7:0]   fb_write_tag;
  
-@@ -415,12 +420,17 @@
-     .fit_offset       (fit_offset),
-     .fit_class        (fit_class),
+@@ -417,12 +422,17 @@
+     .band_abandoned   (band_abandoned),
+     .band_tag         (band_tag),
      .fb_read_bank     (fb_read_bank),
 -    .fb_read_window   (fb_read_window),
 -    .fb_gain          (fb_gain),
@@ -41,7 +41,7 @@
      .fb_write         (fb_write),
      .fb_write_tag     (fb_write_tag)
    );
-@@ -428,7 +438,12 @@
+@@ -430,7 +440,12 @@
    // ==========================================================================
    // Delay line, correction and event queue
    // ==========================================================================
@@ -55,7 +55,7 @@
      .clk               (clk),
      .rst_n             (clk_rst_n),
      .ring_test         (ring_test),
-@@ -462,47 +477,52 @@
+@@ -464,47 +479,52 @@
    );
  
    ddc_correction u_correction (
@@ -570,7 +570,7 @@
    logic [7:0]        event_gray;
 --- a/rtl/ddc_fit_bank.sv
 +++ b/rtl/ddc_fit_bank.sv
-@@ -16,11 +16,16 @@
+@@ -19,11 +19,16 @@
  
    input  logic        fb_read_bank,
    input  logic [2:0]  fb_read_window,
@@ -587,7 +587,7 @@
  
    output logic        fb_write,
    output logic [7:0]  fb_write_tag
-@@ -69,18 +74,30 @@
+@@ -83,18 +88,30 @@
    end
  
    // --------------------------------------------------------------------------

@@ -414,6 +414,8 @@ module ddc_channel #(
     .fit_gain         (fit_gain),
     .fit_offset       (fit_offset),
     .fit_class        (fit_class),
+    .band_abandoned   (band_abandoned),
+    .band_tag         (band_tag),
     .fb_read_bank     (fb_read_bank),
     .fb_read_window   (fb_read_window),
     .fb_gain          (fb_gain),

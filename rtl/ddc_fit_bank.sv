@@ -14,6 +14,9 @@ module ddc_fit_bank (
   input  logic [11:0] fit_offset,
   input  logic [2:0]  fit_class,
 
+  input  logic        band_abandoned,
+  input  logic [7:0]  band_tag,
+
   input  logic        fb_read_bank,
   input  logic [2:0]  fb_read_window,
   output logic [11:0] fb_gain,
@@ -31,6 +34,11 @@ module ddc_fit_bank (
   // --------------------------------------------------------------------------
   // Entry index {bank, window}, where the bank is the band sequence bit 0.
   // Each entry has its own clock gate, so a write needs no hold multiplexer.
+  // An abandoned band writes no fit, so the notice of its abandon clears the
+  // valid bit of every entry that holds its tag, which the band would
+  // otherwise match 256 sequence numbers later. Tag bit 0 is the bank, so no
+  // entry of the other bank compares equal. A cleared entry also takes the
+  // write data, which is never read while it is invalid.
   typedef struct packed {
     logic        valid;
     logic [7:0]  tag;
@@ -48,11 +56,16 @@ module ddc_fit_bank (
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
     logic   entry_clk;
+    logic   write_here;
+    logic   invalidate_here;
     entry_t stored;
+
+    assign write_here      = fit_write && (write_index == 4'(e));
+    assign invalidate_here = band_abandoned && stored.valid && (stored.tag == band_tag);
 
     ddc_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (fit_write && (write_index == 4'(e))),
+      .enable    (write_here || invalidate_here),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -61,7 +74,8 @@ module ddc_fit_bank (
       if (!rst_n) begin
         stored <= '0;
       end else begin
-        stored <= write_entry;
+        stored       <= write_entry;
+        stored.valid <= write_here;
       end
     end
 
