@@ -1170,6 +1170,10 @@ release 1.3      request bundle in ddc_apb_regs without reset,    review finding
 release 1.3      abandon of a band clears the fit-bank entries    an abandoned band matched the entries of
                  that hold its tag (section 6.3)                  the band 256 sequence numbers earlier
                                                                   (*ddc_channel interface*, section 3.3)
+release 1.3      FRAMING_ERROR, FRAMING_ERRORS, IGNORED_STARTS    STATUS showed SWATH_ACTIVE ended by a
+                 and SWATH_COUNT take the input stage's           framing error with FRAMING_ERROR still 0
+                 decision at its own edge                         (*ddc_channel interface*, sections 3.3,
+                                                                  6.2 and 8)
 ===============  ===============================================  ==========================================
 
 14 Spare cells

@@ -355,9 +355,6 @@ module ddc_pixel_input #(
       band_pair      <= 1'b0;
       band_tag       <= '0;
       band_copy      <= 1'b0;
-      start_accepted <= 1'b0;
-      start_ignored  <= 1'b0;
-      framing_error  <= 1'b0;
     end else begin
       px_valid       <= use_pixel;
       px_test        <= in_test;
@@ -372,11 +369,15 @@ module ddc_pixel_input #(
       band_pair      <= band_seq[0];
       band_tag       <= band_seq;
       band_copy      <= swath[0];
-      start_accepted <= accept;
-      start_ignored  <= start_request && !accept;
-      framing_error  <= error;
     end
   end
+
+  // Status pulses
+  // They leave unregistered because the handshake must count a start or an
+  // error at the same edge at which active changes with it.
+  assign start_accepted = accept;
+  assign start_ignored  = start_request && !accept;
+  assign framing_error  = error;
 
   // ==========================================================================
   // Delay of marks and side band to the ring input (stages 1 to 8)
