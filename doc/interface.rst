@@ -726,6 +726,8 @@ after rst_n falls and sees it running again at most 16 pclk cycles after
 rst_n rises. In between, accesses that need the clk domain end with
 PSLVERR without wait states, and settings registers read 0. An access
 that is waiting on the clk domain when rst_n falls ends with PSLVERR. An
+access that the clk domain has answered before rst_n falls completes with
+that answer, its read data or PSLVERR, because rst_n does not clear it. An
 access started 16 or more pclk cycles after rst_n rises completes normally,
 and an access started earlier either completes normally or ends with
 PSLVERR. Software can poll STATUS until it answers without PSLVERR.

@@ -82,10 +82,10 @@ synchronizer (ddc_reset_sync) in its own domain. In shift mode scan_mode
 takes the reset straight from the port, so the synchronizers are bypassed.
 What a reset of one domain alone does at the ports is specified in the
 interface document. Internally, rst_n clears the whole clk domain except
-the macro contents and the noise-table port registers (section 5.2), and
-presetn clears the pclk domain and holds the
-clk-domain shadow settings at their reset values until the pclk domain is
-running again.
+the macro contents, the noise-table port registers (section 5.2) and the
+reply of the register crossing (section 12.5), and presetn clears the
+pclk domain and holds the clk-domain shadow settings at their reset
+values until the pclk domain is running again.
 
 2.3 Modes
 ---------
@@ -1080,8 +1080,8 @@ clock latency, and their hold checks are removed. The reset inputs are
 bounded in the same way at the first stages of their synchronizers. There
 are no other exceptions.
 
-12.5 Request bundle and presetn
--------------------------------
+12.5 Request bundle, reply and resets
+-------------------------------------
 
 An APB access reaches the clk domain as a request flag and a bundle of
 direction, address and write data (request_write, request_addr and
@@ -1129,6 +1129,15 @@ therefore carried out whole, and a request that presetn clears before the
 first synchronizer stage has captured it is never taken (*ddc_channel
 interface*, section 7.2).
 
+The reply (reply_rdata and reply_error) crosses the other way under the
+synchronized acknowledge. It is loaded at the clk edge where acknowledge
+rises and at no other, and rst_n does not clear it. rst_n clears
+acknowledge at once, but the pclk side's synchronized copy can still show
+it high for two pclk edges, and an access that completes on it then
+returns the reply that the clk side gave before the reset, read data or
+PSLVERR. The next reply is loaded only after a new request has been
+taken, which needs the clk domain running again.
+
 13 RTL freeze
 =============
 
@@ -1174,6 +1183,9 @@ release 1.3      FRAMING_ERROR, FRAMING_ERRORS, IGNORED_STARTS    STATUS showed 
                  and SWATH_COUNT take the input stage's           framing error with FRAMING_ERROR still 0
                  decision at its own edge                         (*ddc_channel interface*, sections 3.3,
                                                                   6.2 and 8)
+release 1.3      reply of the register crossing without reset,    rst_n after the acknowledge rose gave
+                 loaded only as acknowledge rises (section        PRDATA 0 without PSLVERR (*ddc_channel
+                 12.5)                                            interface*, sections 6.1, 7.1 and 8)
 ===============  ===============================================  ==========================================
 
 14 Spare cells

@@ -286,8 +286,6 @@ module ddc_handshake (
     if (!rst_n) begin
       state         <= IDLE;
       acknowledge   <= 1'b0;
-      reply_rdata   <= '0;
-      reply_error   <= 1'b0;
       table_request <= 1'b0;
     end else begin
       table_request <= 1'b0;
@@ -301,16 +299,12 @@ module ddc_handshake (
               if (select_table && table_refused) begin
                 state       <= ACKED;
                 acknowledge <= 1'b1;
-                reply_rdata <= '0;
-                reply_error <= 1'b1;
               end else if (select_table) begin
                 state         <= TABLE_WAIT;
                 table_request <= 1'b1;
               end else begin
                 state       <= ACKED;
                 acknowledge <= 1'b1;
-                reply_rdata <= request_write ? '0 : read_value;
-                reply_error <= 1'b0;
               end
             end
           end
@@ -318,8 +312,6 @@ module ddc_handshake (
             if (table_done) begin
               state       <= ACKED;
               acknowledge <= 1'b1;
-              reply_rdata <= request_write ? '0 : table_rdata;
-              reply_error <= 1'b0;
             end
           end
           ACKED: begin
@@ -334,6 +326,24 @@ module ddc_handshake (
           end
         endcase
       end
+    end
+  end
+
+  // No reset on the reply, because the pclk side completes on its
+  // synchronized acknowledge, which can stay high for two pclk edges after
+  // rst_n has cleared acknowledge. The reply loads only as acknowledge rises.
+  logic answer;
+  logic answer_refused;
+
+  assign answer_refused = take && select_table && table_refused;
+  assign answer         = (take && !select_table) || answer_refused ||
+                          ((state == TABLE_WAIT) && table_done && !pclk_in_reset);
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      reply_error <= answer_refused;
+      reply_rdata <= (request_write || answer_refused) ? '0 :
+                     ((state == TABLE_WAIT) ? table_rdata : read_value);
     end
   end
 

@@ -120,7 +120,7 @@ reason = "the request bundle is loaded in pclk at the edge where request rises a
 [[crossing]]
 scheme = "qualified"
 from   = ["reply_error", "reply_rdata"]
-reason = "the reply is held in clk while acknowledge is high, and the pclk side uses it only on the synchronized acknowledge"
+reason = "the reply is loaded in clk only at the edge where acknowledge rises and rst_n does not clear it, so it stands whenever the pclk side uses it on the synchronized acknowledge, also for the two pclk edges after rst_n has cleared acknowledge"
 
 [[crossing]]
 scheme = "reset"
