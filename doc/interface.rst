@@ -734,11 +734,11 @@ PSLVERR after two wait states, and settings registers read 0. An access
 that is waiting on the clk domain when rst_n falls ends with PSLVERR, or,
 if its reply was already on its way to pclk, completes with that reply
 (its read data or PSLVERR) within 4 pclk cycles of the fall, because rst_n
-does not clear it. An access started 16 or more pclk
-cycles after rst_n rises completes normally, and an access started earlier
-either completes normally or ends with PSLVERR. A settings write in progress
-while rst_n is low, or within 16 pclk cycles after it rises, leaves its
-register at 0 or at the written value, even when it completes normally.
+does not clear it. An access started 16 or more pclk cycles after rst_n
+rises completes normally, and an access started earlier either completes
+normally or ends with PSLVERR. A settings write in progress while rst_n is
+low, or within 16 pclk cycles after it rises, leaves its register at 0 or
+at the written value, even when it completes normally.
 Software can poll STATUS until it answers without PSLVERR.
 
 7.2 presetn alone
