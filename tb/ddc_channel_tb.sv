@@ -31,6 +31,7 @@ module ddc_channel_tb;
   localparam int         FLAG_ERROR   = 0;      // PSLVERR expected
   localparam int         FLAG_NOWAIT  = 1;      // PREADY expected in the first access cycle
   localparam int         FLAG_AT_ONCE = 2;      // presetn release with the next setup phase in the same cycle
+  localparam int         FLAG_EITHER  = 3;      // read: PSLVERR with data 0, or the expected data
 
   localparam int STIM_DEPTH   = 1 << 18;
   localparam int EXPECT_DEPTH = 1 << 14;
@@ -627,11 +628,20 @@ module ddc_channel_tb;
         APB_WRITE, APB_READ: begin
           apb_transfer(setup_now, kind == APB_WRITE, address, data, read_data, error);
           setup_now = 1'b0;
-          if (error !== flags[FLAG_ERROR])
-            fail($sformatf("APB %s %h: PSLVERR %b, expected %b", kind == APB_WRITE ? "write" : "read",
-                           address, error, flags[FLAG_ERROR]));
-          if (kind == APB_READ && (read_data & mask) !== (data & mask))
-            fail($sformatf("APB read %h: %h, expected %h under mask %h", address, read_data, data, mask));
+          if (flags[FLAG_EITHER]) begin
+            if (kind != APB_READ)
+              fail($sformatf("APB write %h: either outcome allowed for reads only", address));
+            else if (!(error === 1'b1 && read_data === 32'h0)
+                     && !(error === 1'b0 && (read_data & mask) === (data & mask)))
+              fail($sformatf("APB read %h: PSLVERR %b with %h, expected PSLVERR 1 with 0 or PSLVERR 0 with %h",
+                             address, error, read_data, data));
+          end else begin
+            if (error !== flags[FLAG_ERROR])
+              fail($sformatf("APB %s %h: PSLVERR %b, expected %b", kind == APB_WRITE ? "write" : "read",
+                             address, error, flags[FLAG_ERROR]));
+            if (kind == APB_READ && (read_data & mask) !== (data & mask))
+              fail($sformatf("APB read %h: %h, expected %h under mask %h", address, read_data, data, mask));
+          end
           if (flags[FLAG_NOWAIT] && apb_waits != 0)
             fail($sformatf("APB access to %h took %0d wait states, expected none", address, apb_waits));
           if (deadline != 0 && apb_done_edge > deadline)

@@ -52,6 +52,7 @@ APB_END     = 0xF
 FLAG_ERROR   = 1
 FLAG_NOWAIT  = 2
 FLAG_AT_ONCE = 4
+FLAG_EITHER  = 8
 
 # ----------------------------------------------------------------------------
 # Timing of the schedule, in clk edges
@@ -100,9 +101,10 @@ def flipped(value, step=80):
 class Operation:
 
     def __init__(self, kind, address, data, start, deadline, mask=0xFFFFFFFF, nowait=False,
-                 at_once=False, cut=False, take=None, reset_edge=None):
+                 at_once=False, cut=False, take=None, reset_edge=None, outcome='error'):
         self.kind = kind
         self.cut = cut
+        self.outcome = outcome
         self.take = take
         self.reset_edge = reset_edge
         self.address = address
@@ -119,6 +121,7 @@ class Operation:
     def word(self):
         flags = (FLAG_ERROR if self.error else 0) | (FLAG_NOWAIT if self.nowait else 0)
         flags |= FLAG_AT_ONCE if self.at_once else 0
+        flags |= FLAG_EITHER if self.outcome == 'either' else 0
         data = self.expected if self.kind == APB_READ else self.data
         mask = 0xFFFFFFFF if self.error else self.mask
         return ((self.kind << 156) | (flags << 152) | (self.address << 128) | ((data & 0xFFFFFFFF) << 96)
@@ -199,8 +202,14 @@ class Case:
             return
         write = operation.kind == APB_WRITE
         if operation.cut:
-            # waiting on the clk domain when rst_n falls
-            operation.error = True
+            # Waiting on the clk domain when rst_n falls, unless the run has
+            # placed the fall after the reply
+            operation.error = operation.outcome == 'error'
+            if not operation.error:
+                if write or channel.access_error(operation.address, write):
+                    raise AssertionError('%s: %s cut with a reply that is not a read value'
+                                         % (self.name, operation.describe()))
+                operation.expected = channel.read_register(operation.address)
             return
         operation.error = channel.access_error(operation.address, write)
         if write:
@@ -340,6 +349,11 @@ class Case:
         address = ADDRESS.get(name_or_address, name_or_address)
         return self._schedule(Operation(APB_WRITE, address, value, start, reset_edge + CUT_EDGES, cut=True,
                                         reset_edge=reset_edge))
+
+    def reset_access(self, kind, name_or_address, value, start, reset_edge, outcome):
+        address = ADDRESS.get(name_or_address, name_or_address)
+        return self._schedule(Operation(kind, address, value, start, reset_edge + CUT_EDGES, cut=True,
+                                        reset_edge=reset_edge, outcome=outcome))
 
     def read(self, name_or_address, start=None, mask=0xFFFFFFFF, nowait=None):
         address = ADDRESS.get(name_or_address, name_or_address)
@@ -1632,6 +1646,7 @@ def run_resets(revision):
     for name in ('STATUS', 'EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT'):
         case.read(name)
     cut_handshakes(case)
+    reply_resets(case)
     case.finish()
     case.expect_difference(ShadowFitChannel(queue_depth=QUEUE_DEPTH, revision=revision),
                            'fitting with the settings reset by presetn')
@@ -1682,6 +1697,105 @@ def cut_handshakes(case):
             raise AssertionError('%s: write after the cut %s not taken' % (case.name, phase))
         print('  %s write cut after its %s: start %d, take %d, rst_n low at %d, next write at %d '
               '(%.2f ns after the rise)' % (name, phase, start, take, low, first, lag))
+
+
+# rst_n under an access whose reply the clk domain may already have given. A
+# STATUS read, a NOISE_TABLE read and a NOISE_TABLE write refused by ENABLE
+# are each cut by falls from the pclk edge that drives the setup phase to 10
+# pclk cycles after it, in twelfths of a cycle.
+REPLY_STEPS       = 121
+REPLY_STEP_PS     = 20000 / 12
+REPLY_KINDS       = ('STATUS', 'table', 'refused')
+REPLY_LOW_EDGES   = 12
+REPLY_READY_EDGES = 531
+
+# The noise-model port acknowledges a table read 4 edges after the take.
+TABLE_READ_EDGES  = 4
+
+
+def reply_entry(index):
+    return 0xA5000000 | index
+
+
+def reply_resets(case):
+    channel = case.channel
+    half = round(1000 * BENCH_CLK_HALF_NS)
+    quarter = round(1000 * BENCH_CLK_QUARTER_NS)
+    cuts = []
+    readbacks = []
+
+    # entries for the reads and the refused writes, loaded while ENABLE is 0
+    case.wait_apb(RESET_GUARD)
+    case.write('CTRL', 0)
+    for index in range(2 * REPLY_STEPS):
+        case.write(table_address(index), reply_entry(index))
+    case.wait_apb()
+
+    for step in range(REPLY_STEPS):
+        for number, kind in enumerate(REPLY_KINDS):
+            index = step if kind == 'table' else REPLY_STEPS + step
+            address = ADDRESS['STATUS'] if kind == 'STATUS' else table_address(index)
+            if kind == 'refused':
+                case.write('CTRL', 1)
+
+            # first start whose setup edge leaves a fall within one step after the target
+            start = case._slot(None)
+            while True:
+                setup = bench_setup_ps(start)
+                target = setup + round(step * REPLY_STEP_PS)
+                fall = -(-(target - quarter + half) // (2 * half))
+                if bench_fall_ps(fall) - target < REPLY_STEP_PS:
+                    break
+                start += 1
+
+            # PSLVERR if the clk domain is in reset before it acknowledges, the
+            # read value once the bench has seen PREADY, either one in between
+            first_take, last_take = bench_take_range(start)
+            delay = TABLE_READ_EDGES if kind == 'table' else 0
+            if kind == 'refused' or fall <= first_take + delay:
+                outcome = 'error'
+            elif bench_fall_ps(fall) > bench_reply_seen_ps(last_take + delay) + TAKE_GAP_PS:
+                outcome = 'data'
+            else:
+                outcome = 'either'
+            operation = case.reset_access(APB_WRITE if kind == 'refused' else APB_READ, address,
+                                          0x5A000000 | index, start, fall, outcome)
+            case.idle_until(fall)
+            if kind == 'refused' and not channel.access_error(address, True):
+                raise AssertionError('%s: table write at %d is not refused' % (case.name, start))
+            # low for 100 to 292 ns
+            case.set_reset(0)
+            case.idle(REPLY_LOW_EDGES + 7 * (step * len(REPLY_KINDS) + number) % 24)
+            case.set_reset(1)
+            release = case.now
+            cuts.append((kind, operation, (bench_fall_ps(fall) - setup) / 20000))
+
+            # READY again before the next access
+            case.idle_until(release + REPLY_READY_EDGES)
+            while not channel.histogram.ready(case.now):
+                case.idle(1)
+            if kind == 'refused':
+                readbacks.append((case.read(address), index))
+    case.wait_apb()
+
+    for kind, operation, offset in cuts:
+        index = (operation.address - table_address(0)) >> 2
+        value = model.STATUS_READY if kind == 'STATUS' else reply_entry(index)
+        if operation.outcome != 'error' and operation.expected != value:
+            raise AssertionError('%s: %s read %08x before the cut, expected %08x'
+                                 % (case.name, operation.describe(), operation.expected, value))
+    for operation, index in readbacks:
+        if operation.error or operation.expected != reply_entry(index):
+            raise AssertionError('%s: entry %d reads %08x after the refused write'
+                                 % (case.name, index, operation.expected))
+    for kind in REPLY_KINDS:
+        spans = []
+        for outcome in ('error', 'either', 'data'):
+            offsets = [offset for other, operation, offset in cuts
+                       if other == kind and operation.outcome == outcome]
+            if offsets:
+                spans.append('%s %.2f to %.2f (%d)' % (outcome, min(offsets), max(offsets), len(offsets)))
+        print('  %-7s cut %s pclk cycles after the setup edge' % (kind, ', '.join(spans)))
 
 
 # ----------------------------------------------------------------------------
@@ -1849,6 +1963,48 @@ def bench_take_edge(start):
     if gap < TAKE_GAP_PS:
         raise AssertionError('access at edge %d: clock edges %d ps apart decide its take edge' % (start, gap))
     return take
+
+
+def bench_clk_ps(edge):
+    return round(1000 * BENCH_CLK_HALF_NS) * (2 * edge + 1)
+
+
+def bench_pclk_after_ps(time):
+    rise = round(1000 * BENCH_PCLK_RISE_NS)
+    period = round(1000 * BENCH_PCLK_PERIOD_NS)
+    return rise + period * ((time - rise) // period + 1)
+
+
+def bench_fall_ps(edge):
+    """Time in ps at which rst_n changes for a change sampled at clk edge 'edge'."""
+    return bench_clk_ps(edge - 1) + round(1000 * BENCH_CLK_QUARTER_NS)
+
+
+def bench_setup_ps(start):
+    """pclk edge after which an access with start edge S drives its setup phase."""
+    return bench_pclk_after_ps(bench_clk_ps(start - 1))
+
+
+def bench_take_range(start, margin=TAKE_GAP_PS):
+    """Earliest and latest take edge of an access with start edge S. The latest is the take of
+    bench_take with either of its two clock gaps closed by the margin."""
+    half = round(1000 * BENCH_CLK_HALF_NS)
+    period = round(1000 * BENCH_PCLK_PERIOD_NS)
+    takes = []
+    for lead in (0, margin):
+        setup = bench_pclk_after_ps(half * (2 * start - 1) + lead)
+        for lag in (0, margin):
+            request = setup + 2 * period + lag
+            takes.append((request - half) // (2 * half) + 3)
+    return min(takes), max(takes)
+
+
+def bench_reply_seen_ps(acknowledge_edge, margin=TAKE_GAP_PS):
+    """Latest pclk edge at which the bench sees PREADY for an acknowledge raised at a clk edge: the
+    acknowledge passes two flops, the response is registered at the third pclk edge and sampled at
+    the fourth."""
+    period = round(1000 * BENCH_PCLK_PERIOD_NS)
+    return bench_pclk_after_ps(bench_clk_ps(acknowledge_edge) + margin) + 3 * period
 
 
 class UnclearedPairChannel(model.Channel):
