@@ -799,10 +799,12 @@ class Channel:
         x = self.x
         line = self.line
 
-        # band start
+        # Band start. Bands are numbered here without the 8-bit wrap of the
+        # fit bank's tag, so a pixel of an abandoned band finds no entry
+        # however many bands were abandoned before it.
         if x == 0 and line % BAND_LINES == 0:
             self.current_band = self.band_seq
-            self.band_seq = (self.band_seq + 1) & SEQUENCE_MASK
+            self.band_seq += 1
             self.band_active = True
             self.histogram.begin_band()
 

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from ddc_model import (                                          # noqa: E402
     CLEAR_CYCLES, HIST_WRITE_LATENCY, LATENCY, READBACK_CYCLES, RESET_SYNC_EDGES,
     STATUS_BUSY, STATUS_FRAMING_ERROR, STATUS_LATE_FIT, STATUS_READY, STATUS_RECORD_LOST,
-    STATUS_SWATH_ACTIVE, Channel, EventQueue, FitResult, QueueEntry,
+    STATUS_SWATH_ACTIVE, Channel, EventQueue, FitBank, FitResult, QueueEntry,
     Registration, check_band_pixel, check_pixel, correct_interpolated, correct_reference,
     fit_window, interpolate, interpolated_sum, neighbour_weight, noise_index, pack_event,
     pack_record, unpack_word,
@@ -37,8 +37,8 @@ NO_THRESHOLDS = (0, 0, 0, 0, 0, 0, 0)
 # ----------------------------------------------------------------------------
 class Bench:
 
-    def __init__(self, depth=16, limit=0x3232, revision='base', drop_clear=False):
-        self.channel = Channel(depth, revision, drop_clear)
+    def __init__(self, depth=16, limit=0x3232, revision='base', drop_clear=False, kind=Channel):
+        self.channel = kind(depth, revision, drop_clear)
         self.tready = 1
         self.outputs = []
         for _ in range(3):
@@ -909,6 +909,167 @@ def test_counter_writes_change_nothing():
         assert bench.channel.write_register(address, 0xFFFFFFFF)
         assert bench.channel.write_register(address, 0)
     assert {address: bench.read(address) for address in COUNTERS} == before
+
+
+# ----------------------------------------------------------------------------
+# Channel: abandoned bands and the fit bank
+# ----------------------------------------------------------------------------
+class WrappedFitBank(FitBank):
+
+    def lookup(self, bank, window, tag):
+        entry = self.entries[bank][window]
+        if entry is None or (entry[0] - tag) & 0xFF:
+            return None
+        return entry[1]
+
+
+class WrappedTagChannel(Channel):
+    """Fit bank tags of 8 bits, as ddc_fit_bank compares them."""
+
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.fit_bank = WrappedFitBank()
+
+
+def ramp(line, x):
+    reference = 20 + (x * 7 + line * 13) % 200
+    return (reference * 3 // 4 + 30) & 0xFF, reference
+
+
+def abandon_band_at_second_pixel(bench, line):
+    bench.line(flat(90, 90), line, stop=1)
+    return bench.step()
+
+
+def stale_bank_run(kind=Channel, revision='base'):
+    # Band 0 fills bank 0, then every even band up to 254 is abandoned at its
+    # second pixel, each behind a complete odd band, and band 256 runs for
+    # seven lines and 200 pixels before its swath is abandoned as well.
+    bench = Bench(limit=0, revision=revision, kind=kind)
+    for line in range(2 * 8):
+        bench.line(ramp if line < 8 else flat(90, 90), line, swath_start=line == 0)
+    error_edge = abandon_band_at_second_pixel(bench, 16)
+    for swath in range(1, 128):
+        bench.idle(error_edge + LATENCY - bench.now)
+        for line in range(8):
+            bench.line(flat(90, 90), line, swath_start=line == 0)
+        if swath < 127:
+            error_edge = abandon_band_at_second_pixel(bench, 8)
+    assert bench.channel.band_seq & 0xFF == 0
+    for line in range(8, 15):
+        bench.line(flat(200, 40), line)
+    bench.line(flat(200, 40), 15, stop=200)
+    bench.step()
+    bench.drain()
+    return bench
+
+
+def test_abandoned_band_takes_no_fit_after_256_bands():
+    for revision in ('base', 'final'):
+        bench = stale_bank_run(revision=revision)
+        words = [w for _, w, _, _ in bench.words()]
+        events = [(w['swath'], w['line']) for w in words if w['kind'] == 'event']
+        assert events and all(swath == 0 and line < 8 for swath, line in events)
+        record = [w for w in words if w['kind'] == 'record'][-1]
+        assert (record['swath'], record['lines'], record['admitted'], record['abandoned']) == (127, 15, 0, 1)
+
+        # the same input with 8-bit tags corrects band 256 with band 0's fits
+        stale = stale_bank_run(WrappedTagChannel, revision)
+        events = [w for _, w, _, _ in stale.words() if w['kind'] == 'event' and w['swath'] == 127]
+        assert len(events) == 7 * 256 + 200 and all(8 <= w['line'] < 16 for w in events)
+
+
+def test_abandoned_band_leaves_the_complete_band_before():
+    # band 0 is still being corrected when band 2 of its bank begins and is
+    # abandoned, and gives the same events as when the swath ends after band 1
+    outcome = []
+    for abandon in (True, False):
+        bench = Bench(limit=0)
+        edges = bench.swath(ramp, 8)
+        for line in range(8, 16):
+            bench.line(flat(90, 90), line, swath_end=line == 15 and not abandon)
+        if abandon:
+            assert abandon_band_at_second_pixel(bench, 16) < edges[(7, 0)] + LATENCY
+        bench.drain()
+        outcome.append([(t, w) for t, w, _, _ in bench.words() if w['kind'] == 'event'])
+    assert outcome[0] == outcome[1]
+    assert len([w for _, w in outcome[0] if w['line'] == 7]) > 50
+
+
+def test_final_neighbour_entry_from_256_bands_before():
+    # window 5's entry is given the tag of band 0 + 256 and takes no part,
+    # while an 8-bit comparison would blend it in
+    def pixel(line, x):
+        reference = 30 + (x * 11 + line * 7) % 180
+        return (reference * (5 + (x >> 5)) // 8 + 20) & 0xFF, reference
+
+    outcome = {}
+    for kind in (Channel, WrappedTagChannel):
+        bench = Bench(limit=0, revision='final', kind=kind)
+        edges = bench.swath(pixel, 8)
+        bench.idle(edges[(0, 0)] + LATENCY - 20 - bench.now)
+        entry = bench.channel.fit_bank.entries[0][5]
+        bench.channel.fit_bank.entries[0][5] = (entry[0] + 256, entry[1])
+        bench.drain()
+        outcome[kind] = {(w['line'], w['x']): w['corrected'] for _, w, _, _ in bench.words()
+                         if w['kind'] == 'event'}
+    assert not any(160 <= x < 192 for _, x in outcome[Channel])
+    assert any(160 <= x < 192 for _, x in outcome[WrappedTagChannel])
+    fits = bench.channel.fit_bank.entries[0]
+    for (line, x), corrected in outcome[Channel].items():
+        if 144 <= x < 160 or 192 <= x < 208:
+            own = fits[x >> 5][1]
+            assert corrected == correct_reference(own.gain, own.offset, pixel(line, x)[1])
+
+
+# ----------------------------------------------------------------------------
+# Channel: STATUS and FRAMING_ERRORS at the error edge
+# ----------------------------------------------------------------------------
+ERRORS = (error_short_line, error_early_line_start, error_stray_pixel, error_long_gap,
+          error_swath_end_mid_line, error_swath_end_mid_band, error_start_in_swath)
+
+
+def test_status_changes_at_the_error_edge():
+    # The state after edge n is what a read carried out at edge n + 1 returns.
+    for error in ERRORS:
+        for line in (2, 8):
+            bench = Bench()
+            pixel = flat(100, 100)
+            for number in range(line):
+                bench.line(pixel, number, swath_start=number == 0)
+            begun = error not in (error_stray_pixel, error_long_gap, error_start_in_swath) or line % 8
+            seen = []
+
+            def watch(channel):
+                seen.append((channel.read_register(ADDRESS_STATUS),
+                             channel.read_register(ADDRESS_FRAMING_ERRORS)))
+            original = bench.channel.edge
+
+            def edge(*inputs):
+                result = original(*inputs)
+                watch(bench.channel)
+                return result
+            bench.channel.edge = edge
+            watch(bench.channel)
+            error_edge = error(bench, pixel, line)
+            bench.channel.edge = original
+            before, after = seen[-2], seen[-1]
+            what = (error.__name__, line, before, after)
+            assert (before[0] & ~STATUS_READY, before[1]) == (STATUS_BUSY | STATUS_SWATH_ACTIVE, 0), what
+            assert (after[0] & ~STATUS_READY, after[1]) == (STATUS_BUSY | STATUS_FRAMING_ERROR, 1), what
+            if begun:
+                assert not after[0] & STATUS_READY, what
+            else:
+                assert after[0] & STATUS_READY == before[0] & STATUS_READY, what
+
+            # the sticky bit, the counter and SWATH_ACTIVE move together at every edge
+            for status, errors in seen:
+                assert bool(status & STATUS_FRAMING_ERROR) == (errors == 1)
+                assert bool(status & STATUS_SWATH_ACTIVE) != bool(errors)
+                assert status & STATUS_BUSY
+            assert error_edge == bench.now - 1
+
+
 
 
 # ----------------------------------------------------------------------------
