@@ -175,9 +175,17 @@ class Case:
             self._begin(operation)
             self.open.append(operation)
 
-        # writes that the run places at the edge where the clk side takes them
+        # Accesses that the run places at the edge where the clk side takes
+        # them. A read taken at edge T returns the registers as they stood
+        # after edge T - 1, and these hold the decisions on pixels sampled up
+        # to edge T - 2, one edge behind the input registers.
         for operation in self.open:
-            if operation.take is not None and operation.take + 1 == number and not operation.error:
+            if operation.take is None:
+                continue
+            if operation.kind == APB_READ and operation.take - 1 == number:
+                operation.error = channel.access_error(operation.address, False)
+                operation.expected = channel.read_register(operation.address)
+            elif operation.take + 1 == number and not operation.error:
                 channel.write_register(operation.address, operation.data)
 
         # operations in progress see the same outcome at every edge
@@ -207,7 +215,7 @@ class Case:
             if operation.take is None:
                 channel.write_register(operation.address, operation.data)
             operation.sticky = channel.sticky
-        else:
+        elif operation.take is None:
             operation.expected = channel.read_register(operation.address)
 
     def _hold(self, operation, number, attempt):
@@ -228,7 +236,7 @@ class Case:
         write = operation.kind == APB_WRITE
         if channel.access_error(operation.address, write) != operation.error:
             raise AssertionError(where + ': PSLVERR changes inside the access window')
-        if not write and channel.read_register(operation.address) != operation.expected:
+        if not write and operation.take is None and channel.read_register(operation.address) != operation.expected:
             raise AssertionError(where + ': read value changes inside the access window')
         if write and operation.address in model.SETTING_NAMES and attempt:
             raise AssertionError(where + ': swath start while a setting is in flight')
@@ -341,12 +349,14 @@ class Case:
         return self._schedule(Operation(APB_WRITE, address, value, start, reset_edge + CUT_EDGES, cut=True,
                                         reset_edge=reset_edge))
 
-    def read(self, name_or_address, start=None, mask=0xFFFFFFFF, nowait=None):
+    def read(self, name_or_address, start=None, mask=0xFFFFFFFF, nowait=None, pinned=False):
         address = ADDRESS.get(name_or_address, name_or_address)
         begin = self._slot(start)
         if nowait is None:
             nowait = address in model.SETTING_NAMES
-        return self._schedule(Operation(APB_READ, address, 0, begin, begin + ACCESS_EDGES, mask, nowait))
+        take = bench_take_edge(begin) if pinned else None
+        return self._schedule(Operation(APB_READ, address, 0, begin, begin + ACCESS_EDGES, mask, nowait,
+                                        take=take))
 
     def preset(self, level, start=None, then=None):
         # 'then' is an access whose setup phase goes out with the release
@@ -2407,6 +2417,229 @@ def run_interpolation(revision):
 
 
 # ----------------------------------------------------------------------------
+# Abandoned bands across the fit bank's 8-bit tag
+# ----------------------------------------------------------------------------
+# Band 0 writes bank 0, and every later even band is abandoned at its second
+# pixel behind a complete odd band, each swath at the first start that the
+# framing error hold allows. Band 256 then carries the tag of band 0, whose
+# entries are still in bank 0, and must give no event.
+STALE_SWATHS = 128
+STALE_TABLE  = [index << 24 for index in range(256)]
+STALE_FLAT   = 90
+STALE_ERRORS = ('a', 'b', 'e')
+
+
+class WrappedFitBank(model.FitBank):
+
+    def lookup(self, bank, window, tag):
+        entry = self.entries[bank][window]
+        if entry is None or (entry[0] - tag) & model.SEQUENCE_MASK:
+            return None
+        return entry[1]
+
+
+class WrappedTagChannel(model.Channel):
+    """Compares fit bank tags in 8 bits, as ddc_fit_bank holds them."""
+
+    def __init__(self, revision):
+        super().__init__(queue_depth=QUEUE_DEPTH, revision=revision)
+        self.fit_bank = WrappedFitBank()
+
+    def _reset(self):
+        super()._reset()
+        self.fit_bank = WrappedFitBank()
+
+
+def abandon_at_second_pixel(case, kind):
+    case.pixel(STALE_FLAT, STALE_FLAT, line_start=1)
+    if kind == 'a':
+        case.idle(1)
+    elif kind == 'b':
+        case.pixel(STALE_FLAT, STALE_FLAT, line_start=1)
+    else:
+        case.pixel(STALE_FLAT, STALE_FLAT, swath_end=1)
+
+
+def run_stale_fit(revision):
+    case = Case('stale_fit', revision, seed=131)
+    standard_start(case, table=STALE_TABLE, min_count=0)
+    rng = case.random
+    channel = case.channel
+
+    def fail(text):
+        raise AssertionError('stale_fit: ' + text)
+
+    def random_line(swath_start=0, stop=LINE):
+        for x in range(stop):
+            case.pixel(rng.randint(0, 255), rng.randint(0, 255), line_start=int(x == 0),
+                       swath_start=int(x == 0 and swath_start))
+
+    # swath 0: band 0 with random pairs, band 1 flat, band 2 abandoned while
+    # band 0 is still being corrected
+    for line in range(BAND):
+        random_line(swath_start=int(line == 0))
+    for line in range(BAND):
+        case.constant_line(STALE_FLAT, STALE_FLAT)
+    abandon_at_second_pixel(case, 'a')
+
+    # swaths 1 to 127: odd band complete, even band abandoned
+    for swath in range(1, STALE_SWATHS):
+        case.until_ready()
+        for line in range(BAND):
+            case.constant_line(STALE_FLAT, STALE_FLAT, swath_start=int(line == 0))
+        if swath < STALE_SWATHS - 1:
+            abandon_at_second_pixel(case, STALE_ERRORS[swath % len(STALE_ERRORS)])
+
+    # band 256, short line at line 15, x = 200
+    if channel.band_seq != 2 * STALE_SWATHS:
+        fail('band %d follows the last odd band' % channel.band_seq)
+    if any(entry is None or entry[0] != 0 for entry in channel.fit_bank.entries[0]):
+        fail('bank 0 does not hold band 0\'s fits')
+    band_start = case.now
+    for line in range(BAND, 2 * BAND - 1):
+        random_line()
+    random_line(stop=200)
+    case.idle(1)
+    case.read('STATUS', start=case.now + 600)
+    case.read('FRAMING_ERRORS')
+    case.read('SWATH_COUNT')
+    case.finish()
+
+    # band 0 gives events to its last line, band 256 none
+    words = [(transfer.pixel_edge, model.unpack_word(transfer.data)) for transfer in channel.transfers]
+    events = [fields for _, fields in words if fields['kind'] == 'event']
+    records = [fields for _, fields in words if fields['kind'] == 'record']
+    if any(fields['swath'] or fields['line'] >= BAND for fields in events) \
+            or not any(fields['line'] == BAND - 1 for fields in events):
+        fail('events outside band 0')
+    last = records[-1]
+    if len(records) != STALE_SWATHS or not all(record['abandoned'] for record in records) \
+            or (last['swath'], last['lines'], last['admitted']) != (STALE_SWATHS - 1, 2 * BAND - 1, 0):
+        fail('records %s' % records[-2:])
+    case.expect_difference(WrappedTagChannel(revision), 'fit tags compared in 8 bits')
+    print('  band 256 from edge %d, %d events of band 0' % (band_start, len(events)))
+
+
+# ----------------------------------------------------------------------------
+# STATUS and counters at the edges where they change
+# ----------------------------------------------------------------------------
+# Each swath is one band whose line 2 is cut at x (case a, pix_valid 0, or
+# case b, a line start). Two reads are taken at edges worked out from the
+# bench's clocks, so that the state they return is that of an edge from one
+# before to two after the swath start, and after the error, the end of the
+# clear or the abandon record. The swath's start edge and x are moved until
+# both take edges can be reached.
+EDGE_OFFSETS = (-1, 0, 1, 2)
+EDGE_CUTS    = ('a', 'b')
+
+# name read at each change, and its value before and after it (k counts
+# earlier swaths)
+EDGE_CHANGES = {
+    'start':  (('STATUS', lambda k: 0x001, lambda k: 0x007),
+               ('SWATH_COUNT', lambda k: k, lambda k: k + 1)),
+    'error':  (('STATUS', lambda k: 0x007, lambda k: 0x102),
+               ('FRAMING_ERRORS', lambda k: k, lambda k: k + 1)),
+    'clear':  (('STATUS', lambda k: 0x102, lambda k: 0x103),),
+    'record': (('STATUS', lambda k: 0x103, lambda k: 0x101),),
+}
+
+
+def pinned_start(take, earliest):
+    """Start edge of an access that the clk side takes at edge 'take', or None."""
+    for start in range(max(earliest, take - 40), take):
+        taken, gap = bench_take(start)
+        if taken == take and gap >= TAKE_GAP_PS:
+            return start
+    return None
+
+
+def edge_plan(begin, earliest, cut_x, probes):
+    """Swath start, cut and read starts that reach every probe's take edge."""
+    for delay in range(16, 40):
+        for extra in range(40):
+            start = begin + delay
+            error_edge = start + 2 * LINE + cut_x + extra
+            anchors = {'start': start, 'error': error_edge,
+                       'clear': error_edge + model.HIST_WRITE_LATENCY + model.CLEAR_CYCLES,
+                       'record': error_edge + LATENCY - 1}
+            slot = earliest
+            reads = []
+            for kind, name, offset in probes:
+                read_start = pinned_start(anchors[kind] + offset + 2, slot)
+                if read_start is None:
+                    break
+                reads.append((kind, name, offset, read_start))
+                slot = read_start + ACCESS_EDGES
+            else:
+                return start, cut_x + extra, reads
+    raise AssertionError('status_edge: no take edges for %s' % (probes,))
+
+
+def run_status_edge(revision):
+    case = Case('status_edge', revision, seed=137)
+    standard_start(case, dx=2, dy=5, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
+    rng = case.random
+    channel = case.channel
+    seen = []
+
+    def fail(text):
+        raise AssertionError('status_edge: ' + text)
+
+    # every offset of every change and read name, and both cuts at the error
+    later = [(kind, name, cut, offset) for kind in ('error', 'clear', 'record')
+             for name, _, _ in EDGE_CHANGES[kind] for cut in EDGE_CUTS for offset in EDGE_OFFSETS
+             if kind == 'error' or cut == EDGE_CUTS[offset & 1]]
+    # SWATH_COUNT counts a start one edge after SWATH_ACTIVE rises, which a
+    # read of the counter alone cannot tell from the order the interface
+    # leaves free, so it is not read at the start edge itself.
+    starts = [(name, offset) for name, _, _ in EDGE_CHANGES['start'] for offset in EDGE_OFFSETS
+              if name == 'STATUS' or offset]
+    for number, (kind, name, cut, offset) in enumerate(later):
+        probes = [('start',) + starts[number % len(starts)], (kind, name, offset)]
+
+        case.wait_apb()
+        case.until_ready()
+        tests, references = scene(rng, 3, 40 + 5 * number, 160, 20, 1.02, -2.0, noise=1.5, density=0.004,
+                                  dx=2, dy=5)[:2]
+        start, cut_x, reads = edge_plan(case.now, max(case.apb_free, case.now), 1 + (37 * number + 11) % 200,
+                                        probes)
+        for kind, name, offset, read_start in reads:
+            seen.append((kind, name, offset, number, case.read(name, start=read_start, pinned=True)))
+
+        # the swath, cut at x on line 2
+        case.idle_until(start)
+        before = channel.swath_count
+        for line in range(2):
+            case.line(tests[line], references[line], swath_start=int(line == 0))
+        for x in range(cut_x):
+            case.pixel(tests[2][x], references[2][x], line_start=int(x == 0))
+        error_edge = case.now
+        if cut == 'a':
+            case.idle(1)
+        else:
+            case.pixel(tests[2][cut_x], references[2][cut_x], line_start=1)
+        if channel.swath_count != before + 1 or channel.active or channel.framing_errors != number + 1:
+            fail('swath %d not taken at %d and abandoned at %d' % (number, start, error_edge))
+
+        # the sticky bit written back once the record is out
+        case.wait_apb()
+        case.idle_until(max(case.now, error_edge + LATENCY + 8))
+        case.write('STATUS', model.STATUS_FRAMING_ERROR)
+        case.read('STATUS')
+    case.finish()
+
+    # each read shows the value before its change up to the edge before, and
+    # the value after it from that edge on
+    for kind, name, offset, number, read in seen:
+        before, after = [rule for label, *rule in EDGE_CHANGES[kind] if label == name][0]
+        expected = after(number) if offset >= 0 else before(number)
+        if read.error or read.expected != expected:
+            fail('%s read at %s %+d gives %03x, expected %03x' % (name, kind, offset, read.expected, expected))
+    print('  %d reads at the changes, %s' % (len(seen), ', '.join(
+        '%s %s' % (kind, ' '.join('%+d' % offset for k, _, offset, _, _ in seen if k == kind))
+        for kind in EDGE_CHANGES)))
+
+# ----------------------------------------------------------------------------
 # DROP_COUNT clear of release 1.2
 # ----------------------------------------------------------------------------
 # Every pair sits in histogram bin (4, 4), so each window is degenerate with
@@ -2581,6 +2814,8 @@ RUNS = {
     'apb':          run_apb,
     'boundaries':   run_boundaries,
     'interpolation': run_interpolation,
+    'stale_fit':    run_stale_fit,
+    'status_edge':  run_status_edge,
 }
 
 
