@@ -47,9 +47,7 @@
       "+test=resets +change=drop_clear",
       "+test=apb +change=drop_clear",
       "+test=boundaries +change=drop_clear",
-      "+test=interpolation +change=drop_clear",
-      "+test=stale_fit +change=drop_clear",
-      "+test=status_edge +change=drop_clear"
+      "+test=interpolation +change=drop_clear"
     ]
   },
   "spec": "doc/plan.rst",

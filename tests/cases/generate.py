@@ -1419,9 +1419,13 @@ def run_framing(revision):
     case.read('STATUS')
     case.write('STATUS', model.STATUS_FRAMING_ERROR)
     case.read('STATUS')
-    case.finish()
+    case.wait_apb()
     if case.channel.framing_errors != 7:
         raise AssertionError('framing: %d framing errors' % case.channel.framing_errors)
+
+    # after rst_n, reads at the edges where STATUS and the counters change
+    status_edges(case)
+    case.finish()
 
     # the hold must last exactly until the abandon record is offered
     one_band = [transfer for transfer in case.channel.transfers if transfer.kind == 'event'
@@ -2180,17 +2184,24 @@ def run_boundaries(revision):
     case.read('STATUS')
     for name in ('EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT'):
         case.read(name)
+    case.wait_apb()
+    sticky, drops = channel.sticky, channel.drop_count
+
+    # after rst_n, 255 abandoned bands between band 0 and band 256
+    stale_bank(case)
     case.finish()
     print('  case 3b: presetn low from %d, released at %d with a write, start refused at %d, swath at %d'
           % (low, low + 200, attempt, q_start))
 
     for check in checks:
         check()
-    if channel.sticky & (model.STATUS_RECORD_LOST | model.STATUS_LATE_FIT) or channel.drop_count:
+    if (sticky | channel.sticky) & (model.STATUS_RECORD_LOST | model.STATUS_LATE_FIT) or drops \
+            or channel.drop_count:
         fail('records lost, late fits or drops in the model')
     case.expect_difference(UnclearedPairChannel(queue_depth=QUEUE_DEPTH, revision=revision),
                            'an abandoned band\'s counts left in its histogram pair')
     case.expect_difference(HoldChannel(1, revision), 'ending the hold one edge early')
+    case.expect_difference(WrappedTagChannel(revision), 'fit tags compared in 8 bits')
 
 
 # ----------------------------------------------------------------------------
@@ -2460,14 +2471,29 @@ def abandon_at_second_pixel(case, kind):
         case.pixel(STALE_FLAT, STALE_FLAT, swath_end=1)
 
 
-def run_stale_fit(revision):
-    case = Case('stale_fit', revision, seed=131)
-    standard_start(case, table=STALE_TABLE, min_count=0)
+def restart(case):
+    """rst_n alone, and the first start edge of an access after it."""
+    case.wait_apb(RESET_GUARD)
+    case.drain()
+    case.set_reset(0)
+    case.idle(8)
+    case.set_reset(1)
+    return first_start_after_release(case.now, 16)[0]
+
+
+def stale_bank(case):
     rng = case.random
     channel = case.channel
 
     def fail(text):
-        raise AssertionError('stale_fit: ' + text)
+        raise AssertionError('%s: stale bank: %s' % (case.name, text))
+
+    first = restart(case)
+    origin = len(channel.transfers)
+    case.load_table(STALE_TABLE, start=first)
+    case.configure(min_count=0)
+    case.wait_apb()
+    case.until_ready()
 
     def random_line(swath_start=0, stop=LINE):
         for x in range(stop):
@@ -2503,10 +2529,10 @@ def run_stale_fit(revision):
     case.read('STATUS', start=case.now + 600)
     case.read('FRAMING_ERRORS')
     case.read('SWATH_COUNT')
-    case.finish()
+    case.drain()
 
     # band 0 gives events to its last line, band 256 none
-    words = [(transfer.pixel_edge, model.unpack_word(transfer.data)) for transfer in channel.transfers]
+    words = [(transfer.pixel_edge, model.unpack_word(transfer.data)) for transfer in channel.transfers[origin:]]
     events = [fields for _, fields in words if fields['kind'] == 'event']
     records = [fields for _, fields in words if fields['kind'] == 'record']
     if any(fields['swath'] or fields['line'] >= BAND for fields in events) \
@@ -2516,8 +2542,7 @@ def run_stale_fit(revision):
     if len(records) != STALE_SWATHS or not all(record['abandoned'] for record in records) \
             or (last['swath'], last['lines'], last['admitted']) != (STALE_SWATHS - 1, 2 * BAND - 1, 0):
         fail('records %s' % records[-2:])
-    case.expect_difference(WrappedTagChannel(revision), 'fit tags compared in 8 bits')
-    print('  band 256 from edge %d, %d events of band 0' % (band_start, len(events)))
+    print('  stale bank: band 256 from edge %d, %d events of band 0' % (band_start, len(events)))
 
 
 # ----------------------------------------------------------------------------
@@ -2575,15 +2600,15 @@ def edge_plan(begin, earliest, cut_x, probes):
     raise AssertionError('status_edge: no take edges for %s' % (probes,))
 
 
-def run_status_edge(revision):
-    case = Case('status_edge', revision, seed=137)
-    standard_start(case, dx=2, dy=5, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES)
+def status_edges(case):
     rng = case.random
     channel = case.channel
     seen = []
 
     def fail(text):
-        raise AssertionError('status_edge: ' + text)
+        raise AssertionError('%s: status edges: %s' % (case.name, text))
+
+    case.configure(dx=2, dy=5, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES, start=restart(case))
 
     # every offset of every change and read name, and both cuts at the error
     later = [(kind, name, cut, offset) for kind in ('error', 'clear', 'record')
@@ -2626,7 +2651,7 @@ def run_status_edge(revision):
         case.idle_until(max(case.now, error_edge + LATENCY + 8))
         case.write('STATUS', model.STATUS_FRAMING_ERROR)
         case.read('STATUS')
-    case.finish()
+    case.wait_apb()
 
     # each read shows the value before its change up to the edge before, and
     # the value after it from that edge on
@@ -2635,7 +2660,7 @@ def run_status_edge(revision):
         expected = after(number) if offset >= 0 else before(number)
         if read.error or read.expected != expected:
             fail('%s read at %s %+d gives %03x, expected %03x' % (name, kind, offset, read.expected, expected))
-    print('  %d reads at the changes, %s' % (len(seen), ', '.join(
+    print('  status edges: %d reads at the changes, %s' % (len(seen), ', '.join(
         '%s %s' % (kind, ' '.join('%+d' % offset for k, _, offset, _, _ in seen if k == kind))
         for kind in EDGE_CHANGES)))
 
@@ -2814,8 +2839,6 @@ RUNS = {
     'apb':          run_apb,
     'boundaries':   run_boundaries,
     'interpolation': run_interpolation,
-    'stale_fit':    run_stale_fit,
-    'status_edge':  run_status_edge,
 }
 
 
