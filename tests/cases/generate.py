@@ -2614,11 +2614,7 @@ def status_edges(case):
     later = [(kind, name, cut, offset) for kind in ('error', 'clear', 'record')
              for name, _, _ in EDGE_CHANGES[kind] for cut in EDGE_CUTS for offset in EDGE_OFFSETS
              if kind == 'error' or cut == EDGE_CUTS[offset & 1]]
-    # SWATH_COUNT counts a start one edge after SWATH_ACTIVE rises, which a
-    # read of the counter alone cannot tell from the order the interface
-    # leaves free, so it is not read at the start edge itself.
-    starts = [(name, offset) for name, _, _ in EDGE_CHANGES['start'] for offset in EDGE_OFFSETS
-              if name == 'STATUS' or offset]
+    starts = [(name, offset) for name, _, _ in EDGE_CHANGES['start'] for offset in EDGE_OFFSETS]
     for number, (kind, name, cut, offset) in enumerate(later):
         probes = [('start',) + starts[number % len(starts)], (kind, name, offset)]
 
