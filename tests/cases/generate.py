@@ -2597,7 +2597,7 @@ def edge_plan(begin, earliest, cut_x, probes):
                 slot = read_start + ACCESS_EDGES
             else:
                 return start, cut_x + extra, reads
-    raise AssertionError('status_edge: no take edges for %s' % (probes,))
+    raise AssertionError('status edges: no take edges for %s' % (probes,))
 
 
 def status_edges(case):
@@ -2624,8 +2624,8 @@ def status_edges(case):
                                   dx=2, dy=5)[:2]
         start, cut_x, reads = edge_plan(case.now, max(case.apb_free, case.now), 1 + (37 * number + 11) % 200,
                                         probes)
-        for kind, name, offset, read_start in reads:
-            seen.append((kind, name, offset, number, case.read(name, start=read_start, pinned=True)))
+        for probe in reads:
+            seen.append(probe[:3] + (number, case.read(probe[1], start=probe[3], pinned=True)))
 
         # the swath, cut at x on line 2
         case.idle_until(start)
@@ -2659,6 +2659,7 @@ def status_edges(case):
     print('  status edges: %d reads at the changes, %s' % (len(seen), ', '.join(
         '%s %s' % (kind, ' '.join('%+d' % offset for k, _, offset, _, _ in seen if k == kind))
         for kind in EDGE_CHANGES)))
+
 
 # ----------------------------------------------------------------------------
 # DROP_COUNT clear of release 1.2
