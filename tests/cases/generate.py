@@ -178,9 +178,17 @@ class Case:
             self._begin(operation)
             self.open.append(operation)
 
-        # writes that the run places at the edge where the clk side takes them
+        # Accesses that the run places at the edge where the clk side takes
+        # them. A read taken at edge T returns the registers as they stood
+        # after edge T - 1, and these hold the decisions on pixels sampled up
+        # to edge T - 2, one edge behind the input registers.
         for operation in self.open:
-            if operation.take is not None and operation.take + 1 == number and not operation.error:
+            if operation.take is None:
+                continue
+            if operation.kind == APB_READ and operation.take - 1 == number:
+                operation.error = channel.access_error(operation.address, False)
+                operation.expected = channel.read_register(operation.address)
+            elif operation.take + 1 == number and not operation.error:
                 channel.write_register(operation.address, operation.data)
 
         # operations in progress see the same outcome at every edge
@@ -216,7 +224,7 @@ class Case:
             if operation.take is None:
                 channel.write_register(operation.address, operation.data)
             operation.sticky = channel.sticky
-        else:
+        elif operation.take is None:
             operation.expected = channel.read_register(operation.address)
 
     def _hold(self, operation, number, attempt):
@@ -237,7 +245,7 @@ class Case:
         write = operation.kind == APB_WRITE
         if channel.access_error(operation.address, write) != operation.error:
             raise AssertionError(where + ': PSLVERR changes inside the access window')
-        if not write and channel.read_register(operation.address) != operation.expected:
+        if not write and operation.take is None and channel.read_register(operation.address) != operation.expected:
             raise AssertionError(where + ': read value changes inside the access window')
         if write and operation.address in model.SETTING_NAMES and attempt:
             raise AssertionError(where + ': swath start while a setting is in flight')
@@ -355,12 +363,14 @@ class Case:
         return self._schedule(Operation(kind, address, value, start, reset_edge + CUT_EDGES, cut=True,
                                         reset_edge=reset_edge, outcome=outcome))
 
-    def read(self, name_or_address, start=None, mask=0xFFFFFFFF, nowait=None):
+    def read(self, name_or_address, start=None, mask=0xFFFFFFFF, nowait=None, pinned=False):
         address = ADDRESS.get(name_or_address, name_or_address)
         begin = self._slot(start)
         if nowait is None:
             nowait = address in model.SETTING_NAMES
-        return self._schedule(Operation(APB_READ, address, 0, begin, begin + ACCESS_EDGES, mask, nowait))
+        take = bench_take_edge(begin) if pinned else None
+        return self._schedule(Operation(APB_READ, address, 0, begin, begin + ACCESS_EDGES, mask, nowait,
+                                        take=take))
 
     def preset(self, level, start=None, then=None):
         # 'then' is an access whose setup phase goes out with the release
@@ -1423,9 +1433,13 @@ def run_framing(revision):
     case.read('STATUS')
     case.write('STATUS', model.STATUS_FRAMING_ERROR)
     case.read('STATUS')
-    case.finish()
+    case.wait_apb()
     if case.channel.framing_errors != 7:
         raise AssertionError('framing: %d framing errors' % case.channel.framing_errors)
+
+    # after rst_n, reads at the edges where STATUS and the counters change
+    status_edges(case)
+    case.finish()
 
     # the hold must last exactly until the abandon record is offered
     one_band = [transfer for transfer in case.channel.transfers if transfer.kind == 'event'
@@ -2326,17 +2340,24 @@ def run_boundaries(revision):
     case.read('STATUS')
     for name in ('EVENT_COUNT', 'DROP_COUNT', 'IGNORED_STARTS', 'FRAMING_ERRORS', 'SWATH_COUNT'):
         case.read(name)
+    case.wait_apb()
+    sticky, drops = channel.sticky, channel.drop_count
+
+    # after rst_n, 255 abandoned bands between band 0 and band 256
+    stale_bank(case)
     case.finish()
     print('  case 3b: presetn low from %d, released at %d with a write, start refused at %d, swath at %d'
           % (low, low + 200, attempt, q_start))
 
     for check in checks:
         check()
-    if channel.sticky & (model.STATUS_RECORD_LOST | model.STATUS_LATE_FIT) or channel.drop_count:
+    if (sticky | channel.sticky) & (model.STATUS_RECORD_LOST | model.STATUS_LATE_FIT) or drops \
+            or channel.drop_count:
         fail('records lost, late fits or drops in the model')
     case.expect_difference(UnclearedPairChannel(queue_depth=QUEUE_DEPTH, revision=revision),
                            'an abandoned band\'s counts left in its histogram pair')
     case.expect_difference(HoldChannel(1, revision), 'ending the hold one edge early')
+    case.expect_difference(WrappedTagChannel(revision), 'fit tags compared in 8 bits')
 
 
 # ----------------------------------------------------------------------------
@@ -2560,6 +2581,240 @@ def run_interpolation(revision):
             case.expect_difference(NeighbourRuleChannel(rule), what)
     print('  steps at x = %s' % ', '.join('%d (base %+d, final %d a pixel)' % spread for spread in spreads
                                           if spread[1]))
+
+
+# ----------------------------------------------------------------------------
+# Abandoned bands across the fit bank's 8-bit tag
+# ----------------------------------------------------------------------------
+# Band 0 writes bank 0, and every later even band is abandoned at its second
+# pixel behind a complete odd band, each swath at the first start that the
+# framing error hold allows. Band 256 then carries the tag of band 0, whose
+# entries are still in bank 0, and must give no event.
+STALE_SWATHS = 128
+STALE_TABLE  = [index << 24 for index in range(256)]
+STALE_FLAT   = 90
+STALE_ERRORS = ('a', 'b', 'e')
+
+
+class WrappedFitBank(model.FitBank):
+
+    def lookup(self, bank, window, tag):
+        entry = self.entries[bank][window]
+        if entry is None or (entry[0] - tag) & model.SEQUENCE_MASK:
+            return None
+        return entry[1]
+
+
+class WrappedTagChannel(model.Channel):
+    """Compares fit bank tags in 8 bits, as ddc_fit_bank holds them."""
+
+    def __init__(self, revision):
+        super().__init__(queue_depth=QUEUE_DEPTH, revision=revision)
+        self.fit_bank = WrappedFitBank()
+
+    def _reset(self):
+        super()._reset()
+        self.fit_bank = WrappedFitBank()
+
+
+def abandon_at_second_pixel(case, kind):
+    case.pixel(STALE_FLAT, STALE_FLAT, line_start=1)
+    if kind == 'a':
+        case.idle(1)
+    elif kind == 'b':
+        case.pixel(STALE_FLAT, STALE_FLAT, line_start=1)
+    else:
+        case.pixel(STALE_FLAT, STALE_FLAT, swath_end=1)
+
+
+def restart(case):
+    """rst_n alone, and the first start edge of an access after it."""
+    case.wait_apb(RESET_GUARD)
+    case.drain()
+    case.set_reset(0)
+    case.idle(8)
+    case.set_reset(1)
+    return first_start_after_release(case.now, 16)[0]
+
+
+def stale_bank(case):
+    rng = case.random
+    channel = case.channel
+
+    def fail(text):
+        raise AssertionError('%s: stale bank: %s' % (case.name, text))
+
+    first = restart(case)
+    origin = len(channel.transfers)
+    case.load_table(STALE_TABLE, start=first)
+    case.configure(min_count=0)
+    case.wait_apb()
+    case.until_ready()
+
+    def random_line(swath_start=0, stop=LINE):
+        for x in range(stop):
+            case.pixel(rng.randint(0, 255), rng.randint(0, 255), line_start=int(x == 0),
+                       swath_start=int(x == 0 and swath_start))
+
+    # swath 0: band 0 with random pairs, band 1 flat, band 2 abandoned while
+    # band 0 is still being corrected
+    for line in range(BAND):
+        random_line(swath_start=int(line == 0))
+    for line in range(BAND):
+        case.constant_line(STALE_FLAT, STALE_FLAT)
+    abandon_at_second_pixel(case, 'a')
+
+    # swaths 1 to 127: odd band complete, even band abandoned
+    for swath in range(1, STALE_SWATHS):
+        case.until_ready()
+        for line in range(BAND):
+            case.constant_line(STALE_FLAT, STALE_FLAT, swath_start=int(line == 0))
+        if swath < STALE_SWATHS - 1:
+            abandon_at_second_pixel(case, STALE_ERRORS[swath % len(STALE_ERRORS)])
+
+    # band 256, short line at line 15, x = 200
+    if channel.band_seq != 2 * STALE_SWATHS:
+        fail('band %d follows the last odd band' % channel.band_seq)
+    if any(entry is None or entry[0] != 0 for entry in channel.fit_bank.entries[0]):
+        fail('bank 0 does not hold band 0\'s fits')
+    band_start = case.now
+    for line in range(BAND, 2 * BAND - 1):
+        random_line()
+    random_line(stop=200)
+    case.idle(1)
+    case.read('STATUS', start=case.now + 600)
+    case.read('FRAMING_ERRORS')
+    case.read('SWATH_COUNT')
+    case.drain()
+
+    # band 0 gives events to its last line, band 256 none
+    words = [(transfer.pixel_edge, model.unpack_word(transfer.data)) for transfer in channel.transfers[origin:]]
+    events = [fields for _, fields in words if fields['kind'] == 'event']
+    records = [fields for _, fields in words if fields['kind'] == 'record']
+    if any(fields['swath'] or fields['line'] >= BAND for fields in events) \
+            or not any(fields['line'] == BAND - 1 for fields in events):
+        fail('events outside band 0')
+    last = records[-1]
+    if len(records) != STALE_SWATHS or not all(record['abandoned'] for record in records) \
+            or (last['swath'], last['lines'], last['admitted']) != (STALE_SWATHS - 1, 2 * BAND - 1, 0):
+        fail('records %s' % records[-2:])
+    print('  stale bank: band 256 from edge %d, %d events of band 0' % (band_start, len(events)))
+
+
+# ----------------------------------------------------------------------------
+# STATUS and counters at the edges where they change
+# ----------------------------------------------------------------------------
+# Each swath is one band whose line 2 is cut at x (case a, pix_valid 0, or
+# case b, a line start). Two reads are taken at edges worked out from the
+# bench's clocks, so that the state they return is that of an edge from one
+# before to two after the swath start, and after the error, the end of the
+# clear or the abandon record. The swath's start edge and x are moved until
+# both take edges can be reached.
+EDGE_OFFSETS = (-1, 0, 1, 2)
+EDGE_CUTS    = ('a', 'b')
+
+# name read at each change, and its value before and after it (k counts
+# earlier swaths)
+EDGE_CHANGES = {
+    'start':  (('STATUS', lambda k: 0x001, lambda k: 0x007),
+               ('SWATH_COUNT', lambda k: k, lambda k: k + 1)),
+    'error':  (('STATUS', lambda k: 0x007, lambda k: 0x102),
+               ('FRAMING_ERRORS', lambda k: k, lambda k: k + 1)),
+    'clear':  (('STATUS', lambda k: 0x102, lambda k: 0x103),),
+    'record': (('STATUS', lambda k: 0x103, lambda k: 0x101),),
+}
+
+
+def pinned_start(take, earliest):
+    """Start edge of an access that the clk side takes at edge 'take', or None."""
+    for start in range(max(earliest, take - 40), take):
+        taken, gap = bench_take(start)
+        if taken == take and gap >= TAKE_GAP_PS:
+            return start
+    return None
+
+
+def edge_plan(begin, earliest, cut_x, probes):
+    """Swath start, cut and read starts that reach every probe's take edge."""
+    for delay in range(16, 40):
+        for extra in range(40):
+            start = begin + delay
+            error_edge = start + 2 * LINE + cut_x + extra
+            anchors = {'start': start, 'error': error_edge,
+                       'clear': error_edge + model.HIST_WRITE_LATENCY + model.CLEAR_CYCLES,
+                       'record': error_edge + LATENCY - 1}
+            slot = earliest
+            reads = []
+            for kind, name, offset in probes:
+                read_start = pinned_start(anchors[kind] + offset + 2, slot)
+                if read_start is None:
+                    break
+                reads.append((kind, name, offset, read_start))
+                slot = read_start + ACCESS_EDGES
+            else:
+                return start, cut_x + extra, reads
+    raise AssertionError('status edges: no take edges for %s' % (probes,))
+
+
+def status_edges(case):
+    rng = case.random
+    channel = case.channel
+    seen = []
+
+    def fail(text):
+        raise AssertionError('%s: status edges: %s' % (case.name, text))
+
+    case.configure(dx=2, dy=5, floor=1, min_count=32, thresholds=WORKLOAD_CLASSES, start=restart(case))
+
+    # every offset of every change and read name, and both cuts at the error
+    later = [(kind, name, cut, offset) for kind in ('error', 'clear', 'record')
+             for name, _, _ in EDGE_CHANGES[kind] for cut in EDGE_CUTS for offset in EDGE_OFFSETS
+             if kind == 'error' or cut == EDGE_CUTS[offset & 1]]
+    starts = [(name, offset) for name, _, _ in EDGE_CHANGES['start'] for offset in EDGE_OFFSETS]
+    for number, (kind, name, cut, offset) in enumerate(later):
+        probes = [('start',) + starts[number % len(starts)], (kind, name, offset)]
+
+        case.wait_apb()
+        case.until_ready()
+        tests, references = scene(rng, 3, 40 + 5 * number, 160, 20, 1.02, -2.0, noise=1.5, density=0.004,
+                                  dx=2, dy=5)[:2]
+        start, cut_x, reads = edge_plan(case.now, max(case.apb_free, case.now), 1 + (37 * number + 11) % 200,
+                                        probes)
+        for probe in reads:
+            seen.append(probe[:3] + (number, case.read(probe[1], start=probe[3], pinned=True)))
+
+        # the swath, cut at x on line 2
+        case.idle_until(start)
+        before = channel.swath_count
+        for line in range(2):
+            case.line(tests[line], references[line], swath_start=int(line == 0))
+        for x in range(cut_x):
+            case.pixel(tests[2][x], references[2][x], line_start=int(x == 0))
+        error_edge = case.now
+        if cut == 'a':
+            case.idle(1)
+        else:
+            case.pixel(tests[2][cut_x], references[2][cut_x], line_start=1)
+        if channel.swath_count != before + 1 or channel.active or channel.framing_errors != number + 1:
+            fail('swath %d not taken at %d and abandoned at %d' % (number, start, error_edge))
+
+        # the sticky bit written back once the record is out
+        case.wait_apb()
+        case.idle_until(max(case.now, error_edge + LATENCY + 8))
+        case.write('STATUS', model.STATUS_FRAMING_ERROR)
+        case.read('STATUS')
+    case.wait_apb()
+
+    # each read shows the value before its change up to the edge before, and
+    # the value after it from that edge on
+    for kind, name, offset, number, read in seen:
+        before, after = [rule for label, *rule in EDGE_CHANGES[kind] if label == name][0]
+        expected = after(number) if offset >= 0 else before(number)
+        if read.error or read.expected != expected:
+            fail('%s read at %s %+d gives %03x, expected %03x' % (name, kind, offset, read.expected, expected))
+    print('  status edges: %d reads at the changes, %s' % (len(seen), ', '.join(
+        '%s %s' % (kind, ' '.join('%+d' % offset for k, _, offset, _, _ in seen if k == kind))
+        for kind in EDGE_CHANGES)))
 
 
 # ----------------------------------------------------------------------------
