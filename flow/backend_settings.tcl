@@ -87,7 +87,11 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
 }
 set eco_hold_margin      0.03
 set eco_slew_margin      10
-set eco_cap_margin       10
+
+# Sign-off's slow corner takes the wire capacitance as 1.12 times the
+# extraction rules' nominal, which the flow's extraction reads. A 10%
+# margin left a gate output at 300.1 fF against its 300 fF limit.
+set eco_cap_margin       15
 
 # Delay cell put in front of a hold endpoint that the resizer left, and the
 # setup slack in ns that such an endpoint must keep.
