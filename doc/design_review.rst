@@ -567,7 +567,7 @@ queue rules added.
        edge between them, DROP_COUNT 0x04FF becomes 0x0496, neither the
        old count nor 0, and section 7.2 said counters are not affected
        by presetn.
-     - Release 1.2's interface gave the partial outcome. Release 1.3
+     - Release 1.2's interface gave the partial outcome. Release 1.2.1
        fixes it at its cause: the request bundle has no presetn reset
        and loads only as the request rises, so every write carried into
        the clk domain is carried out whole or not at all (interface
@@ -575,8 +575,8 @@ queue rules added.
      - scripts/presetn_sweep (make check-presetn, in make test and make
        signoff): 5,824 writes cut by presetn on the RTL of each
        revision, and its planted fault tests/faults/bundle_reset.patch,
-       which fails with 336 violations. The locked bench cannot drop
-       presetn inside an access (signoff/pending, presetn_in_access).
+       which fails with 336 violations. The bench cannot drop presetn
+       inside an access (signoff/pending, presetn_in_access).
    * - DR-42
      - minor
      - The plan's section 15.3 bounded each bit's loss by section 14.6's
@@ -620,10 +620,10 @@ queue rules added.
    * - DR-46
      - moderate
      - Release 1.2's metal-only change applies to release 1.1's RTL and
-       nets, which release 1.3's rtl/ and scripts no longer build.
+       nets, which later releases' rtl/ and scripts no longer build.
      - Release 1.2 is rebuilt from its commit (435c3e9), and HEAD's make
-       signoff builds only release 1.3 and release 1.2's floorplans for
-       the frozen check (plan section 13, README).
+       signoff builds only the current release and release 1.2's
+       floorplans for the frozen check (plan section 13, README).
      - None at HEAD. Release 1.2's commit was rebuilt
        (runs/release12_reference_liberty.rst)
    * - DR-47

@@ -491,8 +491,8 @@ metal-only stage, in a build folder of its own::
 The stage writes the database, netlist, DEF, parasitics of every corner,
 GDS and a report of the touched and rerouted nets, and the hand-off views
 follow as in section 6. Each change has its own sign-off configuration
-(release 1.2's were signoff/ddc_channel_drop_clear.toml and
-signoff/ddc_channel_final_drop_clear.toml, at commit 435c3e9). Its
+(release 1.2's are signoff/ddc_channel_drop_clear.toml and
+signoff/ddc_channel_final_drop_clear.toml, which run at commit 435c3e9). Its
 frozen check holds the base layers, the pins, the pin order and the
 outline to the revision's routed database, so that only metal and vias
 may differ, and its equivalence check compares the result with the
@@ -569,3 +569,49 @@ final      spare_y00_x08     mux, nand, inv                               the ot
 
 The base uses 32 spares and 4 tie-high cells of its 858 spares and 78
 tie-high cells, and the final revision 33 spares and 4 tie-high cells.
+
+10 Release 1.2.1
+================
+
+10.1 Changes at the ports
+-------------------------
+
+Release 1.2.1 corrects three behaviours in both revisions. The following
+table gives each one, with the section of *ddc_channel interface* that
+states it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Release 1.2
+     - Release 1.2.1
+     - Section
+   * - a band abandoned by a framing error can be corrected with the fits
+       of a band 256 numbers earlier and give events
+     - no pixel of an abandoned band gives an event
+     - 3.3
+   * - FRAMING_ERROR, FRAMING_ERRORS, IGNORED_STARTS and SWATH_COUNT change
+       one clk edge after SWATH_ACTIVE and BUSY, so one STATUS read can show
+       a swath stopped by an error with FRAMING_ERROR at 0
+     - they change at the same edge as SWATH_ACTIVE and BUSY
+     - 3.3, 6.2
+   * - an access whose reply is on its way to pclk when rst_n falls can
+       complete with PSLVERR 0 and read data 0
+     - it completes with its reply, the read data or PSLVERR
+     - 7.1
+
+Software written for release 1.2 needs no change. Release 1.2.1 keeps
+release 1.2's DROP_COUNT clear and, since review finding DR-41, a
+presetn reset during an APB write leaves every clk-domain register
+written whole or unchanged (section 7.2).
+
+10.2 Layout
+-----------
+
+Release 1.2.1 is built at every layer, in release 1.2's outline and with
+its pins, pin order and macro placement, so the chip floorplan and the
+four instances do not change. Its standard cells, spares included, are
+placed and routed anew, so the chip orders every mask again. The
+78 spare islands stand where the plan puts them, and every spare is free,
+since the DROP_COUNT clear is now part of the logic.

@@ -891,20 +891,20 @@ derate applied.
      - Slack
    * - two-port macro read to its capture register (6.62 x 1.05 + 0.25)
      - 7.20 ns
-     - 9.08 ns
-     - 1.88 ns
+     - 8.48 ns
+     - 1.28 ns
    * - 512x64 macro read to its capture register (6.48 x 1.05 + 0.25)
      - 7.05 ns
-     - 9.08 ns
-     - 2.03 ns
+     - 8.48 ns
+     - 1.43 ns
    * - 64x64 and 256x32 macro read (5.20 x 1.05 + 0.25)
      - 5.71 ns
-     - 9.08 ns
-     - 3.37 ns
+     - 8.48 ns
+     - 2.77 ns
    * - histogram loop into port B (captured word, select, increment)
      - 3.36 ns
-     - 7.91 ns
-     - 4.55 ns
+     - 8.51 ns
+     - 5.15 ns
    * - write bus, south to north register (1,200 um, four buf_4 repeaters)
      - 1.75 ns
      - 8.08 ns
@@ -932,10 +932,10 @@ derate applied.
 
 The estimates for port paths count a pin buffer, up to 300 um of wire and
 the register's clock to output or setup, and for evt_tready the pop logic
-of the queue. The read paths gain the macros' clock offset of 1.0 ns
-(section 12.3, 0.4 ns up to release 1.2). The histogram loop loses that
-offset at port B but gains the negative data setup of the macro
-(-0.83 ns), so it has 8.083 - 1.0 + 0.83 = 7.91 ns.
+of the queue. The read paths gain the macros' clock offset of 0.4 ns
+(section 12.3). The histogram loop loses that offset at port B but gains
+the negative data setup of the macro (-0.83 ns), so it has
+8.083 - 0.4 + 0.83 = 8.51 ns.
 The port budgets are the clock period less the input or output delay and
 the uncertainty. They count from the mean clock arrival at the port
 registers, so the insertion delay neither adds to nor takes from them, and
@@ -1022,7 +1022,7 @@ asynchronous and are bounded only at their synchronizers.
 12.3 Macro clock offset
 -----------------------
 
-The macros' clock pins are built to arrive 1.0 ns (at the slow corner)
+The macros' clock pins are built to arrive 0.4 ns (at the slow corner)
 before the mean of the register tree. The following table lists the macro
 figures that set this offset, at a clock transition near 0.2 ns and a data
 transition near 0.1 ns.
@@ -1050,25 +1050,16 @@ all macro inputs, and it adds the same amount to the read paths, whose
 clock to output is the longest delay in the design.
 
 The offset is built from clock buffers, so it shrinks with the corner to
-about 0.46 ns at the fast corner. At 1.0 ns it covers both deficits and
-leaves about 0.23 ns (slow) and 0.17 ns (fast) for a launching register
-clocked ahead of the register mean, so the address and data pins need no
-delay cells. Releases 1.0 to 1.2 used 0.4 ns, which covered most of the
-fast deficit but left about 0.36 ns at the slow corner, and release 1.2's
-base carried 252 delay cells on macro inputs for it (*Release 1.2: power,
-hold delay cells and clock skew by group*). An offset of 0.8 ns would cover
-the deficits of a register at the mean with only 35 ps to spare at slow,
-which the clock gates' balancing tolerance of 50 ps can use up.
-
-The larger offset is taken from the setup of the enable pins, whose setup
-is positive, and from the paths behind every macro input. With release
-1.3's clock tree at 0.8 ns, at placement estimates, the least setup slack
-at the slow corner was 4.5 ns on an enable pin and 2.1 ns on a data pin
-(the histogram's write data), so 0.2 ns more costs no path that binds. The
+about 0.22 ns at the fast corner. At 0.4 ns it covers most of the fast
+deficit and over half of the slow one. The remainder is repaired with
+delay cells on the address and data pins, whose setup times are negative,
+so the repair costs no setup, and release 1.2's base carried 252 of them
+(*Release 1.2: power, hold delay cells and clock skew by group*). The
 capture registers behind the macro outputs set an upper bound far above
 this. At the fast corner the shortest clock to output (1.91 ns, 1.81 ns
 after derate) must exceed the offset by the register's hold and 50 ps,
-which allows an offset of about 1.7 ns.
+which allows an offset of about 1.7 ns. Release 1.3's flow takes 1.0 ns,
+which covers both deficits (section 16.3).
 
 12.4 Clock-domain crossings
 ---------------------------
@@ -1153,37 +1144,37 @@ the base files stay as they are.
 Release 1.2 built the DROP_COUNT clear (section 15) as a patch to both
 revisions, drop_clear.patch in eco/, and kept rtl/ and the final
 revision's patch as they were at release 1.1, so that the clear could be
-made in metal only on release 1.1's layers. Release 1.3 is a full-layer
-revision. Its rtl/ carries the clear itself, and final_interpolation.patch
-applies to it unchanged, so both revisions keep release 1.2's function.
-Release 1.2's metal-only change no longer applies to this rtl/, and it is
-rebuilt from its own commit (435c3e9), whose make signoff builds release
-1.1's layers and the change.
+made in metal only on release 1.1's layers. Release 1.2.1 is a
+full-layer revision. Its rtl/ carries the clear itself, and
+final_interpolation.patch applies to it, so both revisions keep release
+1.2's function. Release 1.2's metal-only change no longer applies to this
+rtl/, and it is rebuilt from its own commit (435c3e9), whose make signoff
+builds release 1.1's layers and the change.
 
 The following table lists the changes made to the frozen RTL and their
-reasons. The rows of release 1.3 are named by the release, whose commit the
-README gives.
+reasons. The rows of release 1.2.1 are named by the release, whose commit
+the README gives.
 
 ===============  ===============================================  ==========================================
 Commit           Change                                           Reason
 ===============  ===============================================  ==========================================
 a1d1f1d          registers at u_noise_ram's pins without reset    review finding DR-15
 3444644          STATUS.SWATH_ACTIVE falls at the last pixel      failing test, +test=boundaries
-release 1.3      DROP_COUNT clear of drop_clear.patch folded      failing test, +test=apb +change=drop_clear
+release 1.2.1    DROP_COUNT clear of drop_clear.patch folded      failing test, +test=apb +change=drop_clear
                  into ddc_handshake                               on rtl/ without it (*ddc_channel
                                                                   interface*, section 6.4)
-release 1.3      request bundle in ddc_apb_regs without reset,    review finding DR-41, a presetn in the
+release 1.2.1    request bundle in ddc_apb_regs without reset,    review finding DR-41, a presetn in the
                  loaded only as the request rises (section        take cycle lost or corrupted the write
                  12.5)                                            (*ddc_channel interface*, sections 7.2
                                                                   and 8)
-release 1.3      abandon of a band clears the fit-bank entries    an abandoned band matched the entries of
+release 1.2.1    abandon of a band clears the fit-bank entries    an abandoned band matched the entries of
                  that hold its tag (section 6.3)                  the band 256 sequence numbers earlier
                                                                   (*ddc_channel interface*, section 3.3)
-release 1.3      FRAMING_ERROR, FRAMING_ERRORS, IGNORED_STARTS    STATUS showed SWATH_ACTIVE ended by a
+release 1.2.1    FRAMING_ERROR, FRAMING_ERRORS, IGNORED_STARTS    STATUS showed SWATH_ACTIVE ended by a
                  and SWATH_COUNT take the input stage's           framing error with FRAMING_ERROR still 0
                  decision at its own edge                         (*ddc_channel interface*, sections 3.3,
                                                                   6.2 and 8)
-release 1.3      reply of the register crossing without reset,    rst_n after the acknowledge rose gave
+release 1.2.1    reply of the register crossing without reset,    rst_n after the acknowledge rose gave
                  loaded only as acknowledge rises (section        PRDATA 0 without PSLVERR (*ddc_channel
                  12.5)                                            interface*, sections 6.1, 7.1 and 8)
 ===============  ===============================================  ==========================================
@@ -1375,11 +1366,9 @@ spare at the longest distance, 0.7 ns for the multiplexer and 0.85 ns for
 the XOR, and about 0.2 ns for a NAND at the typical distance. A change
 needs that much setup slack on its paths, or the sg13g2_buf_8 on its
 longest leg. A new register in front of a macro pin must also meet the
-macro's hold window of section 12.3. With release 1.2's offset of 0.4 ns
-the window ended 0.66 ns after the register clock at the slow corner,
-which a spare flop met only with the island's delay cell. With release
-1.3's 1.0 ns it ends 0.06 ns after the register clock, which a spare
-flop's own clock to output covers.
+macro's hold window of section 12.3, 0.66 ns after the register clock at
+the slow corner, which a spare flop with the island's delay cell meets
+and without it does not.
 
 A rewired net can break an antenna rule again, and since a diode is a
 cell, the metal-only stage can repair that only by routing, with a jump to
@@ -1392,7 +1381,7 @@ Release 1.2 lets software clear DROP_COUNT by a write of any value
 (*ddc_channel interface*, section 6.4). The clear is built into both
 revisions in metal only, on the spares of section 14, over release 1.1's
 base layers. Release 1.2's RTL carried it as eco/drop_clear.patch, and
-release 1.3's rtl/ carries it itself (section 13).
+from release 1.2.1 rtl/ carries it itself (section 13).
 
 15.1 Logic of the change
 ------------------------
@@ -1563,10 +1552,10 @@ and slack of every touched net are in the records of the release 1.2 runs.
 ==============
 
 Release 1.3 rebuilds both revisions at every layer in release 1.2's
-outline, pins, pin order and macro placement. It keeps release 1.2's
-function, the DROP_COUNT clear included, adds the fix of review finding
-DR-41 (section 12.5), and recovers clock skew, hold delay cells and power
-at their causes. This section gives the figures of release 1.2 that
+outline, pins, pin order and macro placement. It keeps release 1.2.1's
+function and recovers clock skew, hold delay cells and power at their
+causes. Its flow stands at commit d6ced72, and the flow at HEAD is
+release 1.2's, which builds release 1.2.1. This section gives the figures of release 1.2 that
 decided the work, the fix for each, and the figure expected.
 
 16.1 Library set

@@ -1,0 +1,112 @@
+===================================================
+Release 1.2.1: three port fixes at all layers
+===================================================
+
+1 Changes
+=========
+
+Release 1.2.1 fixes three defects at the ports in both revisions and at
+every queue depth. The following table gives each defect, its cause and
+the fix in the RTL.
+
+=====================  ==========================================  ==========================================
+Defect                 Cause                                       Fix
+=====================  ==========================================  ==========================================
+pixels of an           a fit-bank entry stayed valid until rst_n,  the abandon of a band clears the valid bit
+abandoned band         and its 8-bit tag matched the band number   of every entry that holds its tag
+corrected with a fit   256 bands later, since an abandoned band    (ddc_fit_bank); the final revision's
+256 bands old          writes no fit                               neighbour reads share the entries
+STATUS read as 0x002   the input stage registered its error,       the error, start and ignored-start pulses
+at a framing error     start and ignored-start pulses, so the      leave the input stage unregistered, so
+                       handshake counted them one edge after       FRAMING_ERROR, FRAMING_ERRORS,
+                       SWATH_ACTIVE fell                           IGNORED_STARTS and SWATH_COUNT change with
+                                                                   SWATH_ACTIVE and BUSY
+APB read or refused    rst_n cleared the reply while the pclk      the reply has no reset and loads only as
+write completing with  side could still complete on its            acknowledge rises
+PSLVERR 0 and data 0   synchronized acknowledge
+=====================  ==========================================  ==========================================
+
+The bench holds each defect in one run, since it takes at most 12 runs.
+The boundaries run ends with swaths in which every even band from 2 to
+254 is abandoned behind a complete odd band, and then requires that band
+256 gives no event and that its swath's record has ABANDONED = 1. The framing run reads STATUS,
+FRAMING_ERRORS and SWATH_COUNT at the edges around 24 framing errors, at
+a swath start, at the end of the clear and at the abandon record, with
+the model's value at each edge. The resets run cuts 121 STATUS reads, 121
+NOISE_TABLE reads and 121 refused NOISE_TABLE writes with rst_n falling 0
+to 10 pclk cycles after the setup phase in steps of 1/12 cycle. A cut read
+must end with PSLVERR and data 0 or with the value before the reset, and a
+refused write with PSLVERR. The model numbered bands in 8 bits, as the RTL
+did, and now numbers them without the wrap.
+
+On the RTL before the fixes (commit d6ced72) the three runs fail in both
+revisions and the other nine pass. The first failures are::
+
+   BENCH FAIL boundaries edge 739666: word 2315: expected 9fc03c0000000200 last 1 at edge 741658, seen 5fc02003a907c000 last 0
+   BENCH FAIL framing edge 64439: APB read 040: 00000002, expected 00000102 under mask ffffffff
+   BENCH FAIL resets edge 124763: APB read 040: PSLVERR 0 with 00000000, expected PSLVERR 1 with 0 or PSLVERR 0 with 00000001
+   BENCH FAIL resets edge 125971: APB write 674: PSLVERR 0, expected 1
+
+The seen boundaries word is an event of swath 127, line 8, x = 0, where
+the record was due. With the fixes all 12 runs pass in both revisions,
+and the mutants check passes with the survivors of ``runs/mutant_rules.rst``
+and the request synchronizer's missing reset. The boundaries run now takes
+741,778 edges (6 s) and the resets run 282,534 edges (3 s).
+
+The RTL also carries, built in since release 1.2, the DROP_COUNT clear
+and the fix of review finding DR-41. Synthesis of the final revision
+gives 35,227 cells against 31,366 before (the base 28,740 against
+28,203), nearly all of the difference ABC buffers: its
+logic area crossed the cell Liberty's wire load boundary at 190,512 um2,
+so ABC buffered for the next wire load model. The floorplan stage removes
+ABC's buffers, so the layout does not keep them.
+
+2 Trial of the fixed RTL
+========================
+
+The flow of release 1.2's layers (commit 57399b0) built commit 70708f0,
+which has the fixed RTL but not yet the new bench cases, with ``make
+signoff`` from an empty build folder in a second checkout. Both
+revisions reached GDS and their views in 61 minutes, while the mutants
+check of the new RTL ran beside them. Both passed every own check. The
+base passed every sign-off check but the record, and the final revision
+failed electrical on one gate output::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _50770_/Y 300.1 fF (at most 300)
+
+The flow's own report of the final database showed no pin over its
+limit. Sign-off's slow corner reads wire capacitance as 1.12 times the
+nominal of the extraction rules, which the flow's extraction reads, and
+the ECO rounds repaired capacitance to a 10% margin. Release 1.2's base,
+timed on the reference Liberty, failed the same way at u_noise_ram
+A_DOUT[7] (64.19 fF against 64). Commit 6f30282 repairs to a 15% margin.
+The record check failed on both revisions because the trial did not
+write the figures (wire length and excepted endpoints differ from release
+1.2's).
+
+=====================  ============  ============
+figure                 base          final
+=====================  ============  ============
+setup slack, slow      +0.166 ns     +0.252 ns
+hold slack, fast       +0.020 ns     +0.022 ns
+power, workload        54.32 mW      59.96 mW
+wire length            2.792 m       3.023 m
+cell area              839,190 um2   905,670 um2
+=====================  ============  ============
+
+The following table gives the trial's stage times, in seconds, at 8
+threads a revision. The base's global route shared the machine with the
+mutants check.
+
+==================  ======  ======
+stage               base    final
+==================  ======  ======
+synthesis           16      17
+placement           143     184
+clock tree          164     197
+global route        1,002   328
+detailed route      1,366   1,596
+ECO round 1         506     589
+ECO round 2         250     294
+finish and GDS      69      71
+==================  ======  ======
