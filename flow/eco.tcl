@@ -124,6 +124,52 @@ proc beside_pin {iterm} {
     return [list $x [expr {[$box yMin] - 3 * $gap}]]
 }
 
+# Output pin capacitance limits of the standard cells at the slow corner,
+# read from the Liberty, by cell name
+proc cell_cap_limits {} {
+    set fp [open $::cell_lib(slow)]
+    set text [read $fp]
+    close $fp
+    set limits [dict create]
+    set cell ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            set cell $name
+        } elseif {$cell ne "" && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+            if {![dict exists $limits $cell] || $limit < [dict get $limits $cell]} {
+                dict set limits $cell $limit
+            }
+        }
+    }
+    return $limits
+}
+
+# Drivers whose extracted load at the slow corner comes within
+# eco_cap_margin of their limit. The resizer's repair_design leaves
+# extracted nets as they are, and sign-off counts the larger pin
+# capacitance of the loads, so a load a few fF under the limit here can be
+# over it there.
+proc drivers_near_cap_limit {} {
+    set limits [cell_cap_limits]
+    set scene [sta::find_scene slow]
+    set scale [expr {1.0 - $::eco_cap_margin / 100.0}]
+    set found {}
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        if {![dict exists $limits $master]} {
+            continue
+        }
+        set limit [sta::capacitance_ui_sta [expr {[dict get $limits $master] * $scale}]]
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && [sta::Net_capacitance $net $scene max] > $limit} {
+                lappend found [sta::sta_to_db_inst $cell]
+            }
+        }
+    }
+    return $found
+}
+
 proc upsize_over_limits {stage} {
     set report $::report_dir/${stage}_upsized.txt
     report_check_types -max_slew -max_capacitance -violators > $report
@@ -159,6 +205,9 @@ proc upsize_over_limits {stage} {
         }
     }
     close $fp
+    foreach inst [drivers_near_cap_limit] {
+        dict set drivers [$inst getName] $inst
+    }
     set fp [open $report a]
     foreach register $moved {
         puts $fp "moved [$register getName] beside its macro pin"
