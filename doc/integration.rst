@@ -576,7 +576,8 @@ tie-high cells, and the final revision 33 spares and 4 tie-high cells.
 10.1 Changes at the ports
 -------------------------
 
-Release 1.2.1 corrects three behaviours in both revisions. The following
+Release 1.2.1, in work and not yet signed off, corrects three behaviours
+in both revisions. The following
 table gives each one, with the section of *ddc_channel interface* that
 states it.
 

@@ -78,4 +78,9 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.3 third, base trial    final   +0.374    0          +0.044     0         0      840,020       release13_trial.rst
 1.3 third, final ECO 2   eco     -0.333    -3.589     +0.044                                    release13_trial.rst
 1.3 third, final ECO 3   eco     -0.520    -3.941     +0.045               1                    release13_trial.rst
+1.2.1 trial, base        final   +0.166    0          +0.020     0         0      839,190       release_1_2_1.rst
+1.2.1 trial, final       final   +0.252    0          +0.022     0         0      905,670       release_1_2_1.rst
+1.2.1 run, base          final   +0.166    0          +0.020     0         0      839,193       release_1_2_1.rst
+1.2.1 run, final         final   +0.252    0          +0.022     0         0      905,665       release_1_2_1.rst
+1.2.1 cap rule, final    eco     +0.302    0          +0.034                                    release_1_2_1.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

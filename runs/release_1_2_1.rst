@@ -110,3 +110,92 @@ ECO round 1         506     589
 ECO round 2         250     294
 finish and GDS      69      71
 ==================  ======  ======
+
+3 Release run of 6f30282
+========================
+
+A new clone of commit 6f30282 ran ``make signoff SIGNOFF_FLAGS=--record``
+from an empty build folder, from 17:57 to 19:44, 107 minutes, with a
+nice-level ``make test`` of the same tree beside it. It built release
+1.2's floorplans, both revisions to GDS and views, ran every own check
+and the whole ``signoff run`` of each. The base gave SIGNOFF PASS, 31
+checks passed. The final revision failed electrical on the same pin as
+the trial, since the wider margin did not change that net::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _50770_/Y 300.1 fF (at most 300)
+
+make therefore ended with an error, and the figures that ``--record``
+wrote were not kept. Release 1.2.1 is not signed off. The following
+table gives the sign-off figures.
+
+============================  ==================  ==================
+figure                        base                final
+============================  ==================  ==================
+verdict                       SIGNOFF PASS        FAIL, electrical
+setup slack, slow             +0.166 ns           +0.252 ns
+hold slack, fast              +0.020 ns           +0.022 ns
+power, workload               54.32 mW            59.96 mW
+cells, buffers and ties       30,163              32,934
+aside
+clock slew, typical           99 ps               147 ps
+port skew, clk, slow          0.229 ns            0.260 ns
+static IR drop, VSS / VDD     0.132% / 0.090%     0.112% / 0.113%
+cell area                     839,193 um2         905,665 um2
+wire length                   2.792 m             3.023 m
+============================  ==================  ==================
+
+Every own check passed on both revisions. The floorplan check gave
+51.1% (52.5% with the spares) for the base and 55.0% (56.3%) for the
+final revision. The spare check found 858 spares in 78 islands, with the
+nearest island a mean 67 um from 42,053 and 45,649 logic cells. The
+four-state reset and noise-table reset checks passed on the synthesized
+and the final netlists, the scan shift check on 8 chains, the presetn
+sweep on 5,824 cut writes, the hand-off checks, and the macro match of
+the final revision against the base with its planted fault. The clock
+tree report gives a register skew of 0.699 ns (base) and 1.113 ns
+(final) at slow.
+
+The following table gives the stage times, in seconds, at 8 threads a
+revision.
+
+==================  ======  ======
+stage               base    final
+==================  ======  ======
+synthesis           20      21
+placement           140     182
+clock tree          166     195
+global route        1,105   341
+detailed route      1,673   1,883
+ECO round 1         556     663
+ECO round 2         298     342
+finish and GDS      77      79
+==================  ======  ======
+
+4 The capacitance miss
+======================
+
+The flow reads the net of _50770_ (an sg13g2_inv_1 with three loads, one
+beside it and two about 880 um away along the rows and columns) with 289.3 fF of wire and 297.5 to
+300.1 fF in all, and its limit check counted the lower figure, so the pin
+was never a violator there. The ECO rounds' ``repair_design`` found 38
+capacitance violations at the 15% margin on the final database and
+changed no cell, since it leaves nets with extracted wires as they are.
+Only the rounds' own sizing of violators' drivers changes such nets.
+
+Commit 3316540 sizes up, in each ECO round, every standard-cell driver
+whose extracted load at slow comes within the capacitance margin of its
+Liberty limit. The final revision's ECO rounds were run again with it on
+the run's routed database. The first round sized up 44 drivers, the
+second 8, and the flow's report then read setup +0.302 ns and hold
++0.034 ns at fast. Sign-off's electrical, slack and clocks checks of the
+result passed _50770_/Y and every slack item, and failed one macro
+output::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_noise_ram.u_macro/A_DOUT[6] 64.61 fF (at most 64)
+
+The rule reads only standard-cell limits, so a macro output near its
+64 fF limit is left, where the rounds move its load register beside the
+pin only when the flow sees a violation. The next run needs macro outputs
+in the same rule. The base's first ECO round was also run again with the
+rule by mistake and was not judged. No clean run of the fix has been
+made.
