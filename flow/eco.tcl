@@ -124,12 +124,15 @@ proc beside_pin {iterm} {
     return [list $x [expr {[$box yMin] - 3 * $gap}]]
 }
 
-# Output pin capacitance limits of the standard cells at the slow corner,
-# read from the Liberty, by cell name
+# Output pin capacitance limits of the cells and macros at the slow corner,
+# read from their Liberty, by cell name
 proc cell_cap_limits {} {
-    set fp [open $::cell_lib(slow)]
-    set text [read $fp]
-    close $fp
+    set text ""
+    foreach lib [list $::cell_lib(slow) {*}[sram_libs slow]] {
+        set fp [open $lib]
+        append text [read $fp] "\n"
+        close $fp
+    }
     set limits [dict create]
     set cell ""
     foreach line [split $text "\n"] {
@@ -144,7 +147,7 @@ proc cell_cap_limits {} {
     return $limits
 }
 
-# Drivers whose extracted load at the slow corner comes within
+# Driver pins whose extracted load at the slow corner comes within
 # eco_cap_margin of their limit. The resizer's repair_design leaves
 # extracted nets as they are, and sign-off counts the larger pin
 # capacitance of the loads, so a load a few fF under the limit here can be
@@ -163,7 +166,7 @@ proc drivers_near_cap_limit {} {
         foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
             set net [get_nets -quiet -of_objects $pin]
             if {$net ne "" && [sta::Net_capacitance $net $scene max] > $limit} {
-                lappend found [sta::sta_to_db_inst $cell]
+                lappend found $pin
             }
         }
     }
@@ -205,8 +208,23 @@ proc upsize_over_limits {stage} {
         }
     }
     close $fp
-    foreach inst [drivers_near_cap_limit] {
-        dict set drivers [$inst getName] $inst
+
+    # Near the limit, a macro output gets its load registers beside the
+    # pin as above, and a cell is sized up.
+    foreach driver [drivers_near_cap_limit] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {![[$inst getMaster] isBlock]} {
+            dict set drivers [$inst getName] $inst
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $driver]
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {$register ne $inst && [lsearch $moved $register] < 0} {
+                $register setLocation {*}[beside_pin $iterm]
+                lappend moved $register
+            }
+        }
     }
     set fp [open $report a]
     foreach register $moved {
