@@ -83,4 +83,5 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.2.1 run, base          final   +0.166    0          +0.020     0         0      839,193       release_1_2_1.rst
 1.2.1 run, final         final   +0.252    0          +0.022     0         0      905,665       release_1_2_1.rst
 1.2.1 cap rule, final    eco     +0.302    0          +0.034                                    release_1_2_1.rst
+1.2.1 cap rule 2, final  final   +0.308    0          +0.032                                    release_1_2_1.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

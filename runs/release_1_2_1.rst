@@ -175,8 +175,8 @@ finish and GDS      77      79
 ======================
 
 The flow reads the net of _50770_ (an sg13g2_inv_1 with three loads, one
-beside it and two about 880 um away along the rows and columns) with 289.3 fF of wire and 297.5 to
-300.1 fF in all, and its limit check counted the lower figure, so the pin
+beside it and two about 880 um away along the rows and columns) with
+289.3 fF of wire and 297.5 to 300.1 fF in all, and its limit check counted the lower figure, so the pin
 was never a violator there. The ECO rounds' ``repair_design`` found 38
 capacitance violations at the 15% margin on the final database and
 changed no cell, since it leaves nets with extracted wires as they are.
@@ -193,9 +193,19 @@ output::
 
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_noise_ram.u_macro/A_DOUT[6] 64.61 fF (at most 64)
 
-The rule reads only standard-cell limits, so a macro output near its
-64 fF limit is left, where the rounds move its load register beside the
-pin only when the flow sees a violation. The next run needs macro outputs
-in the same rule. The base's first ECO round was also run again with the
-rule by mistake and was not judged. No clean run of the fix has been
-made.
+The rule then read only standard-cell limits, so a macro output near its
+64 fF limit was left, where the rounds moved its load register beside the
+pin only when the flow saw a violation. Commit 5d2237f puts macro outputs in
+the same rule: a macro output within the margin gets its load registers
+beside the pin. The final revision's ECO rounds were run a third time on
+the run's routed database. The first round sized up 44 drivers and moved
+17 registers beside their macro pins, noise_rdata[6] among them. The
+second round sized up 13 drivers and moved 5 registers, and the
+flow's report then read setup +0.308 ns and hold +0.032 ns at fast.
+Sign-off's electrical, slack and clocks checks of the result passed, 19,
+36 and 16 items, with setup +0.308 ns and hold +0.032 ns. Its other
+checks were not run on it.
+
+The base's first ECO round was also run again with the first form of the
+rule by mistake and was not judged. No clean run of the rule has been
+made, and the base has not been taken through it.

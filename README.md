@@ -65,14 +65,13 @@ check passed on both. The flow's own timing read that load as 297.5 fF,
 since sign-off counts the larger pin capacitance of the loads, and the
 resizer's design repair leaves nets with extracted wires unchanged, so
 the ECO rounds' capacitance margin did not reach it. The flow at HEAD
-sizes up every driver within that margin of its limit in each ECO round;
-taken through both ECO rounds again on the run's final database, it
-sized up 44 drivers in the first round and 8 in the second and cleared
-that pin, and sign-off's slack check
-passed, but the electrical check then found one noise model output over
-its limit (u_noise_ram A_DOUT[6], 64.61 fF against 64 fF), which the rule
-does not yet cover for macro outputs (`runs/release_1_2_1.rst`, section
-4). No clean run of HEAD has been made, so release 1.2.1 is not
+sizes up every cell driver within that margin of its limit in each ECO
+round, and puts the load registers of a macro output within it beside
+the pin. Taken through both ECO rounds again on the run's final database, the
+rule sized up 57 drivers and moved 22 registers, and sign-off's
+electrical, slack and clocks checks of the result passed (setup
++0.308 ns, hold +0.032 ns); its other checks were not run on it
+(`runs/release_1_2_1.rst`, section 4). No clean run of HEAD has been made, so release 1.2.1 is not
 signed off.
 
 The following table gives the releases and the commit that rebuilds
