@@ -70,21 +70,23 @@ set antenna_iterations   5
 set antenna_margin       10
 set antenna_rounds       3
 
+# Fanout limit of every cell pin, the cell Liberty's default_max_fanout.
+set fanout_limit         8
+
 # ============================================================================
 # ECO
 # ============================================================================
 # Repair on the extracted routed wires. New nets carry no parasitics until
-# the final extraction, so the margins stand in for their wires.
-set eco_setup_margin     0.05
-# In the final revision's clean run the second round's repair reached
-# +0.065 ns on the fit solver's worst path on its own estimate, and the
-# path came out at -0.214 ns once routed and extracted, since its wires of
-# up to 0.3 pF changed with the resized drivers. The final revision
-# therefore repairs to a margin beyond that gap. The base was signed off
-# at 0.05 ns and is rebuilt unchanged.
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
-    set eco_setup_margin 0.30
-}
+# the final extraction, so the margin stands in for their wires. In the
+# final revision's clean run before commit 3647f95 the second round's repair
+# reached +0.065 ns on the fit solver's worst path on its own estimate, and
+# the path came out at -0.214 ns once routed and extracted, since its wires
+# of up to 0.3 pF changed with the resized drivers. In the base's clean run
+# of commit 6340362 the second round read +0.107 ns on the settings take's
+# worst path, which came out at -0.199 ns, most of it behind a buffer that
+# split the net for its antenna diodes (diode_fanout_nets in eco.tcl). Both
+# revisions repair to a margin beyond that gap.
+set eco_setup_margin     0.30
 set eco_hold_margin      0.03
 set eco_slew_margin      10
 

@@ -259,6 +259,36 @@ proc upsize_over_limits {stage} {
     return $moved
 }
 
+# Nets whose loads pass the Liberty's fanout limit only through antenna
+# diodes. repair_antennas puts the diodes on routed nets in every round,
+# sign-off leaves them out of the fanout count, and repair_design would
+# split each such net behind a new buffer. The net is held from
+# repair_design, and each one is written to the stage's report.
+proc diode_fanout_nets {stage} {
+    set fp [open $::report_dir/${stage}_diode_fanout.txt w]
+    set held {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+            continue
+        }
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::antenna_cell} {
+                incr diodes
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$diodes > 0 && $loads <= $::fanout_limit && $loads + $diodes > $::fanout_limit} {
+            lappend held $net
+            puts $fp "held [$net getName]: $loads loads, $diodes antenna diodes"
+        }
+    }
+    close $fp
+    return $held
+}
+
 # The resizer times wires of its own, and its hold repair passes endpoints
 # that the extracted wires show under the margin. Each of those gets a
 # delay cell in front of its pin first, if its setup slack can pay for it.
@@ -316,7 +346,15 @@ if {$eco_out eq $eco_clock_round} {
 }
 set moved [upsize_over_limits ${eco_out}]
 unset_case_analysis [get_ports $scan_enable_port]
+set diode_nets [diode_fanout_nets $eco_out]
+foreach net $diode_nets {
+    $net setDoNotTouch 1
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+foreach net $diode_nets {
+    $net setDoNotTouch 0
+}
+puts "$eco_out: [llength $diode_nets] nets over the fanout limit only by antenna diodes held from repair_design"
 puts "$eco_out: [mend_hold $eco_out] delay cells in front of hold endpoints"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
