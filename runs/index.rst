@@ -84,4 +84,8 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.2.1 run, final         final   +0.252    0          +0.022     0         0      905,665       release_1_2_1.rst
 1.2.1 cap rule, final    eco     +0.302    0          +0.034                                    release_1_2_1.rst
 1.2.1 cap rule 2, final  final   +0.308    0          +0.032                                    release_1_2_1.rst
+1.2.1 6340362, base      final   -0.199    -0.296     +0.015     0         0      839,209       release_1_2_1.rst
+1.2.1 6340362, final     final   +0.308    0          +0.032     0         0      906,168       release_1_2_1.rst
+1.2.1 margin 0.30, base  eco     -0.084    -0.084     +0.015                                    release_1_2_1.rst
+1.2.1 diode nets, base   eco     +0.378    0          +0.029                                    release_1_2_1.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

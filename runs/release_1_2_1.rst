@@ -209,3 +209,85 @@ checks were not run on it.
 The base's first ECO round was also run again with the first form of the
 rule by mistake and was not judged. No clean run of the rule has been
 made, and the base has not been taken through it.
+
+5 Release run of 6340362
+========================
+
+A new clone of commit 6340362 ran ``make signoff SIGNOFF_FLAGS=--record``
+from an empty build folder, alone on the machine, from 21:52 to 23:50,
+118 minutes. Both revisions reached GDS and views, and every own check
+passed on both. The final revision passed every sign-off check but the
+pending row of section 4, since nothing failed under it any more::
+
+   fail pending/capacitance/*/slow_1p08V_125C: nothing fails under the pending row ddc_channel_final:electrical:capacitance/*/slow_1p08V_125C: remove the row
+
+The base failed slack at the slow corner in functional mode::
+
+   fail setup/func/slow_1p08V_125C: -0.19889 ns (at least 0), u_pixel_input.hold_count[0]$_DFFE_PN0P_/Q to fit_class_threshold[91]$_DFFE_PN0P_/D; 3 of 15225 endpoints miss, by 0.2961 ns in all
+
+The flow's own report of the final database read the same -0.199 ns.
+make ended with an error, and the figures that ``--record`` wrote were
+not kept. The following table gives the sign-off figures.
+
+============================  ==================  ==================
+figure                        base                final
+============================  ==================  ==================
+verdict                       FAIL, slack         FAIL, pending row
+setup slack, slow, func       -0.199 ns           +0.308 ns
+hold slack, fast              +0.015 ns           +0.032 ns
+power, workload               54.33 mW            60.02 mW
+cells, buffers and ties       30,163              32,934
+aside
+register skew, slow           0.700 ns            1.280 ns
+clock slew, typical           99 ps               147 ps
+port skew, clk, slow          0.230 ns            0.259 ns
+static IR drop                0.132%              0.117%
+cell area                     839,209 um2         906,168 um2
+wire length                   2.795 m             3.040 m
+============================  ==================  ==================
+
+The failing path runs from the input stage's hold counter after a
+framing error, through the start and band-close logic, to the enable of
+the fit copies of the class thresholds (fit_class_threshold), which
+leaves an sg13g2_nand3_1 for a tree of placement buffers. Before the second ECO
+round the flow read it at +0.194 ns on the extracted wires. The net of
+placement buffer place11349 had 7 logic loads and 3 antenna diodes that
+the router's antenna repair had put on it, and 11 nets of the routed base
+passed the fanout limit of 8 only through such diodes (one of them 5
+loads and 9 diodes). The ECO rounds' ``repair_design`` counts a diode as
+a load, so the first round split each of those nets behind a fanout
+buffer: place11349 then drove fanout19398, with 7 loads and 2 diodes.
+The second round split that net again behind fanout19458, whose wire of
+0.30 pF took 0.52 ns at the slow corner, and repaired setup on its own
+estimate, which read the path at +0.107 ns. Routed and extracted, the
+path came out at -0.199 ns. Sign-off does not count diodes as fanout.
+
+The second round was run again on the run's database of the first round
+with the final revision's setup margin of 0.30 ns for the base. Its
+repair read the path at +0.225 ns, and the extracted result gave
+-0.084 ns, with fanout19458 in place. Commit 1361c95 holds every net that
+passes the fanout limit only through antenna diodes from the rounds'
+``repair_design``, and repairs setup to 0.30 ns in both revisions. Both
+ECO rounds were run with it on the run's routed base, with the flow's
+extraction after each. Each round held 11 nets, the first round's
+``repair_design`` inserted one buffer instead of 15, and the second
+round's none instead of 3. The flow's timing of the result read setup
++0.378 ns at slow and hold +0.029 ns at fast; sign-off did not judge it.
+The flow's own limit report still lists the held nets as over the fanout
+limit, since it counts the diodes.
+
+The following table gives the stage times, in seconds, at 8 threads a
+revision.
+
+==================  ======  ======
+stage               base    final
+==================  ======  ======
+synthesis           19      20
+placement           163     212
+clock tree          203     237
+global route        1,181   388
+detailed route      1,647   1,877
+ECO round 1         608     1,350
+ECO round 2         552     627
+finish and GDS      75      77
+==================  ======  ======
