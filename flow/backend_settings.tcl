@@ -95,6 +95,15 @@ set eco_slew_margin      10
 # margin left a gate output at 300.1 fF against its 300 fF limit.
 set eco_cap_margin       15
 
+# Farthest, in um, that a macro output's load register may stand from its
+# clock driver once moved beside the pin, and the buffer that takes the
+# loads beyond it. In the final revision's clean run of commit 1361c95 a
+# register moved 382 um from its leaf driver came out on 0.36 pF of clock
+# wire (359 ps of slew at typical, limit 150 ps); half the longest clock
+# wire without a buffer leaves room for the router's detours.
+set eco_move_reach       250
+set eco_macro_buffer     sg13g2_buf_4
+
 # Delay cell put in front of a hold endpoint that the resizer left, and the
 # setup slack in ns that such an endpoint must keep.
 set eco_hold_cell        sg13g2_dlygate4sd1_1

@@ -90,7 +90,9 @@ foreach inst [$block getInsts] {
 # The resizer estimates wires of its own and sees none of the extracted
 # ones, so a net over its slew or capacitance limit in the report gets the
 # next size of its driver here. A macro output cannot be sized, so its
-# capture register is moved to the pin instead, where the plan puts it.
+# capture register is moved to the pin instead, where the plan puts it,
+# unless that takes it beyond eco_move_reach of its clock driver; such
+# loads get a buffer beside the pin instead.
 proc next_size {master} {
     if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
         return ""
@@ -122,6 +124,55 @@ proc beside_pin {iterm} {
         return [list $x [expr {[$box yMax] + $gap}]]
     }
     return [list $x [expr {[$box yMin] - 3 * $gap}]]
+}
+
+# Distance in um from a point in database units to the driver of the
+# instance's clock pin, or 0 where it has none
+proc clock_reach {inst x y} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found dx dy
+            return [expr {double(abs($x - $dx) + abs($y - $dy)) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        }
+    }
+    return 0
+}
+
+# Loads of a macro output go beside the pin. A load that would end beyond
+# eco_move_reach of its clock driver stays, and the loads that stay share
+# a buffer beside the pin. Moved loads are appended to the list named by
+# moved_name, and each buffer is written to fp.
+proc relieve_macro_output {iterm moved_name stage fp} {
+    upvar 1 $moved_name moved
+    set macro [$iterm getInst]
+    lassign [beside_pin $iterm] x y
+    set far {}
+    foreach load [[$iterm getNet] getITerms] {
+        set register [$load getInst]
+        if {$register eq $macro || [lsearch $moved $register] >= 0} {
+            continue
+        }
+        if {[clock_reach $register $x $y] > $::eco_move_reach} {
+            lappend far [pin_named [$register getName]/[[$load getMTerm] getName]]
+            continue
+        }
+        $register setLocation $x $y
+        lappend moved $register
+    }
+    if {[llength $far] == 0} {
+        return
+    }
+    set um [[ord::get_db_tech] getDbUnitsPerMicron]
+    set name ${stage}_[$macro getName]_[[$iterm getMTerm] getName]
+    set name [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell $::eco_macro_buffer -load_pins $far \
+        -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
+        -buffer_name ${name}_buffer -net_name ${name}_net
+    puts $fp "buffered [$macro getName]/[[$iterm getMTerm] getName] with $::eco_macro_buffer beside the pin for [llength $far] loads beyond the reach of their clock"
 }
 
 # Output pin capacitance limits of the cells and macros at the slow corner,
@@ -178,6 +229,7 @@ proc upsize_over_limits {stage} {
     report_check_types -max_slew -max_capacitance -violators > $report
     set drivers [dict create]
     set moved {}
+    set macro_outputs {}
     set fp [open $report]
     while {[gets $fp line] >= 0} {
         if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
@@ -194,14 +246,7 @@ proc upsize_over_limits {stage} {
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
             if {[[$inst getMaster] isBlock]} {
-                set iterm [sta::sta_to_db_pin $driver]
-                foreach load [[$iterm getNet] getITerms] {
-                    set register [$load getInst]
-                    if {$register ne $inst && [lsearch $moved $register] < 0} {
-                        $register setLocation {*}[beside_pin $iterm]
-                        lappend moved $register
-                    }
-                }
+                lappend macro_outputs [sta::sta_to_db_pin $driver]
             } else {
                 dict set drivers [$inst getName] $inst
             }
@@ -217,16 +262,12 @@ proc upsize_over_limits {stage} {
             dict set drivers [$inst getName] $inst
             continue
         }
-        set iterm [sta::sta_to_db_pin $driver]
-        foreach load [[$iterm getNet] getITerms] {
-            set register [$load getInst]
-            if {$register ne $inst && [lsearch $moved $register] < 0} {
-                $register setLocation {*}[beside_pin $iterm]
-                lappend moved $register
-            }
-        }
+        lappend macro_outputs [sta::sta_to_db_pin $driver]
     }
     set fp [open $report a]
+    foreach iterm [lsort -unique $macro_outputs] {
+        relieve_macro_output $iterm moved $stage $fp
+    }
     foreach register $moved {
         puts $fp "moved [$register getName] beside its macro pin"
     }
