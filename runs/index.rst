@@ -88,4 +88,7 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.2.1 6340362, final     final   +0.308    0          +0.032     0         0      906,168       release_1_2_1.rst
 1.2.1 margin 0.30, base  eco     -0.084    -0.084     +0.015                                    release_1_2_1.rst
 1.2.1 diode nets, base   eco     +0.378    0          +0.029                                    release_1_2_1.rst
+1.2.1 1361c95, base      final   +0.378    0          +0.029     0         0      838,848       release_1_2_1.rst
+1.2.1 1361c95, final     final   +0.400    0          +0.032     0         0      906,316       release_1_2_1.rst
+1.2.1 bcd1207, final     final   +0.299    0          +0.025                                    release_1_2_1.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

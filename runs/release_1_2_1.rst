@@ -291,3 +291,93 @@ ECO round 1         608     1,350
 ECO round 2         552     627
 finish and GDS      75      77
 ==================  ======  ======
+
+6 Release run of 1361c95
+========================
+
+A new clone of commit 1361c95 ran ``make signoff SIGNOFF_FLAGS=--record``
+from an empty build folder, from 23:51 to 01:44, 113 minutes, with a
+niced trial of the second ECO round beside it for its first half hour.
+Both revisions reached GDS and views, and every own check passed on
+both: floorplan (51.1% and 55.0%), spares, four-state reset and
+noise-table reset on both netlists, scan shift on 8 chains, the presetn
+sweep, the hand-off checks and the final revision's macro match, each
+with its planted fault. The base gave SIGNOFF PASS, 31 checks passed,
+with setup +0.378 ns at slow, as the trial of section 5 read. The final
+revision failed one check::
+
+   fail slew/func/typ_1p20V_25C: 358.72 ps (at most 150), delay_ram0_rdata[53]$_DFF_P_/CLK; 1 of 7922 pins over
+
+make ended with an error, and the figures that ``--record`` wrote were
+not kept. Release 1.2.1 is not signed off. The following table gives the
+sign-off figures.
+
+============================  ==================  ==================
+figure                        base                final
+============================  ==================  ==================
+verdict                       SIGNOFF PASS        FAIL, clocks
+setup slack, slow             +0.378 ns           +0.400 ns
+hold slack, fast              +0.029 ns           +0.032 ns
+power, workload               54.31 mW            60.04 mW
+cells, buffers and ties       30,163              32,934
+aside
+register skew, slow           0.683 ns            1.187 ns
+clock slew, typical           99 ps               359 ps
+port skew, clk, slow          0.222 ns            0.256 ns
+static IR drop                0.132%              0.119%
+cell area                     838,848 um2         906,316 um2
+wire length                   2.789 m             3.037 m
+============================  ==================  ==================
+
+Each ECO round held 11 nets of the base and 5 of the final revision from
+``repair_design``. The failing clock pin is the capture register of
+u_delay_ram0's output A_DOUT[53], which the first ECO round moved beside
+the pin, 382 um from the sg13g2_buf_16 that drives its leaf net of five
+registers. Sign-off's extraction gives that net 0.360 pF, against
+0.098 pF in the run of 6340362, where the same register stood at the
+same place on the same leaf, there with an antenna diode beside it. Why
+the router took the longer way this time was not traced. The ECO rounds
+build no clock buffer after the registers are moved, and the first
+round's clock wire repair comes before the moves. Seven registers moved
+in the run stand more than 250 um from their clock drivers, up to
+527 um.
+
+Commit bcd1207 moves a macro output's load register beside the pin only
+where it stays within 250 um (half the longest clock wire without a
+buffer) of its clock driver, and puts an sg13g2_buf_4 beside the pin for
+the loads beyond that, so that no clock wire grows by more.
+
+The following table gives the stage times, in seconds, at 8 threads a
+revision.
+
+==================  ======  ======
+stage               base    final
+==================  ======  ======
+synthesis           19      21
+placement           166     209
+clock tree          188     223
+global route        1,095   387
+detailed route      1,515   1,737
+ECO round 1         622     1,342
+ECO round 2         308     600
+finish and GDS      72      86
+==================  ======  ======
+
+7 Trial of bcd1207 on the final revision
+========================================
+
+Both ECO rounds of commit bcd1207 and the finish stage were run on the
+final revision's routed database of the run of 1361c95, 01:44 to 02:11,
+and sign-off's clocks, electrical and slack checks were run on the result
+with an output folder of their own. The first round moved 9 capture
+registers beside their macro pins and put an sg13g2_buf_4 beside 8 macro
+outputs (6 of the noise model, u_delay_ram0's A_DOUT[53] and
+u_delay_ram1's A_DOUT[11]) for 8 loads
+beyond 250 um of their clock drivers. The second round moved 2 registers
+and buffered none. The three checks passed, 16, 19 and 36 items, with
+setup +0.299 ns at slow, hold +0.025 ns at fast, clock slew 147 ps at
+typical (u_apb_regs.ctrl_enable, as in the earlier runs) and register
+skew 1.165 ns. The other checks were not run on it. The base was not
+taken through the new rounds, and in the run of 1361c95 its first round
+moved noise-model capture registers that the reach may now buffer
+instead. No clean run of bcd1207 has been made.
