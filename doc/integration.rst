@@ -602,6 +602,9 @@ states it.
      - it completes with its reply, the read data or PSLVERR
      - 7.1
 
+Release 1.2.1 also gates the base revision's scan_out ports with scan_en,
+so that they hold 0 in function mode, as the final revision's do.
+
 Software written for release 1.2 needs no change. Release 1.2.1 keeps
 release 1.2's DROP_COUNT clear and, since review finding DR-41, a
 presetn reset during an APB write leaves every clk-domain register
