@@ -167,7 +167,9 @@ proc relieve_macro_output {iterm moved_name stage fp} {
         return
     }
     set um [[ord::get_db_tech] getDbUnitsPerMicron]
-    set name ${stage}_[$macro getName]_[[$iterm getMTerm] getName]
+    # The name begins with a letter: write_verilog does not escape a name
+    # that begins with the stage's digits, and the netlist would not read.
+    set name macro_out_${stage}_[$macro getName]_[[$iterm getMTerm] getName]
     set name [regsub -all {[^A-Za-z0-9_]} $name _]
     insert_buffer -buffer_cell $::eco_macro_buffer -load_pins $far \
         -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
