@@ -75,30 +75,34 @@ the block edge, and if every output feeds one register or buffer within
 about 40 um. The budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The Liberty models carry the block's
 clock insertion delay, so the chip's clock tree must balance against that
-insertion delay. The mean arrivals of the routed base revision of release
-1.1 are given in the following table. Release 1.2 keeps release 1.1's
-clock tree in both revisions, and the clock tree report of its rebuilt base
-gives the same slow and fast means (*Release 1.2: power, hold delay cells
-and clock skew by group*, section 4).
-Release 1.3 rebuilds the tree, and its arrivals are given here once it is
-released.
+insertion delay. The following table gives the mean arrivals of each
+routed revision of release 1.2.1, as its sign-off gave them (*Release
+1.2.1: three port fixes at all layers*, section 9).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20
+   :widths: 28 18 18 18
 
-   * - Clock
+   * - Clock, revision
      - slow
      - typical
      - fast
-   * - clk
-     - 2.468 ns
-     - 1.542 ns
-     - 1.028 ns
-   * - pclk
-     - 0.904 ns
-     - 0.574 ns
-     - 0.384 ns
+   * - clk, base
+     - 2.465 ns
+     - 1.541 ns
+     - 1.031 ns
+   * - clk, final
+     - 2.711 ns
+     - 1.694 ns
+     - 1.132 ns
+   * - pclk, base
+     - 0.924 ns
+     - 0.586 ns
+     - 0.388 ns
+   * - pclk, final
+     - 0.929 ns
+     - 0.587 ns
+     - 0.389 ns
 
 rst_n and presetn are asynchronous. The functional constraints bound them
 by one clk period (8.333 ns) to their synchronizers, without a hold check,
@@ -144,11 +148,9 @@ and scan_out pair to its scan controller as a separate chain or
 concatenates chains of the same clock. The macros are not scanned, and
 their content is undefined after a scan test.
 
-In function mode the base revision's scan_out ports follow the last flop
-of each chain, which reset makes known, and toggle with that register's
-data. The final revision gates each scan_out port with scan_en, so that
-it holds 0 in function mode (DR-27 in the design review). A chip that
-leaves scan_out unconnected in function mode sees no difference.
+Both revisions gate each scan_out port with scan_en, so that it holds 0
+in function mode (DR-27 in the design review). A chip that leaves
+scan_out unconnected in function mode sees no difference.
 
 6 Hand-off views
 ================
@@ -245,7 +247,7 @@ is not modelled, so the scan_in arcs are those of functional mode, where
 the chains do not shift.
 
 The following table gives some arcs of the base revision's models of
-release 1.1, for the smallest load of the tables (1 fF).
+release 1.2.1, for the smallest load of the tables (1 fF).
 
 .. list-table::
    :header-rows: 1
@@ -256,21 +258,21 @@ release 1.1, for the smallest load of the tables (1 fF).
      - typical
      - fast
    * - clk to evt_tvalid (rise)
-     - 3.188 ns
-     - 1.978 ns
-     - 1.308 ns
+     - 3.479 ns
+     - 2.159 ns
+     - 1.431 ns
    * - clk insertion delay, max (rise)
-     - 2.930 ns
-     - 1.893 ns
-     - 1.307 ns
+     - 2.636 ns
+     - 1.637 ns
+     - 1.091 ns
    * - pix_valid setup to clk (rising data)
-     - -0.908 ns
-     - -0.598 ns
-     - -0.419 ns
+     - -0.870 ns
+     - -0.586 ns
+     - -0.425 ns
    * - pix_valid hold to clk (rising data)
-     - 1.029 ns
-     - 0.673 ns
-     - 0.473 ns
+     - 0.995 ns
+     - 0.665 ns
+     - 0.482 ns
 
 6.4 Constraints
 ---------------
@@ -285,7 +287,7 @@ case analysis, drivers, loads and exceptions are those of the committed
 file. The register is chosen with all three corners loaded, so that it
 lies near the mean at each. With the slow corner alone, the functional SDC
 of the base revision gives the same slack as the flow's final report
-(setup 0.060 ns, hold 0.141 ns at release 1.1).
+(setup 0.403 ns, hold 0.134 ns at release 1.2.1).
 
 6.5 Abstract
 ------------
@@ -379,8 +381,8 @@ floorplan, the supply feed and the four instances therefore do not change
 when the final revision replaces the base.
 
 The following table lists what differs between them. Figures come from the
-clean ``make signoff`` of commit c77a2e9 recorded in runs/release_sixth.rst,
-which is release 1.1.
+clean ``make signoff`` of commit 617602d, which is release 1.2.1
+(*Release 1.2.1: three port fixes at all layers*, section 9).
 
 .. list-table::
    :header-rows: 1
@@ -396,23 +398,23 @@ which is release 1.1.
      - 3,096 cycles
      - 3,096 cycles
    * - cells without buffers, utilization
-     - 29,918, 51.0%
-     - 32,714, 54.9%
+     - 30,163, 51.1%
+     - 32,934, 55.0%
    * - clk to evt_tvalid in the timing model, smallest load
-     - 3.188, 1.978 and 1.308 ns (slow, typical, fast)
-     - 3.541, 2.189 and 1.441 ns
+     - 3.479, 2.159 and 1.431 ns (slow, typical, fast)
+     - 3.337, 2.086 and 1.396 ns
    * - clk insertion delay in the timing model, max, slow
-     - 2.930 ns
+     - 2.636 ns
      - 3.123 ns
    * - power on the workload
-     - 54.25 mW
-     - 59.16 mW
+     - 54.29 mW
+     - 59.97 mW
    * - scan_out in function mode
-     - follows each chain's last flop
+     - held at 0
      - held at 0
    * - sign-off
-     - SIGNOFF PASS (commit c77a2e9)
-     - SIGNOFF PASS (commit c77a2e9)
+     - SIGNOFF PASS (commit 617602d)
+     - SIGNOFF PASS (commit 617602d)
 
 Both revisions' views come from the signed-off databases of that run.
 
@@ -576,8 +578,7 @@ tie-high cells, and the final revision 33 spares and 4 tie-high cells.
 10.1 Changes at the ports
 -------------------------
 
-Release 1.2.1, in work and not yet signed off, corrects three behaviours
-in both revisions. The following
+Release 1.2.1 corrects three behaviours in both revisions. The following
 table gives each one, with the section of *ddc_channel interface* that
 states it.
 
@@ -618,4 +619,7 @@ its pins, pin order and macro placement, so the chip floorplan and the
 four instances do not change. Its standard cells, spares included, are
 placed and routed anew, so the chip orders every mask again. The
 78 spare islands stand where the plan puts them, and every spare is free,
-since the DROP_COUNT clear is now part of the logic.
+since the DROP_COUNT clear is now part of the logic. Both revisions were
+signed off in one clean ``make signoff`` of commit 617602d, with the
+frozen check holding their pins, pin order and outline to release 1.2's
+(*Release 1.2.1: three port fixes at all layers*, section 9).

@@ -91,4 +91,8 @@ sign-off 1.2 lib, final  final   +0.063    0          +0.031                    
 1.2.1 1361c95, base      final   +0.378    0          +0.029     0         0      838,848       release_1_2_1.rst
 1.2.1 1361c95, final     final   +0.400    0          +0.032     0         0      906,316       release_1_2_1.rst
 1.2.1 bcd1207, final     final   +0.299    0          +0.025                                    release_1_2_1.rst
+1.2.1 0563d3c, base      final   +0.403    0          +0.023                                    release_1_2_1.rst
+1.2.1 0563d3c, final     final   +0.299    0          +0.025                                    release_1_2_1.rst
+1.2.1 617602d, base      final   +0.403    0          +0.023     0         0      839,020       release_1_2_1.rst
+1.2.1 617602d, final     final   +0.299    0          +0.025     0         0      906,064       release_1_2_1.rst
 =======================  ======  ========  =========  =========  ========  =====  ============  ==========================

@@ -381,3 +381,98 @@ skew 1.165 ns. The other checks were not run on it. The base was not
 taken through the new rounds, and in the run of 1361c95 its first round
 moved noise-model capture registers that the reach may now buffer
 instead. No clean run of bcd1207 has been made.
+
+8 Release run of 0563d3c
+========================
+
+A new clone of commit 0563d3c (the flow of bcd1207) ran ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder, from 03:30 to
+04:54. Both revisions reached GDS and views with the flow's figures of
+section 7 for the final revision (setup +0.299 ns at slow, hold
++0.025 ns at fast) and setup +0.403 ns, hold +0.023 ns for the base. The
+floorplan and spare checks passed, and the four-state reset check passed
+on both synthesized netlists. It then stopped each revision on its routed
+netlist, before ``signoff run``::
+
+   /work/release121d/build/ddc_channel/6_final.v:42094: syntax error
+
+The first ECO round had named each macro output's new buffer and net
+after the stage (``5_3_eco_u_noise_ram_u_macro_A_DOUT_3__buffer...``),
+and ``write_verilog`` does not escape a name that begins with a digit, so
+the netlist does not read. The first round buffered 5 noise-model
+outputs in the base and 8 macro outputs in the final revision, and no
+other name in either netlist begins with a digit. The trial of section 7
+was judged from its database, so it did not meet the netlist.
+
+Commit 617602d names those buffers and nets from ``macro_out_``. On this
+run's databases the ten and sixteen names were given the same prefix in
+the database and the netlist written again, and the base's remaining own
+checks (four-state reset and noise-table reset of the routed netlist,
+scan shift on 8 chains) and its whole ``signoff run`` were run, niced,
+beside the run of section 9. Every check passed but record, which
+without ``--record`` compares with the figures of the earlier release.
+The final revision's trial was stopped at 06:28, when the run of
+section 9 had reached its own checks.
+
+9 Release run of 617602d
+========================
+
+A new clone of commit 617602d ran ``make signoff SIGNOFF_FLAGS=--record``
+from an empty build folder, from 04:55 to 07:00, 125 minutes, with the
+niced trial of section 8 beside it until 06:28. Both revisions gave
+SIGNOFF PASS: the base with 31 checks passed, the final revision with 30
+(faults does not apply to it), and record not applicable since the run
+records. The frozen check found release 1.2's pins, pin order and
+outline in both. Every own check passed on both revisions: floorplan
+(51.1% and 55.0% of the netlist against 51% and 55%), spares, four-state
+reset of both netlists (1,200 clk cycles), noise-table reset of both
+netlists, scan shift on 8 chains, the presetn sweep (5,824 cut writes),
+the hand-off checks and the final revision's macro match, each with its
+planted fault failing. ``runs/signoff.csv`` holds the run's recorded
+figures. This run is release 1.2.1.
+
+============================  ==================  ==================
+figure                        base                final
+============================  ==================  ==================
+verdict                       SIGNOFF PASS        SIGNOFF PASS
+setup slack, slow             +0.403 ns           +0.299 ns
+hold slack, fast              +0.023 ns           +0.025 ns
+setup slack, shift, slow      +3.578 ns           +2.836 ns
+power, workload               54.29 mW            59.97 mW
+cells, buffers and ties       30,163              32,934
+aside
+register skew, slow           0.683 ns            1.165 ns
+clock slew, typical           99 ps               147 ps
+port skew, clk, slow          0.222 ns            0.257 ns
+static IR drop                0.132%              0.113%
+cell area                     839,020 um2         906,064 um2
+wire length                   2.784 m             3.026 m
+mutants killed                93.3%               96.7%
+============================  ==================  ==================
+
+The first ECO round moved 1 capture register of the base beside its
+macro pin and buffered 5 noise-model outputs whose loads lie beyond
+250 um of their clock drivers; in the final revision it moved 9 and
+buffered 8. The second round moved 2 in each and buffered none. Each
+round held 11 nets of the base and 5 of the final revision, which pass
+the fanout limit only through antenna diodes, from ``repair_design``.
+The final revision's clock slew is 147 ps at u_apb_regs.ctrl_enable, as
+in every earlier run.
+
+The hand-off views were read back: the base's functional SDC with the
+slow corner alone gives setup +0.403 ns and hold +0.134 ns, as the flow's
+final report. The following table gives the stage times, in seconds, at
+8 threads a revision.
+
+==================  ======  ======
+stage               base    final
+==================  ======  ======
+synthesis           18      19
+placement           154     194
+clock tree          195     245
+global route        1,154   366
+detailed route      1,866   1,999
+ECO round 1         712     1,588
+ECO round 2         378     693
+finish and GDS      83      86
+==================  ======  ======

@@ -17,22 +17,21 @@ patch in `eco/`).
 
 ![Routed ddc_channel, base revision](doc/images/ddc_channel_routed.png)
 
-The picture shows the routed base revision of release 1.2.1's run of
-commit 1361c95 (`runs/release_1_2_1.rst`, section 6), which the sign-off
-command passed: the four histogram macros in the two northern rows with
-the histogram channel between them, the delay ring below them, the line
-buffer and the noise model on the south edge, the write bus's column in
-the middle on Metal5, the signal wiring (Metal2 blue, Metal3 red, Metal4
-and Metal5 green) and the TopMetal1 supply straps.
+The picture shows the routed base revision of release 1.2.1, from its
+`make signoff` of commit 617602d (`runs/release_1_2_1.rst`, section 9):
+the four histogram macros in the two northern rows with the histogram
+channel between them, the delay ring below them, the line buffer and the
+noise model on the south edge, the write bus's column in the middle on
+Metal5, the signal wiring (Metal2 blue, Metal3 red, Metal4 and Metal5
+green) and the TopMetal1 supply straps.
 
 ## Status
 
-Release 1.2 is the current release, at commit 435c3e9. Release 1.2.1, in
-work and not released, fixes three defects at the ports in both
-revisions:
+Release 1.2.1 is the current release, at commit 617602d. It fixes three
+defects at the ports in both revisions:
 
-- A band abandoned by a framing error no longer takes the fits of the
-  band 256 sequence numbers earlier. The abandon clears the valid bit of
+- A band abandoned by a framing error never takes the fits of the band
+  256 sequence numbers earlier. The abandon clears the valid bit of
   every fit-bank entry that holds the band's tag, so none of its pixels
   gives an event (`doc/interface.rst`, section 3.3).
 - FRAMING_ERROR, FRAMING_ERRORS, IGNORED_STARTS and SWATH_COUNT change at
@@ -52,34 +51,23 @@ and fail on the RTL before the fixes (commit d6ced72), and all 12 runs
 pass on both revisions of the release (`runs/release_1_2_1.rst`,
 section 1).
 
-Release 1.2.1 is built at every layer with release 1.2's layer flow,
-inside release 1.2's outline and with its pins, pin order and macro
-placement, so the chip orders every mask again. scan_out is gated in
-both revisions. The last clean `make signoff SIGNOFF_FLAGS=--record`,
-of commit 1361c95 from a new clone with an empty build folder, took 113
-minutes. It gave SIGNOFF PASS for the base, 31 checks passed, with the
-frozen check finding release 1.2's pins, pin order and outline. The
-final revision passed every check but clocks, on one register clock pin
-at the typical corner (`delay_ram0_rdata[53]`, 359 ps of slew against
-150 ps): the first ECO round had moved that capture register of a macro
-output beside the macro pin, 382 um from its clock driver, and the
-router gave its clock net 0.36 pF. Every own check passed on both. The
-flow at HEAD (commit bcd1207) moves such a register only within 250 um of
-its clock driver and buffers the macro output beside the pin for loads
-beyond that. Taken through both ECO rounds again on the run's routed
-final revision, it buffered 8 macro outputs, and sign-off's clocks,
-electrical and slack checks of the result passed (clock slew 147 ps,
-setup +0.299 ns, hold +0.025 ns); its other checks were not run on it,
-and the base was not taken through the new rounds.
-No clean run of HEAD has been made, so
-release 1.2.1 is not signed off (`runs/release_1_2_1.rst`, sections 5
-to 7).
+Release 1.2.1 is built at every layer, inside release 1.2's outline and
+with its pins, pin order and macro placement, so the chip orders every
+mask again. scan_out is gated with scan_en in both revisions, so it holds
+0 in function mode. A clean `make signoff SIGNOFF_FLAGS=--record` of
+commit 617602d, from a new clone with an empty build folder, took 125
+minutes and gave SIGNOFF PASS for both revisions: 31 checks passed for
+the base and 30 for the final revision, with the frozen check finding
+release 1.2's pins, pin order and outline. Every own check passed on both
+(`runs/release_1_2_1.rst`, section 9), and `runs/signoff.csv` holds the
+run's recorded figures.
 
 The following table gives the releases and the commit that rebuilds
 each.
 
 | release | commit | rebuilt by | record |
 |---|---|---|---|
+| 1.2.1 | 617602d | `git checkout 617602d && make signoff` | `runs/release_1_2_1.rst`, section 9 |
 | 1.2 | 435c3e9 | `git checkout 435c3e9 && make signoff` | `runs/release_seventh.rst` |
 | 1.1 | c77a2e9 | `git checkout c77a2e9 && make signoff` | `runs/release_sixth.rst` |
 | 1.0 | ea79d32 | `git checkout ea79d32 && make signoff` | `runs/release_fourth.rst` |
@@ -93,12 +81,12 @@ change files, sign-off configurations and design files
 The RTL at HEAD carries the clear, so no build or CI step applies them.
 Release 1.1 added 78 islands of spare cells to both revisions
 (`runs/release_sixth.rst`), and release 1.2.1 places them anew where the
-plan puts them, all free (spare check of the run of 1361c95).
+plan puts them, all free (spare check of the run of 617602d).
 
 Release 1.3, which recovers clock skew, hold delay cells and power at
-their causes (`doc/plan.rst`, section 16), is deferred behind release
-1.2.1's fixes and not released. Its flow stands at commit d6ced72
-(`runs/release13_trial.rst`), on release 1.2's RTL without those fixes. No run of
+their causes (`doc/plan.rst`, section 16), is not released. Its flow
+stands at commit d6ced72 (`runs/release13_trial.rst`), on release 1.2's
+RTL without release 1.2.1's fixes. No run of
 it has passed: its final revision missed setup by 0.347 ns in the third
 attempt, and power, skew and delay cells have each been missed by every
 attempt (`signoff/pending`). The following table gives its targets
@@ -119,7 +107,7 @@ the changes made since, each with its reason.
 
 The following table gives the targets of the statement of work against
 what was measured. Every figure comes from the `make signoff` of commit
-1361c95.
+617602d, release 1.2.1.
 
 | target | required | base | final | measured by |
 |---|---|---|---|---|
@@ -127,18 +115,18 @@ what was measured. Every figure comes from the `make signoff` of commit
 | pixel-to-result latency | fixed, at most 3,112 cycles | 3,096, spread 0 | 3,096, spread 0 | bench `+test=workload` |
 | cells | about 30,000 (EVENT_QUEUE_DEPTH 8 to 24), final about 8% more | 30,163 without buffers and ties, depth 21 | 32,934 (+9.2%) | sign-off size check |
 | stale fits, STATUS at a framing error, replies through rst_n | interface sections 3.3, 6.2 and 7.1 | boundaries, framing and resets runs pass | the same | bench |
-| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.378 ns | setup slack +0.400 ns | sign-off slack check |
-| hold at the fast corner | 50 ps uncertainty | hold slack +0.029 ns | +0.032 ns | sign-off slack check |
-| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew 0.222 ns of 0.5 | met, port skew 0.256 ns | sign-off sdc, slack and clocks checks |
-| clock slew | 150 ps at typical (locked) | 99 ps | one pin over: 359 ps | sign-off clocks check |
+| pixel clock at slow, 1.08 V, 125 C | 8.333 ns, 250 ps uncertainty, 5% OCV | setup slack +0.403 ns | setup slack +0.299 ns | sign-off slack check |
+| hold at the fast corner | 50 ps uncertainty | hold slack +0.023 ns | +0.025 ns | sign-off slack check |
+| port budgets | pixels 3.3, events 4.2, write bus 4.6, APB 9 ns | met, port skew 0.222 ns of 0.5 | met, port skew 0.257 ns | sign-off sdc, slack and clocks checks |
+| clock slew | 150 ps at typical (locked) | 99 ps | 147 ps | sign-off clocks check |
 | slew, capacitance, fanout | cell and macro limits | met | met | sign-off electrical check |
 | modes | func and shift, full scan, clock gating | both modes at three corners, 8 chains | both modes at three corners, 8 chains | sign-off, `scripts/scan_shift_check` |
 | reset | no control output unknown after reset | met on both netlists | met on both netlists | `scripts/reset_xcheck` |
 | outline | 3:2, 51% (base) and about 55% (final) utilization, never grows | 1,905.12 x 1,270.08 um, 51.1% | same outline, 55.0% | `scripts/check_floorplan.tcl` on the final database |
 | pins, macros | final equal to base, both equal to release 1.2 | equal to release 1.2 | equal to release 1.2 and the base | sign-off frozen check, `scripts/check_macro_match.tcl` |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | met | sign-off routing and grid checks |
-| static IR drop | 3% per rail | 0.132% | 0.119% | sign-off ir check, assumed feed points |
-| power on the workload | measured | 54.31 mW | 60.04 mW | sign-off power check |
+| static IR drop | 3% per rail | 0.132% | 0.113% | sign-off ir check, assumed feed points |
+| power on the workload | measured | 54.29 mW | 59.97 mW | sign-off power check |
 | DRC, LVS, antennas | clean | clean (density left to the chip) | clean (density left to the chip) | sign-off drc, lvs, antenna checks |
 
 The following were not run, or rest on estimates. DRC ran without the
@@ -162,8 +150,11 @@ most of the clock skew. The flow times the slow and fast corners only,
 so a clock slew over the limit at typical after the ECO rounds is seen
 first by sign-off. The flow's own limit report lists as over the fanout
 limit the nets that pass it only through antenna diodes, which sign-off
-does not count and the ECO rounds leave alone. Release 1.2's GDS was not rebuilt for a layer by
-layer comparison with release 1.2.1.
+does not count and the ECO rounds leave alone. The final revision's
+clock slew at typical is 147 ps against the limit of 150 ps, at the
+clock pin of u_apb_regs.ctrl_enable in the release run, so little margin
+is left. Release 1.2's GDS was not rebuilt for a layer by layer
+comparison with release 1.2.1.
 
 ## Tools
 
@@ -213,9 +204,9 @@ configuration. A failing own check stops its revision before its
 (`runs/release_fourth.rst`), 148 at commit b8895d2
 (`runs/release_first.rst`), 234 at commit c77a2e9 on a machine shared
 with a second build (`runs/release_sixth.rst`), and 114 at commit 435c3e9
-alone on the machine (`runs/release_seventh.rst`), and 107, 118 and 113
-minutes at commits 6f30282, 6340362 and 1361c95 of release 1.2.1
-(`runs/release_1_2_1.rst`). Release 1.3's
+alone on the machine (`runs/release_seventh.rst`). Release 1.2.1's took
+125 minutes at commit 617602d beside a niced sign-off trial, and 107, 118
+and 113 minutes in its earlier runs (`runs/release_1_2_1.rst`). Release 1.3's
 flow at commit d6ced72 took 3 hours 58 minutes in its third attempt
 (`runs/release13_trial.rst`, section 10). `make REVISION=final ...` builds any stage of the final
 revision under `build/ddc_channel_final/`.
